@@ -1,0 +1,464 @@
+Rosebud-RS interface
+====================
+
+Rosebud-RS takes four renamed uops a cycle from rename, holds them until their
+sources are ready, and issues up to four a cycle to register read, one on each
+of its four ports. This document states what can be seen at the block's pins and
+registers, cycle by cycle, so that the block can be verified from it alone. The
+internal structure is described in the specification (``doc/specification.rst``).
+
+Cycle numbers below count rising edges of ``clk``. A signal "in cycle c" is the
+value that the receiving flip-flop samples at the end of cycle c.
+
+Ports
+-----
+
+=================  =====  ==========  =====================================================
+Port               Dir    Width       Meaning
+=================  =====  ==========  =====================================================
+``clk``            in     1           core clock, 937.5 MHz
+``rst_n``          in     1           core reset, active low, asynchronous
+``reg_clk``        in     1           register port clock, 250 MHz, asynchronous to ``clk``
+``reg_rst_n``      in     1           register port reset, active low, asynchronous
+``disp_valid``     in     4           lane i holds a uop for port i
+``disp_uop``       in     4 x 104     lane i in bits ``[104*i+103 : 104*i]``
+``disp_ready``     out    4           lane i accepts a uop in this cycle
+``flush_valid``    in     1           ROB flush
+``flush_thread``   in     1           thread of the flush
+``flush_rob``      in     8           ROB id of the flushing uop
+``iss_valid``      out    4           port i issues a uop in this cycle
+``iss_uop``        out    4 x 92      payload of port i in bits ``[92*i+91 : 92*i]``
+``iss_replay``     out    4           the uop on port i is a replay pass
+``chk_ld_early``   in     1           early verdict, load port: fail
+``chk_ld_late``    in     1           late verdict, load port: fail
+``chk_ld_l2miss``  in     1           late verdict, load port: the load missed the L2
+``chk_ld_fill``    in     5           fill tag of that L2 miss
+``chk_sta_early``  in     1           early verdict, store-address port: fail
+``chk_sta_late``   in     1           late verdict, store-address port: fail
+``ldwb_valid``     in     2           load writeback tag j is valid
+``ldwb_tag``       in     2 x 8       load writeback tag j in bits ``[8*j+7 : 8*j]``
+``fill_valid``     in     1           an L2 fill returns
+``fill_tag``       in     5           its fill tag
+``reg_req``        in     1           register request (four-phase)
+``reg_we``         in     1           write
+``reg_addr``       in     8           register index
+``reg_wdata``      in     32          write data
+``reg_ack``        out    1           register acknowledge
+``reg_rdata``      out    32          read data
+``scan_en``        in     1           scan shift enable
+``scan_in``        in     4           scan chain inputs
+``scan_out``       out    4           scan chain outputs
+=================  =====  ==========  =====================================================
+
+Ports 0 and 1 are the ALU ports, port 2 the load port and port 3 the
+store-address port. Lane i of the dispatch link feeds port i only.
+
+Every input is sampled by a flip-flop at the block's edge, and every output
+except ``iss_valid`` comes straight from a flip-flop. ``iss_valid`` is the
+issue register's valid bit gated by the registered flush (see Flush).
+
+Uop format
+----------
+
+A dispatched uop has 104 bits. Bits 91 to 0 are the payload, which the block
+stores and later drives unchanged on ``iss_uop``. The payload fields that the
+block reads are fixed. Bits 103 to 92 are read only by the block.
+
+=========  ==============  =========================================================
+Bits       Field           Meaning
+=========  ==============  =========================================================
+0          ``thread``      thread, 0 or 1
+8:1        ``rob``         ROB id
+16:9       ``dst``         destination physical tag
+24:17      ``src1``        first source physical tag
+32:25      ``src2``        second source physical tag
+91:33      ``op``          opcode and immediates, carried only
+92         ``src1_valid``  the uop reads ``src1``
+93         ``src1_ready``  rename saw ``src1`` written back and not speculative
+94         ``src2_valid``  the uop reads ``src2``
+95         ``src2_ready``  rename saw ``src2`` written back and not speculative
+96         ``dst_valid``   the uop writes ``dst``
+97         ``wb_wake``     load only: dependents wait for ``ldwb_*`` instead of bus 2
+103:98     reserved        ignored; rename drives 0
+=========  ==============  =========================================================
+
+``src_ready`` set by rename is final: a source marked so is never made not
+ready again. A source with ``src_valid`` low is ready.
+
+ROB ids and age
+~~~~~~~~~~~~~~~
+
+Each thread's ROB holds at most 128 uops, and the 8-bit ROB id counts up in
+program order with wrap-around. Uop a is younger than uop b of the same thread
+when ``(a - b) mod 256`` lies in 1 to 127. Rename dispatches each thread's uops
+in program order across the four lanes. Uops on several lanes in one cycle may
+come in any order among themselves.
+
+Tag reuse
+~~~~~~~~~
+
+Rename names a tag as a destination again only after the uop that last wrote it
+has passed its late check and retired. Verification must keep at least 12
+cycles between that uop's last issue and the dispatch that reuses its tag.
+
+Dispatch
+--------
+
+A uop moves on lane i in cycle c when ``disp_valid[i]`` and ``disp_ready[i]``
+are both high in c. It is registered at the north edge (D0 = c+1), written into
+queue i and its payload word (D1 = c+2), and can be selected in c+3. So the
+earliest issue of a dispatched uop is in cycle c+6.
+
+``disp_ready[i]`` is a registered output. It does not depend on
+``disp_valid`` or ``disp_uop`` in the same cycle. It is high when queue i has a
+free entry and port i a free payload word for the uop that could come in this
+cycle, after the uops already in D0 and D1 are counted. With no replays, no flush
+and every port issuing every cycle, every ``disp_ready`` stays high, so four uops
+can move every cycle.
+
+``disp_ready`` is low on every lane in any cycle in which
+
+- the core reset is active (see Resets),
+- the watchdog has closed dispatch,
+- either thread's flush epochs are about to wrap (see Flush), or
+- a released uop takes the payload write port of that lane in the next cycle
+  (lane i only).
+
+A uop's source is ready at dispatch when its ``src_ready`` bit is set, when the
+block's ready table shows the tag ready, or when one of the six buses carries the
+tag in D0 or D1. In every case the uop is selected as if it had been in the queue
+when that broadcast happened. Example: producer P issues on port 0 in cycle 10 and
+its tag is on bus 0 in cycle 8. Consumer C, dispatched on lane 1 in cycle 8 with
+its source not ready, reaches the queue in cycle 10 and is selected in cycle 11
+at the earliest.
+
+Select and issue
+----------------
+
+Each port selects at most one uop a cycle (cycle S). It reads the payload in
+S+1, and the uop is on ``iss_*`` in cycle I = S+3. An entry is a candidate when
+both its sources are ready and neither is made not ready by a failed load slot.
+Among candidates the port takes the one that entered the queue first. Uops that
+entered in the same cycle cannot be in one queue, because a queue takes one uop
+a cycle.
+
+A slot is the issue cycle of one port. Four kinds of claim can meet on it,
+decided in its select cycle S, in this order of priority:
+
+1. a late replay (the uop issued in S-9 on this port),
+2. an early replay (the uop issued in S-4 on this port),
+3. a replay queue's head entry (thread 0 and thread 1 take turns when both are ready),
+4. the select of the issue queue.
+
+A claim that loses is not lost: an early replay becomes a late replay of the same
+uop (see Replay), a replay-queue head and a queue entry try again next cycle.
+
+``iss_replay[i]`` is 1 for every pass that is not the uop's first issue. A uop
+on the port keeps ``iss_uop`` exactly as dispatched.
+
+Wakeup
+------
+
+Six tag buses run each cycle. A bus carries a tag, a valid bit and a 16-bit
+speculation mask (one bit for each load slot). A uop that takes a slot in cycle
+S drives its port's bus with its ``dst`` when ``dst_valid`` is set:
+
+===  ==========================  ============  ==================================================
+Bus  Driver                      Cycle         Mask
+===  ==========================  ============  ==================================================
+0    port 0 slot                 S+1           union of the uop's source masks
+1    port 1 slot                 S+1           union of the uop's source masks
+2    port 2 slot, ``wb_wake=0``  S+4           the load's slot bit and its source masks
+3    port 3 slot                 S+1           union of the uop's source masks
+4    ``ldwb_*[0]`` in cycle c    c+1           empty
+5    ``ldwb_*[1]`` in cycle c    c+1           empty
+===  ==========================  ============  ==================================================
+
+A consumer woken by bus 0, 1 or 3 in cycle t can be selected in t, so it issues
+one cycle after its producer. A load's dependents issue four cycles after the
+load, which is the assumed hit latency. A load with ``wb_wake`` set does not
+drive bus 2, and its dependents wait for its tag on ``ldwb_*``.
+
+A source woken by a bus stores the bus's mask. A bus whose mask has a failed
+slot's bit wakes nothing.
+
+Load slots
+----------
+
+Each uop on the load port holds one of 16 load slots from the select of its first
+pass until it passes its late check, parks, or is flushed. A slot is free again
+two cycles after that. When no slot is free, the load port selects no load, and
+the load port's select stalls (a replay claim still issues). The slot bit is
+cleared in every mask in the block in the cycle that the load passes.
+
+Checks and replay
+-----------------
+
+The load-store unit reports each check at a fixed distance from the issue cycle
+I of each pass on ports 2 and 3:
+
+=======  ======  =============================================================  ========
+Check    Cycle   Inputs                                                         Decision
+=======  ======  =============================================================  ========
+early    I+3     ``chk_ld_early`` (L1 miss, store data not ready),              I+4
+                 ``chk_sta_early``
+late     I+8     ``chk_ld_late`` (TLB miss, store address unresolved),          I+9
+                 ``chk_ld_l2miss`` with ``chk_ld_fill``, and ``chk_sta_late``
+=======  ======  =============================================================  ========
+
+``chk_ld_l2miss`` implies a late failure. Verdict inputs in cycles that follow no
+issue on that port, or that belong to a pass that was flushed, failed its early
+check or was parked, are ignored. ALU uops get no verdicts.
+
+A uop also fails when it is marked. A uop is marked when a load slot fails while
+the uop holds that slot's bit in one of its source masks, wherever the uop is
+(queue, select, read, mux, issue register or shadow). In the queue, a marked
+source only drops its ready bit, and the uop waits to be woken again. A marked
+uop past its select replays.
+
+Replay timing:
+
+- A uop that fails its early check, or is marked before its early decision (I+4)
+  by a slot that failed early, replays through the early loop and issues again
+  in I+7.
+- A uop that fails its late check, is marked by a slot that failed late, or is
+  marked after its early decision, replays through the late loop and issues
+  again in I+12. So does a uop whose early replay lost its slot to a late
+  replay.
+- Once an early replay through slot k has lost its slot, every later uop marked
+  through slot k replays late, until slot k is freed.
+- A uop marked through a slot whose load failed late replays late even if it has
+  not reached its early decision.
+
+A load slot fails when its load fails a check. It stays failed until the load's
+next pass drives bus 2, or until the load parks or is flushed. While a slot is
+failed, no bus with its bit wakes anything, and the ready table shows every tag
+last woken through it not ready.
+
+Each replay pass is a new pass: it gets new verdicts at I+3 and I+8, and on ports
+0 and 1 its record can be marked again.
+
+A store-address uop that writes a register computes that register from its
+sources alone, so its own check failures replay it but mark none of its
+consumers.
+
+Replay queues
+-------------
+
+A load whose late verdict reports an L2 miss parks instead of replaying, unless a
+fill with its fill tag came in the last 16 cycles (K = 16, counted up to and
+including the cycle of the L2-miss verdict). Then it replays late like any late
+failure. Parking takes the load's late-replay slot, which stays empty on the
+port.
+
+From a park until its thread's queues are released, every uop of that thread
+that is younger than the oldest parked load and would replay parks instead, in
+the queue of its own thread and port, in the slot it would have replayed in. A
+parked uop gives up its payload word and load slot.
+
+A uop marked through the slot of a load that parks also parks, whether or not
+its thread is still parking, because its replay would otherwise reach the port
+ahead of the load's.
+
+A fill whose tag equals the fill tag of the oldest parked load of a thread
+releases that thread's four replay queues. Each queue then issues its uops in the
+order they parked, and stays released until it is empty, so a uop that parks
+while its queue is released issues in turn. A released uop issues only when its sources are ready, so it
+never issues before the producer it depends on. Each released uop is a replay
+pass (``iss_replay`` is 1). A fill that matches nothing is ignored, unless an
+L2-miss verdict with its tag comes within the next 16 cycles (see above).
+
+Each replay queue holds 64 uops. Rename holds at most 60 uops of a thread on one
+port in the block at once, so a queue never overflows.
+
+Watchdog
+--------
+
+The watchdog counts consecutive cycles in which at least one uop issues and every
+issued uop is a replay. When the count reaches the limit in register
+``WD_LIMIT``, the watchdog trips: ``disp_ready`` falls on every lane, and every
+uop that would replay parks instead as it reaches its slot. The issue queues issue
+what they can. Once no issue queue has a candidate and no replay is in flight,
+every replay queue is released. When all replay queues are empty, dispatch opens
+again, the count restarts at 0 and the trip count in ``WD_STATUS`` counts one.
+
+Flush
+-----
+
+``flush_valid`` in cycle f removes every uop of ``flush_thread`` that is younger
+than ``flush_rob`` and was dispatched before cycle f. No such uop is on
+``iss_*`` in cycle f+1 or later. Uops that move on the dispatch link in cycle f or
+later are not affected. The flushed uops' payload words and load slots are
+freed, and their verdicts are ignored.
+
+Parked uops are removed when they reach the head of their queue. For that each
+thread keeps a flush epoch of 2 bits, which advances on a flush that follows a
+dispatch of that thread. A flush with no dispatch of its thread since the previous
+one joins the previous epoch. When the next epoch of a thread still holds parked
+uops, dispatch is held on every lane until they have left, so an epoch never wraps
+onto a parked uop.
+
+Cycle rules
+-----------
+
+The rules below settle, to the cycle, what the sections above leave open. The
+reference model (``model/rosebud.py``) follows them, and the directed cases in
+``tests/cases/`` show most of them.
+
+Queue size
+  Each issue queue holds N = 16 entries and each port 32 payload words.
+
+Dispatch room
+  ``disp_ready[i]`` in cycle c+1 is computed in c. It is high when the entries
+  held at the end of c, plus a uop in D0 in c, plus one if ``disp_ready[i]`` was
+  high in c, is less than N, and the same count of payload words is less than
+  32. A uop is counted as moving whenever ``disp_ready[i]`` is high, and selects
+  after c are not counted. For example, with 14 entries held, no select and a uop
+  offered every cycle, two more uops move and the queue fills to exactly 16.
+
+Payload words
+  A word is taken at the D1 write, or by a released uop in the cycle it takes
+  its slot. It is freed at the late decision (I+9) of a pass that passes, at a
+  park and at a flush.
+
+Release write
+  A released uop that takes slot S on port i writes its payload word in S+3, so
+  ``disp_ready[i]`` is low in S+1.
+
+Ready table
+  A uop that moves in c with ``dst_valid`` clears its tag in the table in c+1,
+  before the D0 reads of c+1, so a consumer that moves in the same cycle on
+  another lane sees the tag not ready. A failing slot clears the tags last woken
+  through it, and they stay not ready after the slot recovers until a new
+  broadcast sets them. Every tag reads not ready after reset.
+
+Marks
+  A slot that fails in decision cycle m counts as failed in m itself. The select
+  in m takes no entry with its bit, a bus in m with its bit wakes nothing, and
+  uops in R, M, the issue register and the shadow are marked in m. A mark counts
+  as early when m is at most I+3. A mark that reaches a pass already set to
+  replay has no effect.
+
+Passes started on a failed slot
+  A pass that takes a slot (through a replay loop or a replay-queue head) while a
+  slot in its masks is failed is marked as if that slot failed in that cycle.
+  A marked pass's broadcast wakes nothing.
+
+Load failures
+  A load fails its own slot in every decision cycle in which it is sent to replay
+  or park, for any reason (its own verdict, an early mark or a late mark). The
+  failure is early when the load replays early, and late otherwise. A mark that
+  reaches a load in its late decision cycle fails that load in the same cycle.
+
+Deferral
+  "Through slot k" means every slot that marked the uop early, and the uop's own
+  slot if it is a load. The late-only flag is set in the cycle of the loss and
+  applies to early decisions from the next cycle on, also for uops marked before
+  the loss. A uop marked through a slot whose load failed late replays late even
+  when its own early verdict failed. The verdicts of a pass that replayed at its
+  early decision are ignored at its late check.
+
+Slot recovery and reuse
+  A failed slot recovers in the cycle in which its load's next pass drives bus 2,
+  and that bus wakes in the same cycle. A load that drives no bus 2
+  (``wb_wake`` set or ``dst_valid`` clear) keeps its slot failed until it passes,
+  parks or is flushed. A slot freed in c (pass, park or flush) has its bit
+  cleared in every mask in c, and can be taken by a select in c+2. A released
+  load waits at its head for a free slot and takes a new one when it issues.
+
+Oldest parked load
+  The oldest parked load of a thread is its oldest load that parked on an L2 miss
+  and is neither released nor flushed. A park decided in cycle S already counts
+  for the other replay decisions in S. Loads that park only because of the
+  parking rule or the watchdog do not count. When none is left, the thread
+  stops parking.
+
+Release
+  A fill in cycle f releases in f+1. A uop parked by a decision in S can be a
+  head and take a slot from S+4 on. A head that leaves in S (slot taken, or
+  dropped as flushed) is followed by the next word from S+1, so each queue issues
+  at most one uop a cycle. On each port, when both threads' heads are ready, the
+  thread that did not take that port's last head slot goes first, and thread 0
+  goes first after reset.
+
+Watchdog
+  Any cycle with no issue, or with an issue that is not a replay, sets the count
+  to 0. The watchdog trips in the cycle the count reaches ``WD_LIMIT`` (a limit of
+  0 acts as 1), and ``disp_ready`` falls in the next cycle. "No replay in flight"
+  means that no uop is between its select and its late decision. The condition
+  is seen at the end of cycle c and the release acts from c+1. While the
+  watchdog stays tripped, a uop that parks again after that release is released
+  the next time the condition holds. Dispatch opens in the cycle after all eight
+  replay queues are empty.
+
+Flush
+  Every removal happens in f+1. A removed uop drives no bus in f+1 or later, so a
+  uop selected in f does not broadcast in f+1. A flushed replay-queue word is
+  dropped when it reaches the head, one a cycle, whether or not its queue is
+  released. A dispatch in the cycle of a flush counts toward the next flush. A
+  park decided in f is stamped with the epoch before the flush of f.
+  ``disp_ready`` is low on every lane in c+1 when, at the end of c, a word of
+  either thread in its replay queues carries that thread's epoch plus 1 (mod 4).
+  Flushed words count until they leave.
+
+Resets
+------
+
+Each clock domain has its own reset. Both reset inputs are synchronized inside
+the block with two flip-flops, so a reset takes effect at the second rising edge
+of its clock after the input falls and ends at the second rising edge after it
+rises. Hold each reset low for at least four cycles of its clock.
+
+- While the core reset is active, ``disp_ready`` and ``iss_valid`` are low,
+  every uop, load slot, replay queue and register is cleared, and the register
+  port acknowledges nothing. A register request that is pending when the core
+  reset ends is then served.
+- While the register port reset is active, ``reg_ack`` is low and requests are
+  ignored. The core runs on. An access that was in progress is abandoned, and a
+  write of it may or may not take effect.
+
+A request raised in the first ``reg_clk`` cycle after the register reset ends is
+served. A uop offered in the first cycle in which ``disp_ready`` is high after the
+core reset is accepted.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``reg_clk``. The requester
+drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, keeps
+them stable while ``reg_req`` is high, and drops ``reg_req`` after it sees
+``reg_ack`` high. The block raises ``reg_ack`` when the access is done, with
+``reg_rdata`` valid for a read while ``reg_ack`` is high, and drops ``reg_ack``
+after ``reg_req`` has fallen. An access takes about 4 ``reg_clk`` cycles and 4
+``clk`` cycles each way.
+
+A write and a hardware update of the same register in one ``clk`` cycle give the
+written value. A read returns the value at one ``clk`` edge during the access.
+
+======  ================  ====  ==========  ==============================================
+Index   Name              Acc   Reset       Fields
+======  ================  ====  ==========  ==============================================
+0x00    ``ID``            RO    0x52530001  identification
+0x01    ``CONTROL``       RW    0x1         bit 0: watchdog enable
+0x02    ``WD_LIMIT``      RW    0x400       bits 15:0: limit in cycles
+0x03    ``WD_STATUS``     RO    0x0         bits 15:0: trip count; bit 16: tripped now
+0x10+   ``COUNT``         RW    0x0         bits 15:0: replay counter, wraps
+0x30    ``QUEUE_OCC``     RO    0x0         byte p: entries held in issue queue p
+0x31    ``RQ_OCC_T0``     RO    0x0         byte p: uops in thread 0's replay queue p
+0x32    ``RQ_OCC_T1``     RO    0x0         byte p: uops in thread 1's replay queue p
+0x33    ``SLOTS``         RO    0x0         bits 15:0 slots held, bits 31:16 slots failed
+======  ================  ====  ==========  ==============================================
+
+The counters lie at index ``0x10 + 8*kind + 2*port + thread``, where kind 0 counts
+early replays, 1 late replays, 2 parked uops and 3 released uops. A write sets the
+counter. Reads of other indices return 0, and writes to them and to RO registers
+are ignored.
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chains 0 to 2
+hold the ``clk`` flip-flops and chain 3 the ``reg_clk`` flip-flops. Each chain
+inverts at every ASAP7 scan flip-flop, so the data at ``scan_out`` is the shifted
+pattern inverted or not according to the chain's length, which the flow reports.
+In functional mode ``scan_en`` must be 0.
