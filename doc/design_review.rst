@@ -1,0 +1,168 @@
+Rosebud-RS design review
+========================
+
+Each row below is a fault found in the plan before design work began, shown by a
+concrete failing case and checked against the plan. The plan now carries all the
+fixes, and ``doc/specification.rst`` and ``doc/interface.rst`` describe the fixed
+design. No target was eased. A later change to the architecture gets the same
+review, and its findings are added here.
+
+Cases named ``tests/cases/*.case`` are played by the testbench run
+``+test=cases``, and their expected traces come from the reference model
+``model/rosebud.py``. Names marked "(planned)" do not exist yet. None of the
+coverage in the last column has run on the RTL or a layout yet, so each row stays
+open until its test or run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 25 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - Producer P is broadcast on bus 0 in cycle 4. Its consumer C, renamed with
+       the source not ready, is in D0 in 4 and D1 in 5 and compares only cycle
+       5's buses. P's tag is not broadcast again, so C and its thread hang.
+     - breaks function
+     - Ready table of the 256 tags with nine cycles of bus history, read in D0,
+       with bus compares in D0 and D1. A source ready on speculation gets the
+       exact mask of the bus that woke it.
+     - ``tests/cases/dr01_late_dispatch.case``, bench run ``+test=chains``
+       with consumers 1, 2, 3 and 20 cycles after the broadcast, with and
+       without a load in the chain (planned)
+     - not yet run
+   * - DR-02
+     - Load L misses the L1 with a back-to-back chain of eight dependents. At
+       the early decision the dependents in S, R and M escape the kill, and the
+       youngest wakes a further uop after it. L then passes and the chain keeps
+       wrong values.
+     - breaks function
+     - The slot stays failed until L's next pass drives bus 2. While it is
+       failed a bus with its bit wakes nothing, and a uop with its bit is marked
+       in S, R, M, the issue register or the shadow.
+     - ``tests/cases/dr02_l1_miss_chain.case``, ``+test=replay`` checking
+       each member's replay (planned)
+     - not yet run
+   * - DR-03
+     - In a pointer chase, load L2 is woken by load L1 but drives bus 2 with its
+       own slot bit only. L1 misses and L2 replays, but L2's first pass hit at
+       the stale address, so its consumer keeps the wrong data.
+     - breaks function
+     - Bus 2 carries the load's slot bit together with the union of the load's
+       source masks.
+     - ``tests/cases/dr03_pointer_chase.case`` (L1 miss) and
+       ``tests/cases/dr03_pointer_chase_tlb.case`` (TLB miss), three loads
+       each, ``+test=replay`` (planned)
+     - not yet run
+   * - DR-04
+     - Load L passes its early check and fails its late check. Its marked
+       dependents reach their early checks first and replay early, before L has
+       recomputed. The same happens behind an early replay that a late replay
+       deferred on the same slot.
+     - breaks function
+     - A uop marked through a slot that failed late, or through a slot that is
+       late-only after a deferred early replay, replays at its own late check.
+     - ``tests/cases/dr04_tlb_miss_chain.case`` with a chain of six,
+       ``tests/cases/dr04_deferred_early.case``,
+       ``tests/cases/early_late_collision.case``, ``+test=replay`` (planned)
+     - not yet run
+   * - DR-05
+     - L parks with fill tag 3 and its consumer A parks in the ALU0 queue of the
+       same thread. Fill 3 releases both, both ports are idle, and A issues in
+       the same cycle as L, four cycles before L's data exists.
+     - breaks function
+     - The head word of each replay queue sits in a flip-flop entry that reads
+       the ready table, wakes on the buses and claims a slot only when ready.
+     - ``tests/cases/dr05_release_order.case``, ``+test=park`` with
+       dependents on other ports and idle ports at release, ``+test=watchdog``
+       for the same after a trip (planned), release order in the message model
+       ``model/murphi/messages.m`` (not yet run to completion)
+     - not yet run
+   * - DR-06
+     - A flush in cycle f removed uops from the queues and shadow in f+1, but
+       uops in D0, D1, S, R and M and a park in progress escaped and issued with
+       reused ROB ids and tags.
+     - breaks function
+     - The flush is applied in f+1 to D1 (which then holds what was in D0 in
+       f), the queues, S, R, M, the issue register, the shadow and the
+       replay-queue heads, and frees their payload words and load slots. A
+       parked word carries the flush epoch of its park decision.
+     - ``tests/cases/dr06_flush_lanes.case``, ``dr06_flush_pipeline.case``,
+       ``dr06_flush_replay.case``, ``dr06_flush_parked.case`` and
+       ``dr06_epoch_hold.case``, ``+test=flush`` with a flush in each cycle
+       around dispatch, select, issue, replay, park and release (planned)
+     - not yet run
+   * - DR-07
+     - A secondary L2 miss reports fill tag 3 in I+8, but fill 3 returned in
+       I+7. The release finds nothing parked, the load parks in I+11 and waits
+       for good, and because nothing loops the watchdog does not trip.
+     - breaks function
+     - The block keeps the fill tags of the last 16 cycles, and an L2-miss
+       verdict whose tag is among them replays late instead of parking.
+     - ``tests/cases/dr07_fill_window.case``,
+       ``dr07_fill_at_verdict.case`` and ``dr07_two_parked_loads.case``,
+       ``+test=park`` with the fill in each cycle from 18 before to 4 after the
+       verdict, for one and two parked loads of a thread (planned), deadlock
+       freedom in ``model/murphi/messages.m`` (not yet run to completion)
+     - not yet run
+   * - DR-08
+     - At N = 16 the plan gives 83 flip-flops an entry and about 5,000 hold
+       buffers, so about 58,000 cells and 8,000 um2. In 200 x 134 um that is 47%
+       before layout growth and over 51% after the shrink.
+     - misses a target
+     - Reset only control state, size the outline from the placed area with hold
+       buffers and taps (213 x 142 um), and expect N at the bottom of its range.
+       The specification now estimates 61,700 placed cells at N = 12.
+     - ``runs/`` record of the first synthesis with cells by unit (planned),
+       ``scripts/check_floorplan.py`` on utilization (planned), sign-off
+       ``size`` and ``placement`` checks (not yet run)
+     - not yet run
+   * - DR-09
+     - Replay row, issue band and payload macros reach about 55 um, and the
+       queue logic about 110 um, so a keep-out at 88 to 98 um lies inside the
+       load and store-address queues and blocks the M2 and M4 tag buses.
+     - costs margin
+     - The keep-out moves into the dispatch band at 80% of the height, between
+       the lane registers of lanes 2 and 3 and their queues.
+     - ``scripts/check_floorplan.py`` on the keep-out's position and blocked
+       layers (planned), ``runs/`` record of placed timing of the tag-bus paths
+       (planned)
+     - not yet run
+   * - DR-10
+     - About 77 mW in 26,800 um2 is 2.9 W/mm2. The 2.7% of drop reported for
+       this kit at 1.6 W/mm2, with one feed point a bump at a 50 um pitch,
+       scales to about 4.8% here, and more after the shrink.
+     - misses a target
+     - M9 pins fed at the crossings of the core's grid every 21.6 um, strap
+       widths and pitches stated, and a drop budget for each revision (1.5% for
+       the block).
+     - sign-off ``ir`` check on both revisions with those crossings as power
+       sources (not yet run)
+     - not yet run
+   * - DR-11
+     - Sixteen macros 8.36 um wide in the west 90% of a 200 um die leave eight
+       channels of 5.5 to 5.8 um, with rows of 1.5 um after halos, for about 320
+       hold buffers and 128 tied mask pins a pair.
+     - costs margin
+     - Wider outline, mirrored pairs sharing a pin channel of 7.02 um, backs
+       abutted, all positions stated in the floorplan script, and taps placed
+       in the channel rows.
+     - ``runs/`` record of global-route overflow and hold-buffer placement at
+       the macro row (planned), ``scripts/check_floorplan.py`` on pairing and
+       orientation (planned), sign-off ``placement`` check for taps (not yet
+       run)
+     - not yet run
+   * - DR-12
+     - Lane 3 and the store-address issue port form the east column, and a
+       north or south pin beyond 92% of the width falls outside the shrunk die,
+       so it cannot keep its coordinates.
+     - misses a target
+     - All north and south pins lie in the west 90% of the width.
+     - ``scripts/check_floorplan.py`` on pin sides and the 90% rule (planned),
+       the shrink's comparison of north, south and west pin coordinates with the
+       first revision (planned)
+     - not yet run

@@ -1,0 +1,182 @@
+Rosebud-RS integration notes
+============================
+
+Rosebud-RS is the uop scheduler that sits between rename, the load-store unit and
+register read in each core, one instance a core. It is delivered as a hardened
+flat block with top module ``rosebud`` in two revisions. The second revision is
+narrower, to make room for the larger store buffer of the next stepping. Its port
+behaviour is specified in ``doc/interface.rst`` and its structure, floorplan and
+timing budgets in ``doc/specification.rst``. These notes cover what the core
+around it must provide.
+
+Clocks
+------
+
+===========  ==========  ===========  ===================================================
+Clock        Functional  Scan shift   Source
+===========  ==========  ===========  ===================================================
+``clk``      937.5 MHz   100 MHz      core clock, ratio-locked to the DRAM clock
+``reg_clk``  250 MHz     100 MHz      register port clock, any source, asynchronous
+===========  ==========  ===========  ===================================================
+
+``clk`` is a quarter of the 3,750 MHz DRAM clock of DDR5-7500 (7,500 MT/s), so the
+core and the memory controller must take their clocks from one source at a fixed
+4 to 1 ratio. The block has no port on the DRAM clock and no crossing to it.
+All ports but the register port are on ``clk``. The block is timed at a
+period of 1.067 ns, which is 0.33 ps longer than the true period of 1.0667 ns,
+so the core's timing must allow that difference on paths that end in the block.
+
+The ``clk`` pin is the root of the block's tree, at the middle of the west edge.
+The timing views give the insertion delay to the port registers, and the port
+budgets are counted from the mean arrival there. ``reg_clk`` is treated as
+asynchronous to ``clk`` even if the chip derives it from the same source.
+
+Resets
+------
+
+Each domain has its own active-low reset (``rst_n`` for ``clk``, ``reg_rst_n``
+for ``reg_clk``). Either can be asserted and released asynchronously, in any
+order and alone, because each is synchronized inside the block by two
+flip-flops. The other domain runs on. While the core reset is active, ``disp_ready`` and
+``iss_valid`` are low and register requests wait until it ends. The exact
+behaviour, with the shortest reset pulse, is in ``doc/interface.rst``, section
+"Resets".
+
+Scan
+----
+
+The block has four mux-scan chains (``scan_in[3:0]``, ``scan_out[3:0]``) and one
+shift enable (``scan_en``). Chains 0 to 2 hold the ``clk`` flip-flops and chain 3
+the ``reg_clk`` flip-flops. In shift mode ``scan_en`` is 1 and both clocks run at
+100 MHz, and in functional mode ``scan_en`` must be held at 0. The ASAP7 scan
+flip-flop has only an inverted output, so each chain inverts at each stage. The
+flow reports each chain's length, from which the test program knows the polarity
+at ``scan_out``. Chains 0 to 2 hold about 4,150 flip-flops each, chain 3 about 80.
+
+Pins and outline
+----------------
+
+====  ======================================  ========================================
+Edge  Ports                                   Neighbour
+====  ======================================  ========================================
+N     ``disp_*``, ``flush_*``                 rename and the ROB
+S     ``iss_*``                               register read
+E     ``chk_*``, ``ldwb_*``                   load-store unit
+W     ``fill_*``, ``reg_*``, clocks, resets,  L2 fill return, debug and control,
+      ``scan_*``                              clock and test
+====  ======================================  ========================================
+
+Lane i of the dispatch link enters above port column i, and issue port i leaves
+below it, with column 0 (ALU0) in the west and column 3 (store address) in the
+east. The pin table with counts and positions is in the specification, section
+"Floorplan".
+
+=======================  ==============  ==========================================
+Figure                   First revision  Second revision
+=======================  ==============  ==========================================
+Core (um)                213.0 x 142.0   195.25 x 142.0
+Utilization              44%             48%
+North, south, west pins  as placed       same coordinates
+East pins                as placed       17.75 um further west, same order and y
+Macros and keep-out      as placed       same coordinates
+Clock root               as placed       same coordinates
+=======================  ==============  ==========================================
+
+The second revision is an ECO on the signed-off database of the first. Rename,
+register read and the fill and register connections therefore keep their routes,
+and only the load-store unit's connections on the east edge follow the edge.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``reg_clk``, with
+8-bit address and 32-bit data. Each direction has a budget of 1.6 ns of the
+4.0 ns period. An access takes about four ``reg_clk`` cycles and four ``clk``
+cycles each way. The handshake and the register map (watchdog limit and status,
+replay counters for each kind, port and thread, and occupancy views) are in
+``doc/interface.rst``, section "Register port".
+
+Power
+-----
+
+The block's supplies are VDD and VSS on M9 straps, 1.6 um wide, one of each net
+every 10.8 um, running north to south across the whole core. The block has no
+bumps of its own. The core's grid must cross each M9 strap with a horizontal
+strap on the Pad layer at a pitch of 21.6 um or less, with a via array at each
+crossing. The block's drop analysis feeds at those crossings. With point
+feeds at the bump pitch alone the drop would reach about 4% to 5%.
+
+The block takes about 77 mW, or 110 mA a rail at 0.7 V. The 24 SRAMs account for
+38.4 mW of it, concentrated in the south of the block. The cell part is an
+estimate until the workload run measures it.
+
+The static drop limit is 3% a rail from the bump to the cell. The drops of the
+levels add, so the limit is shared.
+
+==============================================  ========  =======
+Part                                            Share     at 0.7 V
+==============================================  ========  =======
+Block, from the crossings to the cell pins      1.5%      10.5 mV
+Core grid and bumps, down to the crossings      1.5%      10.5 mV
+==============================================  ========  =======
+
+The specification estimates the block's part at 0.3% on average and at most 1.2%
+over the payload SRAMs, in both revisions.
+
+What the block expects of rename
+--------------------------------
+
+- Lane i carries only uops for port i (0 and 1 ALU, 2 load, 3 store address).
+- Each thread's uops arrive in program order across the lanes, with ROB ids as
+  ``doc/interface.rst`` states in section "ROB ids and age".
+- ``src_ready`` is set only for a source that is written back and not
+  speculative. Reserved bits 103:98 are driven as 0.
+- A destination tag is reused only as section "Tag reuse" allows. The block's
+  ready table relies on that gap, and needs it after a flushed writer too.
+- Rename keeps no more uops of a thread for one port in the block than section
+  "Replay queues" allows, which is what keeps the replay queues from
+  overflowing.
+- Rename honours ``disp_ready`` on each lane. The cases in which it falls are
+  listed in section "Dispatch".
+
+What the block expects of the load-store unit
+---------------------------------------------
+
+- Verdicts arrive at fixed distances from each pass on the load and
+  store-address ports, the early one in I+3 and the late one in I+8.
+  ``chk_ld_l2miss`` comes with the fill tag on ``chk_ld_fill`` and implies a late
+  failure. Values in other cycles are ignored.
+- A fill may return before the L2-miss verdict that names its tag, but no
+  earlier than 15 cycles before it, because the block remembers the fills of the
+  16 cycles up to and including the verdict. An older fill is lost, the load
+  parks and waits for a fill that already came, and its thread stops. The
+  watchdog cannot see this because nothing loops.
+- Each fill tag reported with an L2 miss is later returned on ``fill_*``.
+- A load whose class waits for writeback (``wb_wake``) has its destination tag
+  driven on ``ldwb_*`` once its data is final. These tags carry no speculation.
+- A store whose data is not ready is reported as an early failure of the load
+  that depends on it. The watchdog resolves a store-forwarding deadlock, at the
+  cost of a trip in ``WD_STATUS``.
+
+Hand-off views
+--------------
+
+The Makefile builds the views of both revisions from a clean checkout.
+
+==============  ===========================================================
+View            Notes
+==============  ===========================================================
+GDS             the SRAMs are empty cells, because the kit has no layout
+                for them
+LEF abstract    signal pins on M4 and M5, supply pins on M9
+Liberty         SS and FF, each written in its own session from an SDC
+                without driving cells
+Netlist         Verilog after scan stitching and routing
+SPEF            extracted at the slow and fast corners
+SDC             functional and scan-shift modes
+==============  ===========================================================
+
+Timing through the SRAMs rests on the kit's typical-only model with a 10%
+derate, so the figures that involve them are estimates. The register port's
+crossings are bounded by maximum delays in the SDC. They are not false paths,
+and the core's timing must keep them.
