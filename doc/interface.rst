@@ -280,7 +280,7 @@ issued uop is a replay. When the count reaches the limit in register
 uop that would replay parks instead as it reaches its slot. The issue queues issue
 what they can. Once no issue queue has a candidate and no replay is in flight,
 every replay queue is released. When all replay queues are empty, dispatch opens
-again, the count restarts at 0 and the trip count in ``WD_STATUS`` counts one.
+again, the count restarts at 0 and the trip count in ``WD_STATUS`` counts one (it wraps at 16 bits).
 
 Flush
 -----
@@ -411,8 +411,9 @@ rises. Hold each reset low for at least four cycles of its clock.
 
 - While the core reset is active, ``disp_ready`` and ``iss_valid`` are low,
   every uop, load slot, replay queue and register is cleared, and the register
-  port acknowledges nothing. A register request that is pending when the core
-  reset ends is then served.
+  port serves no access. An access that was served before the core reset is
+  still acknowledged. A register request that is pending when the core reset
+  ends is then served.
 - While the register port reset is active, ``reg_ack`` is low and requests are
   ignored. The core runs on. An access that was in progress is abandoned, and a
   write of it may or may not take effect.

@@ -1,0 +1,36 @@
+// Behavioral model of the kit macro fakeregfile_32x46, with the pins of its LEF
+
+module fakeregfile_32x46 (
+  output logic [45:0] rdata_out,
+  input  logic [4:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic [45:0] wdata_in,
+  input  logic [4:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [45:0] wmask_in,
+  input  logic        rclk,
+  input  logic        wclk
+);
+
+  logic [45:0] words [32];
+
+  // Masked write
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      words[waddr_in] <= (words[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read, holding the last word while ren_in is low
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= words[raddr_in];
+    end
+
+    // The write port is sampled at the read edge, so this check is only exact
+    // while rclk and wclk are one clock, as in every wrapper of this design.
+    assert (!(ren_in && wen_in && raddr_in == waddr_in))
+      else $error("word %0d of fakeregfile_32x46 read and written at the same edge", raddr_in);
+  end
+
+endmodule
