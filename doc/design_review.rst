@@ -166,3 +166,70 @@ open until its test or run passes.
        the shrink's comparison of north, south and west pin coordinates with the
        first revision (planned)
      - not yet run
+
+Findings of the reference model
+-------------------------------
+
+Random stimulus on the reference model, before the replay RTL was judged, found
+further faults. B1 and B2 below were fixed in the specification. DR-13 to DR-15
+stay open: they are weaknesses of the replay architecture itself, and no fix has
+been chosen yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 25 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - A store-address uop that writes a register fails its own check and
+       replays. It holds no load slot, so nothing marks its consumers.
+     - none
+     - The register that a store-address uop writes depends on its sources
+       alone, so its consumers keep a correct value (interface, "Checks and
+       replay").
+     - model stress checker, which accepts these orders
+     - closed in the model
+   * - B2
+     - Load L parks and its fill returns within three cycles, so the thread is
+       released before dependent D, marked late through L's slot, reaches its
+       replay slot. D issues in the same cycle as L (57 order errors in 1,000
+       random seeds).
+     - breaks function
+     - A uop marked through the slot of a load that parks also parks, and a
+       released queue stays released until it is empty.
+     - ``tests/cases/dr05_early_fill.case``; model stress, 0 errors in 3,000
+       seeds after the fix
+     - passes in the model
+   * - DR-13
+     - One chain sees two failures at different times (load L fails late and
+       its replay fails early). ALU uop C replays early, and its replay pass is
+       marked when it starts. C's consumer E, already in the late loop, comes
+       back at its fixed distance between C's two passes and uses C's marked
+       result (33 of 3,000 random seeds).
+     - breaks function
+     - open: the deferral rule covers only an early replay that loses its slot.
+     - ``tests/cases/open_b3_repeated_failure.case`` (its expected trace shows
+       the specified, faulty order)
+     - open
+   * - DR-14
+     - A uop parks ahead of its own older producer in the same replay queue, or
+       two queues of a thread wait on each other. The heads wait for good, and
+       the watchdog can't help because its count needs issues (7 of 3,000
+       random seeds with L2 misses, 23 of 600 with a watchdog limit of 3).
+     - breaks function
+     - open
+     - model stress seeds (not in a case yet)
+     - open
+   * - DR-15
+     - Two uops of one chain are marked by one failure. The older parks because
+       its thread is parking, the thread is released, and the younger replays
+       late past it (1 of 3,000 random seeds).
+     - breaks function
+     - open
+     - model stress seeds (not in a case yet)
+     - open

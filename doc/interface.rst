@@ -379,7 +379,11 @@ Release
   dropped as flushed) is followed by the next word from S+1, so each queue issues
   at most one uop a cycle. On each port, when both threads' heads are ready, the
   thread that did not take that port's last head slot goes first, and thread 0
-  goes first after reset.
+  goes first after reset. While the watchdog is open, a uop that parks when its
+  thread is not parking is released at once, and its queue counts as released
+  until it is empty. An L2-miss load that parks into a released queue is
+  released in turn and does not make its thread park. While the watchdog is
+  tripped, a park into a released queue waits for the watchdog's next release.
 
 Watchdog
   Any cycle with no issue, or with an issue that is not a replay, sets the count

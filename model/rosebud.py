@@ -1,0 +1,1003 @@
+#!/usr/bin/env python3
+"""Cycle-based reference model of the Rosebud-RS scheduler."""
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+# Block sizes
+PORTS = 4
+LOAD_PORT = 2
+THREADS = 2
+QUEUE_ENTRIES = 16
+PAYLOAD_WORDS = 32
+LOAD_SLOTS = 16
+SLOT_REST = 2
+FILL_WINDOW = 16
+REPLAY_QUEUE_DEPTH = 64
+EPOCHS = 4
+TAGS = 256
+WD_LIMIT_RESET = 0x400
+
+# Pipeline distances
+SELECT_TO_ISSUE = 3
+EARLY_DECISION = 4
+LATE_DECISION = 9
+LOAD_BUS_DELAY = 4
+ALU_BUS_DELAY = 1
+
+# Readings of points that the interface leaves open
+FILL_TO_RELEASE = 1
+PARK_TO_HEAD = 4
+WATCHDOG_NOTICE = 1
+
+PAYLOAD_MASK = (1 << 92) - 1
+
+
+class ModelError(Exception):
+    pass
+
+
+def younger(a, b):
+    return 1 <= (a - b) % 256 <= 127
+
+
+def bits(mask):
+    return [k for k in range(LOAD_SLOTS) if mask >> k & 1]
+
+
+@dataclass
+class Inputs:
+    disp_valid: list = field(default_factory=lambda: [False] * PORTS)
+    disp_uop: list = field(default_factory=lambda: [0] * PORTS)
+    flush_valid: bool = False
+    flush_thread: int = 0
+    flush_rob: int = 0
+    chk_ld_early: bool = False
+    chk_ld_late: bool = False
+    chk_ld_l2miss: bool = False
+    chk_ld_fill: int = 0
+    chk_sta_early: bool = False
+    chk_sta_late: bool = False
+    ldwb_valid: list = field(default_factory=lambda: [False, False])
+    ldwb_tag: list = field(default_factory=lambda: [0, 0])
+    fill_valid: bool = False
+    fill_tag: int = 0
+
+
+@dataclass
+class Outputs:
+    disp_ready: list
+    iss_valid: list
+    iss_uop: list
+    iss_replay: list
+
+
+class Uop:
+    def __init__(self, word, port, moved):
+        self.payload = word & PAYLOAD_MASK
+        self.thread = word & 1
+        self.rob = (word >> 1) & 0xFF
+        self.dst = (word >> 9) & 0xFF
+        self.sources = [(word >> 17) & 0xFF, (word >> 25) & 0xFF]
+        flags = word >> 92
+        self.source_valid = [bool(flags & 0x1), bool(flags & 0x4)]
+        self.source_final = [bool(flags & 0x2), bool(flags & 0x8)]
+        self.dst_valid = bool(flags & 0x10)
+        self.wb_wake = bool(flags & 0x20)
+        self.port = port
+        self.moved = moved
+        self.ready = [False, False]
+        self.masks = [0, 0]
+        self.entered = None
+        self.slot = None
+        self.has_word = False
+        self.flushed = False
+        self.parked_at = None
+
+    def name(self):
+        return f"t{self.thread}:{self.rob:02x}"
+
+    def needs(self, j):
+        return self.source_valid[j] and not self.source_final[j]
+
+
+class Pass:
+    """One trip of a uop from its select through the shadow."""
+
+    def __init__(self, uop, port, select, masks, replay):
+        self.uop = uop
+        self.port = port
+        self.select = select
+        self.masks = list(masks)
+        self.replay = replay
+
+        # None until a decision sends the uop round the "early" or "late" loop
+        self.loop = None
+        self.early_marked = False
+        self.early_slots = 0
+        self.late_marked = False
+        self.markers = {}
+        self.early_fail = False
+        self.late_fail = False
+        self.l2miss = False
+        self.fill = 0
+
+    @property
+    def issue(self):
+        return self.select + SELECT_TO_ISSUE
+
+    def source_mask(self):
+        return self.masks[0] | self.masks[1]
+
+
+class Parked:
+    def __init__(self, uop, stamp, ready_from, fill=None):
+        self.uop = uop
+        self.stamp = stamp
+        self.ready_from = ready_from
+        self.fill = fill
+        self.released = False
+
+
+class Rosebud:
+    """The block from the first cycle after the core reset.
+
+    Each step() is one clk cycle. We do the cycle's work in a fixed order
+    (registered flush, check decisions and failed slots, replay claims,
+    tag buses, replay-queue heads, queue select, lane registers), so that
+    a later stage sees what an earlier one decided in the same cycle.
+    """
+
+    def __init__(self, wd_limit=WD_LIMIT_RESET, wd_enable=True, trace=None):
+        self.cycle = 0
+        self.disp_ready = [True] * PORTS
+        self.d0 = [None] * PORTS
+        self.d1 = [None] * PORTS
+        self.queue = [[] for _ in range(PORTS)]
+        self.words = [0] * PORTS
+        self.passes = []
+
+        self.slot_owner = [None] * LOAD_SLOTS
+        self.slot_free_at = [0] * LOAD_SLOTS
+        self.slot_failed = [None] * LOAD_SLOTS
+        self.slot_deferred = [False] * LOAD_SLOTS
+
+        self.table_ready = [False] * TAGS
+        self.table_mask = [0] * TAGS
+
+        self.fills = []
+        self.replay_queues = [[[] for _ in range(PORTS)] for _ in range(THREADS)]
+        self.queue_released = [[False] * PORTS for _ in range(THREADS)]
+        self.head_free_at = [[0] * PORTS for _ in range(THREADS)]
+        self.head_turn = [0] * PORTS
+
+        self.epoch = [0] * THREADS
+        self.last_flush = [None] * THREADS
+        self.dispatch_cycles = [[] for _ in range(THREADS)]
+
+        self.wd_limit = wd_limit
+        self.wd_enable = wd_enable
+        self.wd_count = 0
+        self.wd_state = "open"
+        self.wd_trips = 0
+        self.wd_release_at = None
+
+        self.registered = Inputs()
+        self.trace = trace
+
+    def log(self, text):
+        if self.trace is not None:
+            self.trace.append(f"{self.cycle:4d} {text}")
+
+    # Load slots
+
+    def free_slot_index(self, t):
+        for k in range(LOAD_SLOTS):
+            if self.slot_owner[k] is None and t >= self.slot_free_at[k]:
+                return k
+        return None
+
+    def take_slot(self, uop, t):
+        k = self.free_slot_index(t)
+        if k is None:
+            raise ModelError("no free load slot")
+        self.slot_owner[k] = uop
+        self.slot_failed[k] = None
+        self.slot_deferred[k] = False
+        uop.slot = k
+        return k
+
+    def release_slot(self, uop, t):
+        k = uop.slot
+        if k is None:
+            return
+        bit = 1 << k
+        self.slot_owner[k] = None
+        self.slot_free_at[k] = t + SLOT_REST
+        self.slot_failed[k] = None
+        self.slot_deferred[k] = False
+        uop.slot = None
+
+        # Clear the slot bit in every mask
+        for tag in range(TAGS):
+            self.table_mask[tag] &= ~bit
+        for held in self.waiting_uops():
+            held.masks = [m & ~bit for m in held.masks]
+        for trip in self.passes:
+            trip.masks = [m & ~bit for m in trip.masks]
+            trip.early_slots &= ~bit
+        self.log(f"slot {k} freed by {uop.name()}")
+
+    def failed_mask(self):
+        mask = 0
+        for k in range(LOAD_SLOTS):
+            if self.slot_failed[k]:
+                mask |= 1 << k
+        return mask
+
+    def deferred_mask(self):
+        mask = 0
+        for k in range(LOAD_SLOTS):
+            if self.slot_deferred[k]:
+                mask |= 1 << k
+        return mask
+
+    def waiting_uops(self):
+        for port in range(PORTS):
+            if self.d0[port]:
+                yield self.d0[port]
+            if self.d1[port]:
+                yield self.d1[port]
+            yield from self.queue[port]
+
+    # Payload words
+
+    def take_word(self, uop):
+        self.words[uop.port] += 1
+        uop.has_word = True
+        if self.words[uop.port] > PAYLOAD_WORDS:
+            raise ModelError(f"port {uop.port} payload words overflow")
+
+    def give_word(self, uop):
+        if uop.has_word:
+            self.words[uop.port] -= 1
+            uop.has_word = False
+
+    # Marks and failed slots
+
+    def mark(self, trip, bit, kind, t):
+        if trip.loop is not None or not trip.source_mask() & bit:
+            return
+        if kind == "late" or t >= trip.issue + EARLY_DECISION:
+            trip.late_marked = True
+        else:
+            trip.early_marked = True
+            trip.early_slots |= bit
+        load = self.slot_owner[bits(bit)[0]]
+        if load is not None:
+            trip.markers.setdefault(load, t)
+        self.log(f"mark {trip.uop.name()} port {trip.port} ({kind} slot {bits(bit)[0]})")
+
+    def fail_slot(self, k, kind, t):
+        bit = 1 << k
+        self.slot_failed[k] = kind
+        self.log(f"slot {k} fails {kind}")
+
+        # Tags last woken through the slot
+        for tag in range(TAGS):
+            if self.table_ready[tag] and self.table_mask[tag] & bit:
+                self.table_ready[tag] = False
+                self.table_mask[tag] = 0
+
+        # Waiting sources drop their ready bits
+        for held in self.waiting_uops():
+            for j in range(2):
+                if held.ready[j] and held.masks[j] & bit:
+                    held.ready[j] = False
+                    held.masks[j] = 0
+
+        for trip in self.passes:
+            self.mark(trip, bit, kind, t)
+
+    # Parking
+
+    def oldest_parked_load(self, thread):
+        oldest = None
+        for entry in self.replay_queues[thread][LOAD_PORT]:
+            if entry.fill is None or entry.released or entry.uop.flushed:
+                continue
+            if oldest is None or younger(oldest.uop.rob, entry.uop.rob):
+                oldest = entry
+        return oldest
+
+    def must_park(self, trip):
+        if self.wd_state != "open" or self.marked_by_parked_load(trip):
+            return True
+        oldest = self.oldest_parked_load(trip.uop.thread)
+        return oldest is not None and younger(trip.uop.rob, oldest.uop.rob)
+
+    def marked_by_parked_load(self, trip):
+        """A pass marked through the slot of a load that has parked since.
+
+        Reading: the load may have parked in the cycle of the mark (an L2
+        miss or a late failure while its thread parks) or later in the
+        pass's life. The thread need not be parking any more.
+        """
+        return any(
+            load.parked_at is not None and load.parked_at >= marked
+            for load, marked in trip.markers.items()
+        )
+
+    def park(self, uop, port, t, fill=None):
+        self.give_word(uop)
+        if uop.slot is not None:
+            self.release_slot(uop, t)
+        uop.parked_at = t
+        queue = self.replay_queues[uop.thread][port]
+        entry = Parked(uop, self.epoch[uop.thread], t + PARK_TO_HEAD, fill)
+        if self.parks_released(uop, port, fill):
+            entry.released = True
+            self.queue_released[uop.thread][port] = True
+        queue.append(entry)
+        if len(queue) > REPLAY_QUEUE_DEPTH:
+            raise ModelError("replay queue overflow")
+        note = f" fill {fill:02x}" if fill is not None else ""
+        self.log(f"park {uop.name()} port {port}{note}")
+
+    def parks_released(self, uop, port, fill):
+        """Whether a uop parking now issues in turn without a new release.
+
+        A uop that parks into a released queue issues in turn, except while
+        the watchdog is tripped, when it waits for the watchdog's next
+        release. Reading: with the watchdog open, only a uop marked through
+        the slot of a parked load can park while its thread is not parking.
+        No fill would ever release it, so it is released at once.
+        """
+        if self.wd_state != "open":
+            return False
+        if self.queue_released[uop.thread][port]:
+            return True
+        return fill is None and self.oldest_parked_load(uop.thread) is None
+
+    def release_thread(self, thread):
+        for port in range(PORTS):
+            self.queue_released[thread][port] = bool(self.replay_queues[thread][port])
+            for entry in self.replay_queues[thread][port]:
+                entry.released = True
+        self.log(f"release thread {thread}")
+
+    def pop_head(self, thread, port, t):
+        queue = self.replay_queues[thread][port]
+        head = queue.pop(0)
+        self.head_free_at[thread][port] = t + 1
+        if not queue:
+            self.queue_released[thread][port] = False
+        return head
+
+    def release_all(self):
+        for thread in range(THREADS):
+            self.release_thread(thread)
+
+    # Passes
+
+    def start_pass(self, uop, port, t, masks, replay):
+        if port == LOAD_PORT and uop.slot is None:
+            self.take_slot(uop, t)
+        if not uop.has_word:
+            self.take_word(uop)
+        trip = Pass(uop, port, t, masks, replay)
+        self.passes.append(trip)
+
+        # A pass that takes a slot while a slot in its masks is failed
+        # is marked as if that slot failed now.
+        failed = trip.source_mask() & self.failed_mask()
+        for k in bits(failed):
+            self.mark(trip, 1 << k, self.slot_failed[k], t)
+
+        kind = "replay" if replay else "select"
+        note = f" slot {uop.slot}" if uop.slot is not None else ""
+        self.log(f"{kind} {uop.name()} port {port}{note}")
+        return trip
+
+    def claim(self, trip, t):
+        self.passes.remove(trip)
+        if self.must_park(trip):
+            self.park(trip.uop, trip.port, t)
+        else:
+            self.start_pass(trip.uop, trip.port, t, trip.masks, True)
+
+    def bus_drivers(self, t):
+        buses = []
+        for trip in self.passes:
+            uop = trip.uop
+            if not uop.dst_valid:
+                continue
+            if trip.port == LOAD_PORT:
+                if uop.wb_wake or trip.select != t - LOAD_BUS_DELAY:
+                    continue
+                mask = trip.source_mask() | 1 << uop.slot
+            elif trip.select == t - ALU_BUS_DELAY:
+                mask = trip.source_mask()
+            else:
+                continue
+            buses.append((trip, uop.dst, mask))
+        return buses
+
+    # Sources
+
+    def read_sources(self, uop):
+        for j in range(2):
+            if not uop.needs(j):
+                uop.ready[j], uop.masks[j] = True, 0
+            elif self.table_ready[uop.sources[j]]:
+                uop.ready[j] = True
+                uop.masks[j] = self.table_mask[uop.sources[j]]
+            else:
+                uop.ready[j], uop.masks[j] = False, 0
+
+    def head_sources(self, uop):
+        masks = [0, 0]
+        for j in range(2):
+            if not uop.needs(j):
+                continue
+            if not self.table_ready[uop.sources[j]]:
+                return None
+            masks[j] = self.table_mask[uop.sources[j]]
+        return masks
+
+    def wake(self, tag, mask):
+        for held in self.waiting_uops():
+            for j in range(2):
+                if held.needs(j) and held.sources[j] == tag:
+                    held.ready[j] = True
+                    held.masks[j] = mask
+        self.table_ready[tag] = True
+        self.table_mask[tag] = mask
+
+    # Flush
+
+    def flush(self, thread, rob, f, t):
+        def covered(uop):
+            return uop.thread == thread and younger(uop.rob, rob) and uop.moved < f
+
+        self.log(f"flush thread {thread} younger than {rob:02x}")
+        for port in range(PORTS):
+            for stage in (self.d0, self.d1):
+                if stage[port] and covered(stage[port]):
+                    stage[port] = None
+            kept = []
+            for uop in self.queue[port]:
+                if covered(uop):
+                    self.give_word(uop)
+                else:
+                    kept.append(uop)
+            self.queue[port] = kept
+
+        for trip in list(self.passes):
+            if covered(trip.uop):
+                self.passes.remove(trip)
+                self.give_word(trip.uop)
+                self.release_slot(trip.uop, t)
+                trip.uop.flushed = True
+
+        for port in range(PORTS):
+            for entry in self.replay_queues[thread][port]:
+                if covered(entry.uop):
+                    entry.uop.flushed = True
+
+        # Epoch advances only if the thread dispatched since its last flush
+        since = self.last_flush[thread]
+        if any((since is None or since <= c) and c < f for c in self.dispatch_cycles[thread]):
+            self.epoch[thread] = (self.epoch[thread] + 1) % EPOCHS
+        self.last_flush[thread] = f
+        self.dispatch_cycles[thread] = [c for c in self.dispatch_cycles[thread] if c >= f]
+
+    # Dispatch room
+
+    def lane_has_room(self, port):
+        """Room for the uop that could move on the lane in the next cycle.
+
+        The flop is loaded in this cycle without sight of disp_valid, so a
+        uop is assumed to move in this cycle whenever disp_ready is high.
+        Selects in later cycles are not counted.
+        """
+        pending = (self.d1[port] is not None) + self.disp_ready[port]
+        entries = len(self.queue[port]) + pending
+        words = self.words[port] + pending
+        return entries < QUEUE_ENTRIES and words < PAYLOAD_WORDS
+
+    def epoch_hold(self):
+        for thread in range(THREADS):
+            following = (self.epoch[thread] + 1) % EPOCHS
+            for port in range(PORTS):
+                for entry in self.replay_queues[thread][port]:
+                    if entry.stamp == following:
+                        return True
+        return False
+
+    # One clock cycle
+
+    def step(self, inputs):
+        """Run one clk cycle. Inputs are those of this cycle, outputs too."""
+        t = self.cycle
+        held = self.registered
+
+        if held.flush_valid:
+            self.flush(held.flush_thread, held.flush_rob, t - 1, t)
+        outputs = self.issue_outputs(t)
+
+        self.take_fills(held, t)
+        self.read_lane_sources()
+        self.recover_slots(t)
+        early_claims, late_claims, l2_parks = self.decide(held, t)
+        taken = self.resolve_claims(early_claims, late_claims, l2_parks, t)
+        self.drive_buses(held, t)
+        release_write = self.issue_heads(taken, t)
+        any_candidate = self.select(taken, t)
+        self.advance_lanes(inputs, t)
+
+        self.watchdog(outputs, any_candidate, t)
+        self.update_disp_ready(release_write)
+        self.registered = inputs
+        self.cycle += 1
+        return outputs
+
+    def issue_outputs(self, t):
+        iss_valid = [False] * PORTS
+        iss_uop = [0] * PORTS
+        iss_replay = [False] * PORTS
+        for trip in self.passes:
+            if trip.issue == t:
+                iss_valid[trip.port] = True
+                iss_uop[trip.port] = trip.uop.payload
+                iss_replay[trip.port] = trip.replay
+        return Outputs(list(self.disp_ready), iss_valid, iss_uop, iss_replay)
+
+    def take_fills(self, held, t):
+        if held.fill_valid:
+            self.fills.append((t - 1, held.fill_tag))
+        for cycle, tag in self.fills:
+            if cycle + FILL_TO_RELEASE != t:
+                continue
+            for thread in range(THREADS):
+                oldest = self.oldest_parked_load(thread)
+                if oldest is not None and oldest.fill == tag:
+                    self.release_thread(thread)
+        self.fills = [(c, tag) for c, tag in self.fills if c >= t - FILL_WINDOW - FILL_TO_RELEASE]
+
+        if self.wd_release_at == t:
+            self.release_all()
+            self.wd_release_at = None
+
+    def read_lane_sources(self):
+        # Allocation clears come first, so that a consumer moved with its
+        # producer in one cycle sees the tag not ready.
+        for uop in self.d0:
+            if uop and uop.dst_valid:
+                self.table_ready[uop.dst] = False
+                self.table_mask[uop.dst] = 0
+        for uop in self.d0:
+            if uop:
+                self.read_sources(uop)
+
+    def recover_slots(self, t):
+        for trip, tag, mask in self.bus_drivers(t):
+            k = trip.uop.slot
+            if trip.port == LOAD_PORT and self.slot_failed[k]:
+                self.slot_failed[k] = None
+                self.log(f"slot {k} recovers")
+
+    def apply_verdicts(self, held, t):
+        for trip in self.passes:
+            if trip.port < LOAD_PORT:
+                continue
+            if trip.issue + EARLY_DECISION == t:
+                if trip.port == LOAD_PORT:
+                    trip.early_fail = held.chk_ld_early
+                else:
+                    trip.early_fail = held.chk_sta_early
+            if trip.issue + LATE_DECISION == t and trip.loop is None:
+                if trip.port == LOAD_PORT:
+                    trip.l2miss = held.chk_ld_l2miss
+                    trip.late_fail = held.chk_ld_late or held.chk_ld_l2miss
+                    trip.fill = held.chk_ld_fill
+                else:
+                    trip.late_fail = held.chk_sta_late
+
+    def decide(self, held, t):
+        self.apply_verdicts(held, t)
+        deferred = self.deferred_mask()
+        early_claims = [None] * PORTS
+        late_claims = [None] * PORTS
+        l2_parks = []
+
+        # Early decisions see marks of earlier cycles only
+        failing = []
+        for trip in self.passes:
+            if trip.issue + EARLY_DECISION != t or trip.loop is not None:
+                continue
+            if trip.late_marked or trip.early_slots & deferred:
+                trip.loop = "late"
+            elif trip.early_fail or trip.early_marked:
+                trip.loop = "early"
+                early_claims[trip.port] = trip
+            else:
+                continue
+            if trip.port == LOAD_PORT:
+                failing.append((trip.uop.slot, trip.loop))
+
+        # A load that fails for any reason fails its slot. A mark in a
+        # load's late decision cycle fails that load too, so repeat.
+        settled = set()
+        while True:
+            for trip in self.passes:
+                if (
+                    trip.port == LOAD_PORT
+                    and trip.issue + LATE_DECISION == t
+                    and trip.loop is None
+                    and trip not in settled
+                    and (trip.late_fail or trip.late_marked)
+                ):
+                    settled.add(trip)
+                    failing.append((trip.uop.slot, "late"))
+            if not failing:
+                break
+            for k, kind in failing:
+                self.fail_slot(k, kind, t)
+            failing = []
+
+        # Late decisions
+        for trip in list(self.passes):
+            if trip.issue + LATE_DECISION != t:
+                continue
+            if trip.loop == "late":
+                late_claims[trip.port] = trip
+            elif trip.loop is None:
+                if trip.l2miss and not self.fill_seen(trip.fill, t):
+                    l2_parks.append(trip)
+                    late_claims[trip.port] = trip
+                elif trip.late_fail or trip.late_marked:
+                    trip.loop = "late"
+                    late_claims[trip.port] = trip
+                else:
+                    self.passes.remove(trip)
+                    self.give_word(trip.uop)
+                    self.release_slot(trip.uop, t)
+        return early_claims, late_claims, l2_parks
+
+    def resolve_claims(self, early_claims, late_claims, l2_parks, t):
+        # L2 misses park first, so that replays in this cycle see them
+        taken = [False] * PORTS
+        for trip in l2_parks:
+            self.passes.remove(trip)
+            self.park(trip.uop, trip.port, t, fill=trip.fill)
+            taken[trip.port] = True
+
+        # The late loop wins over the early loop. The load port goes first,
+        # so that a load parking now also parks the uops it marked.
+        for port in (LOAD_PORT, 0, 1, 3):
+            late, early = late_claims[port], early_claims[port]
+            if late and not taken[port]:
+                self.claim(late, t)
+                taken[port] = True
+            if not early:
+                continue
+            if not taken[port]:
+                self.claim(early, t)
+                taken[port] = True
+                continue
+            early.loop = "late"
+            lost = early.early_slots
+            if early.uop.slot is not None:
+                lost |= 1 << early.uop.slot
+            for k in bits(lost):
+                self.slot_deferred[k] = True
+            self.log(f"early replay of {early.uop.name()} deferred, slots {bits(lost)}")
+        return taken
+
+    def drive_buses(self, held, t):
+        # A marked pass will replay, so its broadcast wakes nothing, as
+        # a broadcast with a failed slot's bit does.
+        failed = self.failed_mask()
+        for trip, tag, mask in self.bus_drivers(t):
+            if not mask & failed and not trip.early_marked and not trip.late_marked:
+                self.wake(tag, mask)
+        for j in range(2):
+            if held.ldwb_valid[j]:
+                self.wake(held.ldwb_tag[j], 0)
+
+    def issue_heads(self, taken, t):
+        release_write = [False] * PORTS
+        for port in range(PORTS):
+            ready_threads = []
+            for thread in range(THREADS):
+                queue = self.replay_queues[thread][port]
+                if not queue or t < self.head_free_at[thread][port] or t < queue[0].ready_from:
+                    continue
+                head = queue[0]
+                if head.uop.flushed:
+                    self.pop_head(thread, port, t)
+                    self.log(f"drop flushed {head.uop.name()} port {port}")
+                    continue
+                if taken[port] or not head.released or self.head_sources(head.uop) is None:
+                    continue
+                if port == LOAD_PORT and self.free_slot_index(t) is None:
+                    continue
+                ready_threads.append(thread)
+            if not ready_threads:
+                continue
+
+            thread = ready_threads[0]
+            if len(ready_threads) == 2:
+                thread = self.head_turn[port]
+            self.head_turn[port] = 1 - thread
+            head = self.pop_head(thread, port, t)
+            self.start_pass(head.uop, port, t, self.head_sources(head.uop), True)
+            taken[port] = True
+            release_write[port] = True
+        return release_write
+
+    def select(self, taken, t):
+        any_candidate = False
+        for port in range(PORTS):
+            candidates = [u for u in self.queue[port] if u.entered < t and all(u.ready)]
+            any_candidate = any_candidate or bool(candidates)
+            if taken[port] or not candidates:
+                continue
+            if port == LOAD_PORT and self.free_slot_index(t) is None:
+                continue
+            uop = min(candidates, key=lambda u: u.entered)
+            self.queue[port].remove(uop)
+            self.start_pass(uop, port, t, uop.masks, False)
+        return any_candidate
+
+    def advance_lanes(self, inputs, t):
+        for port in range(PORTS):
+            if self.d1[port]:
+                uop = self.d1[port]
+                uop.entered = t
+                self.queue[port].append(uop)
+                self.take_word(uop)
+                if len(self.queue[port]) > QUEUE_ENTRIES:
+                    raise ModelError(f"issue queue {port} overflow")
+            self.d1[port] = self.d0[port]
+            self.d0[port] = None
+            if inputs.disp_valid[port] and self.disp_ready[port]:
+                uop = Uop(inputs.disp_uop[port], port, t)
+                self.d0[port] = uop
+                self.dispatch_cycles[uop.thread].append(t)
+                self.log(f"dispatch {uop.name()} lane {port}")
+
+    def update_disp_ready(self, release_write):
+        """disp_ready for the next cycle.
+
+        A released uop that takes its slot in S writes its payload word in
+        S+3, which is the D1 write of a uop that would move in S+1, so the
+        lane is closed in S+1 only.
+        """
+        closed = self.wd_state != "open" or self.epoch_hold()
+        self.disp_ready = [
+            not closed and not release_write[port] and self.lane_has_room(port)
+            for port in range(PORTS)
+        ]
+
+    def fill_seen(self, tag, t):
+        verdict = t - 1
+        return any(verdict - FILL_WINDOW < c <= verdict and fill == tag for c, fill in self.fills)
+
+    def watchdog(self, outputs, any_candidate, t):
+        if not self.wd_enable:
+            self.wd_count = 0
+            return
+        if self.wd_state == "open":
+            issued = [p for p in range(PORTS) if outputs.iss_valid[p]]
+            if not issued or not all(outputs.iss_replay[p] for p in issued):
+                self.wd_count = 0
+                return
+            self.wd_count += 1
+            if self.wd_count >= self.wd_limit:
+                self.wd_state = "tripped"
+                self.log("watchdog trips")
+            return
+
+        if not any_candidate and not self.passes and self.wd_release_at is None:
+            unreleased = any(
+                not entry.released
+                for thread in self.replay_queues
+                for queue in thread
+                for entry in queue
+            )
+            if self.wd_state == "tripped" or unreleased:
+                self.wd_release_at = t + WATCHDOG_NOTICE
+                self.wd_state = "draining"
+                return
+        empty = all(not queue for thread in self.replay_queues for queue in thread)
+        if self.wd_state == "draining" and empty and self.wd_release_at is None:
+            self.wd_state = "open"
+            self.wd_count = 0
+            self.wd_trips += 1
+            self.log("watchdog opens dispatch")
+
+
+# Directed cases
+
+def uop_word(thread, rob, dst, src1, src2, flags):
+    word = thread & 1
+    word |= (rob & 0xFF) << 1
+    word |= (dst & 0xFF) << 9
+    word |= (src1 & 0xFF) << 17
+    word |= (src2 & 0xFF) << 25
+    word |= (rob & 0xFF) << 33
+    word |= (flags & 0xFFF) << 92
+    return word
+
+
+class CaseError(Exception):
+    pass
+
+
+@dataclass
+class Case:
+    offers: list = field(default_factory=lambda: [[] for _ in range(PORTS)])
+    verdicts: dict = field(default_factory=dict)
+    flushes: dict = field(default_factory=dict)
+    fills: dict = field(default_factory=dict)
+    ldwb: dict = field(default_factory=dict)
+    end: int = None
+
+
+def parse_case(text, name="case"):
+    case = Case()
+    for number, raw in enumerate(text.splitlines(), 1):
+        line = raw.split("#", 1)[0].split()
+        if not line:
+            continue
+        where = f"{name}:{number}"
+        try:
+            keyword, args = line[0], line[1:]
+            if keyword == "disp" and len(args) == 8:
+                cycle, lane, thread = int(args[0]), int(args[1]), int(args[2])
+                rob, dst, src1, src2, flags = (int(a, 16) for a in args[3:])
+                if not 0 <= lane < PORTS or thread not in (0, 1):
+                    raise CaseError(f"{where}: bad lane or thread")
+                word = uop_word(thread, rob, dst, src1, src2, flags)
+                case.offers[lane].append((cycle, word))
+            elif keyword == "verdict" and len(args) in (4, 5):
+                thread, rob, count = int(args[0]), int(args[1], 16), int(args[2])
+                kind = args[3]
+                if kind not in ("early", "late", "l2miss"):
+                    raise CaseError(f"{where}: unknown verdict {kind}")
+                if (kind == "l2miss") != (len(args) == 5):
+                    raise CaseError(f"{where}: a fill tag goes with l2miss only")
+                fill = int(args[4], 16) if len(args) == 5 else 0
+                key = (thread, rob, count)
+                if key in case.verdicts:
+                    raise CaseError(f"{where}: second verdict for one pass")
+                case.verdicts[key] = (kind, fill)
+            elif keyword == "flush" and len(args) == 3:
+                cycle = int(args[0])
+                if cycle in case.flushes:
+                    raise CaseError(f"{where}: two flushes in one cycle")
+                case.flushes[cycle] = (int(args[1]), int(args[2], 16))
+            elif keyword == "fill" and len(args) == 2:
+                cycle = int(args[0])
+                if cycle in case.fills:
+                    raise CaseError(f"{where}: two fills in one cycle")
+                case.fills[cycle] = int(args[1], 16)
+            elif keyword == "ldwb" and len(args) == 3:
+                key = (int(args[0]), int(args[1]))
+                if key in case.ldwb or key[1] not in (0, 1):
+                    raise CaseError(f"{where}: bad ldwb line")
+                case.ldwb[key] = int(args[2], 16)
+            elif keyword == "end" and len(args) == 1:
+                case.end = int(args[0])
+            else:
+                raise CaseError(f"{where}: cannot read '{raw.strip()}'")
+        except ValueError:
+            raise CaseError(f"{where}: cannot read '{raw.strip()}'") from None
+    if case.end is None:
+        raise CaseError(f"{name}: no end line")
+    return case
+
+
+def run_case(case, trace=None, model=None):
+    if model is None:
+        model = Rosebud(trace=trace)
+    offers = [list(lane) for lane in case.offers]
+    passes = {}
+    unused = dict(case.verdicts)
+    checks = {}
+    issues = []
+
+    for t in range(case.end + 1):
+        inputs = Inputs()
+        for lane in range(PORTS):
+            if offers[lane] and offers[lane][0][0] <= t:
+                inputs.disp_valid[lane] = True
+                inputs.disp_uop[lane] = offers[lane][0][1]
+        if t in case.flushes:
+            inputs.flush_valid = True
+            inputs.flush_thread, inputs.flush_rob = case.flushes[t]
+        if t in case.fills:
+            inputs.fill_valid = True
+            inputs.fill_tag = case.fills[t]
+        for j in range(2):
+            if (t, j) in case.ldwb:
+                inputs.ldwb_valid[j] = True
+                inputs.ldwb_tag[j] = case.ldwb[(t, j)]
+        for name, value in checks.pop(t, {}).items():
+            setattr(inputs, name, value)
+
+        outputs = model.step(inputs)
+
+        for lane in range(PORTS):
+            if inputs.disp_valid[lane] and outputs.disp_ready[lane]:
+                word = offers[lane].pop(0)[1]
+                passes[(word & 1, (word >> 1) & 0xFF)] = 0
+
+        for port in range(PORTS):
+            if not outputs.iss_valid[port]:
+                continue
+            word = outputs.iss_uop[port]
+            key = (word & 1, (word >> 1) & 0xFF)
+            passes[key] = passes.get(key, 0) + 1
+            issues.append((t, port, key[0], key[1], int(outputs.iss_replay[port])))
+            verdict = unused.pop((key[0], key[1], passes[key]), None)
+            if verdict is None:
+                continue
+            kind, fill = verdict
+            if port < LOAD_PORT or (kind == "l2miss" and port != LOAD_PORT):
+                raise CaseError(f"verdict {kind} for a uop on port {port}")
+            prefix = "chk_ld_" if port == LOAD_PORT else "chk_sta_"
+            if kind == "early":
+                checks.setdefault(t + 3, {})[prefix + "early"] = True
+            elif kind == "late":
+                checks.setdefault(t + 8, {})[prefix + "late"] = True
+            else:
+                slot = checks.setdefault(t + 8, {})
+                slot["chk_ld_l2miss"] = True
+                slot["chk_ld_fill"] = fill
+
+    if unused:
+        missing = ", ".join(f"t{k[0]}:{k[1]:02x} pass {k[2]}" for k in sorted(unused))
+        raise CaseError(f"verdicts for passes that never issued: {missing}")
+    return issues
+
+
+def expect_text(case_name, issues):
+    lines = [f"# Generated by model/rosebud.py from {case_name}.case. Do not edit."]
+    for cycle, port, thread, rob, replay in issues:
+        lines.append(f"{cycle} {port} {thread} {rob:02x} {replay}")
+    return "\n".join(lines) + "\n"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Run directed cases on the reference model.")
+    parser.add_argument("cases", nargs="+", type=Path, help="NAME.case files")
+    parser.add_argument("--out-dir", type=Path, help="write NAME.expect here instead of beside the case")
+    parser.add_argument("--trace", action="store_true", help="print the model's events")
+    args = parser.parse_args(argv)
+
+    status = 0
+    for path in args.cases:
+        name = path.stem
+        trace = [] if args.trace else None
+        try:
+            issues = run_case(parse_case(path.read_text(), path.name), trace)
+        except (CaseError, ModelError) as error:
+            print(f"{path}: {error}", file=sys.stderr)
+            status = 1
+            continue
+        finally:
+            if trace:
+                print("\n".join(trace))
+        target = (args.out_dir or path.parent) / f"{name}.expect"
+        target.parent.mkdir(parents=True, exist_ok=True)
+        target.write_text(expect_text(name, issues))
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())

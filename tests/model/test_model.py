@@ -1,0 +1,235 @@
+#!/usr/bin/env python3
+"""Checks of the reference model and of the committed directed cases."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import rosebud  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+
+def case_names(folder):
+    return [line.strip() for line in (folder / "index.txt").read_text().splitlines() if line.strip()]
+
+
+def expect_differences(folder, name):
+    path = folder / f"{name}.case"
+    issues = rosebud.run_case(rosebud.parse_case(path.read_text(), path.name))
+    wanted = rosebud.expect_text(name, issues).splitlines()
+    found = (folder / f"{name}.expect").read_text().splitlines()
+    problems = []
+    for number, (new, old) in enumerate(zip(wanted, found), 1):
+        if new != old:
+            problems.append(f"{name}.expect line {number}: '{old}', model gives '{new}'")
+    if len(wanted) != len(found):
+        problems.append(f"{name}.expect has {len(found)} lines, model gives {len(wanted)}")
+    return problems
+
+
+def independent_uops(cycles):
+    lines = []
+    rob = 1
+    for cycle in range(cycles):
+        for lane in range(4):
+            dst = 0x10 + rob % 0x80 if lane != 3 else 0
+            flags = "10" if lane != 3 else "00"
+            lines.append(f"disp {cycle} {lane} 0 {rob % 128:02x} {dst:02x} 00 00 {flags}")
+            rob += 1
+    return lines
+
+
+# Committed cases
+
+def test_expect_files_match_model(folder=CASES):
+    problems = []
+    for name in case_names(folder):
+        problems += expect_differences(folder, name)
+    assert not problems, "\n".join(problems)
+
+
+def test_index_lists_every_case(folder=CASES):
+    listed = set(case_names(folder))
+    cases = {path.stem for path in folder.glob("*.case")}
+    expects = {path.stem for path in folder.glob("*.expect")}
+    assert listed == cases, f"index and .case files differ: {sorted(listed ^ cases)}"
+    assert cases == expects, f".case and .expect files differ: {sorted(cases ^ expects)}"
+
+
+def test_expect_files_say_generated(folder=CASES):
+    for name in case_names(folder):
+        first = (folder / f"{name}.expect").read_text().splitlines()[0]
+        assert first.startswith("#") and "model/rosebud.py" in first and f"{name}.case" in first, name
+
+
+def test_altered_expect_is_caught(tmp=ROOT / "build" / "model" / "altered"):
+    tmp.mkdir(parents=True, exist_ok=True)
+    source = CASES / "early_replay.case"
+    (tmp / "early_replay.case").write_text(source.read_text())
+    lines = (CASES / "early_replay.expect").read_text().splitlines()
+    lines[3] = lines[3].replace("11 1 0 03", "12 1 0 03")
+    (tmp / "early_replay.expect").write_text("\n".join(lines) + "\n")
+    assert expect_differences(tmp, "early_replay")
+
+
+# Dispatch
+
+def test_four_uops_every_cycle():
+    model = rosebud.Rosebud()
+    case = rosebud.parse_case("\n".join(independent_uops(40) + ["end 50"]))
+    issues = rosebud.run_case(case, model=model)
+    assert len(issues) == 160
+    assert all(cycle == 6 + index // 4 for index, (cycle, *_rest) in enumerate(issues))
+
+
+def test_queue_holds_sixteen():
+    text = (CASES / "ldwb_queue_full.case").read_text()
+    model = rosebud.Rosebud()
+    case = rosebud.parse_case(text)
+    case.end = 30
+    rosebud.run_case(case, model=model)
+    assert len(model.queue[0]) == 16
+    assert not model.disp_ready[0]
+
+
+# Watchdog
+
+def watchdog_case():
+    lines = []
+    for rob in range(1, 8):
+        lines.append(f"disp 0 2 0 {rob:02x} {0x20 + rob:02x} 00 00 10")
+        lines += [f"verdict 0 {rob:02x} {count} early" for count in (1, 2, 3)]
+    lines += ["disp 25 0 0 10 40 00 00 10", "end 60"]
+    return rosebud.parse_case("\n".join(lines))
+
+
+def test_watchdog_parks_and_reopens():
+    model = rosebud.Rosebud(wd_limit=8)
+    issues = rosebud.run_case(watchdog_case(), model=model)
+    assert model.wd_trips == 1 and model.wd_state == "open"
+    assert not any(cycle in range(24, 31) for cycle, *_rest in issues)
+    late_uop = [cycle for cycle, port, thread, rob, replay in issues if rob == 0x10]
+    assert late_uop == [41]
+
+
+def test_watchdog_disabled():
+    model = rosebud.Rosebud(wd_limit=8, wd_enable=False)
+    issues = rosebud.run_case(watchdog_case(), model=model)
+    assert model.wd_trips == 0
+    assert [cycle for cycle, port, thread, rob, replay in issues if rob == 0x10] == [31]
+
+
+# Replay order
+
+def random_chain(seed):
+    """Uops of both threads reading recent results, with one failed check.
+
+    The failed check can be an L2 miss, so a chain can park behind its load
+    and be released before all of it has parked.
+    """
+    rng = random.Random(seed)
+    lines, producers, uops, checked = [], {0: [], 1: []}, {}, []
+    rob, tag, cycle = [1, 1], 0x10, 0
+    for _ in range(rng.randint(10, 40)):
+        thread = rng.randint(0, 1)
+        port = rng.choice([0, 0, 1, 1, 2, 2, 3])
+        cycle += rng.choice([0, 0, 1, 1, 2])
+        sources, flags = [], 0
+        for j in range(2):
+            if producers[thread] and rng.random() < 0.7:
+                sources.append(rng.choice(producers[thread][-6:]))
+                flags |= 1 << 2 * j
+            else:
+                sources.append(0)
+        dst = 0
+        if port != 3:
+            dst, tag = tag, tag + 1
+            flags |= 0x10
+            producers[thread].append(dst)
+        key = (thread, rob[thread])
+        lines.append(f"disp {cycle} {port} {thread} {key[1]:02x} {dst:02x} {sources[0]:02x} {sources[1]:02x} {flags:02x}")
+        uops[key] = (port, dst, [tag for j, tag in enumerate(sources) if flags >> 2 * j & 1])
+        if port >= 2:
+            checked.append((key, port))
+        rob[thread] += 1
+    if checked:
+        (thread, number), port = rng.choice(checked)
+        kinds = ["early", "late"] + (["l2miss"] * 2 if port == rosebud.LOAD_PORT else [])
+        kind = rng.choice(kinds)
+        if kind == "l2miss":
+            # The fill can come before the verdict, just after the park or
+            # much later, and a last one makes sure the load is released.
+            lines.append(f"verdict {thread} {number:02x} 1 l2miss 07")
+            lines.append(f"fill {rng.randint(cycle, cycle + 40)} 07")
+            lines.append("fill 250 07")
+        else:
+            lines.append(f"verdict {thread} {number:02x} 1 {kind}")
+    lines.append("end 300")
+    return "\n".join(lines), uops
+
+
+def test_consumers_follow_producers(seeds=range(200)):
+    for seed in seeds:
+        text, uops = random_chain(seed)
+        last = {}
+        for cycle, port, thread, rob, replay in rosebud.run_case(rosebud.parse_case(text)):
+            last[(thread, rob)] = cycle
+        writer = {dst: key for key, (port, dst, sources) in uops.items() if dst}
+        for key, (port, dst, sources) in uops.items():
+            assert key in last, f"seed {seed}: {key} never issued"
+            for tag in sources:
+                producer = writer[tag]
+                latency = 4 if uops[producer][0] == rosebud.LOAD_PORT else 1
+                assert last[key] >= last[producer] + latency, f"seed {seed}: {key} before {producer}"
+
+
+# Case reader
+
+def test_bad_case_lines_fail():
+    for text in ("disp 0 4 0 01 10 00 00 10\nend 5", "wait 3\nend 5", "disp 0 0 0 01\nend 5", "disp 0 0 0 01 10 00 00 10"):
+        try:
+            rosebud.parse_case(text)
+        except rosebud.CaseError:
+            continue
+        raise AssertionError(f"accepted: {text!r}")
+
+
+def test_verdict_on_alu_port_fails():
+    case = rosebud.parse_case("disp 0 0 0 01 10 00 00 10\nverdict 0 01 1 early\nend 10")
+    try:
+        rosebud.run_case(case)
+    except rosebud.CaseError:
+        return
+    raise AssertionError("verdict for an ALU uop accepted")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", type=Path, default=CASES, help="folder of cases to check")
+    args = parser.parse_args()
+
+    tests = [(name, item) for name, item in globals().items() if name.startswith("test_")]
+    passed = failed = 0
+    for name, test in tests:
+        try:
+            if "folder" in test.__code__.co_varnames[: test.__code__.co_argcount]:
+                test(folder=args.cases)
+            else:
+                test()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
+        else:
+            passed += 1
+            print(f"ok   {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
