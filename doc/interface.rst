@@ -306,7 +306,7 @@ reference model (``model/rosebud.py``) follows them, and the directed cases in
 ``tests/cases/`` show most of them.
 
 Queue size
-  Each issue queue holds N = 16 entries and each port 32 payload words.
+  Each issue queue holds N = 12 entries and each port 32 payload words.
 
 Dispatch room
   ``disp_ready[i]`` in cycle c+1 is computed in c. It is high when the entries
@@ -326,11 +326,12 @@ Release write
   ``disp_ready[i]`` is low in S+1.
 
 Ready table
-  A uop that moves in c with ``dst_valid`` clears its tag in the table in c+1,
-  before the D0 reads of c+1, so a consumer that moves in the same cycle on
-  another lane sees the tag not ready. A failing slot clears the tags last woken
-  through it, and they stay not ready after the slot recovers until a new
-  broadcast sets them. Every tag reads not ready after reset.
+  A uop that moves in c with ``dst_valid`` clears its tag in the table and voids
+  the tag's history records in c+1, before the D0 reads of c+1, so a consumer
+  that moves in the same cycle on another lane sees the tag not ready. A failing
+  slot clears the tags last woken through it, and they stay not ready after the
+  slot recovers until a new broadcast sets them. Every tag reads not ready after
+  reset.
 
 Marks
   A slot that fails in decision cycle m counts as failed in m itself. The select
@@ -345,10 +346,13 @@ Passes started on a failed slot
   A marked pass's broadcast wakes nothing.
 
 Load failures
-  A load fails its own slot in every decision cycle in which it is sent to replay
-  or park, for any reason (its own verdict, an early mark or a late mark). The
-  failure is early when the load replays early, and late otherwise. A mark that
-  reaches a load in its late decision cycle fails that load in the same cycle.
+  A load fails its own slot whenever it is sent to replay or park, for any
+  reason (its own verdict, an early mark or a late mark). When its own verdict
+  sends it, the slot fails in the decision cycle. When a mark sends it, the slot
+  fails in the cycle after the decision, so that marks never cascade through
+  several loads within one cycle. A mark that reaches a load in its late decision
+  cycle still sends that load to replay. The failure is early when the load
+  replays early, and late otherwise.
 
 Deferral
   "Through slot k" means every slot that marked the uop early, and the uop's own
@@ -370,14 +374,17 @@ Oldest parked load
   The oldest parked load of a thread is its oldest load that parked on an L2 miss
   and is neither released nor flushed. A park decided in cycle S already counts
   for the other replay decisions in S. Loads that park only because of the
-  parking rule or the watchdog do not count. When none is left, the thread
-  stops parking.
+  parking rule or the watchdog do not count. A flush that removes the oldest
+  parked load also removes every younger parked uop of its thread, so the
+  thread then stops parking and its queues are released (the words left are
+  dropped at the head as flushed, or issue when ready).
 
 Release
-  A fill in cycle f releases in f+1. A uop parked by a decision in S can be a
-  head and take a slot from S+4 on. A head that leaves in S (slot taken, or
-  dropped as flushed) is followed by the next word from S+1, so each queue issues
-  at most one uop a cycle. On each port, when both threads' heads are ready, the
+  A fill in cycle f releases in f+1, and a head that is already loaded can take
+  a slot in f+1. A uop parked by a decision in S can be a head and take a slot
+  from S+5 on. A head that leaves in S (slot taken, or dropped as flushed) is
+  followed by the next word from S+4, so each queue issues at most one uop every
+  four cycles. On each port, when both threads' heads are ready, the
   thread that did not take that port's last head slot goes first, and thread 0
   goes first after reset. While the watchdog is open, a uop that parks when its
   thread is not parking is released at once, and its queue counts as released

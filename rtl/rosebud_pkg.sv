@@ -1,0 +1,106 @@
+// Shared sizes, types and helpers of the scheduler core
+
+package rosebud_pkg;
+
+  // Issue queue entries per port, legal from 12 to 20 with 32 payload words
+  localparam int QUEUE_ENTRIES = 16;
+
+  localparam int PORTS = 4;
+  localparam int THREADS = 2;
+  localparam int BUSES = 6;
+  localparam int SLOTS = 16;
+  localparam int WORDS = 32;
+  localparam int HISTORY_DEPTH = 9;
+  localparam int FILL_WINDOW = 16;
+  localparam int REPLAY_DEPTH = 64;
+  localparam int EARLY_STAGE = 4;
+  localparam int LATE_STAGE = 9;
+  localparam int LOAD_PORT = 2;
+  localparam int STORE_PORT = 3;
+
+  // Uop bit fields
+  localparam int UOP_WIDTH = 104;
+  localparam int PAYLOAD_WIDTH = 92;
+  localparam int UOP_THREAD = 0;
+  localparam int UOP_ROB = 1;
+  localparam int UOP_DST = 9;
+  localparam int UOP_SRC1 = 17;
+  localparam int UOP_SRC2 = 25;
+  localparam int UOP_SRC1_VALID = 92;
+  localparam int UOP_SRC1_READY = 93;
+  localparam int UOP_SRC2_VALID = 94;
+  localparam int UOP_SRC2_READY = 95;
+  localparam int UOP_DST_VALID = 96;
+  localparam int UOP_WB_WAKE = 97;
+
+  // Replay word fields above the payload
+  localparam int PARK_SRC1_WAIT = 92;
+  localparam int PARK_SRC2_WAIT = 93;
+  localparam int PARK_DST_VALID = 94;
+  localparam int PARK_WB_WAKE = 95;
+  localparam int PARK_EPOCH = 96;
+
+  typedef logic [7:0] tag_t;
+  typedef logic [7:0] rob_t;
+  typedef logic [SLOTS-1:0] mask_t;
+
+  typedef enum logic [1:0] {
+    PASS_FIRST = 2'd0,
+    PASS_EARLY = 2'd1,
+    PASS_LATE = 2'd2,
+    PASS_RELEASED = 2'd3
+  } pass_kind_t;
+
+  typedef struct packed {
+    logic  valid;
+    tag_t  tag;
+    mask_t mask;
+  } bus_t;
+
+  typedef struct packed {
+    logic valid;
+    logic thread;
+    rob_t rob;
+  } flush_t;
+
+  // What travels with a uop from its select to the end of its shadow
+  typedef struct packed {
+    logic       thread;
+    rob_t       rob;
+    tag_t       dst;
+    logic       dst_valid;
+    logic       wb_wake;
+    logic       src1_wait;
+    logic       src2_wait;
+    logic [1:0] epoch;
+    logic [4:0] word;
+    logic [3:0] slot;
+    mask_t      mask;
+  } uop_info_t;
+
+  // Uop a is younger than uop b of the same thread
+  function automatic logic younger(input rob_t a, input rob_t b);
+    logic [7:0] distance;
+    distance = a - b;
+    return (distance != 8'd0) && !distance[7];
+  endfunction
+
+  function automatic logic flush_kills(input flush_t flush, input logic thread, input rob_t rob);
+    return flush.valid && (flush.thread == thread) && younger(rob, flush.rob);
+  endfunction
+
+  function automatic logic [WORDS-1:0] word_bit(input logic enable, input logic [4:0] word);
+    logic [WORDS-1:0] bits;
+    bits = '0;
+    bits[word] = enable;
+    return bits;
+  endfunction
+
+  function automatic mask_t slot_bit(input logic enable, input logic [3:0] slot);
+    mask_t bits;
+    bits = '0;
+    bits[slot] = enable;
+    return bits;
+  endfunction
+
+endpackage
