@@ -22,15 +22,14 @@ module fakeregfile_32x46 (
   end
 
   // Read, holding the last word while ren_in is low
+  // A read of the word written at the same edge returns X, since the macro
+  // defines no result for it. The compare assumes rclk and wclk are one clock.
   always_ff @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in && wen_in && raddr_in == waddr_in) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
       rdata_out <= words[raddr_in];
     end
-
-    // The write port is sampled at the read edge, so this check is only exact
-    // while rclk and wclk are one clock, as in every wrapper of this design.
-    assert (!(ren_in && wen_in && raddr_in == waddr_in))
-      else $error("word %0d of fakeregfile_32x46 read and written at the same edge", raddr_in);
   end
 
 endmodule
