@@ -171,9 +171,11 @@ Findings of the reference model
 -------------------------------
 
 Random stimulus on the reference model, before the replay RTL was judged, found
-further faults. B1 and B2 below were fixed in the specification. DR-13 to DR-15
-stay open: they are weaknesses of the replay architecture itself, and no fix has
-been chosen yet.
+further faults, and the two Murphi models (``model/murphi/``) found the same
+classes with the smallest failing sequences. B1 and B2 were fixed in the
+specification first. The fixes of DR-13 to DR-16 come from the Murphi models,
+which pass with them and fail without them. They are now in the specification,
+and the reference model and the RTL still have to follow.
 
 .. list-table::
    :header-rows: 1
@@ -212,24 +214,37 @@ been chosen yet.
        back at its fixed distance between C's two passes and uses C's marked
        result (33 of 3,000 random seeds).
      - breaks function
-     - open: the deferral rule covers only an early replay that loses its slot.
-     - ``tests/cases/open_b3_repeated_failure.case`` (its expected trace shows
-       the specified, faulty order)
-     - open
+     - A mark that reaches a pass already set to replay marks its next pass
+       too, which then replays through the late loop.
+     - ``tests/cases/open_b3_repeated_failure.case``,
+       ``tests/cases/murphi_second_failure.case``, ``pipeline.m``
+     - fixed in the specification, model and RTL open
    * - DR-14
      - A uop parks ahead of its own older producer in the same replay queue, or
        two queues of a thread wait on each other. The heads wait for good, and
        the watchdog can't help because its count needs issues (7 of 3,000
        random seeds with L2 misses, 23 of 600 with a watchdog limit of 3).
      - breaks function
-     - open
-     - model stress seeds (not in a case yet)
-     - open
+     - A head whose sources are not ready, while its queue holds further
+       released words, is written back at the tail of its queue.
+     - ``tests/cases/murphi_head_of_line.case``, ``messages.m``
+     - fixed in the specification, model and RTL open
    * - DR-15
      - Two uops of one chain are marked by one failure. The older parks because
        its thread is parking, the thread is released, and the younger replays
        late past it (1 of 3,000 random seeds).
      - breaks function
-     - open
-     - model stress seeds (not in a case yet)
-     - open
+     - A thread keeps parking until its four queues and head entries are empty
+       and no uop of it is on its way to park.
+     - ``tests/cases/murphi_release_chain.case``, ``pipeline.m``
+     - fixed in the specification, model and RTL open
+   * - DR-16
+     - Load L is dispatched, a flush that removes nothing advances the epoch, L
+       parks, and a second flush that covers L joins the same epoch because
+       nothing was dispatched in between. L's word is not dropped and L issues
+       after the flush.
+     - breaks function
+     - The epoch also advances on a flush that follows a park, and a joined
+       epoch keeps the older of the two ROB ids.
+     - ``tests/cases/murphi_epoch_join.case``, ``messages.m``
+     - fixed in the specification, model and RTL open

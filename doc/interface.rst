@@ -212,7 +212,8 @@ check or was parked, are ignored. ALU uops get no verdicts.
 
 A uop also fails when it is marked. A uop is marked when a load slot fails while
 the uop holds that slot's bit in one of its source masks, wherever the uop is
-(queue, select, read, mux, issue register or shadow). In the queue, a marked
+(queue, select, read, mux, issue register or shadow), and while a slot is
+failed every pass that holds its bit is marked. In the queue, a marked
 source only drops its ready bit, and the uop waits to be woken again. A marked
 uop past its select replays.
 
@@ -251,9 +252,13 @@ including the cycle of the L2-miss verdict). Then it replays late like any late
 failure. Parking takes the load's late-replay slot, which stays empty on the
 port.
 
-From a park until its thread's queues are released, every uop of that thread
-that is younger than the oldest parked load and would replay parks instead, in
-the queue of its own thread and port, in the slot it would have replayed in. A
+From a park until its thread's four queues and head entries are empty again
+and no uop of the thread is on its way to park, every uop of that thread that is
+younger than the oldest parked load and would replay parks instead, in the queue
+of its own thread and port, in the slot it would have replayed in. The release
+only lets the queues issue, because an ALU consumer that stopped parking at the
+release could overtake its parked producer. An L2-miss verdict of a marked pass
+is treated as a late failure, since the load's address may be wrong. A
 parked uop gives up its payload word and load slot.
 
 A uop marked through the slot of a load that parks also parks, whether or not
@@ -263,7 +268,11 @@ ahead of the load's.
 A fill whose tag equals the fill tag of the oldest parked load of a thread
 releases that thread's four replay queues. Each queue then issues its uops in the
 order they parked, and stays released until it is empty, so a uop that parks
-while its queue is released issues in turn. A released uop issues only when its sources are ready, so it
+while its queue is released issues in turn. A head whose sources are not ready,
+while its queue holds further released words, is written back at the tail of its
+queue and the next word becomes the head. The write-back uses the queue's write
+port in a cycle in which no uop of that thread and port parks. Without it a
+consumer that parked ahead of its own producer in one queue would wait for good. A released uop issues only when its sources are ready, so it
 never issues before the producer it depends on. Each released uop is a replay
 pass (``iss_replay`` is 1). A fill that matches nothing is ignored, unless an
 L2-miss verdict with its tag comes within the next 16 cycles (see above).
@@ -293,8 +302,10 @@ freed, and their verdicts are ignored.
 
 Parked uops are removed when they reach the head of their queue. For that each
 thread keeps a flush epoch of 2 bits, which advances on a flush that follows a
-dispatch of that thread. A flush with no dispatch of its thread since the previous
-one joins the previous epoch. When the next epoch of a thread still holds parked
+dispatch or a park of that thread (a head written back at the tail counts as a
+park). A flush with neither since the previous one joins the previous epoch,
+which then keeps the older of the two ROB ids. A parked uop is dropped at the head
+when a flush of a later epoch than its own named a ROB id older than the uop. When the next epoch of a thread still holds parked
 uops, dispatch is held on every lane until they have left, so an epoch never wraps
 onto a parked uop.
 
@@ -338,7 +349,8 @@ Marks
   in m takes no entry with its bit, a bus in m with its bit wakes nothing, and
   uops in R, M, the issue register and the shadow are marked in m. A mark counts
   as early when m is at most I+3. A mark that reaches a pass already set to
-  replay has no effect.
+  replay marks its next pass too, which then replays through the late loop
+  whatever its own verdicts say.
 
 Passes started on a failed slot
   A pass that takes a slot (through a replay loop or a replay-queue head) while a
