@@ -324,8 +324,8 @@ Dispatch room
   held at the end of c, plus a uop in D0 in c, plus one if ``disp_ready[i]`` was
   high in c, is less than N, and the same count of payload words is less than
   32. A uop is counted as moving whenever ``disp_ready[i]`` is high, and selects
-  after c are not counted. For example, with 14 entries held, no select and a uop
-  offered every cycle, two more uops move and the queue fills to exactly 16.
+  after c are not counted. For example, with 10 entries held, no select and a uop
+  offered every cycle, two more uops move and the queue fills to exactly 12.
 
 Payload words
   A word is taken at the D1 write, or by a released uop in the cycle it takes
@@ -384,25 +384,35 @@ Slot recovery and reuse
 
 Oldest parked load
   The oldest parked load of a thread is its oldest load that parked on an L2 miss
-  and is neither released nor flushed. A park decided in cycle S already counts
-  for the other replay decisions in S. Loads that park only because of the
-  parking rule or the watchdog do not count. A flush that removes the oldest
-  parked load also removes every younger parked uop of its thread, so the
-  thread then stops parking and its queues are released (the words left are
-  dropped at the head as flushed, or issue when ready).
+  and is neither released nor flushed. Its fill tag is the one that releases the
+  thread. A park decided in cycle S already counts for the other replay decisions
+  in S. Loads that park only because of the parking rule or the watchdog do not
+  count. An L2-miss load that parks into a released queue of its thread is
+  released in turn and does not count either.
+
+Parking period
+  A thread parks from its first L2-miss park until its four queues and head
+  entries are empty again and no uop of the thread is on its way to park (a
+  replay decided to park whose queue write is still to come). During the period,
+  a uop of the thread that is younger than the oldest L2-miss load parked in the
+  period, released or not, parks instead of replaying. A flush that removes that
+  load also removes every younger parked uop of the thread, so its words are
+  dropped at the head and the period ends once they have left.
 
 Release
-  A fill in cycle f releases in f+1, and a head that is already loaded can take
-  a slot in f+1. A uop parked by a decision in S can be a head and take a slot
-  from S+5 on. A head that leaves in S (slot taken, or dropped as flushed) is
-  followed by the next word from S+4, so each queue issues at most one uop every
-  four cycles. On each port, when both threads' heads are ready, the
-  thread that did not take that port's last head slot goes first, and thread 0
-  goes first after reset. While the watchdog is open, a uop that parks when its
-  thread is not parking is released at once, and its queue counts as released
-  until it is empty. An L2-miss load that parks into a released queue is
-  released in turn and does not make its thread park. While the watchdog is
-  tripped, a park into a released queue waits for the watchdog's next release.
+  A fill in cycle f that matches the oldest parked load's fill tag releases the
+  thread's four queues in f+1, and a head that is already loaded can take a slot
+  in f+1. A flush that removes the oldest parked load releases them in f+1 too.
+  A released queue stays released until it is empty. A uop parked by a decision
+  in S can be a head and take a slot from S+5 on. A head that leaves in S (slot
+  taken, written back at the tail, or dropped as flushed) is followed by the next
+  word from S+4, so each queue issues at most one uop every four cycles. On each
+  port, when both threads' heads are ready, the thread that did not take that
+  port's last head slot goes first, and thread 0 goes first after reset. While
+  the watchdog is open, a uop that parks while its thread has no oldest parked
+  load (a uop marked through a load that parked and was released since) is
+  released at once. While the watchdog is tripped, a park into a released queue
+  waits for the watchdog's next release.
 
 Watchdog
   Any cycle with no issue, or with an issue that is not a replay, sets the count
@@ -417,8 +427,8 @@ Watchdog
 Flush
   Every removal happens in f+1. A removed uop drives no bus in f+1 or later, so a
   uop selected in f does not broadcast in f+1. A flushed replay-queue word is
-  dropped when it reaches the head, one a cycle, whether or not its queue is
-  released. A dispatch in the cycle of a flush counts toward the next flush. A
+  dropped when it reaches the head, at the head's pace (the next word follows
+  from S+4), whether or not its queue is released. A dispatch in the cycle of a flush counts toward the next flush. A
   park decided in f is stamped with the epoch before the flush of f.
   ``disp_ready`` is low on every lane in c+1 when, at the end of c, a word of
   either thread in its replay queues carries that thread's epoch plus 1 (mod 4).
