@@ -10,7 +10,7 @@ from pathlib import Path
 PORTS = 4
 LOAD_PORT = 2
 THREADS = 2
-QUEUE_ENTRIES = 16
+QUEUE_ENTRIES = 12
 PAYLOAD_WORDS = 32
 LOAD_SLOTS = 16
 SLOT_REST = 2
@@ -29,7 +29,8 @@ ALU_BUS_DELAY = 1
 
 # Readings of points that the interface leaves open
 FILL_TO_RELEASE = 1
-PARK_TO_HEAD = 4
+PARK_TO_HEAD = 5
+HEAD_TO_NEXT = 4
 WATCHDOG_NOTICE = 1
 
 PAYLOAD_MASK = (1 << 92) - 1
@@ -163,6 +164,7 @@ class Rosebud:
         self.slot_free_at = [0] * LOAD_SLOTS
         self.slot_failed = [None] * LOAD_SLOTS
         self.slot_deferred = [False] * LOAD_SLOTS
+        self.mark_failures = []
 
         self.table_ready = [False] * TAGS
         self.table_mask = [0] * TAGS
@@ -371,7 +373,7 @@ class Rosebud:
     def pop_head(self, thread, port, t):
         queue = self.replay_queues[thread][port]
         head = queue.pop(0)
-        self.head_free_at[thread][port] = t + 1
+        self.head_free_at[thread][port] = t + HEAD_TO_NEXT
         if not queue:
             self.queue_released[thread][port] = False
         return head
@@ -482,10 +484,19 @@ class Rosebud:
                 self.release_slot(trip.uop, t)
                 trip.uop.flushed = True
 
+        oldest = self.oldest_parked_load(thread)
         for port in range(PORTS):
             for entry in self.replay_queues[thread][port]:
                 if covered(entry.uop):
                     entry.uop.flushed = True
+
+        # Without its oldest parked load the thread stops parking
+        if oldest is not None and oldest.uop.flushed:
+            for port in range(PORTS):
+                for entry in self.replay_queues[thread][port]:
+                    if younger(entry.uop.rob, oldest.uop.rob):
+                        entry.uop.flushed = True
+            self.release_thread(thread)
 
         # Epoch advances only if the thread dispatched since its last flush
         since = self.last_flush[thread]
@@ -613,8 +624,10 @@ class Rosebud:
         late_claims = [None] * PORTS
         l2_parks = []
 
+        # Loads that a mark sent last cycle fail their slots now
+        failing = self.take_mark_failures()
+
         # Early decisions see marks of earlier cycles only
-        failing = []
         for trip in self.passes:
             if trip.issue + EARLY_DECISION != t or trip.loop is not None:
                 continue
@@ -625,28 +638,19 @@ class Rosebud:
                 early_claims[trip.port] = trip
             else:
                 continue
-            if trip.port == LOAD_PORT:
+            if trip.port == LOAD_PORT and trip.early_fail:
                 failing.append((trip.uop.slot, trip.loop))
+            elif trip.port == LOAD_PORT:
+                self.mark_failures.append(trip)
 
-        # A load that fails for any reason fails its slot. A mark in a
-        # load's late decision cycle fails that load too, so repeat.
-        settled = set()
-        while True:
-            for trip in self.passes:
-                if (
-                    trip.port == LOAD_PORT
-                    and trip.issue + LATE_DECISION == t
-                    and trip.loop is None
-                    and trip not in settled
-                    and (trip.late_fail or trip.late_marked)
-                ):
-                    settled.add(trip)
-                    failing.append((trip.uop.slot, "late"))
-            if not failing:
-                break
-            for k, kind in failing:
-                self.fail_slot(k, kind, t)
-            failing = []
+        # Own late verdicts fail their slots now
+        for trip in self.passes:
+            if trip.port != LOAD_PORT or trip.issue + LATE_DECISION != t:
+                continue
+            if trip.loop is None and trip.late_fail:
+                failing.append((trip.uop.slot, "late"))
+        for k, kind in failing:
+            self.fail_slot(k, kind, t)
 
         # Late decisions
         for trip in list(self.passes):
@@ -661,11 +665,30 @@ class Rosebud:
                 elif trip.late_fail or trip.late_marked:
                     trip.loop = "late"
                     late_claims[trip.port] = trip
+                    if trip.port == LOAD_PORT and not trip.late_fail:
+                        self.mark_failures.append(trip)
                 else:
                     self.passes.remove(trip)
                     self.give_word(trip.uop)
                     self.release_slot(trip.uop, t)
         return early_claims, late_claims, l2_parks
+
+    def take_mark_failures(self):
+        """Slots of loads that a mark sent to replay or park last cycle.
+
+        Such a load fails its own slot in the cycle after its decision, so
+        that marks never run through a chain of loads within one cycle. The
+        kind is read after the claims, so an early replay that lost its
+        slot fails it late. A load that parked or was flushed since has
+        freed its slot, and the bit is already cleared in every mask.
+        """
+        failing = []
+        for trip in self.mark_failures:
+            k = trip.uop.slot
+            if k is not None and self.slot_owner[k] is trip.uop:
+                failing.append((k, trip.loop))
+        self.mark_failures = []
+        return failing
 
     def resolve_claims(self, early_claims, late_claims, l2_parks, t):
         # L2 misses park first, so that replays in this cycle see them

@@ -87,13 +87,13 @@ def test_four_uops_every_cycle():
     assert all(cycle == 6 + index // 4 for index, (cycle, *_rest) in enumerate(issues))
 
 
-def test_queue_holds_sixteen():
+def test_queue_holds_twelve():
     text = (CASES / "ldwb_queue_full.case").read_text()
     model = rosebud.Rosebud()
     case = rosebud.parse_case(text)
     case.end = 30
     rosebud.run_case(case, model=model)
-    assert len(model.queue[0]) == 16
+    assert len(model.queue[0]) == 12
     assert not model.disp_ready[0]
 
 
@@ -104,7 +104,7 @@ def watchdog_case():
     for rob in range(1, 8):
         lines.append(f"disp 0 2 0 {rob:02x} {0x20 + rob:02x} 00 00 10")
         lines += [f"verdict 0 {rob:02x} {count} early" for count in (1, 2, 3)]
-    lines += ["disp 25 0 0 10 40 00 00 10", "end 60"]
+    lines += ["disp 25 0 0 10 40 00 00 10", "end 100"]
     return rosebud.parse_case("\n".join(lines))
 
 
@@ -114,7 +114,7 @@ def test_watchdog_parks_and_reopens():
     assert model.wd_trips == 1 and model.wd_state == "open"
     assert not any(cycle in range(24, 31) for cycle, *_rest in issues)
     late_uop = [cycle for cycle, port, thread, rob, replay in issues if rob == 0x10]
-    assert late_uop == [41]
+    assert late_uop == [80]
 
 
 def test_watchdog_disabled():
@@ -122,6 +122,21 @@ def test_watchdog_disabled():
     issues = rosebud.run_case(watchdog_case(), model=model)
     assert model.wd_trips == 0
     assert [cycle for cycle, port, thread, rob, replay in issues if rob == 0x10] == [31]
+
+
+# Load failures
+
+def test_marked_load_fails_slot_next_cycle():
+    trace = []
+    case = rosebud.parse_case((CASES / "dr03_pointer_chase_tlb.case").read_text())
+    rosebud.run_case(case, trace=trace)
+    failed = {}
+    for line in trace:
+        words = line.split()
+        if words[1] == "slot" and words[3] == "fails":
+            failed.setdefault(int(words[2]), int(words[0]))
+    # 01 fails on its own verdict, 03 and 02 are sent by the mark in 15
+    assert failed == {0: 15, 2: 19, 1: 20}, failed
 
 
 # Replay order
