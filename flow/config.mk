@@ -1,0 +1,56 @@
+# Rosebud-RS layout settings for the ORFS flow, run from the project root by mk/flow.mk
+
+export DESIGN_NAME = rosebud
+export DESIGN_NICKNAME = rosebud
+export PLATFORM = asap7
+
+# synthesized netlist and constraints
+ROSEBUD_NETLIST ?= build/flow/synth/rosebud.v
+export SYNTH_NETLIST_FILES = $(ROSEBUD_NETLIST)
+export SDC_FILE = constraints/rosebud_flow.sdc
+export ROSEBUD_SDC = $(SDC_FILE)
+
+# libraries
+# LVT comes first, so the taps and fill cells are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = flow/rc.tcl
+
+# The platform sets its own list after this file is read, so ours is an override. Flops without a
+# scan twin stay barred after synthesis, and the scan flops that the swap puts in may be resized.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+# floorplan
+# Die and core are sized in flow/README.rst. Width to height is 1.5, long edges north and south.
+export DIE_AREA = 0 0 256.500 171.000
+export CORE_AREA = 2.160 2.160 254.340 168.840
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/blockages.tcl
+export TAPCELL_TCL = flow/taps.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/pre_detail_place.tcl
+
+# clock tree
+# Port budgets follow the tree, so the constraints are read again before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# finishing
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,9 @@
+# After the clock tree: port budgets against the built tree, then timing repair
+
+set ::clock_tree_built 1
+source $::env(ROSEBUD_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

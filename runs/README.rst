@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the layout flow (``mk/flow.mk``) on the RTL of its day. Timing is at
+the slow corner, with ideal clocks before the clock tree and propagated ones in run 7.
+Overflow is that of the global placer, since no run has been routed yet, and the DRC count
+is that of the router's checker. Area is the placed area of cells, taps and macros, with
+the core's utilization. The records beside this file give the cause and fix of each run
+that decided something.
+
+====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
+Run   Design                              Stage reached          WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area (um2)          Record
+====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
+1     full RTL, N = 16                    synthesis              \-        \-        \-         \-        \-     15,786              ``01_first_synthesis.rst``
+2     full RTL, N = 12 and N = 20         synthesis              \-        \-        \-         \-        \-     14,790 and 17,083   ``01_first_synthesis.rst``
+3     temporary netlist, 216 x 144 die    global placement       \-        \-        \-         0.100     \-     11,629 (39%)        ``02_floorplan_bringup.rst``
+4     full RTL, N = 16                    detailed placement     -336.5    -96.6     -1.2       0.099     \-     18,004 (43%)        ``03_first_placement.rst``
+                                          (stopped at first on
+                                          the east strip)
+5     full RTL, N = 12                    setup repair           -32.9     -0.95     +2.4       0.099     \-     16,610 (40%)        ``03_first_placement.rst``
+6     later RTL, N = 16                   setup repair, CI flow  -214.7    -119.6    +3.1       0.099     \-     17,623 (42%)        ``03_first_placement.rst``
+                                          with equivalence
+7     later RTL, N = 16                   clock tree and repair  -254.4    -252.9    +1.25      0.099     \-     18,171 (43%)        ``04_clock_tree_trial.rst``
+====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
+
+Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
+it is kept in ``build/`` only. Run 5 before setup repair read -151.0 ps and -40.4 ns.
