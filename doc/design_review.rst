@@ -216,9 +216,12 @@ and the reference model and the RTL still have to follow.
      - breaks function
      - A mark that reaches a pass already set to replay marks its next pass
        too, which then replays through the late loop.
-     - ``tests/cases/open_b3_repeated_failure.case``,
-       ``tests/cases/murphi_second_failure.case``, ``pipeline.m``
-     - fixed in the specification, model and RTL open
+     - ``tests/cases/dr13_repeated_failure.case``,
+       ``tests/cases/murphi_second_failure.case``, ``pipeline.m``; model
+       stress: 47 stale orders in 31 of 3,000 seeds before, 18 in 12 after
+     - partly fixed: one failure that reaches a producer and its consumer at
+       different points of their replays still lets the consumer through
+       (seed 291); RTL open
    * - DR-14
      - A uop parks ahead of its own older producer in the same replay queue, or
        two queues of a thread wait on each other. The heads wait for good, and
@@ -227,8 +230,9 @@ and the reference model and the RTL still have to follow.
      - breaks function
      - A head whose sources are not ready, while its queue holds further
        released words, is written back at the tail of its queue.
-     - ``tests/cases/murphi_head_of_line.case``, ``messages.m``
-     - fixed in the specification, model and RTL open
+     - ``tests/cases/dr14_head_write_back.case``, ``messages.m``; model
+       stress: 43 stuck uops in 10 of 3,000 seeds before, none after
+     - fixed in the specification and model, RTL open
    * - DR-15
      - Two uops of one chain are marked by one failure. The older parks because
        its thread is parking, the thread is released, and the younger replays
@@ -236,8 +240,9 @@ and the reference model and the RTL still have to follow.
      - breaks function
      - A thread keeps parking until its four queues and head entries are empty
        and no uop of it is on its way to park.
-     - ``tests/cases/murphi_release_chain.case``, ``pipeline.m``
-     - fixed in the specification, model and RTL open
+     - ``tests/cases/murphi_release_chain.case``, ``pipeline.m``; model
+       stress: 3 orders in 2 of 3,000 seeds before, none after
+     - fixed in the specification and model, RTL open
    * - DR-16
      - Load L is dispatched, a flush that removes nothing advances the epoch, L
        parks, and a second flush that covers L joins the same epoch because
@@ -247,4 +252,4 @@ and the reference model and the RTL still have to follow.
      - The epoch also advances on a flush that follows a park, and a joined
        epoch keeps the older of the two ROB ids.
      - ``tests/cases/murphi_epoch_join.case``, ``messages.m``
-     - fixed in the specification, model and RTL open
+     - fixed in the specification and model, RTL open

@@ -350,7 +350,8 @@ Marks
   uops in R, M, the issue register and the shadow are marked in m. A mark counts
   as early when m is at most I+3. A mark that reaches a pass already set to
   replay marks its next pass too, which then replays through the late loop
-  whatever its own verdicts say.
+  whatever its own verdicts say. A pass counts as set to replay once it is
+  marked or its replay is decided.
 
 Passes started on a failed slot
   A pass that takes a slot (through a replay loop or a replay-queue head) while a

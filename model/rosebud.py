@@ -48,6 +48,16 @@ def bits(mask):
     return [k for k in range(LOAD_SLOTS) if mask >> k & 1]
 
 
+def set_to_replay(trip):
+    """Whether a mark that reaches this pass also marks its next pass.
+
+    Reading: a pass is set to replay once a mark has reached it, not only
+    once its replay decision is taken. A marked pass that has not reached
+    its decision still takes the new mark itself as well.
+    """
+    return trip.loop is not None or trip.early_marked or trip.late_marked
+
+
 @dataclass
 class Inputs:
     disp_valid: list = field(default_factory=lambda: [False] * PORTS)
@@ -96,6 +106,8 @@ class Uop:
         self.has_word = False
         self.flushed = False
         self.parked_at = None
+        self.carried_mark = False
+        self.carried_markers = {}
 
     def name(self):
         return f"t{self.thread}:{self.rob:02x}"
@@ -175,9 +187,14 @@ class Rosebud:
         self.head_free_at = [[0] * PORTS for _ in range(THREADS)]
         self.head_turn = [0] * PORTS
 
+        self.period_load = [None] * THREADS
+        self.parks_now = set()
+
         self.epoch = [0] * THREADS
+        self.epoch_rob = [[None] * EPOCHS for _ in range(THREADS)]
         self.last_flush = [None] * THREADS
         self.dispatch_cycles = [[] for _ in range(THREADS)]
+        self.park_cycles = [[] for _ in range(THREADS)]
 
         self.wd_limit = wd_limit
         self.wd_enable = wd_enable
@@ -270,14 +287,24 @@ class Rosebud:
     # Marks and failed slots
 
     def mark(self, trip, bit, kind, t):
-        if trip.loop is not None or not trip.source_mask() & bit:
+        if not trip.source_mask() & bit:
             return
+        load = self.slot_owner[bits(bit)[0]]
+
+        # A pass already set to replay passes the mark on to its next pass
+        if set_to_replay(trip):
+            trip.uop.carried_mark = True
+            if load is not None:
+                trip.uop.carried_markers.setdefault(load, t)
+            self.log(f"mark {trip.uop.name()} port {trip.port} carried to its next pass (slot {bits(bit)[0]})")
+            if trip.loop is not None:
+                return
+
         if kind == "late" or t >= trip.issue + EARLY_DECISION:
             trip.late_marked = True
         else:
             trip.early_marked = True
             trip.early_slots |= bit
-        load = self.slot_owner[bits(bit)[0]]
         if load is not None:
             trip.markers.setdefault(load, t)
         self.log(f"mark {trip.uop.name()} port {trip.port} ({kind} slot {bits(bit)[0]})")
@@ -314,11 +341,23 @@ class Rosebud:
                 oldest = entry
         return oldest
 
+    def parking_load(self, thread):
+        """The oldest L2-miss load parked in the thread's parking period.
+
+        The period ends once the thread's four replay queues are empty. The
+        model writes a park into its queue in the decision cycle, so a uop
+        on its way to park already counts. A head that leaves in S still
+        counts for the replay decisions of S, which come first.
+        """
+        if not any(self.replay_queues[thread]):
+            self.period_load[thread] = None
+        return self.period_load[thread]
+
     def must_park(self, trip):
         if self.wd_state != "open" or self.marked_by_parked_load(trip):
             return True
-        oldest = self.oldest_parked_load(trip.uop.thread)
-        return oldest is not None and younger(trip.uop.rob, oldest.uop.rob)
+        load = self.parking_load(trip.uop.thread)
+        return load is not None and younger(trip.uop.rob, load.rob)
 
     def marked_by_parked_load(self, trip):
         """A pass marked through the slot of a load that has parked since.
@@ -337,12 +376,22 @@ class Rosebud:
         if uop.slot is not None:
             self.release_slot(uop, t)
         uop.parked_at = t
-        queue = self.replay_queues[uop.thread][port]
-        entry = Parked(uop, self.epoch[uop.thread], t + PARK_TO_HEAD, fill)
+        thread = uop.thread
+        queue = self.replay_queues[thread][port]
+
+        # An L2-miss park starts or extends the parking period
+        if fill is not None:
+            load = self.parking_load(thread)
+            if load is None or younger(load.rob, uop.rob):
+                self.period_load[thread] = uop
+
+        entry = Parked(uop, self.epoch[thread], t + PARK_TO_HEAD, fill)
         if self.parks_released(uop, port, fill):
             entry.released = True
-            self.queue_released[uop.thread][port] = True
+            self.queue_released[thread][port] = True
         queue.append(entry)
+        self.parks_now.add((thread, port))
+        self.park_cycles[thread].append(t)
         if len(queue) > REPLAY_QUEUE_DEPTH:
             raise ModelError("replay queue overflow")
         note = f" fill {fill:02x}" if fill is not None else ""
@@ -353,9 +402,9 @@ class Rosebud:
 
         A uop that parks into a released queue issues in turn, except while
         the watchdog is tripped, when it waits for the watchdog's next
-        release. Reading: with the watchdog open, only a uop marked through
-        the slot of a parked load can park while its thread is not parking.
-        No fill would ever release it, so it is released at once.
+        release. With the watchdog open, a uop that parks while its thread
+        has no oldest parked load is released at once, because no fill
+        would ever release it.
         """
         if self.wd_state != "open":
             return False
@@ -378,6 +427,23 @@ class Rosebud:
             self.queue_released[thread][port] = False
         return head
 
+    def write_back(self, thread, port, t):
+        """Move a released head that is not ready to the tail of its queue.
+
+        This needs further released words behind it and the queue's write
+        port, which a park of the same thread and port takes first. The word
+        is stamped again like a park.
+        """
+        queue = self.replay_queues[thread][port]
+        if not any(entry.released for entry in queue[1:]) or (thread, port) in self.parks_now:
+            return
+        head = self.pop_head(thread, port, t)
+        head.stamp = self.epoch[thread]
+        queue.append(head)
+        self.queue_released[thread][port] = True
+        self.park_cycles[thread].append(t)
+        self.log(f"write back {head.uop.name()} port {port}")
+
     def release_all(self):
         for thread in range(THREADS):
             self.release_thread(thread)
@@ -397,6 +463,16 @@ class Rosebud:
         failed = trip.source_mask() & self.failed_mask()
         for k in bits(failed):
             self.mark(trip, 1 << k, self.slot_failed[k], t)
+
+        # A carried mark sends this pass round the late loop. It comes after
+        # the marks above, which may stem from the same failure, so that
+        # one failure is not carried twice.
+        if uop.carried_mark:
+            trip.late_marked = True
+            trip.markers.update(uop.carried_markers)
+            uop.carried_mark = False
+            uop.carried_markers = {}
+            self.log(f"carried mark on {uop.name()} port {port}")
 
         kind = "replay" if replay else "select"
         note = f" slot {uop.slot}" if uop.slot is not None else ""
@@ -484,26 +560,41 @@ class Rosebud:
                 self.release_slot(trip.uop, t)
                 trip.uop.flushed = True
 
+        # Parked words are dropped at the head by their epoch. The flag
+        # records what the flush covers, to check the epochs against.
         oldest = self.oldest_parked_load(thread)
         for port in range(PORTS):
             for entry in self.replay_queues[thread][port]:
                 if covered(entry.uop):
                     entry.uop.flushed = True
-
-        # Without its oldest parked load the thread stops parking
         if oldest is not None and oldest.uop.flushed:
-            for port in range(PORTS):
-                for entry in self.replay_queues[thread][port]:
-                    if younger(entry.uop.rob, oldest.uop.rob):
-                        entry.uop.flushed = True
             self.release_thread(thread)
 
-        # Epoch advances only if the thread dispatched since its last flush
+        # Epoch advance or join
         since = self.last_flush[thread]
-        if any((since is None or since <= c) and c < f for c in self.dispatch_cycles[thread]):
+        dispatched = any((since is None or since <= c) and c < f for c in self.dispatch_cycles[thread])
+        parked = any((since is None or since < c) and c <= f for c in self.park_cycles[thread])
+        records = self.epoch_rob[thread]
+        if dispatched or parked:
             self.epoch[thread] = (self.epoch[thread] + 1) % EPOCHS
+            records[self.epoch[thread]] = rob
+        else:
+            joined = records[self.epoch[thread]]
+            if joined is None or younger(joined, rob):
+                records[self.epoch[thread]] = rob
         self.last_flush[thread] = f
         self.dispatch_cycles[thread] = [c for c in self.dispatch_cycles[thread] if c >= f]
+        self.park_cycles[thread] = [c for c in self.park_cycles[thread] if c > f]
+
+    def dropped_by_epoch(self, entry):
+        """A parked word that a flush of a later epoch than its own covers."""
+        thread = entry.uop.thread
+        later = (self.epoch[thread] - entry.stamp) % EPOCHS
+        for step in range(1, later + 1):
+            rob = self.epoch_rob[thread][(entry.stamp + step) % EPOCHS]
+            if rob is not None and younger(entry.uop.rob, rob):
+                return True
+        return False
 
     # Dispatch room
 
@@ -534,6 +625,7 @@ class Rosebud:
         """Run one clk cycle. Inputs are those of this cycle, outputs too."""
         t = self.cycle
         held = self.registered
+        self.parks_now = set()
 
         if held.flush_valid:
             self.flush(held.flush_thread, held.flush_rob, t - 1, t)
@@ -659,7 +751,9 @@ class Rosebud:
             if trip.loop == "late":
                 late_claims[trip.port] = trip
             elif trip.loop is None:
-                if trip.l2miss and not self.fill_seen(trip.fill, t):
+                # A marked pass may have used a wrong address, so its L2
+                # miss is only a late failure.
+                if trip.l2miss and not trip.late_marked and not self.fill_seen(trip.fill, t):
                     l2_parks.append(trip)
                     late_claims[trip.port] = trip
                 elif trip.late_fail or trip.late_marked:
@@ -740,11 +834,19 @@ class Rosebud:
                 if not queue or t < self.head_free_at[thread][port] or t < queue[0].ready_from:
                     continue
                 head = queue[0]
+                if self.dropped_by_epoch(head) != head.uop.flushed:
+                    state = "flushed" if head.uop.flushed else "live"
+                    raise ModelError(f"flush epochs disagree on {state} word {head.uop.name()} port {port}")
                 if head.uop.flushed:
                     self.pop_head(thread, port, t)
                     self.log(f"drop flushed {head.uop.name()} port {port}")
                     continue
-                if taken[port] or not head.released or self.head_sources(head.uop) is None:
+                if not head.released:
+                    continue
+                if self.head_sources(head.uop) is None:
+                    self.write_back(thread, port, t)
+                    continue
+                if taken[port]:
                     continue
                 if port == LOAD_PORT and self.free_slot_index(t) is None:
                     continue

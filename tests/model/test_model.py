@@ -139,6 +139,31 @@ def test_marked_load_fails_slot_next_cycle():
     assert failed == {0: 15, 2: 19, 1: 20}, failed
 
 
+# Flush epochs
+
+def test_park_advances_epoch():
+    model = rosebud.Rosebud()
+    case = rosebud.parse_case((CASES / "murphi_epoch_join.case").read_text())
+    issues = rosebud.run_case(case, model=model)
+    assert model.epoch[0] == 2, model.epoch
+    assert [cycle for cycle, *_rest in issues] == [6]
+
+
+def test_wrong_epoch_record_is_caught():
+    class Joined(rosebud.Rosebud):
+        def flush(self, thread, rob, f, t):
+            super().flush(thread, rob, f, t)
+            self.epoch_rob[thread] = [None] * rosebud.EPOCHS
+
+    case = rosebud.parse_case((CASES / "murphi_epoch_join.case").read_text())
+    try:
+        rosebud.run_case(case, model=Joined())
+    except rosebud.ModelError as error:
+        assert "epochs disagree" in str(error)
+        return
+    raise AssertionError("a flushed word left its queue unnoticed")
+
+
 # Replay order
 
 def random_chain(seed):
