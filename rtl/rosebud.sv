@@ -58,42 +58,49 @@ module rosebud
   // Flush and epochs
   flush_t             flush;
   logic [THREADS-1:0] thread_dispatched;
-  logic [1:0]         thread_epoch [THREADS];
-  logic [QUEUES-1:0]  park_write;
-  logic [1:0]         park_epoch [QUEUES];
+  epoch_t             thread_epoch [THREADS];
+  logic [THREADS-1:0] thread_parked;
+  logic [QUEUES-1:0]  written;
+  epoch_t             written_epoch [QUEUES];
+  logic [QUEUES-1:0]  written_back;
+  logic [QUEUES-1:0]  head_present;
   logic [QUEUES-1:0]  consumed;
-  logic [1:0]         consumed_epoch [QUEUES];
-  logic               check_thread;
-  logic [1:0]         check_epoch;
-  rob_t               check_rob;
-  logic               check_covered;
+  epoch_t             consumed_epoch [QUEUES];
+  logic               check_thread [PORTS];
+  epoch_t             check_stamp [PORTS];
+  rob_t               check_rob [PORTS];
+  logic               check_covered [PORTS];
   logic               epoch_hold;
 
   rosebud_flush_epoch u_flush_epoch (
-    .clk               (clk),
-    .core_reset        (core_reset),
-    .flush_valid       (flush_valid),
-    .flush_thread      (flush_thread),
-    .flush_rob         (flush_rob),
-    .flush             (flush),
-    .thread_dispatched (thread_dispatched),
-    .thread_epoch      (thread_epoch),
-    .park_write        (park_write),
-    .park_epoch        (park_epoch),
-    .consumed          (consumed),
-    .consumed_epoch    (consumed_epoch),
-    .check_thread      (check_thread),
-    .check_epoch       (check_epoch),
-    .check_rob         (check_rob),
-    .check_covered     (check_covered),
-    .hold              (epoch_hold)
+    .clk                     (clk),
+    .core_reset              (core_reset),
+    .flush_valid             (flush_valid),
+    .flush_thread            (flush_thread),
+    .flush_rob               (flush_rob),
+    .flush                   (flush),
+    .thread_dispatched       (thread_dispatched),
+    .thread_epoch            (thread_epoch),
+    .thread_parked           (thread_parked),
+    .park_write              (written),
+    .park_epoch              (written_epoch),
+    .head_present            (head_present),
+    .consumed                (consumed),
+    .consumed_epoch          (consumed_epoch),
+    .check_thread            (check_thread),
+    .check_stamp             (check_stamp),
+    .check_rob               (check_rob),
+    .check_covered           (check_covered),
+    .hold                    (epoch_hold)
   );
 
   // Buses and load slots
   bus_t [PORTS-1:0] port_buses;
   bus_t [BUSES-1:0] buses;
   mask_t            failed_slots;
-  mask_t            late_only_slots;
+  mask_t            failing_slots;
+  mask_t            late_kind_slots;
+  mask_t            late_only_state;
   mask_t            cleared_slots;
   mask_t            held_slots;
   mask_t            failed_state;
@@ -102,7 +109,11 @@ module rosebud
   logic             slot_allocate [PORTS];
   mask_t            early_failed_slots [PORTS];
   mask_t            late_failed_slots [PORTS];
+  mask_t            early_marked_slots [PORTS];
+  mask_t            late_marked_slots [PORTS];
   mask_t            shadow_freed_slots [PORTS];
+  mask_t            shadow_flushed_slots [PORTS];
+  mask_t            flushed_slots;
   mask_t            mux_freed_slots [PORTS];
   mask_t            unfailed_slots [PORTS];
   mask_t            late_only_set [PORTS];
@@ -124,30 +135,38 @@ module rosebud
     .allocate        (slot_allocate[LOAD_PORT]),
     .early_failed    (early_failed_slots[LOAD_PORT]),
     .late_failed     (late_failed_slots[LOAD_PORT]),
+    .early_marked    (early_marked_slots[LOAD_PORT]),
+    .late_marked     (late_marked_slots[LOAD_PORT]),
     .late_only_set   (late_only_set[0] | late_only_set[1] | late_only_set[2] | late_only_set[3]),
     .unfailed        (unfailed_slots[LOAD_PORT]),
     .freed           (shadow_freed_slots[LOAD_PORT] | mux_freed_slots[LOAD_PORT]),
     .available       (slot_available),
     .free_index      (slot_free_index),
     .failed_slots    (failed_slots),
-    .late_only_slots (late_only_slots),
+    .failing_slots   (failing_slots),
+    .late_kind_slots (late_kind_slots),
+    .late_only_state (late_only_state),
     .cleared_slots   (cleared_slots),
     .held_slots      (held_slots),
     .failed_state    (failed_state)
   );
 
+  // Slots that a flush frees in this cycle. A flushed load's own verdict still fails its
+  // slot now, and the readers of the ready table leave those slots out.
+  assign flushed_slots = shadow_flushed_slots[LOAD_PORT] | mux_freed_slots[LOAD_PORT];
+
   // Dispatch and ready table
   logic [3:0]               claim_valid;
   tag_t                     claim_tag [4];
-  tag_t                     lookup_tag [2*PORTS+2];
-  logic                     lookup_ready [2*PORTS+2];
-  mask_t                    lookup_mask [2*PORTS+2];
+  tag_t                     lookup_tag [4*PORTS];
+  logic                     lookup_ready [4*PORTS];
+  mask_t                    lookup_mask [4*PORTS];
   tag_t                     dispatch_lookup_tag [2*PORTS];
-  tag_t                     head_lookup_tag [2];
+  tag_t                     head_lookup_tag [2*PORTS];
   logic                     dispatch_lookup_ready [2*PORTS];
   mask_t                    dispatch_lookup_mask [2*PORTS];
-  logic                     head_lookup_ready [2];
-  mask_t                    head_lookup_mask [2];
+  logic                     head_lookup_ready [2*PORTS];
+  mask_t                    head_lookup_mask [2*PORTS];
   logic [PORTS-1:0]         write_valid;
   uop_info_t                write_info [PORTS];
   tag_t                     write_src1 [PORTS];
@@ -162,8 +181,8 @@ module rosebud
   logic [WORDS-1:0]         freed_words [PORTS];
   logic [PORTS-1:0]         head_taken;
   logic [4:0]               queue_occupancy [PORTS];
-  logic [4:0]               queue_occupancy_next [PORTS];
-  logic                     dispatch_busy;
+  logic [4:0]               held_before_select [PORTS];
+  logic [PORTS-1:0]         selecting;
   logic                     watchdog_closed;
 
   rosebud_dispatch #(.N(N)) u_dispatch (
@@ -175,10 +194,12 @@ module rosebud
     .flush                (flush),
     .buses                (buses),
     .failed_slots         (failed_slots),
+    .flushed_slots        (flushed_slots),
     .cleared_slots        (cleared_slots),
     .dispatch_closed      (watchdog_closed || epoch_hold),
     .head_taken           (head_taken),
-    .queue_occupancy_next (queue_occupancy_next),
+    .held_before_select   (held_before_select),
+    .selecting            (selecting),
     .claim_valid          (claim_valid),
     .claim_tag            (claim_tag),
     .lookup_tag           (dispatch_lookup_tag),
@@ -196,8 +217,7 @@ module rosebud
     .release_allocate     (release_allocate),
     .release_word         (release_word),
     .freed_words          (freed_words),
-    .thread_dispatched    (thread_dispatched),
-    .busy                 (dispatch_busy)
+    .thread_dispatched    (thread_dispatched)
   );
 
   always_comb begin
@@ -206,18 +226,19 @@ module rosebud
       dispatch_lookup_ready[s] = lookup_ready[s];
       dispatch_lookup_mask[s] = lookup_mask[s];
     end
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 2*PORTS; s++) begin
       lookup_tag[2*PORTS+s] = head_lookup_tag[s];
       head_lookup_ready[s] = lookup_ready[2*PORTS+s];
       head_lookup_mask[s] = lookup_mask[2*PORTS+s];
     end
   end
 
-  rosebud_ready_table #(.LOOKUPS(2*PORTS+2)) u_ready_table (
+  rosebud_ready_table #(.LOOKUPS(4*PORTS)) u_ready_table (
     .clk           (clk),
     .core_reset    (core_reset),
     .buses         (buses),
     .failed_slots  (failed_slots),
+    .flushed_slots (flushed_slots),
     .cleared_slots (cleared_slots),
     .claim_valid   (claim_valid),
     .claim_tag     (claim_tag),
@@ -229,51 +250,69 @@ module rosebud
   // Replay control state common to all ports
   logic                     watchdog_active;
   logic                     watchdog_release;
-  logic                     watchdog_draining;
   logic [THREADS-1:0]       park_active;
-  rob_t                     oldest_parked_rob [THREADS];
   logic [THREADS-1:0]       release_thread;
   logic [4:0]               verdict_fill [PORTS];
   logic                     fill_seen;
   logic                     load_parked [PORTS];
+  logic                     load_parking [PORTS];
   logic                     load_parked_thread [PORTS];
   rob_t                     load_parked_rob [PORTS];
   logic [4:0]               load_parked_fill [PORTS];
 
+  logic [QUEUES-1:0]        queue_released;
+  logic [6:0]               replay_occupancy [QUEUES];
+  logic [QUEUES-1:0]        queue_unreleased;
+  logic [QUEUES-1:0]        queue_empty;
+  logic                     l2_releasable;
+  logic                     l2_parked;
+
+  // An L2-miss load that parks into a released queue is released in turn and does not make
+  // its thread park, unless the watchdog holds every park
+  assign l2_releasable = !watchdog_active && queue_released[PORTS*load_parked_thread[LOAD_PORT] + LOAD_PORT];
+  assign l2_parked = load_parked[LOAD_PORT] && !l2_releasable;
+
   // Parking state seen by this cycle's decisions. An L2-miss park in this cycle already
-  // counts, and a release in this cycle ends the thread's parking.
-  logic [THREADS-1:0]       parking;
-  rob_t                     parking_oldest [THREADS];
+  // counts for the parking period. A thread without an oldest parked load after this cycle's
+  // releases and parks releases its other parks at once.
+  logic [THREADS-1:0]       queues_empty;
+  logic [THREADS-1:0]       period_held;
+  rob_t                     period_rob [THREADS];
+  logic [THREADS-1:0]       parked_now;
+  logic [THREADS-1:0]       oldest_held;
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      logic parked_now;
-      parked_now = load_parked[LOAD_PORT] && load_parked_thread[LOAD_PORT] == 1'(t);
-      parking[t] = (park_active[t] && !release_thread[t]) || parked_now;
-      parking_oldest[t] = oldest_parked_rob[t];
-      if (parked_now && !(park_active[t] && !release_thread[t] && younger(load_parked_rob[LOAD_PORT], oldest_parked_rob[t]))) begin
-        parking_oldest[t] = load_parked_rob[LOAD_PORT];
+      queues_empty[t] = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        queues_empty[t] = queues_empty[t] && replay_occupancy[PORTS*t + p] == '0;
       end
+      parked_now[t] = load_parking[LOAD_PORT] && load_parked_thread[LOAD_PORT] == 1'(t);
+      oldest_held[t] = (park_active[t] && !release_thread[t]) || (l2_parked && load_parked_thread[LOAD_PORT] == 1'(t));
     end
   end
 
   // Replay queue heads, indexed by PORTS * thread + port
-  logic [QUEUES-1:0]        read_request;
-  logic [QUEUES-1:0]        read_grant;
-  logic [QUEUES-1:0]        loading;
-  tag_t                     load_src [QUEUES][2];
-  logic [1:0]               load_epoch [QUEUES];
-  rob_t                     load_rob [QUEUES];
+  logic [QUEUES-1:0]        lookup_request;
+  logic [QUEUES-1:0]        lookup_urgent;
+  logic [QUEUES-1:0]        lookup_grant;
+  parked_t                  head [QUEUES];
+  logic [QUEUES-1:0]        park_decide;
+  logic [QUEUES-1:0]        reread;
+  logic [QUEUES-1:0]        last_park_write;
+  parked_t                  last_park [PORTS];
   logic [QUEUES-1:0]        head_request;
+  logic [QUEUES-1:0]        head_carried;
+  logic [QUEUES-1:0]        head_carried_park;
   uop_info_t                head_info [QUEUES];
   logic [PAYLOAD_WIDTH-1:0] head_payload [QUEUES];
   logic [QUEUES-1:0]        head_take;
-  logic [6:0]               replay_occupancy [QUEUES];
   logic [127:0]             park_word [PORTS];
 
   // Per-port pipeline
   logic [PORTS-1:0]  queue_candidate;
   logic [PORTS-1:0]  port_busy;
+  logic [PORTS-1:0]  claim_pass;
   logic [PORTS-1:0]  shadow_busy;
   pass_kind_t        issue_kind [PORTS];
   logic [PORTS-1:0]  issue_thread;
@@ -292,19 +331,37 @@ module rosebud
     logic                     early_claim;
     logic                     early_park;
     uop_info_t                early_info;
+    logic                     late_carried;
+    mask_t                    late_carried_by;
+    logic                     late_carried_park;
+    logic                     early_carried;
+    mask_t                    early_carried_by;
+    logic                     early_carried_park;
     logic                     claim_valid_s;
     pass_kind_t               claim_kind;
     logic                     claim_park;
     logic                     claim_from_queue;
     logic                     claim_from_head;
     uop_info_t                claim_info;
+    epoch_t                   claim_stamp;
+    logic                     claim_carried;
+    logic                     claim_carried_park;
+    logic                     record_carried;
+    logic                     record_carried_park;
+    logic                     claim_marked;
+    mask_t                    claim_marked_by;
+    logic                     claim_marked_late;
+    logic                     claim_park_marked;
     logic [THREADS-1:0]       take_head;
     logic                     record_valid;
     uop_info_t                record_info;
+    logic                     record_marked;
     mask_t                    record_marked_by;
     logic                     record_marked_late;
     logic                     record_park_marked;
     logic [THREADS-1:0]       park_write_port;
+    logic [THREADS-1:0]       reread_port;
+    logic [THREADS-1:0]       last_park_write_port;
     uop_info_t                port_head_info [THREADS];
     logic [PAYLOAD_WIDTH-1:0] port_head_payload [THREADS];
     logic                     chk_early;
@@ -338,7 +395,8 @@ module rosebud
       .selected_info    (queue_info),
       .selected_killed  (queue_killed),
       .occupancy        (queue_occupancy[p]),
-      .occupancy_next   (queue_occupancy_next[p]),
+      .held_before_select (held_before_select[p]),
+      .selecting        (selecting[p]),
       .freed_words      (queue_freed_words)
     );
 
@@ -351,12 +409,21 @@ module rosebud
       .early_claim      (early_claim),
       .early_park       (early_park),
       .early_info       (early_info),
-      .thread_epoch     (thread_epoch),
+      .late_carried       (late_carried),
+      .late_carried_by    (late_carried_by),
+      .late_carried_park  (late_carried_park),
+      .early_carried      (early_carried),
+      .early_carried_by   (early_carried_by),
+      .early_carried_park (early_carried_park),
+      .thread_epoch            (thread_epoch),
       .head_request     ({head_request[PORTS + p], head_request[p]}),
       .head_info        (port_head_info),
       .queue_candidate  (queue_candidate[p]),
       .slot_available   (slot_available),
       .slot_free_index  (slot_free_index),
+      .failed_slots     (failed_slots),
+      .late_kind_slots  (late_kind_slots),
+      .parked_slots     (parking_slots[LOAD_PORT]),
       .stall            (stall),
       .take_head        (take_head),
       .slot_allocate    (slot_allocate[p]),
@@ -365,20 +432,38 @@ module rosebud
       .claim_park       (claim_park),
       .claim_from_queue (claim_from_queue),
       .claim_from_head  (claim_from_head),
-      .claim_info       (claim_info)
+      .claim_info       (claim_info),
+      .claim_stamp      (claim_stamp),
+      .claim_carried    (claim_carried),
+      .claim_carried_park (claim_carried_park),
+      .claim_marked     (claim_marked),
+      .claim_marked_by  (claim_marked_by),
+      .claim_marked_late (claim_marked_late),
+      .claim_park_marked (claim_park_marked)
     );
 
     assign head_take[p] = take_head[0];
     assign head_take[PORTS + p] = take_head[1];
     assign head_taken[p] = |take_head;
+    assign claim_pass[p] = claim_valid_s && !claim_park;
+
+    for (genvar t = 0; t < THREADS; t++) begin : g_park_decide
+      assign park_decide[PORTS*t + p] = claim_valid_s && claim_park && claim_info.thread == 1'(t);
+      assign reread[PORTS*t + p] = reread_port[t];
+      assign last_park_write[PORTS*t + p] = last_park_write_port[t];
+    end
 
     rosebud_issue_mux #(.PORT(p)) u_mux (
       .clk                (clk),
       .core_reset         (core_reset),
       .flush              (flush),
+      .flush_valid        (flush_valid),
+      .flush_thread       (flush_thread),
+      .flush_rob          (flush_rob),
       .failed_slots       (failed_slots),
+      .failing_slots      (failing_slots),
       .cleared_slots      (cleared_slots),
-      .late_only_slots    (late_only_slots),
+      .late_kind_slots    (late_kind_slots),
       .parked_slots       (parking_slots[LOAD_PORT]),
       .claim_valid        (claim_valid_s),
       .claim_kind         (claim_kind),
@@ -386,9 +471,19 @@ module rosebud
       .claim_from_queue   (claim_from_queue),
       .claim_from_head    (claim_from_head),
       .claim_info         (claim_info),
+      .claim_stamp        (claim_stamp),
+      .claim_carried      (claim_carried),
+      .claim_carried_park (claim_carried_park),
+      .claim_marked       (claim_marked),
+      .claim_marked_by    (claim_marked_by),
+      .claim_marked_late  (claim_marked_late),
+      .claim_park_marked  (claim_park_marked),
       .queue_info         (queue_info),
       .queue_killed       (queue_killed),
       .head_payload       (port_head_payload),
+      .head_carried       ({head_carried[PORTS + p], head_carried[p]}),
+      .head_carried_park  ({head_carried_park[PORTS + p], head_carried_park[p]}),
+      .reread             (reread_port),
       .release_allocate   (release_allocate[p]),
       .release_word       (release_word[p]),
       .dispatch_write     (write_valid[p]),
@@ -397,6 +492,9 @@ module rosebud
       .port_bus           (port_buses[p]),
       .record_valid       (record_valid),
       .record_info        (record_info),
+      .record_marked      (record_marked),
+      .record_carried     (record_carried),
+      .record_carried_park (record_carried_park),
       .record_marked_by   (record_marked_by),
       .record_marked_late (record_marked_late),
       .record_park_marked (record_park_marked),
@@ -407,6 +505,8 @@ module rosebud
       .issue_kind         (issue_kind[p]),
       .park_write         (park_write_port),
       .park_word          (park_word[p]),
+      .last_park_write    (last_park_write_port),
+      .last_park          (last_park[p]),
       .freed_words        (mux_freed_words),
       .freed_slots        (mux_freed_slots[p]),
       .unfailed_slots     (unfailed_slots[p]),
@@ -440,17 +540,24 @@ module rosebud
       .chk_fill           (chk_fill),
       .flush              (flush),
       .failed_slots       (failed_slots),
-      .late_only_slots    (late_only_slots),
+      .failing_slots      (failing_slots),
+      .late_kind_slots    (late_kind_slots),
+      .late_only_state    (late_only_state),
       .cleared_slots      (cleared_slots),
       .parked_slots       (parking_slots[LOAD_PORT]),
       .record_valid       (record_valid),
       .record_info        (record_info),
+      .record_marked      (record_marked),
+      .record_carried     (record_carried),
+      .record_carried_park (record_carried_park),
       .record_marked_by   (record_marked_by),
       .record_marked_late (record_marked_late),
       .record_park_marked (record_park_marked),
       .watchdog_active    (watchdog_active),
-      .park_active        (parking),
-      .oldest_parked_rob  (parking_oldest),
+      .park_held          (period_held),
+      .oldest_parked_rob  (period_rob),
+      .parked_now         (parked_now),
+      .parked_now_rob     (load_parked_rob[LOAD_PORT]),
       .verdict_fill       (verdict_fill[p]),
       .fill_seen          (fill_seen),
       .early_claim        (early_claim),
@@ -459,13 +566,23 @@ module rosebud
       .late_claim         (late_claim),
       .late_park          (late_park),
       .late_info          (late_info),
+      .early_carried      (early_carried),
+      .early_carried_by   (early_carried_by),
+      .early_carried_park (early_carried_park),
+      .late_carried       (late_carried),
+      .late_carried_by    (late_carried_by),
+      .late_carried_park  (late_carried_park),
       .early_failed_slots (early_failed_slots[p]),
       .late_failed_slots  (late_failed_slots[p]),
+      .early_marked_slots (early_marked_slots[p]),
+      .late_marked_slots  (late_marked_slots[p]),
       .freed_slots        (shadow_freed_slots[p]),
+      .flushed_slots      (shadow_flushed_slots[p]),
       .late_only_set      (late_only_set[p]),
       .parking_slots      (parking_slots[p]),
       .freed_words        (shadow_freed_words),
       .load_parked        (load_parked[p]),
+      .load_parking       (load_parking[p]),
       .load_parked_thread (load_parked_thread[p]),
       .load_parked_rob    (load_parked_rob[p]),
       .load_parked_fill   (load_parked_fill[p]),
@@ -480,12 +597,17 @@ module rosebud
   end
 
   // Replay queues
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      thread_parked[t] = (|park_decide[PORTS*t +: PORTS]) || (|written_back[PORTS*t +: PORTS]);
+    end
+  end
+
   for (genvar t = 0; t < THREADS; t++) begin : g_replay_thread
     for (genvar p = 0; p < PORTS; p++) begin : g_replay_port
       localparam int Q = PORTS * t + p;
 
-      assign park_write[Q] = port_park_write[p][t];
-      assign park_epoch[Q] = park_word[p][PARK_EPOCH +: 2];
+
 
       rosebud_replay_queue #(.THREAD(1'(t))) u_replay (
         .clk             (clk),
@@ -494,27 +616,40 @@ module rosebud
         .buses           (buses),
         .failed_slots    (failed_slots),
         .cleared_slots   (cleared_slots),
-        .park_write      (park_write[Q]),
-        .park_word       (park_word[p]),
-        .read_request    (read_request[Q]),
-        .read_grant      (read_grant[Q]),
-        .loading         (loading[Q]),
-        .load_src        (load_src[Q]),
-        .load_epoch      (load_epoch[Q]),
-        .load_rob        (load_rob[Q]),
-        .load_covered    (check_covered),
-        .lookup_ready    (head_lookup_ready),
-        .lookup_mask     (head_lookup_mask),
+        .park_decide     (park_decide[Q]),
+        .park_l2         (p == LOAD_PORT && load_parked[LOAD_PORT]),
+        .thread_parking  (oldest_held[t]),
+        .watchdog_active (watchdog_active),
+        .thread_epoch    (thread_epoch[t]),
         .release_queue   (release_thread[t]),
-        .drain           (watchdog_draining),
-        .parking         (park_active[t] || watchdog_active),
+        .released_now    (queue_released[Q]),
+        .unreleased      (queue_unreleased[Q]),
+        .empty           (queue_empty[Q]),
+        .occupancy       (replay_occupancy[Q]),
+        .park_write      (port_park_write[p][t]),
+        .park_word       (park_word[p]),
+        .written         (written[Q]),
+        .written_epoch   (written_epoch[Q]),
+        .written_back    (written_back[Q]),
+        .last_park_valid (last_park_write[Q]),
+        .last_park       (last_park[p]),
+        .reread          (reread[Q]),
+        .head_payload    (head_payload[Q]),
+        .lookup_request  (lookup_request[Q]),
+        .lookup_urgent   (lookup_urgent[Q]),
+        .head            (head[Q]),
+        .lookup_grant    (lookup_grant[Q]),
+        .lookup_ready    (head_lookup_ready[2*p +: 2]),
+        .lookup_mask     (head_lookup_mask[2*p +: 2]),
+        .check_covered   (check_covered[p]),
         .head_request    (head_request[Q]),
         .head_info       (head_info[Q]),
-        .head_payload    (head_payload[Q]),
+        .head_carried    (head_carried[Q]),
+        .head_carried_park (head_carried_park[Q]),
         .take            (head_take[Q]),
+        .head_present    (head_present[Q]),
         .consumed        (consumed[Q]),
-        .consumed_epoch  (consumed_epoch[Q]),
-        .occupancy       (replay_occupancy[Q])
+        .consumed_epoch  (consumed_epoch[Q])
       );
     end
   end
@@ -526,24 +661,25 @@ module rosebud
     .fill_tag           (fill_tag),
     .verdict_fill       (verdict_fill[LOAD_PORT]),
     .fill_seen          (fill_seen),
-    .load_parked        (load_parked[LOAD_PORT]),
+    .load_parked        (l2_parked),
+    .load_parked_any    (load_parked[LOAD_PORT]),
     .load_parked_thread (load_parked_thread[LOAD_PORT]),
     .load_parked_rob    (load_parked_rob[LOAD_PORT]),
     .load_parked_fill   (load_parked_fill[LOAD_PORT]),
     .flush              (flush),
     .watchdog_release   (watchdog_release),
     .park_active        (park_active),
-    .oldest_parked_rob  (oldest_parked_rob),
     .release_thread     (release_thread),
-    .read_request       (read_request),
-    .read_grant         (read_grant),
-    .loading            (loading),
-    .load_src           (load_src),
-    .load_epoch         (load_epoch),
-    .load_rob           (load_rob),
+    .queues_empty       (queues_empty),
+    .period_held        (period_held),
+    .period_rob         (period_rob),
+    .lookup_request     (lookup_request),
+    .lookup_urgent      (lookup_urgent),
+    .head               (head),
+    .lookup_grant       (lookup_grant),
     .lookup_tag         (head_lookup_tag),
     .check_thread       (check_thread),
-    .check_epoch        (check_epoch),
+    .check_stamp        (check_stamp),
     .check_rob          (check_rob)
   );
 
@@ -553,12 +689,8 @@ module rosebud
   logic        watchdog_trip;
   logic        replay_empty;
 
-  always_comb begin
-    replay_empty = 1'b1;
-    for (int q = 0; q < QUEUES; q++) begin
-      replay_empty = replay_empty && replay_occupancy[q] == '0;
-    end
-  end
+  // Queues empty at the end of the cycle
+  assign replay_empty = &queue_empty;
 
   rosebud_watchdog u_watchdog (
     .clk          (clk),
@@ -568,13 +700,13 @@ module rosebud
     .issue_valid  (iss_valid),
     .issue_replay (iss_replay),
     .candidates   (|queue_candidate),
-    .in_flight    (dispatch_busy || (|port_busy) || (|shadow_busy)),
+    .in_flight    ((|claim_pass) || (|port_busy) || (|shadow_busy)),
+    .unreleased   (|queue_unreleased),
     .replay_empty (replay_empty),
     .active       (watchdog_active),
     .closed       (watchdog_closed),
     .release_all  (watchdog_release),
-    .draining     (watchdog_draining),
-    .trip         (watchdog_trip)
+    .trip_counted (watchdog_trip)
   );
 
   // Register port and register file

@@ -6,7 +6,7 @@
 module rosebud_dispatch
   import rosebud_pkg::*;
 #(
-  parameter int N = 16
+  parameter int N = QUEUE_ENTRIES
 ) (
   input  logic                      clk,
   input  logic                      core_reset,
@@ -18,11 +18,13 @@ module rosebud_dispatch
   input  flush_t                    flush,
   input  bus_t [BUSES-1:0]          buses,
   input  mask_t                     failed_slots,
+  input  mask_t                     flushed_slots,
   input  mask_t                     cleared_slots,
 
   input  logic                      dispatch_closed,
   input  logic [PORTS-1:0]          head_taken,
-  input  logic [4:0]                queue_occupancy_next [PORTS],
+  input  logic [4:0]                held_before_select [PORTS],
+  input  logic [PORTS-1:0]          selecting,
 
   output logic [3:0]                claim_valid,
   output tag_t                      claim_tag [4],
@@ -44,8 +46,7 @@ module rosebud_dispatch
   output logic [4:0]                release_word [PORTS],
   input  logic [WORDS-1:0]          freed_words [PORTS],
 
-  output logic [THREADS-1:0]        thread_dispatched,
-  output logic                      busy
+  output logic [THREADS-1:0]        thread_dispatched
 );
 
   // Lane registers D0 at the north edge
@@ -105,7 +106,9 @@ module rosebud_dispatch
     end
   end
 
-  // Source state in D0: a producer in another lane of D0, then the buses, then the table
+  // Source state in D0: a producer in another lane of D0, then the buses, then the table.
+  // The slots that fail or are freed in D0 are applied in D1, from registered copies, so
+  // that the table lookup only passes a multiplexer before its register.
   logic  d0_ready [2*PORTS];
   mask_t d0_mask [2*PORTS];
 
@@ -156,6 +159,8 @@ module rosebud_dispatch
   mask_t                    d1_mask [2*PORTS];
   logic [PAYLOAD_WIDTH-1:0] d1_payload [PORTS];
   logic [PORTS-1:0]         d1_killed;
+  mask_t                    d0_failed_slots;
+  mask_t                    d0_cleared_slots;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -174,7 +179,6 @@ module rosebud_dispatch
       d1_info[lane].wb_wake <= d0_uop[lane][UOP_WB_WAKE];
       d1_info[lane].src1_wait <= d0_wait[2*lane];
       d1_info[lane].src2_wait <= d0_wait[2*lane+1];
-      d1_info[lane].epoch <= '0;
       d1_info[lane].word <= free_word[lane];
       d1_info[lane].slot <= '0;
       d1_info[lane].mask <= '0;
@@ -183,9 +187,11 @@ module rosebud_dispatch
     for (int s = 0; s < 2*PORTS; s++) begin
       d1_src[s] <= d0_src[s];
       d1_wait[s] <= d0_wait[s];
-      d1_ready[s] <= d0_ready[s] && !(|(d0_mask[s] & failed_slots));
-      d1_mask[s] <= d0_mask[s] & ~cleared_slots;
+      d1_ready[s] <= d0_ready[s];
+      d1_mask[s] <= d0_mask[s];
     end
+    d0_failed_slots <= failed_slots & ~flushed_slots;
+    d0_cleared_slots <= cleared_slots;
   end
 
   // Bus compare and slot marks in D1
@@ -204,8 +210,8 @@ module rosebud_dispatch
           wake_mask = wake_mask | buses[b].mask;
         end
       end
-      d1_ready_now[s] = woken || (d1_ready[s] && !(|(d1_mask[s] & failed_slots)));
-      d1_mask_now[s] = woken ? wake_mask : d1_mask[s];
+      d1_ready_now[s] = woken || (d1_ready[s] && !(|(d1_mask[s] & (failed_slots | d0_failed_slots))));
+      d1_mask_now[s] = woken ? wake_mask : (d1_mask[s] & ~d0_cleared_slots);
     end
   end
 
@@ -256,11 +262,13 @@ module rosebud_dispatch
   // Flow control
   logic [PORTS-1:0] ready_next;
 
+  // Entries held at the end of the cycle, plus D0, plus a uop that may move now, must stay
+  // under N. We do not count payload words, because at most N + 14 of the 32 can be held.
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++) begin
       logic [5:0] committed;
-      committed = 6'(queue_occupancy_next[lane]) + 6'(d0_valid[lane]) + 6'(disp_ready[lane]);
-      ready_next[lane] = !dispatch_closed && !head_taken[lane] && committed <= 6'(N - 1);
+      committed = 6'(held_before_select[lane]) + 6'(d0_valid[lane]) + 6'(disp_ready[lane]);
+      ready_next[lane] = !dispatch_closed && !head_taken[lane] && (committed <= 6'(N - 1) || (selecting[lane] && committed == 6'(N)));
     end
   end
 
@@ -271,7 +279,5 @@ module rosebud_dispatch
       disp_ready <= ready_next;
     end
   end
-
-  assign busy = (|d0_valid) || (|d1_valid);
 
 endmodule

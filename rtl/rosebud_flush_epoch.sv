@@ -1,8 +1,8 @@
-// Each thread's epoch advances on a flush that follows a dispatch of the thread, and we keep
-// the flush's ROB id for the epoch it ends. A flush with no dispatch since the last one
-// joins the previous epoch. A parked word carries the epoch of its park decision, so the
-// flushes that may cover it are those kept from the epoch before its own up to the current
-// one. The epoch before its own is included because a later flush can join that epoch.
+// Each thread's epoch advances on a flush that follows a dispatch or a park of the thread,
+// and the new epoch keeps that flush's ROB id. A flush with neither since the last one joins
+// the current epoch, which keeps the older ROB id. A parked word carries the epoch of its
+// park, and it is dropped at the head when a later epoch kept a ROB id older than its own.
+// Dispatch is held while a word carries the epoch after the current one.
 
 module rosebud_flush_epoch
   import rosebud_pkg::*;
@@ -16,17 +16,19 @@ module rosebud_flush_epoch
   output flush_t                    flush,
 
   input  logic [THREADS-1:0]        thread_dispatched,
-  output logic [1:0]                thread_epoch [THREADS],
+  input  logic [THREADS-1:0]        thread_parked,
+  output epoch_t                    thread_epoch [THREADS],
 
   input  logic [2*PORTS-1:0]        park_write,
-  input  logic [1:0]                park_epoch [2*PORTS],
+  input  epoch_t                    park_epoch [2*PORTS],
+  input  logic [2*PORTS-1:0]        head_present,
   input  logic [2*PORTS-1:0]        consumed,
-  input  logic [1:0]                consumed_epoch [2*PORTS],
+  input  epoch_t                    consumed_epoch [2*PORTS],
 
-  input  logic                      check_thread,
-  input  logic [1:0]                check_epoch,
-  input  rob_t                      check_rob,
-  output logic                      check_covered,
+  input  logic                      check_thread [PORTS],
+  input  epoch_t                    check_stamp [PORTS],
+  input  rob_t                      check_rob [PORTS],
+  output logic                      check_covered [PORTS],
 
   output logic                      hold
 );
@@ -45,22 +47,24 @@ module rosebud_flush_epoch
     flush.rob <= flush_rob;
   end
 
-  // Epochs. A dispatch in the cycle of a flush counts toward the next flush.
-  logic [1:0]         epoch [THREADS];
-  logic [1:0]         epoch_next [THREADS];
-  logic [THREADS-1:0] dispatched_since;
-  rob_t               epoch_flush_rob [THREADS][4];
-  logic [3:0]         epoch_flushed [THREADS];
+  // Epochs. A dispatch in the cycle of a flush, and a park decided in the cycle after it,
+  // count toward the next flush.
+  epoch_t             epoch [THREADS];
+  epoch_t             epoch_next [THREADS];
+  logic [THREADS-1:0] active_since;
+  rob_t               kept_rob [THREADS][EPOCHS];
+  logic [EPOCHS-1:0]  kept [THREADS];
   logic [THREADS-1:0] advance;
   logic [THREADS-1:0] joined;
+  logic [THREADS-1:0] parked_before;
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       logic flushed;
       flushed = flush.valid && flush.thread == 1'(t);
-      advance[t] = flushed && dispatched_since[t];
-      joined[t] = flushed && !dispatched_since[t];
-      epoch_next[t] = epoch[t] + 2'(advance[t]);
+      advance[t] = flushed && (active_since[t] || parked_before[t]);
+      joined[t] = flushed && !advance[t];
+      epoch_next[t] = epoch[t] + EPOCH_BITS'(advance[t]);
       thread_epoch[t] = epoch[t];
     end
   end
@@ -69,69 +73,88 @@ module rosebud_flush_epoch
     if (core_reset) begin
       for (int t = 0; t < THREADS; t++) begin
         epoch[t] <= '0;
-        epoch_flushed[t] <= '0;
+        kept[t] <= '0;
       end
-      dispatched_since <= '0;
+      active_since <= '0;
+      parked_before <= '0;
     end else begin
       for (int t = 0; t < THREADS; t++) begin
-        logic [1:0] previous;
-        previous = epoch[t] - 2'd1;
         epoch[t] <= epoch_next[t];
         if (advance[t]) begin
-          epoch_flushed[t][epoch[t]] <= 1'b1;
+          kept[t][epoch_next[t]] <= 1'b1;
         end else if (joined[t]) begin
-          epoch_flushed[t][previous] <= 1'b1;
+          kept[t][epoch[t]] <= 1'b1;
         end
+        parked_before[t] <= thread_parked[t];
         if (flush.valid && flush.thread == 1'(t)) begin
-          dispatched_since[t] <= thread_dispatched[t];
+          active_since[t] <= thread_dispatched[t];
         end else begin
-          dispatched_since[t] <= dispatched_since[t] || thread_dispatched[t];
+          active_since[t] <= active_since[t] || thread_dispatched[t] || parked_before[t];
         end
       end
     end
   end
 
-  // Flush ROB id kept for each epoch, the oldest when flushes join
+  // Flush ROB ids, the oldest when flushes join
   always_ff @(posedge clk) begin
     for (int t = 0; t < THREADS; t++) begin
-      logic [1:0] previous;
-      previous = epoch[t] - 2'd1;
       if (advance[t]) begin
-        epoch_flush_rob[t][epoch[t]] <= flush.rob;
-      end else if (joined[t] && (!epoch_flushed[t][previous] || younger(epoch_flush_rob[t][previous], flush.rob))) begin
-        epoch_flush_rob[t][previous] <= flush.rob;
+        kept_rob[t][epoch_next[t]] <= flush.rob;
+      end else if (joined[t] && (!kept[t][epoch[t]] || younger(kept_rob[t][epoch[t]], flush.rob))) begin
+        kept_rob[t][epoch[t]] <= flush.rob;
       end
     end
   end
 
-  // Coverage check of the head word that loads in this cycle
-  always_comb begin
-    logic [2:0] span;
-    span = 3'(epoch[check_thread] - check_epoch) + 3'd1;
-    check_covered = 1'b0;
-    for (int j = 0; j < 4; j++) begin
-      logic [1:0] e;
-      e = check_epoch - 2'd1 + 2'(j);
-      if (3'(j) < span && epoch_flushed[check_thread][e]) begin
-        check_covered = check_covered | younger(check_rob, epoch_flush_rob[check_thread][e]);
+  // Flush check of a replay-queue head against the epochs after its own
+  for (genvar p = 0; p < PORTS; p++) begin : g_check
+    always_comb begin
+      logic   t;
+      epoch_t later;
+      t = check_thread[p];
+      later = epoch[t] - check_stamp[p];
+      check_covered[p] = 1'b0;
+      for (int step = 1; step < EPOCHS; step++) begin
+        epoch_t e;
+        e = check_stamp[p] + EPOCH_BITS'(step);
+        if (EPOCH_BITS'(step) <= later && kept[t][e] && younger(check_rob[p], kept_rob[t][e])) begin
+          check_covered[p] = 1'b1;
+        end
       end
     end
   end
 
-  // Parked words per thread and epoch
+  // Parked words per thread and epoch. A head leaves late in the cycle, so the count takes
+  // the heads that left one cycle late, and the epoch is empty at the end of the cycle when
+  // all its words are heads and all of those leave.
   logic [7:0] parked [THREADS][4];
   logic [7:0] parked_next [THREADS][4];
+  logic [2:0] left [THREADS][4];
+  logic [2:0] left_next [THREADS][4];
+  logic       parked_empty_next [THREADS][4];
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       for (int e = 0; e < 4; e++) begin
-        logic [7:0] count;
-        count = parked[t][e];
+        logic [7:0] written;
+        logic [2:0] leaving;
+        logic [2:0] heads;
+        logic       all_leave;
+        written = parked[t][e] - 8'(left[t][e]);
+        leaving = '0;
+        heads = '0;
+        all_leave = 1'b1;
         for (int port = 0; port < PORTS; port++) begin
-          count = count + 8'(park_write[PORTS*t + port] && park_epoch[PORTS*t + port] == 2'(e));
-          count = count - 8'(consumed[PORTS*t + port] && consumed_epoch[PORTS*t + port] == 2'(e));
+          logic here;
+          here = head_present[PORTS*t + port] && consumed_epoch[PORTS*t + port] == EPOCH_BITS'(e);
+          written = written + 8'(park_write[PORTS*t + port] && park_epoch[PORTS*t + port] == EPOCH_BITS'(e));
+          leaving = leaving + 3'(consumed[PORTS*t + port] && here);
+          heads = heads + 3'(here);
+          all_leave = all_leave && (!here || consumed[PORTS*t + port]);
         end
-        parked_next[t][e] = count;
+        parked_next[t][e] = written;
+        left_next[t][e] = leaving;
+        parked_empty_next[t][e] = written == 8'(heads) && all_leave;
       end
     end
   end
@@ -141,21 +164,23 @@ module rosebud_flush_epoch
       for (int t = 0; t < THREADS; t++) begin
         for (int e = 0; e < 4; e++) begin
           parked[t][e] <= '0;
+          left[t][e] <= '0;
         end
       end
     end else begin
       parked <= parked_next;
+      left <= left_next;
     end
   end
 
-  // Dispatch is held while the next epoch of a thread still has parked words, so an epoch
-  // never wraps onto one. We judge it on the state at the end of the cycle.
+  // Dispatch is held in the next cycle while the epoch after the current one still has
+  // parked words at the end of this cycle
   always_comb begin
     hold = 1'b0;
     for (int t = 0; t < THREADS; t++) begin
-      logic [1:0] following;
-      following = epoch_next[t] + 2'd1;
-      hold = hold | (parked_next[t][following] != '0);
+      epoch_t following;
+      following = epoch_next[t] + EPOCH_BITS'(1);
+      hold = hold | !parked_empty_next[t][following];
     end
   end
 

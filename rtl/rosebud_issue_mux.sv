@@ -1,7 +1,9 @@
 // In R we read the payload word of the claimed uop, and in M we mux it (or the head word of
 // a released uop) into the issue register, or write a parking uop into its replay queue.
-// The issue register is stage 0 of the replay shadow. The ALU and store-address ports drive
-// their bus from R, and the load port from a register loaded at the end of I.
+// A park goes on to its queue even when a flush covers it, because the queue keeps flushed
+// words until they reach the head. The issue register is stage 0 of the replay shadow. The
+// ALU and store-address ports drive their bus from R, and the load port from a register
+// loaded at the end of I.
 
 module rosebud_issue_mux
   import rosebud_pkg::*;
@@ -12,9 +14,13 @@ module rosebud_issue_mux
   input  logic                      core_reset,
 
   input  flush_t                    flush,
+  input  logic                      flush_valid,
+  input  logic                      flush_thread,
+  input  rob_t                      flush_rob,
   input  mask_t                     failed_slots,
+  input  mask_t                     failing_slots,
   input  mask_t                     cleared_slots,
-  input  mask_t                     late_only_slots,
+  input  mask_t                     late_kind_slots,
   input  mask_t                     parked_slots,
 
   input  logic                      claim_valid,
@@ -23,10 +29,20 @@ module rosebud_issue_mux
   input  logic                      claim_from_queue,
   input  logic                      claim_from_head,
   input  uop_info_t                 claim_info,
+  input  epoch_t                    claim_stamp,
+  input  logic                      claim_carried,
+  input  logic                      claim_carried_park,
+  input  logic                      claim_marked,
+  input  mask_t                     claim_marked_by,
+  input  logic                      claim_marked_late,
+  input  logic                      claim_park_marked,
   input  uop_info_t                 queue_info,
   input  logic                      queue_killed,
 
   input  logic [PAYLOAD_WIDTH-1:0]  head_payload [THREADS],
+  input  logic [THREADS-1:0]        head_carried,
+  input  logic [THREADS-1:0]        head_carried_park,
+  output logic [THREADS-1:0]        reread,
   output logic                      release_allocate,
   input  logic [4:0]                release_word,
 
@@ -38,6 +54,9 @@ module rosebud_issue_mux
 
   output logic                      record_valid,
   output uop_info_t                 record_info,
+  output logic                      record_marked,
+  output logic                      record_carried,
+  output logic                      record_carried_park,
   output mask_t                     record_marked_by,
   output logic                      record_marked_late,
   output logic                      record_park_marked,
@@ -50,6 +69,8 @@ module rosebud_issue_mux
 
   output logic [THREADS-1:0]        park_write,
   output logic [127:0]              park_word,
+  output logic [THREADS-1:0]        last_park_write,
+  output parked_t                   last_park,
 
   output logic [WORDS-1:0]          freed_words,
   output mask_t                     freed_slots,
@@ -64,6 +85,19 @@ module rosebud_issue_mux
   logic       r_from_queue;
   logic       r_from_head;
   uop_info_t  r_claim_info;
+  epoch_t     r_stamp;
+  logic       r_carried;
+  logic       r_marked;
+  logic       r_replay_carried;
+  logic       r_replay_marked;
+  logic       r_marked_late_replay;
+  logic [THREADS-1:0] r_head_carried;
+  logic [THREADS-1:0] r_head_carried_park;
+  logic       r_carried_park;
+  logic       r_park_marked_replay;
+  mask_t      r_marked_by;
+  logic       r_marked_late;
+  logic       r_park_marked;
   uop_info_t  r_info;
   logic       r_killed;
 
@@ -82,6 +116,18 @@ module rosebud_issue_mux
     r_from_head <= claim_from_head;
     r_claim_info <= claim_info;
     r_claim_info.mask <= claim_info.mask & ~cleared_slots;
+    r_stamp <= claim_stamp;
+    r_replay_carried <= claim_carried;
+    r_head_carried <= head_carried;
+    r_head_carried_park <= head_carried_park;
+    r_carried_park <= claim_carried_park;
+  end
+
+  always_ff @(posedge clk) begin
+    r_replay_marked <= claim_marked;
+    r_marked_by <= claim_marked_by;
+    r_marked_late_replay <= claim_marked_late;
+    r_park_marked_replay <= claim_park_marked;
   end
 
   always_comb begin
@@ -93,6 +139,19 @@ module rosebud_issue_mux
   end
 
   assign r_killed = r_from_queue ? queue_killed : flush_kills(flush, r_info.thread, r_info.rob);
+
+  // A released head carries a mark from its last pass. The head's flag was registered at the
+  // claim for both threads, which keeps the late head claim away from it.
+  assign r_carried = r_replay_carried || (r_from_head && r_head_carried[r_claim_info.thread]);
+  assign r_marked = r_replay_marked || r_carried;
+  assign r_marked_late = r_marked_late_replay || r_carried;
+  assign r_park_marked = r_park_marked_replay || (r_from_head && r_head_carried_park[r_claim_info.thread]);
+
+  // The taken head's payload is read again from its replay queue
+  always_comb begin
+    reread = '0;
+    reread[r_claim_info.thread] = r_valid && r_from_head;
+  end
 
   // Payload read in R
   logic [PAYLOAD_WIDTH-1:0] ram_read_data;
@@ -114,8 +173,14 @@ module rosebud_issue_mux
   logic       m_valid;
   pass_kind_t m_kind;
   logic       m_park;
+  epoch_t     m_stamp;
+  logic       m_carried;
+  logic       m_carried_park;
+  logic       m_carry_next;
+  logic       m_carry_park_next;
   logic       m_from_head;
   uop_info_t  m_info;
+  logic       m_marked;
   mask_t      m_marked_by;
   logic       m_marked_late;
   logic       m_park_marked;
@@ -125,19 +190,25 @@ module rosebud_issue_mux
     if (core_reset) begin
       m_valid <= 1'b0;
     end else begin
-      m_valid <= r_valid && !r_killed;
+      m_valid <= r_valid && (r_park || !r_killed);
     end
   end
 
   always_ff @(posedge clk) begin
     m_kind <= r_kind;
     m_park <= r_park;
+    m_stamp <= r_stamp;
+    m_carried <= r_carried;
+    m_carried_park <= r_carried_park;
     m_from_head <= r_from_head;
     m_info <= r_info;
     m_info.mask <= r_info.mask & ~cleared_slots;
-    m_marked_by <= r_info.mask & failed_slots;
-    m_marked_late <= |(r_info.mask & failed_slots & late_only_slots);
-    m_park_marked <= |(r_info.mask & parked_slots);
+    m_marked <= r_marked || (|(r_info.mask & failed_slots));
+    m_carry_next <= (r_marked && (|(r_info.mask & failing_slots))) || several(r_info.mask & failing_slots);
+    m_carry_park_next <= ((r_marked && (|(r_info.mask & failing_slots))) || several(r_info.mask & failing_slots)) && (|(r_info.mask & parked_slots));
+    m_marked_by <= (r_marked_by | (r_info.mask & failed_slots)) & ~cleared_slots;
+    m_marked_late <= r_marked_late || (|(r_info.mask & failed_slots & late_kind_slots));
+    m_park_marked <= r_park_marked || (|(r_info.mask & parked_slots & (r_marked_by | failed_slots)));
   end
 
   assign m_killed = flush_kills(flush, m_info.thread, m_info.rob);
@@ -151,14 +222,29 @@ module rosebud_issue_mux
   // Park write
   always_comb begin
     park_write = '0;
-    park_write[m_info.thread] = m_valid && m_park && !m_killed;
+    park_write[m_info.thread] = m_valid && m_park;
     park_word = '0;
     park_word[PAYLOAD_WIDTH-1:0] = ram_read_data;
     park_word[PARK_SRC1_WAIT] = m_info.src1_wait;
     park_word[PARK_SRC2_WAIT] = m_info.src2_wait;
     park_word[PARK_DST_VALID] = m_info.dst_valid;
     park_word[PARK_WB_WAKE] = m_info.wb_wake;
-    park_word[PARK_EPOCH +: 2] = m_info.epoch;
+    park_word[PARK_EPOCH +: EPOCH_BITS] = m_stamp;
+    park_word[PARK_CARRIED] = m_carried;
+    park_word[PARK_CARRIED_PARK] = m_carried_park;
+  end
+
+  // The queue can take its next head from here while the RAM output does not show it yet
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      last_park_write <= '0;
+    end else begin
+      last_park_write <= park_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_park <= park_fields(park_word);
   end
 
   // Issue register
@@ -168,6 +254,9 @@ module rosebud_issue_mux
   logic                     i_write_payload;
   uop_info_t                i_info;
   logic [PAYLOAD_WIDTH-1:0] i_payload;
+  logic                     i_marked;
+  logic                     i_carry_next;
+  logic                     i_carry_park_next;
   mask_t                    i_marked_by;
   logic                     i_marked_late;
   logic                     i_park_marked;
@@ -192,12 +281,32 @@ module rosebud_issue_mux
       i_info.word <= release_word;
     end
     i_payload <= m_payload;
-    i_marked_by <= m_marked_by | (m_info.mask & failed_slots);
-    i_marked_late <= m_marked_late || (|(m_info.mask & failed_slots & late_only_slots));
-    i_park_marked <= m_park_marked || (|(m_info.mask & parked_slots));
+    i_marked <= m_marked || (|(m_info.mask & failed_slots));
+    i_carry_next <= m_carry_next || (m_marked && (|(m_info.mask & failing_slots))) || several(m_info.mask & failing_slots);
+    i_carry_park_next <= m_carry_park_next || ((m_carry_next || (m_marked && (|(m_info.mask & failing_slots))) || several(m_info.mask & failing_slots)) && (|(m_info.mask & parked_slots)));
+    i_marked_by <= (m_marked_by | (m_info.mask & failed_slots)) & ~cleared_slots;
+    i_marked_late <= m_marked_late || (|(m_info.mask & failed_slots & late_kind_slots));
+    i_park_marked <= m_park_marked || (|(m_info.mask & parked_slots & (m_marked_by | failed_slots)));
   end
 
-  assign i_killed = flush_kills(flush, i_info.thread, i_info.rob);
+  // The port keeps its own copy of the flush register, so that the compare that gates
+  // iss_valid is not slowed by the fan-out of the shared one
+  flush_t issue_flush;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      issue_flush.valid <= 1'b0;
+    end else begin
+      issue_flush.valid <= flush_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_flush.thread <= flush_thread;
+    issue_flush.rob <= flush_rob;
+  end
+
+  assign i_killed = flush_kills(issue_flush, i_info.thread, i_info.rob);
 
   assign iss_valid = i_valid && !i_killed;
   assign iss_uop = i_payload;
@@ -217,37 +326,50 @@ module rosebud_issue_mux
     record_info = i_info;
     record_info.mask = i_info.mask & ~cleared_slots;
   end
+  assign record_marked = i_marked || (|(i_info.mask & failed_slots));
+  assign record_carried = i_carry_next || (i_marked && (|(i_info.mask & failing_slots))) || several(i_info.mask & failing_slots);
+  assign record_carried_park = i_carry_park_next || (record_carried && (|(i_info.mask & parked_slots)));
   assign record_marked_by = i_marked_by | (i_info.mask & failed_slots);
-  assign record_marked_late = i_marked_late || (|(i_info.mask & failed_slots & late_only_slots));
-  assign record_park_marked = i_park_marked || (|(i_info.mask & parked_slots));
+  assign record_marked_late = i_marked_late || (|(i_info.mask & failed_slots & late_kind_slots));
+  assign record_park_marked = i_park_marked || (|(i_info.mask & parked_slots & (i_marked_by | failed_slots)));
 
   // Bus of this port
   if (PORT == LOAD_PORT) begin : g_load_bus
     bus_t load_bus;
+    logic load_thread;
+    rob_t load_rob;
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
         load_bus.valid <= 1'b0;
       end else begin
-        load_bus.valid <= i_valid && !i_killed && i_info.dst_valid && !i_info.wb_wake;
+        load_bus.valid <= i_valid && !i_killed && i_info.dst_valid && !i_info.wb_wake && !record_marked;
       end
     end
 
     always_ff @(posedge clk) begin
       load_bus.tag <= i_info.dst;
       load_bus.mask <= (i_info.mask | slot_bit(1'b1, i_info.slot)) & ~cleared_slots;
+      load_thread <= i_info.thread;
+      load_rob <= i_info.rob;
     end
 
-    assign port_bus = load_bus;
+    // The bus is driven in I+1, so a flush in that cycle still removes it
+    always_comb begin
+      port_bus = load_bus;
+      port_bus.valid = load_bus.valid && !flush_kills(issue_flush, load_thread, load_rob);
+    end
+
     assign unfailed_slots = slot_bit(i_valid && !i_killed && i_info.dst_valid && !i_info.wb_wake, i_info.slot);
   end else begin : g_alu_bus
-    assign port_bus.valid = r_valid && !r_park && !r_killed && r_info.dst_valid;
+    assign port_bus.valid = r_valid && !r_park && !r_killed && r_info.dst_valid && !r_marked;
     assign port_bus.tag = r_info.dst;
     assign port_bus.mask = r_info.mask;
     assign unfailed_slots = '0;
   end
 
-  assign busy = r_valid || m_valid || i_valid;
+  // Passes in flight at the end of the cycle; a park is no longer a pass
+  assign busy = (r_valid && !r_park && !r_killed) || (m_valid && !m_park && !m_killed) || (i_valid && !i_killed);
 
   // Payload words and load slots given up here
   always_comb begin

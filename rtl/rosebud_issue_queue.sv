@@ -6,7 +6,7 @@
 module rosebud_issue_queue
   import rosebud_pkg::*;
 #(
-  parameter int N = 16
+  parameter int N = QUEUE_ENTRIES
 ) (
   input  logic                clk,
   input  logic                core_reset,
@@ -32,7 +32,8 @@ module rosebud_issue_queue
   output logic                selected_killed,
 
   output logic [4:0]          occupancy,
-  output logic [4:0]          occupancy_next,
+  output logic [4:0]          held_before_select,
+  output logic                selecting,
   output logic [WORDS-1:0]    freed_words
 );
 
@@ -247,13 +248,26 @@ module rosebud_issue_queue
     end
   end
 
-  // Occupancy
+  // Occupancy. The select comes late in the cycle, so it is kept apart for the dispatch room.
+  logic [4:0] count;
+  logic [4:0] killed_count;
+
   always_comb begin
-    occupancy = '0;
-    occupancy_next = '0;
+    killed_count = '0;
     for (int e = 0; e < N; e++) begin
-      occupancy = occupancy + 5'(valid[e]);
-      occupancy_next = occupancy_next + 5'(valid_next[e]);
+      killed_count = killed_count + 5'(killed[e]);
+    end
+  end
+
+  assign held_before_select = count - killed_count + 5'(write_valid);
+  assign selecting = has_candidate && !stall;
+  assign occupancy = count;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      count <= '0;
+    end else begin
+      count <= held_before_select - 5'(selecting);
     end
   end
 

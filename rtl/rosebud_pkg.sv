@@ -2,8 +2,9 @@
 
 package rosebud_pkg;
 
-  // Issue queue entries per port, legal from 12 to 20 with 32 payload words
-  localparam int QUEUE_ENTRIES = 16;
+  // Issue queue entries per port. The dispatch room counts entries only, which holds while
+  // N + 14 stays under the 32 payload words.
+  localparam int QUEUE_ENTRIES = 12;
 
   localparam int PORTS = 4;
   localparam int THREADS = 2;
@@ -39,10 +40,16 @@ package rosebud_pkg;
   localparam int PARK_DST_VALID = 94;
   localparam int PARK_WB_WAKE = 95;
   localparam int PARK_EPOCH = 96;
+  localparam int PARK_CARRIED = 98;
+  localparam int PARK_CARRIED_PARK = 99;
+
+  localparam int EPOCH_BITS = 2;
+  localparam int EPOCHS = 1 << EPOCH_BITS;
 
   typedef logic [7:0] tag_t;
   typedef logic [7:0] rob_t;
   typedef logic [SLOTS-1:0] mask_t;
+  typedef logic [EPOCH_BITS-1:0] epoch_t;
 
   typedef enum logic [1:0] {
     PASS_FIRST = 2'd0,
@@ -72,11 +79,41 @@ package rosebud_pkg;
     logic       wb_wake;
     logic       src1_wait;
     logic       src2_wait;
-    logic [1:0] epoch;
     logic [4:0] word;
     logic [3:0] slot;
     mask_t      mask;
   } uop_info_t;
+
+  // Fields of a parked word that its replay queue keeps in flip-flops at the head
+  typedef struct packed {
+    tag_t   src1;
+    tag_t   src2;
+    logic   src1_wait;
+    logic   src2_wait;
+    tag_t   dst;
+    logic   dst_valid;
+    logic   wb_wake;
+    rob_t   rob;
+    epoch_t stamp;
+    logic   carried;
+    logic   carried_park;
+  } parked_t;
+
+  function automatic parked_t park_fields(input logic [127:0] word);
+    parked_t fields;
+    fields.src1 = word[UOP_SRC1 +: 8];
+    fields.src2 = word[UOP_SRC2 +: 8];
+    fields.src1_wait = word[PARK_SRC1_WAIT];
+    fields.src2_wait = word[PARK_SRC2_WAIT];
+    fields.dst = word[UOP_DST +: 8];
+    fields.dst_valid = word[PARK_DST_VALID];
+    fields.wb_wake = word[PARK_WB_WAKE];
+    fields.rob = word[UOP_ROB +: 8];
+    fields.stamp = word[PARK_EPOCH +: EPOCH_BITS];
+    fields.carried = word[PARK_CARRIED];
+    fields.carried_park = word[PARK_CARRIED_PARK];
+    return fields;
+  endfunction
 
   // Uop a is younger than uop b of the same thread
   function automatic logic younger(input rob_t a, input rob_t b);
@@ -94,6 +131,11 @@ package rosebud_pkg;
     bits = '0;
     bits[word] = enable;
     return bits;
+  endfunction
+
+  // More than one slot of a mask fails at once
+  function automatic logic several(input mask_t bits);
+    return (bits & (bits - mask_t'(1))) != '0;
   endfunction
 
   function automatic mask_t slot_bit(input logic enable, input logic [3:0] slot);

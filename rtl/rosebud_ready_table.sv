@@ -1,11 +1,13 @@
 // Buses 4 and 5 set a tag's ready bit at once. Buses 0 to 3 first enter a history of nine
 // cycles that keeps each wakeup's mask and a dead bit, set when a slot in the mask fails,
 // and a record writes its verdict into the table when it ages out. A lookup takes the
-// newest matching record, or else the table bit with an empty mask.
+// newest matching record, or else the table bit with an empty mask. The reader applies the
+// slots that fail or are freed in the cycle of the lookup, to keep the lookup short.
 //
 // Nine cycles are enough because a load's slot bit is live from its bus-2 record until its
-// late decision at most eight cycles later. Every other bit in a record belongs to an older
-// load that decides earlier, so an aged-out record has no undecided bit left.
+// late decision eight cycles later, and a mark that sends the load fails the slot one cycle
+// after that, in the cycle the record ages out. Every other bit in a record belongs to an
+// older load that decides earlier, so an aged-out record has no undecided bit left.
 
 module rosebud_ready_table
   import rosebud_pkg::*;
@@ -17,6 +19,7 @@ module rosebud_ready_table
 
   input  bus_t [BUSES-1:0]    buses,
   input  mask_t               failed_slots,
+  input  mask_t               flushed_slots,
   input  mask_t               cleared_slots,
 
   input  logic [3:0]          claim_valid,
@@ -53,7 +56,7 @@ module rosebud_ready_table
     for (int b = 0; b < RECORD_BUSES; b++) begin
       for (int a = 1; a <= HISTORY_DEPTH; a++) begin
         record_live[b][a] = record_valid[b][a] && !claimed(record_tag[b][a]);
-        record_failed[b][a] = record_dead[b][a] || (|(record_mask[b][a] & failed_slots));
+        record_failed[b][a] = record_dead[b][a] || (|(record_mask[b][a] & failed_slots & ~flushed_slots));
       end
     end
   end
@@ -130,14 +133,14 @@ module rosebud_ready_table
           logic take;
           take = record_valid[b][a] && record_tag[b][a] == lookup_tag[q] && !newer_hit;
           age_hit = age_hit | take;
-          dead = dead | (take && record_failed[b][a]);
+          dead = dead | (take && record_dead[b][a]);
           mask = mask | (take ? record_mask[b][a] : '0);
         end
         found = found | age_hit;
         newer_hit = newer_hit | age_hit;
       end
       lookup_ready[q] = found ? !dead : ready[lookup_tag[q]];
-      lookup_mask[q] = found ? (mask & ~cleared_slots) : '0;
+      lookup_mask[q] = found ? mask : '0;
     end
   end
 

@@ -1,7 +1,9 @@
 // Each thread tracks its oldest parked load and that load's fill tag, and a matching fill
-// releases the thread's four replay queues. The fill history lets an L2-miss verdict whose
-// fill already came replay instead of parking. One queue reads its head word per cycle, so
-// one head at a time uses the heads' ready-table port.
+// releases the thread's four replay queues. Apart from that, a thread's parking period runs
+// from its first L2-miss park until its queues are empty, and keeps the oldest L2-miss load
+// parked in it, released or not. The fill history lets an L2-miss verdict whose fill already
+// came replay instead of parking. The two heads of a port share one ready-table lookup and
+// one flush check, and a head that has waited a cycle goes first.
 
 module rosebud_release
   import rosebud_pkg::*;
@@ -15,6 +17,7 @@ module rosebud_release
   output logic                        fill_seen,
 
   input  logic                        load_parked,
+  input  logic                        load_parked_any,
   input  logic                        load_parked_thread,
   input  rob_t                        load_parked_rob,
   input  logic [4:0]                  load_parked_fill,
@@ -23,19 +26,19 @@ module rosebud_release
   input  logic                        watchdog_release,
 
   output logic [THREADS-1:0]          park_active,
-  output rob_t                        oldest_parked_rob [THREADS],
   output logic [THREADS-1:0]          release_thread,
+  input  logic [THREADS-1:0]          queues_empty,
+  output logic [THREADS-1:0]          period_held,
+  output rob_t                        period_rob [THREADS],
 
-  input  logic [2*PORTS-1:0]          read_request,
-  output logic [2*PORTS-1:0]          read_grant,
-  input  logic [2*PORTS-1:0]          loading,
-  input  tag_t                        load_src [2*PORTS][2],
-  input  logic [1:0]                  load_epoch [2*PORTS],
-  input  rob_t                        load_rob [2*PORTS],
-  output tag_t                        lookup_tag [2],
-  output logic                        check_thread,
-  output logic [1:0]                  check_epoch,
-  output rob_t                        check_rob
+  input  logic [2*PORTS-1:0]          lookup_request,
+  input  logic [2*PORTS-1:0]          lookup_urgent,
+  input  parked_t                     head [2*PORTS],
+  output logic [2*PORTS-1:0]          lookup_grant,
+  output tag_t                        lookup_tag [2*PORTS],
+  output logic                        check_thread [PORTS],
+  output epoch_t                      check_stamp [PORTS],
+  output rob_t                        check_rob [PORTS]
 );
 
   // Fill history: the registered fill and the fifteen before it
@@ -74,7 +77,8 @@ module rosebud_release
     end
   end
 
-  // Oldest parked load of each thread
+  // Oldest parked load of each thread. A flush that removes it releases the thread as well.
+  rob_t       oldest_parked_rob [THREADS];
   logic [4:0] oldest_fill [THREADS];
 
   always_comb begin
@@ -112,45 +116,46 @@ module rosebud_release
     end
   end
 
-  // Head reads, taken in turn
-  logic [2:0] turn;
+  // Parking periods. The queues are counted before this cycle's heads leave, so a head that
+  // leaves now still counts for the decisions of this cycle.
+  logic [THREADS-1:0] period_active;
 
-  always_comb begin
-    read_grant = '0;
-    for (int k = 2*PORTS - 1; k >= 0; k--) begin
-      logic [2:0] q;
-      q = turn + 3'(k);
-      if (read_request[q]) begin
-        read_grant = '0;
-        read_grant[q] = 1'b1;
+  assign period_held = period_active & ~queues_empty;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      period_active <= '0;
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        period_active[t] <= period_held[t] || (load_parked_any && load_parked_thread == 1'(t));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      turn <= '0;
-    end else if (|read_grant) begin
-      turn <= turn + 3'd1;
+    for (int t = 0; t < THREADS; t++) begin
+      if (load_parked_any && load_parked_thread == 1'(t) && (!period_held[t] || younger(period_rob[t], load_parked_rob))) begin
+        period_rob[t] <= load_parked_rob;
+      end
     end
   end
 
-  // Shared lookup for the head that loads in this cycle
-  always_comb begin
-    lookup_tag[0] = '0;
-    lookup_tag[1] = '0;
-    check_thread = 1'b0;
-    check_epoch = '0;
-    check_rob = '0;
-    for (int q = 0; q < 2*PORTS; q++) begin
-      if (loading[q]) begin
-        lookup_tag[0] = load_src[q][0];
-        lookup_tag[1] = load_src[q][1];
-        check_thread = q >= PORTS;
-        check_epoch = load_epoch[q];
-        check_rob = load_rob[q];
-      end
-    end
+  // Head lookups. A head has at least two cycles for its lookup and each queue loads a head
+  // at most every third cycle, so serving a waiting head first always meets the deadline.
+  for (genvar p = 0; p < PORTS; p++) begin : g_lookup
+    localparam int Q0 = p;
+    localparam int Q1 = PORTS + p;
+    logic pick_second;
+
+    assign pick_second = lookup_request[Q1] && (!lookup_request[Q0] || (lookup_urgent[Q1] && !lookup_urgent[Q0]));
+    assign lookup_grant[Q0] = lookup_request[Q0] && !pick_second;
+    assign lookup_grant[Q1] = pick_second;
+
+    assign lookup_tag[2*p] = pick_second ? head[Q1].src1 : head[Q0].src1;
+    assign lookup_tag[2*p+1] = pick_second ? head[Q1].src2 : head[Q0].src2;
+    assign check_thread[p] = pick_second;
+    assign check_stamp[p] = pick_second ? head[Q1].stamp : head[Q0].stamp;
+    assign check_rob[p] = pick_second ? head[Q1].rob : head[Q0].rob;
   end
 
 endmodule

@@ -1,8 +1,9 @@
 // Every issued pass leaves a record that shifts one stage a cycle beside the execute pipe.
-// At stage 4 the registered early verdict and the record's marks decide an early replay,
-// and at stage 9 the late verdict decides a late replay, a park, or the end of the record.
-// A record is marked while a failed load slot is in its mask, and it replays late when that
-// slot failed late or an early replay through the slot lost its issue slot.
+// At stage 4 the registered early verdict and the marks of earlier cycles decide an early
+// replay, and at stage 9 the late verdict decides a late replay, a park, or the end of the
+// record. A record is marked while a failed load slot is in its mask, and it replays late when
+// the mark comes at stage 4 or later, when the slot failed late, or when an early replay
+// through the slot lost its issue slot.
 
 module rosebud_shadow
   import rosebud_pkg::*;
@@ -20,19 +21,26 @@ module rosebud_shadow
 
   input  flush_t              flush,
   input  mask_t               failed_slots,
-  input  mask_t               late_only_slots,
+  input  mask_t               failing_slots,
+  input  mask_t               late_kind_slots,
+  input  mask_t               late_only_state,
   input  mask_t               cleared_slots,
   input  mask_t               parked_slots,
 
   input  logic                record_valid,
   input  uop_info_t           record_info,
+  input  logic                record_marked,
+  input  logic                record_carried,
+  input  logic                record_carried_park,
   input  mask_t               record_marked_by,
   input  logic                record_marked_late,
   input  logic                record_park_marked,
 
   input  logic                watchdog_active,
-  input  logic [THREADS-1:0]  park_active,
+  input  logic [THREADS-1:0]  park_held,
   input  rob_t                oldest_parked_rob [THREADS],
+  input  logic [THREADS-1:0]  parked_now,
+  input  rob_t                parked_now_rob,
   output logic [4:0]          verdict_fill,
   input  logic                fill_seen,
 
@@ -42,15 +50,25 @@ module rosebud_shadow
   output logic                late_claim,
   output logic                late_park,
   output uop_info_t           late_info,
+  output logic                early_carried,
+  output mask_t               early_carried_by,
+  output logic                early_carried_park,
+  output logic                late_carried,
+  output mask_t               late_carried_by,
+  output logic                late_carried_park,
 
   output mask_t               early_failed_slots,
   output mask_t               late_failed_slots,
+  output mask_t               early_marked_slots,
+  output mask_t               late_marked_slots,
   output mask_t               freed_slots,
+  output mask_t               flushed_slots,
   output mask_t               late_only_set,
   output mask_t               parking_slots,
   output logic [WORDS-1:0]    freed_words,
 
   output logic                load_parked,
+  output logic                load_parking,
   output logic                load_parked_thread,
   output rob_t                load_parked_rob,
   output logic [4:0]          load_parked_fill,
@@ -81,26 +99,52 @@ module rosebud_shadow
   // Stages 1 to 9
   logic       stage_valid [1:LATE_STAGE];
   uop_info_t  stage_info [1:LATE_STAGE];
-  mask_t      stage_marked_by [1:EARLY_STAGE];
+  logic       stage_marked [1:EARLY_STAGE];
+  mask_t      stage_marked_by [1:LATE_STAGE];
   logic       stage_marked_late [1:EARLY_STAGE];
   logic       stage_replay_late [EARLY_STAGE+1:LATE_STAGE];
-  logic       stage_early_failed [EARLY_STAGE+1:LATE_STAGE];
+  logic       stage_sent_early [EARLY_STAGE+1:LATE_STAGE];
+  logic       stage_carried [1:LATE_STAGE];
+  mask_t      stage_carried_by [EARLY_STAGE+1:LATE_STAGE];
+  logic       stage_carried_park [1:LATE_STAGE];
+  mask_t      carried_hit [EARLY_STAGE:LATE_STAGE];
   logic       stage_park_marked [1:LATE_STAGE];
   logic       stage_parked_hit [1:LATE_STAGE];
 
   logic       stage_killed [1:LATE_STAGE];
+  logic       early_wants;
   mask_t      stage_hit [1:LATE_STAGE];
 
   always_comb begin
     for (int k = 1; k <= LATE_STAGE; k++) begin
       stage_killed[k] = stage_valid[k] && flush_kills(flush, stage_info[k].thread, stage_info[k].rob);
       stage_hit[k] = stage_info[k].mask & failed_slots;
-      stage_parked_hit[k] = stage_park_marked[k] || (|(stage_info[k].mask & parked_slots));
     end
   end
 
+  // Marked through the slot of a load that parks in this cycle. A record keeps the slots
+  // that marked it before its decision, and while it is undecided a failure in this cycle
+  // marks it now.
+  logic early_park_hit;
+  logic stage_open [1:LATE_STAGE];
+
+  always_comb begin
+    for (int k = 1; k < EARLY_STAGE; k++) begin
+      stage_open[k] = 1'b1;
+    end
+    stage_open[EARLY_STAGE] = !early_wants;
+    for (int k = EARLY_STAGE + 1; k <= LATE_STAGE; k++) begin
+      stage_open[k] = !stage_sent_early[k];
+    end
+    for (int k = 1; k <= LATE_STAGE; k++) begin
+      stage_parked_hit[k] = stage_park_marked[k] || (|(stage_info[k].mask & parked_slots & (stage_marked_by[k] | (stage_open[k] ? failed_slots : '0))));
+    end
+    early_park_hit = stage_park_marked[EARLY_STAGE] || (|(stage_info[EARLY_STAGE].mask & parked_slots & stage_marked_by[EARLY_STAGE]));
+  end
+
   // Uops younger than their thread's oldest parked load park, and every uop while the
-  // watchdog is active
+  // watchdog is active. An L2-miss park in this cycle counts already, and we compare
+  // against it apart from the kept oldest, so that both compares start from registers.
   logic park_early_uop;
   logic park_late_uop;
 
@@ -109,42 +153,83 @@ module rosebud_shadow
     logic late_thread;
     early_thread = stage_info[EARLY_STAGE].thread;
     late_thread = stage_info[LATE_STAGE].thread;
-    park_early_uop = watchdog_active || (park_active[early_thread] && younger(stage_info[EARLY_STAGE].rob, oldest_parked_rob[early_thread]));
-    park_late_uop = watchdog_active || (park_active[late_thread] && younger(stage_info[LATE_STAGE].rob, oldest_parked_rob[late_thread]));
+    park_early_uop = watchdog_active
+                  || (park_held[early_thread] && younger(stage_info[EARLY_STAGE].rob, oldest_parked_rob[early_thread]))
+                  || (parked_now[early_thread] && younger(stage_info[EARLY_STAGE].rob, parked_now_rob));
+    park_late_uop = watchdog_active
+                 || (park_held[late_thread] && younger(stage_info[LATE_STAGE].rob, oldest_parked_rob[late_thread]))
+                 || (parked_now[late_thread] && younger(stage_info[LATE_STAGE].rob, parked_now_rob));
   end
 
-  // Early decision at stage 4
+  // Early decision at stage 4. It sees the marks of stages 1 to 3 only, and a mark in this
+  // cycle sends the record round the late loop.
   logic  early_alive;
-  logic  early_fail;
   mask_t early_marked_by;
   logic  early_marked_late;
-  logic  early_wants;
   logic  early_taken;
   logic  early_lost;
 
   assign early_alive = stage_valid[EARLY_STAGE] && !stage_killed[EARLY_STAGE];
-  assign early_fail = early_alive && early_verdict;
-  assign early_marked_by = stage_marked_by[EARLY_STAGE] | stage_hit[EARLY_STAGE];
-  assign early_marked_late = stage_marked_late[EARLY_STAGE] || (|(early_marked_by & late_only_slots));
-  assign early_wants = early_alive && (early_verdict || (|early_marked_by));
+  assign early_marked_by = stage_marked_by[EARLY_STAGE];
+  assign early_marked_late = stage_marked_late[EARLY_STAGE] || (|(early_marked_by & late_only_state));
+  assign early_wants = early_alive && (early_verdict || stage_marked[EARLY_STAGE]);
   assign early_claim = early_wants && !early_marked_late;
-  assign early_park = park_early_uop || stage_parked_hit[EARLY_STAGE];
+  assign early_park = park_early_uop || early_park_hit;
   assign early_info = stage_info[EARLY_STAGE];
   assign early_taken = early_claim && !late_claim;
   assign early_lost = early_claim && late_claim;
 
-  // Late decision at stage 9. A pass that failed early gets no late verdict.
+  // Late decision at stage 9. A pass that was sent to replay at its early decision gets no
+  // late verdict, and the L2 miss of a marked pass is only a late failure, since its address
+  // may be wrong.
   logic late_alive;
   logic late_fail;
   logic late_l2miss;
   logic late_passes;
 
   assign late_alive = stage_valid[LATE_STAGE] && !stage_killed[LATE_STAGE];
-  assign late_fail = late_verdict && !stage_early_failed[LATE_STAGE];
-  assign late_l2miss = (PORT == LOAD_PORT) && l2miss_verdict && !stage_early_failed[LATE_STAGE];
+  assign late_fail = late_verdict && !stage_sent_early[LATE_STAGE];
+  assign late_l2miss = (PORT == LOAD_PORT) && l2miss_verdict && !stage_replay_late[LATE_STAGE] && !(|stage_hit[LATE_STAGE]);
   assign late_claim = late_alive && (stage_replay_late[LATE_STAGE] || late_fail || (|stage_hit[LATE_STAGE]));
   assign late_park = (late_l2miss && !fill_seen) || park_late_uop || stage_parked_hit[LATE_STAGE];
   assign late_info = stage_info[LATE_STAGE];
+
+  // A slot that fails while a record is already set to replay (marked, or its replay
+  // decided) marks the record's next pass, which then replays through the late loop. Only a
+  // failure that starts now counts, since the record was marked when the slot failed before.
+  // Of several slots that fail in one cycle, the first marks the record and the others carry.
+  // From the early decision on we keep the slots that carried the mark, so that the next
+  // pass parks when one of their loads parks.
+  logic  carry_now [1:LATE_STAGE];
+
+  always_comb begin
+    for (int k = 1; k <= LATE_STAGE; k++) begin
+      mask_t failing;
+      logic  set;
+      failing = stage_info[k].mask & failing_slots;
+      if (k < EARLY_STAGE) begin
+        set = stage_marked[k];
+      end else if (k == EARLY_STAGE) begin
+        set = early_wants;
+      end else begin
+        set = stage_replay_late[k];
+      end
+      carry_now[k] = (set && failing != '0) || several(failing);
+      if (k >= EARLY_STAGE) begin
+        carried_hit[k] = carry_now[k] ? failing : '0;
+      end
+    end
+  end
+
+  assign early_carried = stage_carried[EARLY_STAGE] || carry_now[EARLY_STAGE];
+  assign early_carried_by = carried_hit[EARLY_STAGE] | (stage_carried[EARLY_STAGE] ? stage_info[EARLY_STAGE].mask : '0);
+  // Before the early decision we keep only the flag, and take any load of the masks that
+  // parks while a mark is carried.
+  assign early_carried_park = stage_carried_park[EARLY_STAGE]
+                           || ((stage_carried[EARLY_STAGE] || carry_now[EARLY_STAGE]) && (|(stage_info[EARLY_STAGE].mask & parked_slots)));
+  assign late_carried = stage_carried[LATE_STAGE] || carry_now[LATE_STAGE];
+  assign late_carried_by = stage_carried_by[LATE_STAGE] | carried_hit[LATE_STAGE];
+  assign late_carried_park = stage_carried_park[LATE_STAGE] || (|((stage_carried_by[LATE_STAGE] | carried_hit[LATE_STAGE]) & parked_slots));
   assign late_passes = late_alive && !late_claim;
 
   // Valid bits
@@ -210,69 +295,132 @@ module rosebud_shadow
 
     assign stage_park_marked[k] = park_marked_q;
 
+    // The slots that marked the record, until its decision. They leave with their bits.
+    mask_t marked_by_q;
+
+    if (k == 1) begin : g_marked_by_record
+      always_ff @(posedge stage_clk) begin
+        marked_by_q <= record_marked_by & ~cleared_slots;
+      end
+    end else begin : g_marked_by_shift
+      always_ff @(posedge stage_clk) begin
+        marked_by_q <= (stage_marked_by[k-1] | (stage_open[k-1] ? stage_hit[k-1] : '0)) & ~cleared_slots;
+      end
+    end
+
+    assign stage_marked_by[k] = marked_by_q;
+
+    // A mark stays, also after its slot is freed
     if (k <= EARLY_STAGE) begin : g_marks
-      mask_t marked_by_q;
+      logic  marked_q;
       logic  marked_late_q;
+      logic  carried_q;
+      logic  carried_park_q;
 
       if (k == 1) begin : g_load
         always_ff @(posedge stage_clk) begin
-          marked_by_q <= record_marked_by;
+          marked_q <= record_marked;
           marked_late_q <= record_marked_late;
+          carried_q <= record_carried;
+          carried_park_q <= record_carried_park;
         end
       end else begin : g_shift
         always_ff @(posedge stage_clk) begin
-          marked_by_q <= stage_marked_by[k-1] | stage_hit[k-1];
-          marked_late_q <= stage_marked_late[k-1] || (|(stage_hit[k-1] & late_only_slots));
+          marked_q <= stage_marked[k-1] || (|stage_hit[k-1]);
+          marked_late_q <= stage_marked_late[k-1] || (|(stage_hit[k-1] & late_kind_slots));
+          carried_q <= stage_carried[k-1] || carry_now[k-1];
+          carried_park_q <= stage_carried_park[k-1] || ((stage_carried[k-1] || carry_now[k-1]) && (|(stage_info[k-1].mask & parked_slots)));
         end
       end
 
-      assign stage_marked_by[k] = marked_by_q;
+      assign stage_marked[k] = marked_q;
       assign stage_marked_late[k] = marked_late_q;
+      assign stage_carried[k] = carried_q;
+      assign stage_carried_park[k] = carried_park_q;
     end else begin : g_decided
-      logic replay_late_q;
-      logic early_failed_q;
+      logic  replay_late_q;
+      logic  sent_early_q;
+      logic  carried_q;
+      mask_t carried_by_q;
+      logic  carried_park_q;
 
       if (k == EARLY_STAGE + 1) begin : g_early
         always_ff @(posedge stage_clk) begin
-          replay_late_q <= early_wants;
-          early_failed_q <= early_fail;
+          replay_late_q <= early_wants || (|stage_hit[k-1]);
+          sent_early_q <= early_wants;
         end
       end else begin : g_shift
         always_ff @(posedge stage_clk) begin
           replay_late_q <= stage_replay_late[k-1] || (|stage_hit[k-1]);
-          early_failed_q <= stage_early_failed[k-1];
+          sent_early_q <= stage_sent_early[k-1];
+        end
+      end
+
+      if (k == EARLY_STAGE + 1) begin : g_carry_first
+        always_ff @(posedge stage_clk) begin
+          carried_q <= early_carried;
+          carried_by_q <= early_carried_by & ~cleared_slots;
+          carried_park_q <= early_carried_park;
+        end
+      end else begin : g_carry_shift
+        always_ff @(posedge stage_clk) begin
+          carried_q <= stage_carried[k-1] || carry_now[k-1];
+          carried_by_q <= (stage_carried_by[k-1] | carried_hit[k-1]) & ~cleared_slots;
+          carried_park_q <= stage_carried_park[k-1] || (|((stage_carried_by[k-1] | carried_hit[k-1]) & parked_slots));
         end
       end
 
       assign stage_replay_late[k] = replay_late_q;
-      assign stage_early_failed[k] = early_failed_q;
+      assign stage_sent_early[k] = sent_early_q;
+      assign stage_carried[k] = carried_q;
+      assign stage_carried_by[k] = carried_by_q;
+      assign stage_carried_park[k] = carried_park_q;
     end
   end
 
-  // Load slot events. We fail a slot without the flush compare to keep it off the select
-  // path. A flushed load frees its slot in the same cycle, and only its own younger uops,
-  // which the flush removes too, can hold the slot's bit.
-  logic early_slot_fails;
-  logic late_slot_fails;
+  // Load slot events. A load's own verdict fails its slot in the decision cycle, and we do it
+  // without the flush compare to keep it off the select path. A flushed load frees its slot
+  // in the same cycle, and only its own younger uops, which the flush removes too, hold the
+  // slot's bit. The ready table and dispatch, which a later uop can read it from, leave out
+  // the slots that a flush frees. A load sent by a mark fails its slot from the next cycle
+  // on, so that marks never run through several loads in one cycle. The failure is late when
+  // the load goes round the late loop, and for a mark also when its early replay lost the
+  // slot.
+  logic own_early_fails;
+  logic own_late_fails;
+  logic marked_early_fails;
+  logic marked_late_fails;
+  mask_t early_slot;
+  mask_t late_slot;
 
-  assign early_slot_fails = (PORT == LOAD_PORT) && stage_valid[EARLY_STAGE] && early_verdict;
-  assign late_slot_fails = (PORT == LOAD_PORT) && stage_valid[LATE_STAGE] && late_fail;
-  assign early_failed_slots = slot_bit(early_slot_fails, stage_info[EARLY_STAGE].slot);
-  assign late_failed_slots = slot_bit(late_slot_fails, stage_info[LATE_STAGE].slot);
+  assign early_slot = slot_bit(PORT == LOAD_PORT, stage_info[EARLY_STAGE].slot);
+  assign late_slot = slot_bit(PORT == LOAD_PORT, stage_info[LATE_STAGE].slot);
+
+  assign own_early_fails = stage_valid[EARLY_STAGE] && early_verdict;
+  assign own_late_fails = stage_valid[LATE_STAGE] && late_fail;
+  assign marked_early_fails = early_wants && !early_verdict && !(early_taken && early_park);
+  assign marked_late_fails = late_claim && !late_fail && !stage_sent_early[LATE_STAGE] && !late_park;
+
+  assign early_failed_slots = (own_early_fails && !early_marked_late) ? early_slot : '0;
+  assign late_failed_slots = ((own_early_fails && early_marked_late) ? early_slot : '0) | (own_late_fails ? late_slot : '0);
+  assign early_marked_slots = (marked_early_fails && early_taken) ? early_slot : '0;
+  assign late_marked_slots = ((marked_early_fails && !early_taken) ? early_slot : '0) | (marked_late_fails ? late_slot : '0);
 
   always_comb begin
     freed_slots = '0;
+    flushed_slots = '0;
     late_only_set = '0;
     if (early_lost) begin
-      late_only_set = early_marked_by | early_failed_slots;
+      late_only_set = (early_marked_by & ~cleared_slots) | early_slot;
     end
     if (PORT == LOAD_PORT) begin
       freed_slots = slot_bit(late_passes, stage_info[LATE_STAGE].slot);
       freed_slots = freed_slots | slot_bit(late_claim && late_park, stage_info[LATE_STAGE].slot);
       freed_slots = freed_slots | slot_bit(early_taken && early_park, stage_info[EARLY_STAGE].slot);
       for (int k = 1; k <= LATE_STAGE; k++) begin
-        freed_slots = freed_slots | slot_bit(stage_killed[k], stage_info[k].slot);
+        flushed_slots = flushed_slots | slot_bit(stage_killed[k], stage_info[k].slot);
       end
+      freed_slots = freed_slots | flushed_slots;
     end
   end
 
@@ -289,15 +437,20 @@ module rosebud_shadow
   end
 
   // Parks decided in this cycle
+  // A flush in this cycle removes every uop that the park of a flushed load could make
+  // park too, so the other decisions of the cycle take the park without the flush compare.
   assign load_parked = late_claim && late_l2miss && !fill_seen;
+  assign load_parking = stage_valid[LATE_STAGE] && late_l2miss && !fill_seen;
   assign load_parked_thread = stage_info[LATE_STAGE].thread;
   assign load_parked_rob = stage_info[LATE_STAGE].rob;
   assign load_parked_fill = verdict_fill;
 
+  // Records that are still in flight at the end of the cycle. A record at its late
+  // decision goes on only as the claim of a new pass.
   always_comb begin
     busy = 1'b0;
-    for (int k = 1; k <= LATE_STAGE; k++) begin
-      busy = busy | stage_valid[k];
+    for (int k = 1; k < LATE_STAGE; k++) begin
+      busy = busy | (stage_valid[k] && !stage_killed[k]);
     end
   end
 

@@ -16,12 +16,21 @@ module rosebud_slot_claim
   input  logic                  early_claim,
   input  logic                  early_park,
   input  uop_info_t             early_info,
-  input  logic [1:0]            thread_epoch [THREADS],
+  input  logic                  late_carried,
+  input  mask_t                 late_carried_by,
+  input  logic                  late_carried_park,
+  input  logic                  early_carried,
+  input  mask_t                 early_carried_by,
+  input  logic                  early_carried_park,
+  input  epoch_t                thread_epoch [THREADS],
   input  logic [THREADS-1:0]    head_request,
   input  uop_info_t             head_info [THREADS],
   input  logic                  queue_candidate,
   input  logic                  slot_available,
   input  logic [3:0]            slot_free_index,
+  input  mask_t                 failed_slots,
+  input  mask_t                 late_kind_slots,
+  input  mask_t                 parked_slots,
 
   output logic                  stall,
   output logic [THREADS-1:0]    take_head,
@@ -32,7 +41,14 @@ module rosebud_slot_claim
   output logic                  claim_park,
   output logic                  claim_from_queue,
   output logic                  claim_from_head,
-  output uop_info_t             claim_info
+  output uop_info_t             claim_info,
+  output epoch_t                claim_stamp,
+  output logic                  claim_carried,
+  output logic                  claim_carried_park,
+  output logic                  claim_marked,
+  output mask_t                 claim_marked_by,
+  output logic                  claim_marked_late,
+  output logic                  claim_park_marked
 );
 
   logic take_late;
@@ -87,12 +103,10 @@ module rosebud_slot_claim
       claim_kind = PASS_LATE;
       claim_park = late_park;
       claim_info = late_info;
-      claim_info.epoch = thread_epoch[late_info.thread];
     end else if (take_early) begin
       claim_kind = PASS_EARLY;
       claim_park = early_park;
       claim_info = early_info;
-      claim_info.epoch = thread_epoch[early_info.thread];
     end else if (|take_head) begin
       claim_kind = PASS_RELEASED;
       claim_from_head = 1'b1;
@@ -103,5 +117,46 @@ module rosebud_slot_claim
       claim_info.slot = needs_slot ? slot_free_index : '0;
     end
   end
+
+  // Marks the next pass of a replay starts with: those carried from the pass before, and a
+  // failed slot in its masks now. A second failed slot would carry a mark, and it lands on
+  // this pass with the carried one. A head claims only with both sources ready, so it has no
+  // failed slot in its masks, and the mark it carries is added in R.
+  mask_t replay_hit;
+  logic  replay_carried;
+  mask_t replay_carried_by;
+  logic  replay_carried_park;
+
+  mask_t late_hit;
+  mask_t early_hit;
+
+  assign late_hit = late_info.mask & failed_slots;
+  assign early_hit = early_info.mask & failed_slots;
+  assign replay_hit = take_late ? late_hit : (take_early ? early_hit : '0);
+  assign replay_carried = late_claim ? late_carried : early_carried;
+  assign replay_carried_by = late_claim ? late_carried_by : early_carried_by;
+  assign replay_carried_park = late_claim ? late_carried_park : early_carried_park;
+
+  always_comb begin
+    claim_carried = 1'b0;
+    claim_carried_park = 1'b0;
+    claim_marked_by = replay_hit;
+    claim_park_marked = |(replay_hit & parked_slots);
+    if (take_late || take_early) begin
+      claim_carried = replay_carried || several(replay_hit);
+      claim_carried_park = replay_carried_park;
+      claim_marked_by = replay_hit | replay_carried_by;
+      claim_park_marked = claim_park_marked || replay_carried_park;
+    end
+  end
+
+  assign claim_marked = claim_carried || (|replay_hit);
+  assign claim_marked_late = claim_carried || (|(replay_hit & late_kind_slots));
+
+  // Epoch stamp of a park
+  logic replay_thread;
+
+  assign replay_thread = late_claim ? late_info.thread : early_info.thread;
+  assign claim_stamp = thread_epoch[replay_thread];
 
 endmodule

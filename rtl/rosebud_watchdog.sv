@@ -1,6 +1,7 @@
 // The watchdog counts consecutive cycles in which uops issue and all of them are replays.
-// At the limit it closes dispatch and makes every replay park. Once the queues have no
-// candidate and nothing is in flight it releases every replay queue, and when those are
+// At the limit it closes dispatch and makes every replay park. Whenever no queue has a
+// candidate and no pass is in flight, it releases every replay queue in the next cycle,
+// first once, and again while words that parked since are not released. When the queues are
 // empty it opens dispatch again and counts one trip.
 
 module rosebud_watchdog
@@ -16,13 +17,13 @@ module rosebud_watchdog
   input  logic [PORTS-1:0]  issue_replay,
   input  logic              candidates,
   input  logic              in_flight,
+  input  logic              unreleased,
   input  logic              replay_empty,
 
   output logic              active,
   output logic              closed,
   output logic              release_all,
-  output logic              draining,
-  output logic              trip
+  output logic              trip_counted
 );
 
   typedef enum logic [1:0] {
@@ -36,20 +37,38 @@ module rosebud_watchdog
   logic [15:0] count_next;
   logic replay_cycle;
   logic reached;
+  logic quiet;
+  logic release_now;
+  logic trip;
 
   assign replay_cycle = (|issue_valid) && ((issue_valid & ~issue_replay) == '0);
   assign count_next = count + 16'd1;
-  assign reached = enable && replay_cycle && count_next >= limit;
+  assign reached = enable && state == COUNTING && replay_cycle && count_next >= limit;
+
+  // The condition is seen at the end of a cycle, and the release acts in the next one
+  assign quiet = !candidates && !in_flight;
+  assign release_now = enable && state != COUNTING && quiet && (state == PARKING || unreleased);
 
   assign active = state != COUNTING;
   assign closed = (active && !trip) || reached;
-  assign release_all = state == PARKING && !candidates && !in_flight;
-  assign draining = state == DRAINING;
-  assign trip = state == DRAINING && replay_empty;
+  assign trip = enable && state == DRAINING && !release_now && replay_empty;
+
+  // The trip count is read through the register port, so it can count one cycle late
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      release_all <= 1'b0;
+      trip_counted <= 1'b0;
+    end else begin
+      release_all <= release_now;
+      trip_counted <= trip;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       state <= COUNTING;
+      count <= '0;
+    end else if (!enable) begin
       count <= '0;
     end else begin
       case (state)
@@ -57,19 +76,16 @@ module rosebud_watchdog
           if (reached) begin
             state <= PARKING;
             count <= '0;
-          end else if (enable && replay_cycle) begin
+          end else if (replay_cycle) begin
             count <= count_next;
           end else begin
             count <= '0;
           end
         end
-        PARKING: begin
-          if (release_all) begin
-            state <= DRAINING;
-          end
-        end
         default: begin
-          if (trip) begin
+          if (release_now) begin
+            state <= DRAINING;
+          end else if (trip) begin
             state <= COUNTING;
           end
         end
