@@ -351,7 +351,8 @@ Marks
   as early when m is at most I+3. A mark that reaches a pass already set to
   replay marks its next pass too, which then replays through the late loop
   whatever its own verdicts say. A pass counts as set to replay once it is
-  marked or its replay is decided.
+  marked or its replay is decided. A carried mark ends when the uop parks,
+  because a released uop waits for its sources to be ready anyway.
 
 Passes started on a failed slot
   A pass that takes a slot (through a replay loop or a replay-queue head) while a
@@ -394,7 +395,9 @@ Oldest parked load
 Parking period
   A thread parks from its first L2-miss park until its four queues and head
   entries are empty again and no uop of the thread is on its way to park (a
-  replay decided to park whose queue write is still to come). During the period,
+  replay decided to park whose queue write is still to come). The period ends
+  in the first cycle in which that holds, whether or not a decision is made
+  in that cycle. During the period,
   a uop of the thread that is younger than the oldest L2-miss load parked in the
   period, released or not, parks instead of replaying. A flush that removes that
   load also removes every younger parked uop of the thread, so its words are
