@@ -342,16 +342,22 @@ class Rosebud:
         return oldest
 
     def parking_load(self, thread):
-        """The oldest L2-miss load parked in the thread's parking period.
-
-        The period ends once the thread's four replay queues are empty. The
-        model writes a park into its queue in the decision cycle, so a uop
-        on its way to park already counts. A head that leaves in S still
-        counts for the replay decisions of S, which come first.
-        """
-        if not any(self.replay_queues[thread]):
-            self.period_load[thread] = None
+        """The oldest L2-miss load parked in the thread's parking period."""
         return self.period_load[thread]
+
+    def end_parking_periods(self):
+        """End each period whose thread has no word left in its replay queues.
+
+        This runs in every cycle after the replay-queue heads, whether or
+        not a replay was decided in it. The model writes a park into its
+        queue in the decision cycle, so a uop on its way to park already
+        counts. A head that leaves in S still counts for the replay
+        decisions of S, which come first.
+        """
+        for thread in range(THREADS):
+            if self.period_load[thread] is not None and not any(self.replay_queues[thread]):
+                self.period_load[thread] = None
+                self.log(f"parking period of thread {thread} ends")
 
     def must_park(self, trip):
         if self.wd_state != "open" or self.marked_by_parked_load(trip):
@@ -377,6 +383,14 @@ class Rosebud:
             self.release_slot(uop, t)
         uop.parked_at = t
         thread = uop.thread
+
+        # A released uop waits for its sources anyway, so the park ends a
+        # carried mark.
+        if uop.carried_mark:
+            uop.carried_mark = False
+            uop.carried_markers = {}
+            self.log(f"carried mark on {uop.name()} ends at its park")
+
         queue = self.replay_queues[thread][port]
 
         # An L2-miss park starts or extends the parking period
@@ -638,6 +652,7 @@ class Rosebud:
         taken = self.resolve_claims(early_claims, late_claims, l2_parks, t)
         self.drive_buses(held, t)
         release_write = self.issue_heads(taken, t)
+        self.end_parking_periods()
         any_candidate = self.select(taken, t)
         self.advance_lanes(inputs, t)
 
