@@ -253,3 +253,14 @@ and the reference model and the RTL still have to follow.
        epoch keeps the older of the two ROB ids.
      - ``tests/cases/murphi_epoch_join.case``, ``messages.m``
      - fixed in the specification and model, RTL open
+   * - DR-17
+     - Load 03 fails late and marks load 05 and 05's consumer 06. 05 parks
+       because its thread is parking, and its slot is freed at once, so the
+       failure of 05's slot in the next cycle marks nothing. 05 is the last
+       word of its thread and ends the parking period when it leaves, and 06
+       replays one cycle after 05 instead of four (1 of 3,000 random seeds).
+     - breaks function
+     - A load that a mark sends to park keeps its slot until its failure has
+       marked every holder of its bit, so its consumers park too.
+     - ``tests/cases/dr17_period_end_chain.case``
+     - fixed in the specification, model and RTL open

@@ -364,7 +364,10 @@ Load failures
   reason (its own verdict, an early mark or a late mark). When its own verdict
   sends it, the slot fails in the decision cycle. When a mark sends it, the slot
   fails in the cycle after the decision, so that marks never cascade through
-  several loads within one cycle. A mark that reaches a load in its late decision
+  several loads within one cycle. A load that a mark sends to park keeps its
+  slot until that failure has marked every holder of its bit, and the slot is
+  freed in the same cycle, after the marks. Its holders are then marked through
+  a load that parked, so they park too. A mark that reaches a load in its late decision
   cycle still sends that load to replay. The failure is early when the load
   replays early, and late otherwise.
 
