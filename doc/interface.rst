@@ -367,7 +367,8 @@ Load failures
   several loads within one cycle. A load that a mark sends to park keeps its
   slot until that failure has marked every holder of its bit, and the slot is
   freed in the same cycle, after the marks. Its holders are then marked through
-  a load that parked, so they park too. A mark that reaches a load in its late decision
+  a load that parked, so they park too, and a holder whose replay is already
+  decided parks instead of replaying. A mark that reaches a load in its late decision
   cycle still sends that load to replay. The failure is early when the load
   replays early, and late otherwise.
 

@@ -103,6 +103,7 @@ class Uop:
         self.masks = [0, 0]
         self.entered = None
         self.slot = None
+        self.slot_kept = False
         self.has_word = False
         self.flushed = False
         self.parked_at = None
@@ -238,6 +239,7 @@ class Rosebud:
         self.slot_failed[k] = None
         self.slot_deferred[k] = False
         uop.slot = None
+        uop.slot_kept = False
 
         # Clear the slot bit in every mask
         for tag in range(TAGS):
@@ -291,12 +293,23 @@ class Rosebud:
             return
         load = self.slot_owner[bits(bit)[0]]
 
+        # A parked load that still holds its slot marks as of its park, so
+        # that its holders park too.
+        marked = t
+        if load is not None and load.slot_kept:
+            marked = load.parked_at
+
         # A pass already set to replay passes the mark on to its next pass
         if set_to_replay(trip):
             trip.uop.carried_mark = True
             if load is not None:
-                trip.uop.carried_markers.setdefault(load, t)
+                trip.uop.carried_markers.setdefault(load, marked)
             self.log(f"mark {trip.uop.name()} port {trip.port} carried to its next pass (slot {bits(bit)[0]})")
+
+            # Every holder of a parked load's bit parks, even a pass whose
+            # replay is already decided.
+            if trip.loop is not None and load is not None and load.slot_kept:
+                trip.markers.setdefault(load, marked)
             if trip.loop is not None:
                 return
 
@@ -306,7 +319,7 @@ class Rosebud:
             trip.early_marked = True
             trip.early_slots |= bit
         if load is not None:
-            trip.markers.setdefault(load, t)
+            trip.markers.setdefault(load, marked)
         self.log(f"mark {trip.uop.name()} port {trip.port} ({kind} slot {bits(bit)[0]})")
 
     def fail_slot(self, k, kind, t):
@@ -377,11 +390,14 @@ class Rosebud:
             for load, marked in trip.markers.items()
         )
 
-    def park(self, uop, port, t, fill=None):
+    def park(self, uop, port, t, fill=None, keep_slot=False):
         self.give_word(uop)
-        if uop.slot is not None:
-            self.release_slot(uop, t)
         uop.parked_at = t
+        if keep_slot:
+            uop.slot_kept = True
+            self.log(f"slot {uop.slot} kept by {uop.name()} until its failure")
+        elif uop.slot is not None:
+            self.release_slot(uop, t)
         thread = uop.thread
 
         # A released uop waits for its sources anyway, so the park ends a
@@ -496,7 +512,7 @@ class Rosebud:
     def claim(self, trip, t):
         self.passes.remove(trip)
         if self.must_park(trip):
-            self.park(trip.uop, trip.port, t)
+            self.park(trip.uop, trip.port, t, keep_slot=trip in self.mark_failures)
         else:
             self.start_pass(trip.uop, trip.port, t, trip.masks, True)
 
@@ -581,6 +597,7 @@ class Rosebud:
             for entry in self.replay_queues[thread][port]:
                 if covered(entry.uop):
                     entry.uop.flushed = True
+                    self.release_slot(entry.uop, t)
         if oldest is not None and oldest.uop.flushed:
             self.release_thread(thread)
 
@@ -759,6 +776,11 @@ class Rosebud:
         for k, kind in failing:
             self.fail_slot(k, kind, t)
 
+        # Parked loads give up their slots after the marks
+        for load in list(self.slot_owner):
+            if load is not None and load.slot_kept:
+                self.release_slot(load, t)
+
         # Late decisions
         for trip in list(self.passes):
             if trip.issue + LATE_DECISION != t:
@@ -788,8 +810,9 @@ class Rosebud:
         Such a load fails its own slot in the cycle after its decision, so
         that marks never run through a chain of loads within one cycle. The
         kind is read after the claims, so an early replay that lost its
-        slot fails it late. A load that parked or was flushed since has
-        freed its slot, and the bit is already cleared in every mask.
+        slot fails it late. A load that parked has kept its slot for this
+        failure. A load flushed since has freed its slot, and the failure
+        is dropped.
         """
         failing = []
         for trip in self.mark_failures:

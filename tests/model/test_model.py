@@ -139,6 +139,20 @@ def test_marked_load_fails_slot_next_cycle():
     assert failed == {0: 15, 2: 19, 1: 20}, failed
 
 
+def test_mark_park_keeps_slot_for_failure():
+    trace = []
+    case = rosebud.parse_case((CASES / "dr17_period_end_chain.case").read_text())
+    issues = rosebud.run_case(case, trace=trace)
+    events = [line.split(maxsplit=1) for line in trace]
+    events = [(int(cycle), text) for cycle, text in events]
+    # 05 parks in 21, fails slot 2 in 22 and only then frees it
+    assert (22, "slot 2 fails late") in events
+    assert events.index((22, "slot 2 fails late")) < events.index((22, "slot 2 freed by t0:05"))
+    assert (27, "park t0:06 port 0") in events
+    last = {rob: cycle for cycle, port, thread, rob, replay in issues}
+    assert last[0x06] >= last[0x05] + 4, last
+
+
 # Flush epochs
 
 def test_park_advances_epoch():
