@@ -118,6 +118,7 @@ module rosebud
   mask_t            unfailed_slots [PORTS];
   mask_t            late_only_set [PORTS];
   mask_t            parking_slots [PORTS];
+  mask_t            parked_kept_slots [PORTS];
 
   rosebud_wakeup u_wakeup (
     .clk          (clk),
@@ -302,8 +303,6 @@ module rosebud
   logic [QUEUES-1:0]        last_park_write;
   parked_t                  last_park [PORTS];
   logic [QUEUES-1:0]        head_request;
-  logic [QUEUES-1:0]        head_carried;
-  logic [QUEUES-1:0]        head_carried_park;
   uop_info_t                head_info [QUEUES];
   logic [PAYLOAD_WIDTH-1:0] head_payload [QUEUES];
   logic [QUEUES-1:0]        head_take;
@@ -345,7 +344,6 @@ module rosebud
     uop_info_t                claim_info;
     epoch_t                   claim_stamp;
     logic                     claim_carried;
-    logic                     claim_carried_park;
     logic                     record_carried;
     logic                     record_carried_park;
     logic                     claim_marked;
@@ -435,7 +433,6 @@ module rosebud
       .claim_info       (claim_info),
       .claim_stamp      (claim_stamp),
       .claim_carried    (claim_carried),
-      .claim_carried_park (claim_carried_park),
       .claim_marked     (claim_marked),
       .claim_marked_by  (claim_marked_by),
       .claim_marked_late (claim_marked_late),
@@ -473,7 +470,6 @@ module rosebud
       .claim_info         (claim_info),
       .claim_stamp        (claim_stamp),
       .claim_carried      (claim_carried),
-      .claim_carried_park (claim_carried_park),
       .claim_marked       (claim_marked),
       .claim_marked_by    (claim_marked_by),
       .claim_marked_late  (claim_marked_late),
@@ -481,8 +477,6 @@ module rosebud
       .queue_info         (queue_info),
       .queue_killed       (queue_killed),
       .head_payload       (port_head_payload),
-      .head_carried       ({head_carried[PORTS + p], head_carried[p]}),
-      .head_carried_park  ({head_carried_park[PORTS + p], head_carried_park[p]}),
       .reread             (reread_port),
       .release_allocate   (release_allocate[p]),
       .release_word       (release_word[p]),
@@ -545,6 +539,7 @@ module rosebud
       .late_only_state    (late_only_state),
       .cleared_slots      (cleared_slots),
       .parked_slots       (parking_slots[LOAD_PORT]),
+      .kept_slots         (parked_kept_slots[LOAD_PORT]),
       .record_valid       (record_valid),
       .record_info        (record_info),
       .record_marked      (record_marked),
@@ -580,6 +575,7 @@ module rosebud
       .flushed_slots      (shadow_flushed_slots[p]),
       .late_only_set      (late_only_set[p]),
       .parking_slots      (parking_slots[p]),
+      .parked_kept_slots  (parked_kept_slots[p]),
       .freed_words        (shadow_freed_words),
       .load_parked        (load_parked[p]),
       .load_parking       (load_parking[p]),
@@ -644,8 +640,6 @@ module rosebud
         .check_covered   (check_covered[p]),
         .head_request    (head_request[Q]),
         .head_info       (head_info[Q]),
-        .head_carried    (head_carried[Q]),
-        .head_carried_park (head_carried_park[Q]),
         .take            (head_take[Q]),
         .head_present    (head_present[Q]),
         .consumed        (consumed[Q]),

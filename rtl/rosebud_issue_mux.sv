@@ -31,7 +31,6 @@ module rosebud_issue_mux
   input  uop_info_t                 claim_info,
   input  epoch_t                    claim_stamp,
   input  logic                      claim_carried,
-  input  logic                      claim_carried_park,
   input  logic                      claim_marked,
   input  mask_t                     claim_marked_by,
   input  logic                      claim_marked_late,
@@ -40,8 +39,6 @@ module rosebud_issue_mux
   input  logic                      queue_killed,
 
   input  logic [PAYLOAD_WIDTH-1:0]  head_payload [THREADS],
-  input  logic [THREADS-1:0]        head_carried,
-  input  logic [THREADS-1:0]        head_carried_park,
   output logic [THREADS-1:0]        reread,
   output logic                      release_allocate,
   input  logic [4:0]                release_word,
@@ -88,13 +85,8 @@ module rosebud_issue_mux
   epoch_t     r_stamp;
   logic       r_carried;
   logic       r_marked;
-  logic       r_replay_carried;
   logic       r_replay_marked;
   logic       r_marked_late_replay;
-  logic [THREADS-1:0] r_head_carried;
-  logic [THREADS-1:0] r_head_carried_park;
-  logic       r_carried_park;
-  logic       r_park_marked_replay;
   mask_t      r_marked_by;
   logic       r_marked_late;
   logic       r_park_marked;
@@ -117,17 +109,14 @@ module rosebud_issue_mux
     r_claim_info <= claim_info;
     r_claim_info.mask <= claim_info.mask & ~cleared_slots;
     r_stamp <= claim_stamp;
-    r_replay_carried <= claim_carried;
-    r_head_carried <= head_carried;
-    r_head_carried_park <= head_carried_park;
-    r_carried_park <= claim_carried_park;
+    r_carried <= claim_carried;
   end
 
   always_ff @(posedge clk) begin
     r_replay_marked <= claim_marked;
     r_marked_by <= claim_marked_by;
     r_marked_late_replay <= claim_marked_late;
-    r_park_marked_replay <= claim_park_marked;
+    r_park_marked <= claim_park_marked;
   end
 
   always_comb begin
@@ -140,12 +129,8 @@ module rosebud_issue_mux
 
   assign r_killed = r_from_queue ? queue_killed : flush_kills(flush, r_info.thread, r_info.rob);
 
-  // A released head carries a mark from its last pass. The head's flag was registered at the
-  // claim for both threads, which keeps the late head claim away from it.
-  assign r_carried = r_replay_carried || (r_from_head && r_head_carried[r_claim_info.thread]);
   assign r_marked = r_replay_marked || r_carried;
   assign r_marked_late = r_marked_late_replay || r_carried;
-  assign r_park_marked = r_park_marked_replay || (r_from_head && r_head_carried_park[r_claim_info.thread]);
 
   // The taken head's payload is read again from its replay queue
   always_comb begin
@@ -174,8 +159,6 @@ module rosebud_issue_mux
   pass_kind_t m_kind;
   logic       m_park;
   epoch_t     m_stamp;
-  logic       m_carried;
-  logic       m_carried_park;
   logic       m_carry_next;
   logic       m_carry_park_next;
   logic       m_from_head;
@@ -198,8 +181,6 @@ module rosebud_issue_mux
     m_kind <= r_kind;
     m_park <= r_park;
     m_stamp <= r_stamp;
-    m_carried <= r_carried;
-    m_carried_park <= r_carried_park;
     m_from_head <= r_from_head;
     m_info <= r_info;
     m_info.mask <= r_info.mask & ~cleared_slots;
@@ -230,8 +211,6 @@ module rosebud_issue_mux
     park_word[PARK_DST_VALID] = m_info.dst_valid;
     park_word[PARK_WB_WAKE] = m_info.wb_wake;
     park_word[PARK_EPOCH +: EPOCH_BITS] = m_stamp;
-    park_word[PARK_CARRIED] = m_carried;
-    park_word[PARK_CARRIED_PARK] = m_carried_park;
   end
 
   // The queue can take its next head from here while the RAM output does not show it yet

@@ -40,8 +40,6 @@ package rosebud_pkg;
   localparam int PARK_DST_VALID = 94;
   localparam int PARK_WB_WAKE = 95;
   localparam int PARK_EPOCH = 96;
-  localparam int PARK_CARRIED = 98;
-  localparam int PARK_CARRIED_PARK = 99;
 
   localparam int EPOCH_BITS = 2;
   localparam int EPOCHS = 1 << EPOCH_BITS;
@@ -95,8 +93,6 @@ package rosebud_pkg;
     logic   wb_wake;
     rob_t   rob;
     epoch_t stamp;
-    logic   carried;
-    logic   carried_park;
   } parked_t;
 
   function automatic parked_t park_fields(input logic [127:0] word);
@@ -110,8 +106,6 @@ package rosebud_pkg;
     fields.wb_wake = word[PARK_WB_WAKE];
     fields.rob = word[UOP_ROB +: 8];
     fields.stamp = word[PARK_EPOCH +: EPOCH_BITS];
-    fields.carried = word[PARK_CARRIED];
-    fields.carried_park = word[PARK_CARRIED_PARK];
     return fields;
   endfunction
 

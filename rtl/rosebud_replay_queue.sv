@@ -51,8 +51,6 @@ module rosebud_replay_queue
 
   output logic                      head_request,
   output uop_info_t                 head_info,
-  output logic                      head_carried,
-  output logic                      head_carried_park,
   input  logic                      take,
   output logic                      head_present,
   output logic                      consumed,
@@ -315,8 +313,6 @@ module rosebud_replay_queue
   assign pop = dropped || take || write_back;
   assign consumed = pop;
   assign consumed_epoch = head.stamp;
-  assign head_carried = head.carried;
-  assign head_carried_park = head.carried_park;
 
   // The word behind a leaving head is on the RAM output, or was parked in the cycle before
   always_ff @(posedge clk) begin

@@ -26,6 +26,7 @@ module rosebud_shadow
   input  mask_t               late_only_state,
   input  mask_t               cleared_slots,
   input  mask_t               parked_slots,
+  input  mask_t               kept_slots,
 
   input  logic                record_valid,
   input  uop_info_t           record_info,
@@ -65,6 +66,7 @@ module rosebud_shadow
   output mask_t               flushed_slots,
   output mask_t               late_only_set,
   output mask_t               parking_slots,
+  output mask_t               parked_kept_slots,
   output logic [WORDS-1:0]    freed_words,
 
   output logic                load_parked,
@@ -124,7 +126,8 @@ module rosebud_shadow
 
   // Marked through the slot of a load that parks in this cycle. A record keeps the slots
   // that marked it before its decision, and while it is undecided a failure in this cycle
-  // marks it now.
+  // marks it now. A parked load that kept its slot for its failure marks every holder, also
+  // one whose replay is already decided.
   logic early_park_hit;
   logic stage_open [1:LATE_STAGE];
 
@@ -137,9 +140,9 @@ module rosebud_shadow
       stage_open[k] = !stage_sent_early[k];
     end
     for (int k = 1; k <= LATE_STAGE; k++) begin
-      stage_parked_hit[k] = stage_park_marked[k] || (|(stage_info[k].mask & parked_slots & (stage_marked_by[k] | (stage_open[k] ? failed_slots : '0))));
+      stage_parked_hit[k] = stage_park_marked[k] || (|(stage_info[k].mask & kept_slots)) || (|(stage_info[k].mask & parked_slots & (stage_marked_by[k] | (stage_open[k] ? failed_slots : '0))));
     end
-    early_park_hit = stage_park_marked[EARLY_STAGE] || (|(stage_info[EARLY_STAGE].mask & parked_slots & stage_marked_by[EARLY_STAGE]));
+    early_park_hit = stage_park_marked[EARLY_STAGE] || (|(stage_info[EARLY_STAGE].mask & kept_slots)) || (|(stage_info[EARLY_STAGE].mask & parked_slots & stage_marked_by[EARLY_STAGE]));
   end
 
   // Uops younger than their thread's oldest parked load park, and every uop while the
@@ -392,14 +395,15 @@ module rosebud_shadow
   logic marked_late_fails;
   mask_t early_slot;
   mask_t late_slot;
+  mask_t parked_kept;
 
   assign early_slot = slot_bit(PORT == LOAD_PORT, stage_info[EARLY_STAGE].slot);
   assign late_slot = slot_bit(PORT == LOAD_PORT, stage_info[LATE_STAGE].slot);
 
   assign own_early_fails = stage_valid[EARLY_STAGE] && early_verdict;
   assign own_late_fails = stage_valid[LATE_STAGE] && late_fail;
-  assign marked_early_fails = early_wants && !early_verdict && !(early_taken && early_park);
-  assign marked_late_fails = late_claim && !late_fail && !stage_sent_early[LATE_STAGE] && !late_park;
+  assign marked_early_fails = early_wants && !early_verdict;
+  assign marked_late_fails = late_claim && !late_fail && !stage_sent_early[LATE_STAGE];
 
   assign early_failed_slots = (own_early_fails && !early_marked_late) ? early_slot : '0;
   assign late_failed_slots = ((own_early_fails && early_marked_late) ? early_slot : '0) | (own_late_fails ? late_slot : '0);
@@ -415,8 +419,9 @@ module rosebud_shadow
     end
     if (PORT == LOAD_PORT) begin
       freed_slots = slot_bit(late_passes, stage_info[LATE_STAGE].slot);
-      freed_slots = freed_slots | slot_bit(late_claim && late_park, stage_info[LATE_STAGE].slot);
-      freed_slots = freed_slots | slot_bit(early_taken && early_park, stage_info[EARLY_STAGE].slot);
+      freed_slots = freed_slots | slot_bit(late_claim && late_park && !marked_late_fails, stage_info[LATE_STAGE].slot);
+      freed_slots = freed_slots | slot_bit(early_taken && early_park && !marked_early_fails, stage_info[EARLY_STAGE].slot);
+      freed_slots = freed_slots | parked_kept;
       for (int k = 1; k <= LATE_STAGE; k++) begin
         flushed_slots = flushed_slots | slot_bit(stage_killed[k], stage_info[k].slot);
       end
@@ -424,9 +429,22 @@ module rosebud_shadow
     end
   end
 
-  // Only a load that parks for its own reason marks through its slot. A load that parks
-  // because of such a mark shares that slot's holders, so counting it would only close a loop.
-  assign parking_slots = (PORT == LOAD_PORT) ? (slot_bit(late_claim && ((late_l2miss && !fill_seen) || park_late_uop), stage_info[LATE_STAGE].slot) | slot_bit(early_taken && park_early_uop, stage_info[EARLY_STAGE].slot)) : '0;
+  // Only a load that parks for its own reason marks through its slot in the decision cycle. A
+  // load that parks because of such a mark shares that slot's holders, so counting it would
+  // only close a loop.
+  assign parking_slots = (PORT == LOAD_PORT) ? (slot_bit(late_claim && ((late_l2miss && !fill_seen) || park_late_uop), stage_info[LATE_STAGE].slot) | slot_bit(early_taken && park_early_uop, stage_info[EARLY_STAGE].slot) | parked_kept) : '0;
+
+  // A load that a mark sends to park keeps its slot for one cycle. Its failure then marks the
+  // holders through a parked load, and the slot is freed in that cycle.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      parked_kept <= '0;
+    end else begin
+      parked_kept <= ((late_claim && late_park && marked_late_fails) ? late_slot : '0) | ((early_taken && early_park && marked_early_fails) ? early_slot : '0);
+    end
+  end
+
+  assign parked_kept_slots = parked_kept;
 
   // Payload words of passed and flushed records
   always_comb begin
@@ -446,12 +464,16 @@ module rosebud_shadow
   assign load_parked_fill = verdict_fill;
 
   // Records that are still in flight at the end of the cycle. A record at its late
-  // decision goes on only as the claim of a new pass.
+  // decision goes on only as the claim of a new pass, and one that parks at its early
+  // decision is gone.
   always_comb begin
     busy = 1'b0;
     for (int k = 1; k < LATE_STAGE; k++) begin
-      busy = busy | (stage_valid[k] && !stage_killed[k]);
+      if (k != EARLY_STAGE) begin
+        busy = busy | (stage_valid[k] && !stage_killed[k]);
+      end
     end
+    busy = busy | (early_alive && !(early_taken && early_park));
   end
 
 endmodule

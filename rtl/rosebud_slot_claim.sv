@@ -44,7 +44,6 @@ module rosebud_slot_claim
   output uop_info_t             claim_info,
   output epoch_t                claim_stamp,
   output logic                  claim_carried,
-  output logic                  claim_carried_park,
   output logic                  claim_marked,
   output mask_t                 claim_marked_by,
   output logic                  claim_marked_late,
@@ -120,8 +119,8 @@ module rosebud_slot_claim
 
   // Marks the next pass of a replay starts with: those carried from the pass before, and a
   // failed slot in its masks now. A second failed slot would carry a mark, and it lands on
-  // this pass with the carried one. A head claims only with both sources ready, so it has no
-  // failed slot in its masks, and the mark it carries is added in R.
+  // this pass with the carried one. A head claims only with both sources ready and a park
+  // ends a carried mark, so a head starts unmarked.
   mask_t replay_hit;
   logic  replay_carried;
   mask_t replay_carried_by;
@@ -139,12 +138,10 @@ module rosebud_slot_claim
 
   always_comb begin
     claim_carried = 1'b0;
-    claim_carried_park = 1'b0;
     claim_marked_by = replay_hit;
     claim_park_marked = |(replay_hit & parked_slots);
     if (take_late || take_early) begin
       claim_carried = replay_carried || several(replay_hit);
-      claim_carried_park = replay_carried_park;
       claim_marked_by = replay_hit | replay_carried_by;
       claim_park_marked = claim_park_marked || replay_carried_park;
     end
