@@ -9,9 +9,12 @@ review, and its findings are added here.
 
 Cases named ``tests/cases/*.case`` are played by the testbench run
 ``+test=cases``, and their expected traces come from the reference model
-``model/rosebud.py``. Names marked "(planned)" do not exist yet. None of the
-coverage in the last column has run on the RTL or a layout yet, so each row stays
-open until its test or run passes.
+``model/rosebud.py``. All 40 cases of ``tests/cases/index.txt`` match the model
+and the RTL. The other testbench runs are those of ``design.json``. Of them,
+``+test=chains``, ``+test=flush``, ``+test=watchdog`` and ``+test=random`` fail
+on the RTL, and the rows that rest on them stay open. Run numbers are those of
+``runs/README.rst``, and run 10 is the first whole sign-off. A row passes only
+when every test or run in its "Covered by" column passes.
 
 .. list-table::
    :header-rows: 1
@@ -31,10 +34,10 @@ open until its test or run passes.
      - Ready table of the 256 tags with nine cycles of bus history, read in D0,
        with bus compares in D0 and D1. A source ready on speculation gets the
        exact mask of the bus that woke it.
-     - ``tests/cases/dr01_late_dispatch.case``, bench run ``+test=chains``
-       with consumers 1, 2, 3 and 20 cycles after the broadcast, with and
-       without a load in the chain (planned)
-     - not yet run
+     - ``tests/cases/dr01_late_dispatch.case``, bench run ``+test=chains`` with
+       consumers 1, 2, 3 and 20 cycles after the broadcast, with and without a
+       load in the chain
+     - case passes; ``+test=chains`` fails on the RTL
    * - DR-02
      - Load L misses the L1 with a back-to-back chain of eight dependents. At
        the early decision the dependents in S, R and M escape the kill, and the
@@ -44,9 +47,8 @@ open until its test or run passes.
      - The slot stays failed until L's next pass drives bus 2. While it is
        failed a bus with its bit wakes nothing, and a uop with its bit is marked
        in S, R, M, the issue register or the shadow.
-     - ``tests/cases/dr02_l1_miss_chain.case``, ``+test=replay`` checking
-       each member's replay (planned)
-     - not yet run
+     - ``tests/cases/dr02_l1_miss_chain.case``, ``+test=replay``
+     - passes
    * - DR-03
      - In a pointer chase, load L2 is woken by load L1 but drives bus 2 with its
        own slot bit only. L1 misses and L2 replays, but L2's first pass hit at
@@ -55,9 +57,8 @@ open until its test or run passes.
      - Bus 2 carries the load's slot bit together with the union of the load's
        source masks.
      - ``tests/cases/dr03_pointer_chase.case`` (L1 miss) and
-       ``tests/cases/dr03_pointer_chase_tlb.case`` (TLB miss), three loads
-       each, ``+test=replay`` (planned)
-     - not yet run
+       ``tests/cases/dr03_pointer_chase_tlb.case`` (TLB miss), ``+test=replay``
+     - passes
    * - DR-04
      - Load L passes its early check and fails its late check. Its marked
        dependents reach their early checks first and replay early, before L has
@@ -66,10 +67,9 @@ open until its test or run passes.
      - breaks function
      - A uop marked through a slot that failed late, or through a slot that is
        late-only after a deferred early replay, replays at its own late check.
-     - ``tests/cases/dr04_tlb_miss_chain.case`` with a chain of six,
-       ``tests/cases/dr04_deferred_early.case``,
-       ``tests/cases/early_late_collision.case``, ``+test=replay`` (planned)
-     - not yet run
+     - ``tests/cases/dr04_tlb_miss_chain.case``, ``dr04_deferred_early.case``
+       and ``early_late_collision.case``, ``+test=replay``
+     - passes
    * - DR-05
      - L parks with fill tag 3 and its consumer A parks in the ALU0 queue of the
        same thread. Fill 3 releases both, both ports are idle, and A issues in
@@ -77,11 +77,10 @@ open until its test or run passes.
      - breaks function
      - The head word of each replay queue sits in a flip-flop entry that reads
        the ready table, wakes on the buses and claims a slot only when ready.
-     - ``tests/cases/dr05_release_order.case``, ``+test=park`` with
-       dependents on other ports and idle ports at release, ``+test=watchdog``
-       for the same after a trip (planned), release order in the message model
-       ``model/murphi/messages.m`` (not yet run to completion)
-     - not yet run
+     - ``tests/cases/dr05_release_order.case``, ``+test=park``,
+       ``+test=watchdog`` for a release after a trip,
+       ``model/murphi/messages.m``
+     - case, ``+test=park`` and model pass; ``+test=watchdog`` fails on the RTL
    * - DR-06
      - A flush in cycle f removed uops from the queues and shadow in f+1, but
        uops in D0, D1, S, R and M and a park in progress escaped and issued with
@@ -92,10 +91,10 @@ open until its test or run passes.
        replay-queue heads, and frees their payload words and load slots. A
        parked word carries the flush epoch of its park decision.
      - ``tests/cases/dr06_flush_lanes.case``, ``dr06_flush_pipeline.case``,
-       ``dr06_flush_replay.case``, ``dr06_flush_parked.case`` and
-       ``dr06_epoch_hold.case``, ``+test=flush`` with a flush in each cycle
-       around dispatch, select, issue, replay, park and release (planned)
-     - not yet run
+       ``dr06_flush_replay.case``, ``dr06_flush_parked.case``,
+       ``dr06_flush_oldest_parked.case`` and ``dr06_epoch_hold.case``,
+       ``+test=flush``, flush checks of ``messages.m``
+     - cases and model pass; ``+test=flush`` fails on the RTL
    * - DR-07
      - A secondary L2 miss reports fill tag 3 in I+8, but fill 3 returned in
        I+7. The release finds nothing parked, the load parks in I+11 and waits
@@ -103,12 +102,10 @@ open until its test or run passes.
      - breaks function
      - The block keeps the fill tags of the last 16 cycles, and an L2-miss
        verdict whose tag is among them replays late instead of parking.
-     - ``tests/cases/dr07_fill_window.case``,
-       ``dr07_fill_at_verdict.case`` and ``dr07_two_parked_loads.case``,
-       ``+test=park`` with the fill in each cycle from 18 before to 4 after the
-       verdict, for one and two parked loads of a thread (planned), deadlock
-       freedom in ``model/murphi/messages.m`` (not yet run to completion)
-     - not yet run
+     - ``tests/cases/dr07_fill_window.case``, ``dr07_fill_at_verdict.case`` and
+       ``dr07_two_parked_loads.case``, ``+test=park`` with the fill from 18
+       before to 4 after the verdict, deadlock freedom in ``messages.m``
+     - passes
    * - DR-08
      - At N = 16 the plan gives 83 flip-flops an entry and about 5,000 hold
        buffers, so about 58,000 cells and 8,000 um2. In 200 x 134 um that is 47%
@@ -117,10 +114,11 @@ open until its test or run passes.
      - Reset only control state, size the outline from the placed area with hold
        buffers and taps (213 x 142 um), and expect N at the bottom of its range.
        The specification now estimates 61,700 placed cells at N = 12.
-     - ``runs/`` record of the first synthesis with cells by unit (planned),
-       ``scripts/check_floorplan.py`` on utilization (planned), sign-off
-       ``size`` and ``placement`` checks (not yet run)
-     - not yet run
+     - ``runs/01_first_synthesis.rst`` (runs 1 and 2, cells by unit and by N),
+       ``scripts/check_floorplan.py`` on utilization, sign-off ``size`` and
+       ``placement`` checks (run 10)
+     - passes at 45.3% (run 10); the synthesized block is 94,343 cells, not
+       50,000
    * - DR-09
      - Replay row, issue band and payload macros reach about 55 um, and the
        queue logic about 110 um, so a keep-out at 88 to 98 um lies inside the
@@ -129,9 +127,9 @@ open until its test or run passes.
      - The keep-out moves into the dispatch band at 80% of the height, between
        the lane registers of lanes 2 and 3 and their queues.
      - ``scripts/check_floorplan.py`` on the keep-out's position and blocked
-       layers (planned), ``runs/`` record of placed timing of the tag-bus paths
-       (planned)
-     - not yet run
+       layers, placed and routed timing in ``runs/03_first_placement.rst`` and
+       ``runs/06_first_signoff.rst``
+     - passes (run 10 sign-off timing passes)
    * - DR-10
      - About 77 mW in 26,800 um2 is 2.9 W/mm2. The 2.7% of drop reported for
        this kit at 1.6 W/mm2, with one feed point a bump at a 50 um pitch,
@@ -140,9 +138,10 @@ open until its test or run passes.
      - M9 pins fed at the crossings of the core's grid every 21.6 um, strap
        widths and pitches stated, and a drop budget for each revision (1.5% for
        the block).
-     - sign-off ``ir`` check on both revisions with those crossings as power
-       sources (not yet run)
-     - not yet run
+     - sign-off ``ir`` check with the crossings as power sources, on both
+       revisions (``runs/06_first_signoff.rst``)
+     - fails: 21.0% and 22.5% in run 10 with the old grid; the new grid (run 11)
+       and the shrink not run
    * - DR-11
      - Sixteen macros 8.36 um wide in the west 90% of a 200 um die leave eight
        channels of 5.5 to 5.8 um, with rows of 1.5 um after halos, for about 320
@@ -151,31 +150,32 @@ open until its test or run passes.
      - Wider outline, mirrored pairs sharing a pin channel of 7.02 um, backs
        abutted, all positions stated in the floorplan script, and taps placed
        in the channel rows.
-     - ``runs/`` record of global-route overflow and hold-buffer placement at
-       the macro row (planned), ``scripts/check_floorplan.py`` on pairing and
-       orientation (planned), sign-off ``placement`` check for taps (not yet
-       run)
-     - not yet run
+     - global-route overflow in ``runs/05_first_route.rst`` and
+       ``runs/06_first_signoff.rst``, ``scripts/check_floorplan.py`` on pairing,
+       orientation and channel width, sign-off ``placement`` check for taps (run
+       10)
+     - floorplan check and taps pass; run 10 left 26 tracks of overflow, cleared
+       by the detailed router
    * - DR-12
      - Lane 3 and the store-address issue port form the east column, and a
        north or south pin beyond 92% of the width falls outside the shrunk die,
        so it cannot keep its coordinates.
      - misses a target
      - All north and south pins lie in the west 90% of the width.
-     - ``scripts/check_floorplan.py`` on pin sides and the 90% rule (planned),
-       the shrink's comparison of north, south and west pin coordinates with the
-       first revision (planned)
-     - not yet run
+     - ``scripts/check_floorplan.py`` on pin sides and the 90% rule, the
+       shrink's comparison of north, south and west pin coordinates with the
+       first revision
+     - floorplan check passes; the shrink not built yet
 
 Findings of the reference model
 -------------------------------
 
 Random stimulus on the reference model, before the replay RTL was judged, found
 further faults, and the two Murphi models (``model/murphi/``) found the same
-classes with the smallest failing sequences. B1 and B2 were fixed in the
-specification first. The fixes of DR-13 to DR-16 come from the Murphi models,
-which pass with them and fail without them. They are now in the specification,
-and the reference model and the RTL still have to follow.
+classes with the smallest failing sequences. The fixes of DR-13 to DR-17 are in
+``doc/interface.rst``, section "Cycle rules", and in the reference model and
+the RTL. Both Murphi models run without error with them and were seen to fail
+without them.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +194,9 @@ and the reference model and the RTL still have to follow.
      - The register that a store-address uop writes depends on its sources
        alone, so its consumers keep a correct value (interface, "Checks and
        replay").
-     - model stress checker, which accepts these orders
-     - closed in the model
+     - model stress checker, ``+test=replay`` (store-address uops that fail on
+       their own)
+     - passes in the model and on the RTL
    * - B2
      - Load L parks and its fill returns within three cycles, so the thread is
        released before dependent D, marked late through L's slot, reaches its
@@ -206,7 +207,7 @@ and the reference model and the RTL still have to follow.
        released queue stays released until it is empty.
      - ``tests/cases/dr05_early_fill.case``; model stress, 0 errors in 3,000
        seeds after the fix
-     - passes in the model
+     - passes in the model and on the RTL
    * - DR-13
      - One chain sees two failures at different times (load L fails late and
        its replay fails early). ALU uop C replays early, and its replay pass is
@@ -216,12 +217,11 @@ and the reference model and the RTL still have to follow.
      - breaks function
      - A mark that reaches a pass already set to replay marks its next pass
        too, which then replays through the late loop.
-     - ``tests/cases/dr13_repeated_failure.case``,
-       ``tests/cases/murphi_second_failure.case``, ``pipeline.m``; model
+     - ``tests/cases/dr13_repeated_failure.case`` and
+       ``murphi_second_failure.case``, ``pipeline.m``, ``+test=random``; model
        stress: 47 stale orders in 31 of 3,000 seeds before, 18 in 12 after
-     - partly fixed: one failure that reaches a producer and its consumer at
-       different points of their replays still lets the consumer through
-       (seed 291); RTL open
+     - cases and ``pipeline.m`` pass; ``+test=random`` fails on the RTL; seed
+       291 still fails in the model
    * - DR-14
      - A uop parks ahead of its own older producer in the same replay queue, or
        two queues of a thread wait on each other. The heads wait for good, and
@@ -230,9 +230,10 @@ and the reference model and the RTL still have to follow.
      - breaks function
      - A head whose sources are not ready, while its queue holds further
        released words, is written back at the tail of its queue.
-     - ``tests/cases/dr14_head_write_back.case``, ``messages.m``; model
-       stress: 43 stuck uops in 10 of 3,000 seeds before, none after
-     - fixed in the specification and model, RTL open
+     - ``tests/cases/dr14_head_write_back.case`` and
+       ``murphi_head_of_line.case``, ``messages.m``; model stress: 43 stuck uops
+       in 10 of 3,000 seeds before, none after
+     - passes
    * - DR-15
      - Two uops of one chain are marked by one failure. The older parks because
        its thread is parking, the thread is released, and the younger replays
@@ -240,9 +241,9 @@ and the reference model and the RTL still have to follow.
      - breaks function
      - A thread keeps parking until its four queues and head entries are empty
        and no uop of it is on its way to park.
-     - ``tests/cases/murphi_release_chain.case``, ``pipeline.m``; model
-       stress: 3 orders in 2 of 3,000 seeds before, none after
-     - fixed in the specification and model, RTL open
+     - ``tests/cases/murphi_release_chain.case``, ``pipeline.m``; model stress:
+       3 orders in 2 of 3,000 seeds before, none after
+     - passes
    * - DR-16
      - Load L is dispatched, a flush that removes nothing advances the epoch, L
        parks, and a second flush that covers L joins the same epoch because
@@ -251,8 +252,8 @@ and the reference model and the RTL still have to follow.
      - breaks function
      - The epoch also advances on a flush that follows a park, and a joined
        epoch keeps the older of the two ROB ids.
-     - ``tests/cases/murphi_epoch_join.case``, ``messages.m``
-     - fixed in the specification and model, RTL open
+     - ``tests/cases/murphi_epoch_join.case``, ``messages.m``, ``+test=flush``
+     - case and model pass; ``+test=flush`` fails on the RTL
    * - DR-17
      - Load 03 fails late and marks load 05 and 05's consumer 06. 05 parks
        because its thread is parking, and its slot is freed at once, so the
@@ -262,5 +263,6 @@ and the reference model and the RTL still have to follow.
      - breaks function
      - A load that a mark sends to park keeps its slot until its failure has
        marked every holder of its bit, so its consumers park too.
-     - ``tests/cases/dr17_period_end_chain.case``
-     - fixed in the specification, model and RTL open
+     - ``tests/cases/dr17_period_end_chain.case``, ``mark_ends_at_park.case``
+       and ``period_end_without_decision.case``
+     - passes on the model and the RTL

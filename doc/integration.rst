@@ -51,7 +51,7 @@ the ``reg_clk`` flip-flops. In shift mode ``scan_en`` is 1 and both clocks run a
 100 MHz, and in functional mode ``scan_en`` must be held at 0. The ASAP7 scan
 flip-flop has only an inverted output, so each chain inverts at each stage. The
 flow reports each chain's length, from which the test program knows the polarity
-at ``scan_out``. Chains 0 to 2 hold about 4,150 flip-flops each, chain 3 about 80.
+at ``scan_out``. Chains 0 to 2 hold about 4,200 flip-flops each, chain 3 about 60.
 
 Pins and outline
 ----------------
@@ -71,16 +71,20 @@ below it, with column 0 (ALU0) in the west and column 3 (store address) in the
 east. The pin table with counts and positions is in the specification, section
 "Floorplan".
 
-=======================  ==============  ==========================================
-Figure                   First revision  Second revision
-=======================  ==============  ==========================================
-Core (um)                213.0 x 142.0   195.25 x 142.0
-Utilization              44%             48%
-North, south, west pins  as placed       same coordinates
-East pins                as placed       17.75 um further west, same order and y
-Macros and keep-out      as placed       same coordinates
-Clock root               as placed       same coordinates
-=======================  ==============  ==========================================
+=======================  ================  ==========================================
+Figure                   First revision    Second revision
+=======================  ================  ==========================================
+Die (um)                 256.5 x 171.0     east edge 14 to 21 um further west
+Core (um)                252.18 x 166.68   about 231 to 238 x 166.68
+Utilization              45.3% (run 10)    48%
+North, south, west pins  as placed         same coordinates
+East pins                as placed         moved with the edge, same order and y
+Macros and keep-out      as placed         same coordinates
+Clock root               as placed         same coordinates
+=======================  ================  ==========================================
+
+The exact move of the east edge is set when the second revision is built. The
+derivation is in the specification, section "Outline".
 
 The second revision is an ECO on the signed-off database of the first. Rename,
 register read and the fill and register connections therefore keep their routes,
@@ -100,15 +104,17 @@ Power
 -----
 
 The block's supplies are VDD and VSS on M9 straps, 1.6 um wide, one of each net
-every 10.8 um, running north to south across the whole core. The block has no
+every 10.8 um (23 pins a net), running north to south across the whole core. The block has no
 bumps of its own. The core's grid must cross each M9 strap with a horizontal
 strap on the Pad layer at a pitch of 21.6 um or less, with a via array at each
-crossing. The block's drop analysis feeds at those crossings. With point
-feeds at the bump pitch alone the drop would reach about 4% to 5%.
+crossing. The block's drop analysis feeds at those crossings, eight rows
+20.84 um apart on each pin (184 points a net). With point feeds at the bump
+pitch alone the drop would reach about 8% at the measured power.
 
-The block takes about 77 mW, or 110 mA a rail at 0.7 V. The 24 SRAMs account for
-38.4 mW of it, concentrated in the south of the block. The cell part is an
-estimate until the workload run measures it.
+The first whole sign-off (run 10 of the project's run table) measured 196 mW at
+the typical corner, or 280 mA a rail at 0.7 V, against the 77 mW that was
+planned. It is an estimate, because the SRAMs have only a typical model. The 24
+SRAMs account for 38.4 mW of it, concentrated in the south of the block.
 
 The static drop limit is 3% a rail from the bump to the cell. The drops of the
 levels add, so the limit is shared.
@@ -120,8 +126,11 @@ Block, from the crossings to the cell pins      1.5%      10.5 mV
 Core grid and bumps, down to the crossings      1.5%      10.5 mV
 ==============================================  ========  =======
 
-The specification estimates the block's part at 0.3% on average and at most 1.2%
-over the payload SRAMs, in both revisions.
+The block does not meet its part yet. Run 10 measured 21.0% on VDD and 22.5%
+on VSS at a payload SRAM, with a grid sparser than the one now in the flow. The
+specification estimates the new grid at about 0.5% on average and at most 1.2%
+over the payload SRAMs, but the same estimate was about four times optimistic
+for the old grid. The drop of the new grid has not been measured yet.
 
 What the block expects of rename
 --------------------------------
@@ -168,7 +177,7 @@ View            Notes
 ==============  ===========================================================
 GDS             the SRAMs are empty cells, because the kit has no layout
                 for them
-LEF abstract    signal pins on M4 and M5, supply pins on M9
+LEF abstract    signal pins on M4 and M5, supply pins on M9 (23 a net)
 Liberty         SS and FF, each written in its own session from an SDC
                 without driving cells
 Netlist         Verilog after scan stitching and routing

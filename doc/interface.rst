@@ -98,7 +98,7 @@ Tag reuse
 ~~~~~~~~~
 
 Rename names a tag as a destination again only after the uop that last wrote it
-has passed its late check and retired. Verification must keep at least 12
+has passed its late check and retired, or has been flushed. Verification must keep at least 12
 cycles between that uop's last issue and the dispatch that reuses its tag.
 
 Dispatch

@@ -14,35 +14,51 @@ here for two threads and four ports.
 
 The block is one flat level with the top module ``rosebud``, in ASAP7 at
 937.5 MHz (1,067 ps) at the SS corner (0.63 V, 100 C). What it does at its pins
-and registers, cycle by cycle, is specified in ``doc/interface.rst``, and is not
-repeated here. This document describes how the block is built, placed, powered
-and clocked. Integration notes for the chip team are in ``doc/integration.rst``.
+and registers is specified in ``doc/interface.rst``. Its section "Cycle rules"
+settles every cycle that this document leaves open, and it is not repeated
+here. This document describes how the block is built, placed, powered and
+clocked. Integration notes for the chip team are in ``doc/integration.rst``.
 
 Units
 -----
 
-The top instantiates the units below, one module per file. SRAMs, clock gates and
-synchronizers sit behind the wrappers ``rosebud_payload_ram``,
+The top instantiates the modules below, one module per file. SRAMs, clock gates
+and synchronizers sit behind the wrappers ``rosebud_payload_ram``,
 ``rosebud_replay_ram``, ``rosebud_clock_gate`` and ``rosebud_sync``.
 
-======================  ======  ==============================================================
-Unit                    Copies  Contents
-======================  ======  ==============================================================
-Dispatch                1       lane registers D0 and D1, payload free lists, ready table
-Issue queue             4       N entries, wakeup compare, age matrix, oldest-ready select
-Payload                 4       32 words of 92 bits in two ``fakeregfile_32x46``
-Wakeup buses            1       six tag buses with valid bit and speculation mask
-Load slots              1       16 slots with held, failed and late-only state
-Shadow and checkers     4       12-stage record of each pass, early and late decisions, claims
-Replay queue            8       one per thread and port, 64 words of 128 bits in two
-                                ``fakeregfile_64x64``, head entry
-Issue mux               4       merges replay loop, replay queue and select, issue register
-Flush                   1       flush register, flush epochs of both threads
-Watchdog and registers  1       watchdog, counters, register file, register port crossing
-======================  ======  ==============================================================
+==========================  ======  ==========================================================
+Module                      Copies  Contents
+==========================  ======  ==========================================================
+``rosebud_dispatch``        1       lane registers D0 and D1, payload free lists, dispatch
+                                    room and ``disp_ready``
+``rosebud_ready_table``     1       256 ready bits, nine cycles of history of buses 0 to 3,
+                                    nine lookups
+``rosebud_issue_queue``     4       N entries with ready bits and masks, wakeup compare, age
+                                    matrix, oldest-ready grant
+``rosebud_wakeup``          1       the six buses, each dropped while its mask holds a
+                                    failed slot
+``rosebud_load_slots``      1       16 slots with held, failed, rest and late-only state
+``rosebud_slot_claim``      4       priority of late replay, early replay, replay-queue head
+                                    and select on each issue slot
+``rosebud_issue_mux``       4       stages R and M, payload read, issue register, park write
+``rosebud_payload_ram``     4       32 words of 92 bits in two ``fakeregfile_32x46``
+``rosebud_shadow``          4       records of each pass up to the late decision, early and
+                                    late decisions, marks
+``rosebud_replay_queue``    8       one per thread and port, head entry in flip-flops,
+                                    write-back at the tail, flushed-word drop
+``rosebud_replay_ram``      8       64 words of 128 bits in two ``fakeregfile_64x64``
+``rosebud_release``         1       oldest parked load and its fill tag, parking period,
+                                    16-cycle fill history, head lookups
+``rosebud_flush_epoch``     1       registered flush, two-bit epochs of both threads,
+                                    epoch-wrap hold
+``rosebud_watchdog``        1       replay count, trip, releases and reopening
+``rosebud_regs``            1       register file and replay counters
+``rosebud_reg_port``        1       four-phase crossing between ``reg_clk`` and ``clk``
+==========================  ======  ==========================================================
 
-N is the number of entries in each issue queue. It was planned at 16, may lie
-between 12 and 20, and is set after the first synthesis (see Size).
+N is the number of entries in each issue queue (``QUEUE_ENTRIES`` in
+``rosebud_pkg.sv``). It was planned at 16 within a range of 12 to 20, and it
+is set to 12 after the first syntheses (see Size).
 
 Pipeline
 --------
@@ -200,53 +216,67 @@ cycles after M.
 Replay queues
 -------------
 
-A load whose late verdict reports an L2 miss parks, unless a fill with its tag
-came within the window of ``doc/interface.rst`` (K = 16 cycles). A 16-deep
-history of fill tags, one entry a cycle, covers a fill that returns before its
-load parks, as on a secondary miss. Parking uses the load's late-replay slot. R
-reads the payload word, M writes the replay word into the queue of the thread and
-port, and the payload word and load slot are freed. The issue slot stays empty.
-While a thread has a parked load, each failed uop of that thread that is younger
-than the oldest parked load parks in the queue of its thread and port.
+A load whose late verdict reports an L2 miss parks, unless its fill came within
+the window of ``doc/interface.rst`` (K = 16 cycles). ``rosebud_release`` keeps
+a 16-deep history of fill tags, one entry a cycle, which covers a fill that
+returns before its load parks, as on a secondary miss. Parking uses the load's
+late-replay slot. R reads the payload word, M writes the replay word into the
+queue of the thread and port, and the payload word and load slot are freed. The
+issue slot stays empty.
 
-==============  ====  =========================================================
-Replay word     Bits  Contents
-==============  ====  =========================================================
-uop             104   the whole uop as dispatched
-fill tag        5     tag of the L2 miss (loads that parked on a miss)
-flush epoch     2     epoch of the park decision
-spare           17    written as 0
-==============  ====  =========================================================
+==============  ======  =======================================================
+Replay word     Bits    Contents
+==============  ======  =======================================================
+payload         91:0    bits 91:0 of the uop as dispatched
+source waits    93:92   the source still waits for a wakeup
+``dst_valid``   94      the uop drives a bus
+``wb_wake``     95      the load's dependents wait for ``ldwb_*``
+flush epoch     97:96   epoch of the park decision
+unused          127:98  written as 0
+==============  ======  =======================================================
 
-A fill whose tag equals the fill tag of the oldest parked load of a thread
-releases the thread's four queues. The head word of each queue is held in a
-flip-flop head entry that reads the ready table and wakes on the buses like a
-queue entry. It claims a slot only when its sources are ready, so a released
-dependent cannot issue beside its parked producer. At its claim the released uop
-gets a payload word and writes its payload there for later replays. The payload
-SRAM has one write port, so dispatch on that lane is held for that cycle. The
-next word is read from the SRAM into the head entry after the claim.
+The fill tag is not in the word. ``rosebud_release`` keeps each thread's oldest
+parked L2-miss load and its fill tag, and a fill with that tag releases the
+thread's four queues. A thread parks from its first L2-miss park until its
+queues and head entries are empty and no park is on its way. During that
+parking period every younger uop of the thread that would replay parks instead,
+and a uop marked through a load that parks parks too.
+
+The head word of each queue is held in a flip-flop head entry. It reads the
+ready table through the port's lookup, which the two threads' heads share, and
+then wakes on the buses like a queue entry. The SRAM output normally shows the
+word behind the head, so the head can be refilled in the cycle it leaves. A
+released head claims a slot only when its sources are ready, so a released
+dependent cannot issue beside its parked producer. A head that is not ready
+while released words wait behind it is written back at the tail, and a head
+that a flush covers is dropped. A new head follows four cycles after the last
+one left, so each queue issues at most one uop every four cycles. At its claim
+the released uop takes a payload word and writes its payload there for later
+replays, which holds dispatch on that lane for one cycle.
 
 Each queue holds 64 words, and rename keeps at most 60 uops of a thread on one
-port in the block, so a queue cannot overflow.
+port in the block, so a queue cannot overflow. The exact cycles of the release,
+the parking period, the head pace and the write-back are those of
+``doc/interface.rst``, section "Cycle rules".
 
 Flush
 -----
 
-A flush is registered at the north edge in cycle f and applied in f+1 to D1, the
-queues, S, R, M, the issue register, the shadow and the replay-queue head
-entries. D0 is left alone because its uops moved on the link in f or later.
-``iss_valid`` is the issue register's valid bit gated by the registered flush, so
-no flushed uop is on the port in f+1. The flushed uops' payload words and load
-slots are freed.
+A flush is registered at the north edge in cycle f by ``rosebud_flush_epoch``
+and applied in f+1 to D1, the queues, S, R, M, the issue register, the shadow
+and the replay-queue head entries. D0 is left alone because its uops moved on
+the link in f or later. ``iss_valid`` is the issue register's valid bit gated
+by the registered flush, so no flushed uop is on the port in f+1. The flushed
+uops' payload words and load slots are freed.
 
-Parked words lie in SRAM and cannot be compared. Each word therefore carries the
-flush epoch of its park decision. Each thread keeps a 2-bit epoch, which
-advances on a flush that follows a dispatch of the thread. For each epoch the
-thread also keeps the flushed ROB id and a count of parked words. A word that a later flush
-covers is dropped at the head entry before it claims. When a thread's next epoch
-still holds parked words, dispatch is held on all lanes, so the epoch cannot
-wrap onto a parked word.
+Parked words lie in SRAM and cannot be compared. Each word therefore carries
+the flush epoch of its park decision. Each thread keeps a 2-bit epoch, which
+advances on a flush that follows a dispatch or a park of the thread (a head
+written back at the tail counts as a park). A flush with neither joins the
+current epoch, which keeps the older ROB id. A word that a later epoch covers
+is dropped at the head, at the head's pace, whether or not its queue is
+released. When a thread's next epoch still holds parked words, dispatch is held
+on all lanes, so the epoch cannot wrap onto a parked word.
 
 Watchdog
 --------
@@ -256,11 +286,11 @@ issued uop is a replay. At the limit in ``WD_LIMIT`` it trips. Dispatch closes,
 and each uop that would replay parks at its slot instead, through the same path
 as an L2-miss park. The queues then issue what they can, which frees a store-data
 uop that a looping load waits for. When no queue has a candidate and no replay is
-in flight, all replay queues are released, and dispatch opens again once they are
-empty. This breaks the store-forwarding deadlock that the reference describes in
-its section "Deadlocks", where looping dependents fill the issue slots and
-starve the store-data uop.
-
+in flight, all replay queues are released, again each time words have parked
+since, and dispatch opens again once they are empty. This breaks the
+store-forwarding deadlock that the reference describes in its section
+"Deadlocks", where looping dependents fill the issue slots and starve the
+store-data uop.
 Clocks, resets and modes
 ------------------------
 
@@ -292,24 +322,28 @@ where ``reg_ack`` and ``reg_rdata`` are registered. Each crossing path is bounde
 in the constraints by a maximum delay with a written reason, and no clock groups
 are used.
 
-``clk`` has one tree from its root on the west edge. The SRAM clock pins are
-leaves of the register tree, balanced with the flip-flops. A separate macro tree
-would clock the SRAMs well ahead of their source registers and multiply the hold
-buffers. Clock gates are ASAP7 ``ICG`` cells behind ``rosebud_clock_gate``, with
-``scan_en`` on their test enable. Queue entries are gated by their write enable,
-shadow stages by their valid bit, and the register file by its write strobe.
-That is about 130 gates at N = 12.
+``clk`` has one tree from its root on the west edge, and ``reg_clk`` enters
+below it. The 24 SRAMs are kept off the tree builder, which would give their 48
+clock pins a tree of their own and clock them well ahead of their source
+registers. After the tree is built, each SRAM gets a copy of the nearest leaf
+driver of the ungated ``clk`` tree, fed from the same net, so it is clocked with
+the registers around it. Clock gates are ASAP7 ``ICG`` cells behind
+``rosebud_clock_gate``, with ``scan_en`` on their test enable. Queue entries are
+gated by their write enable, shadow stages by their valid bit, and the register
+file by its write strobe. Synthesis of the RTL copy for run 11 kept 118 gates.
 
 Scan
 ----
 
 Scan is mux-scan with ``SDFH`` flip-flops, swapped in after the floorplan and
-stitched by location after the first global placement. Chains 0 to 2 hold the
-``clk`` flip-flops and chain 3 the ``reg_clk`` flip-flops (about 80). At N = 12
-chains 0 to 2 hold about 4,150 flip-flops each, so a load takes about 42 us at
+stitched by location after global placement. Chains 0 to 2 hold the southern,
+middle and northern thirds of the ``clk`` flip-flops, and chain 3 the
+``reg_clk`` flip-flops (63 clock sinks in run 8). With 12,665 flip-flops at
+N = 12, chains 0 to 2 hold about 4,200 each, so a load takes about 42 us at
 100 MHz. ``SDFH`` has only an inverted output, so the chains invert at each
 flip-flop, and the flow reports each chain's length. No chain ends on the first
-stage of a synchronizer, and ``scan_en`` gets a buffer tree.
+stage of a synchronizer, and ``scan_en`` gets a buffer tree (13 levels over
+12,674 scan enables in run 8).
 
 Memories
 --------
@@ -328,13 +362,7 @@ and timing figures through them are estimates. Their inputs need 50 ps of
 hold at all corners. The write masks are tied high, and no word is read and
 written in the same cycle.
 
-A payload word is taken in D1 and held until the uop passes its late check, parks
-or is flushed. A queue entry is freed at select. A port holds at most N words in
-its queue. Past the queue, one pass at most enters R each cycle and keeps its
-word until its late decision at I+9, so R, M and I to I+9 hold at most 12 more.
-N + 12 <= 32 gives N <= 20, the top of the range. At N = 12 a port uses at most
-24 of its 32 words. A released uop gets its word at its claim, and that pass is
-one of the 12.
+The payload word count is derived under Size.
 
 Size
 ----
@@ -356,84 +384,66 @@ load class                1
 payload word              5
 ========================  ====
 
-An entry takes 77 flip-flops. The age matrix adds N(N-1)/2 bits a queue.
+An entry takes 77 flip-flops. The age matrix adds N(N-1)/2 bits a queue, 66 at
+N = 12.
 
-Flip-flops
-~~~~~~~~~~
+Measured cells
+~~~~~~~~~~~~~~
 
-=============================================  ===================  ======  ======
-Unit                                           Count                N = 12  N = 16
-=============================================  ===================  ======  ======
-Issue queue entries                            77 x 4N              3,696   4,928
-Age matrices                                   4 x N(N-1)/2         264     480
-Shadow records                                 4 x 12 x 58          2,784   2,784
-Replay-queue heads, pointers, fill history     8 x 165 + 124        1,444   1,444
-Ready table and history                        256 + 36 x 26        1,192   1,192
-Lane registers and table results               8 x 105 + 4 x 34     976     976
-Registers and crossing                                              663     663
-S, R and M stages                              8 x 57               456     456
-Issue registers                                4 x 94               376     376
-Load slots                                     16 x 14              224     224
-Bus registers                                  6 x 25               150     150
-Flush and epochs                                                    134     134
-Free lists                                     4 x 32               128     128
-Edge registers, watchdog, reset synchronizer                        54      54
-Total                                                               12,541  13,989
-=============================================  ===================  ======  ======
+The plan estimated 52,700 synthesized cells at N = 12 and 60,000 at N = 16. The
+first synthesis of the full RTL gave far more (run 1 and run 2, record
+``runs/01_first_synthesis.rst``), mostly in dispatch and in the glue of the top
+module:
 
-Cells
-~~~~~
+=====  ========  =======  ==========  ===================================
+N      Cells     Flops    Area (um2)  Run
+=====  ========  =======  ==========  ===================================
+12     79,801    11,143   14,790      run 2
+16     86,315    12,639   15,786      run 1
+20     94,960    14,199   17,083      run 2
+=====  ========  =======  ==========  ===================================
 
-================================================  ======  ======
-Unit                                              N = 12  N = 16
-================================================  ======  ======
-Issue queues                                      15,000  20,000
-Ready table                                       11,000  11,000
-Shadow and checkers                               7,000   7,000
-Replay-queue control and heads                    4,000   4,000
-Wakeup buses                                      3,000   4,000
-Dispatch and free lists                           3,000   3,000
-Issue muxes                                       3,000   3,000
-Watchdog, registers and crossing                  3,000   3,000
-Select and age matrices                           1,700   3,000
-Load slots, flush and edge registers              2,000   2,000
-Synthesized                                       52,700  60,000
-Hold and scan buffers                             9,000   9,000
-Placed                                            61,700  69,000
-================================================  ======  ======
+Areas include the 24 macros (4,562 um2). Each queue entry adds about 1,900
+cells. N = 12 came nearest the planned 50,000 cells and was the only size that
+met the clock in the synthesis estimate, so ``QUEUE_ENTRIES`` is 12.
 
-The queues scale with N, the age matrices with N squared. The ready table is the
-least certain line. It holds 1,192 flip-flops, ten write ports into 256 bits
-(two buses, four aged records and four dispatch destinations, about 3,600
-cells), nine 256-bit read ports (about 1,800) and the match of nine ports against
-36 history records with newest-first selection (about 4,500). The SRAMs have
-1,712 inputs that need hold buffers (write data, both addresses and both enables
-of each macro), and with up to five buffers an input we allow 9,000 buffers with
-the scan-shift ones.
+Retiming the flush and replay-queue paths for the clock (see Timing) added
+cells. Run 10 synthesized 92,958 cells, and the RTL copy prepared for run 11
+gives 94,343 (12,665 flip-flops, 118 clock gates, 24 macros). A later synthesis
+of the RTL gave 94,814. The flip-flop count is within 1% of the plan's 12,541,
+so the excess is logic. At N = 12 the copy for run 11 splits as follows.
 
-We count the cells at the first synthesis and set N to bring the synthesized
-count nearest 50,000. The estimate gives about 52,700 at N = 12 and 60,000 at
-N = 16, so we expect N = 12. The placed block then holds about 62,000 cells,
-about a fifth more than the 50,000 that the block was planned at.
+=======================================  ======
+Unit                                     Cells
+=======================================  ======
+Top module (glue and inverters)          31,407
+Dispatch                                 15,305
+Issue queues (4)                         14,737
+Ready table                              9,505
+Shadows and checkers (4)                 9,085
+Issue muxes (4)                          5,523
+Replay queues (8)                        4,512
+Registers and register port              2,898
+Flush epochs, load slots, release        1,264
+Watchdog, wakeup, claims, synchronizer   107
+Total, macros aside                      94,319
+=======================================  ======
 
-Area
-~~~~
+Placed, run 10 held 109,029 cells without fill and taps, with 2,791 hold
+buffers after the clock tree and 2,022 more at global route.
 
-At N = 12 the placed standard-cell area comes to about 8,750 um2.
+Payload words
+~~~~~~~~~~~~~
 
-==========================================  ========  ==========  =========
-Part                                        Count     um2 each    um2
-==========================================  ========  ==========  =========
-Scan flip-flops (``SDFHx1``)                12,541    0.3645      4,571
-Other synthesized cells                     40,200    0.08        3,216
-Hold and scan buffers                       9,000     0.06        540
-Taps                                        5,800     0.029       170
-Clock tree and timing repair (3%)                                 253
-Standard cells                                                    8,750
-``fakeregfile_64x64``                       16        234.08      3,745
-``fakeregfile_32x46``                       8         102.14      817
-Macros                                                            4,562
-==========================================  ========  ==========  =========
+A payload word is taken at the D1 write and held until the uop passes its late
+check, parks or is flushed. A queue entry is freed at select. Past the queue one
+pass at most enters R each cycle and keeps its word until its late decision at
+I+9, so R, M and I to I+9 hold at most 12 words. The dispatch room of
+``rosebud_dispatch`` counts queue entries only, and it can have two more uops
+on their way (one in D0 and one on the link), so a port can need N + 14 words.
+N + 14 <= 32 gives N <= 18, and at N = 12 a port uses at most 26 of its 32
+words. A released uop takes its word at its claim, and that pass is one of the
+12.
 
 Floorplan
 ---------
@@ -441,97 +451,109 @@ Floorplan
 Outline
 ~~~~~~~
 
-Utilization counts cells, taps and macros over the core. At 44% the core needs
-(8,750 + 4,562) / 0.44 = 30,255 um2. At 1.5:1 with the long edges north and south
-that is 213.0 x 142.0 um (526 rows of 0.27 um). The floorplan script sets the
-outline from the placed area measured at RTL freeze.
+Utilization counts cells, taps and macros over the core. The plan sized the
+core at 213.0 x 142.0 um from an estimated 8,750 um2 of cells. The placed RTL
+needed about half as much again, so the outline was sized from the placed
+areas of run 5 (N = 12) and run 4 (N = 16):
 
-The shrink keeps the height, the cells and the macros, so 48% needs a width of
-213.0 x 44 / 48 = 195.25 um. The east edge moves west by 17.75 um, 8.3% of the
-width. A move of 7% would give 198.1 um and only 47.3%. Macros, the keep-out and
-the clock root must therefore stay west of x = 195.25 um.
+===========================================  ==========  ==========
+Area at placement, before the clock tree     N = 12      N = 16
+===========================================  ==========  ==========
+Standard cells and taps (um2)                12,048      13,442
+Hold buffers, five on each of 1,712 SRAM     624         624
+inputs (``BUFx2``, 0.0729 um2)
+Clock tree and later repair (5%)             600         670
+Macros                                       4,562       4,562
+Total                                        17,834      19,298
+Core needed at 44% (um2)                     40,532      43,859
+===========================================  ==========  ==========
 
-=========================  ==============  ==============
-Figure                     First revision  Shrink
-=========================  ==============  ==============
-Core (um)                  213.0 x 142.0   195.25 x 142.0
-Core area (um2)            30,246          27,726
-Utilization                44%             48%
-=========================  ==============  ==============
+The core was set between the two, at 252.18 x 166.68 um (42,033 um2, 1.5:1 with
+the long edges north and south), which gives 42.4% at N = 12 and 45.9% at
+N = 16. The die is 2.16 um (eight rows) larger on each side, 256.5 x 171.0 um
+(``flow/config.mk``). Run 10 measured 19,046 um2 after routing, 45.3% of the
+core. Coordinates below are in um from the south-west corner of the die, so
+the core runs from x = 2.16 to 254.34.
 
-Coordinates below are in um from the south-west corner of the core.
+The shrink keeps the height, the cells and the macros. At the 44% of the
+target, 48% needs a core width of 252.18 x 44 / 48 = 231.17 um, so the east
+edge moves west by 21.0 um (8.3%). With the area of run 10 (45.3%) it needs
+19,046 / (0.48 x 166.68) = 238.1 um, a move of 14.1 um (5.6%). Both lie inside
+the east strip of 10% (25.2 um), so macros, the keep-out, the clock root and
+every north and south pin stay west of x = 229.12.
+
+=========================  ================  ================
+Figure                     First revision    Shrink at 48%
+=========================  ================  ================
+Core (um)                  252.18 x 166.68   231.17 x 166.68
+Core area (um2)            42,033            38,531
+Utilization                44% (target),     48%
+                           45.3% (run 10)
+=========================  ================  ================
 
 Columns and bands
 ~~~~~~~~~~~~~~~~~
 
 The four ports form columns from west to east (ALU0, ALU1, load, store address),
 matching dispatch lanes 0 to 3 on the north edge and issue ports 0 to 3 on the
-south edge. A column is as wide as its two replay-queue pairs (47.48 um), so the
-four reach x = 189.92 um, inside the west 90% of the width (191.7 um), and leave
-the east strip free.
+south edge. The macros take two bands on the south side, and the logic is not
+fenced.
 
-=================  ============  ==============================================================
-Band               y             Contents
-=================  ============  ==============================================================
-Replay-queue row   0 to 28       16 ``fakeregfile_64x64`` in eight mirrored pairs
-Issue              28 to 43      issue muxes, issue registers, ALU shadows
-Payload            43 to 60      one mirrored ``fakeregfile_32x46`` pair under each queue
-Queue              60 to 110     the four queues side by side from about x = 55 to 150, age
-                                 matrices, bus drivers, replay-queue head entries, and the
-                                 load and store-address shadows and checkers at the east end
-Dispatch           110 to 142    lane registers, ready table, free lists, flush register,
-                                 monitor keep-out
-=================  ============  ==============================================================
+================  ==============  ==========================================================
+Band              y               Contents
+================  ==============  ==========================================================
+Replay queues     2.16 to 30.16   16 ``fakeregfile_64x64`` in eight mirrored pairs, flush
+                                  with the core's south edge
+Payload           45.36 to 62.16  one mirrored ``fakeregfile_32x46`` pair under each queue
+================  ==============  ==========================================================
 
-Packing the queues into the middle keeps the six tag buses under half the width
-(about 95 um). The register port, its crossing, the watchdog and the registers sit
-on the west side near their pins and the clock root. The replay-queue control and
-fill-tag compare sit in the south-west, near the fill pins.
+In the placement at N = 12 the issue muxes, shadows, load slots
+and release logic settled around the payload pairs (median y of 40 to 75 um),
+the queues in the middle of the block (83 to 122 um), the ready table in the
+north-east beside lanes 2 and 3, and the register port and registers in the
+south-west near their pins (``flow/README.rst``).
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each pair holds the two macros of one replay queue (one thread and port). The
-west macro is mirrored so that both macros' pins face a shared channel, and the
-backs of neighbouring pairs abut. Each port column holds its thread-0 and thread-1
-pairs. With a channel of width c the row is 16 x 8.36 + 8c = 133.76 + 8c wide,
-and it must fit in the west 90% (191.7 um). A channel of 7.02 um (130 sites)
-gives 189.92 um, so the row runs from the west edge of the core to x = 189.92,
-flush with its south edge.
+Each replay pair holds the two macros of one queue (one thread and port). The lo
+half is mirrored so that both macros' M4 pins face a shared channel, and the
+backs of neighbouring pairs abut. Thread 0 takes the western pair of each
+column. With a channel of width c a column is 4 x 8.36 + 2c wide. The larger
+outline lets the channel grow from the planned 7.02 um to 11.34 um (210 sites),
+so a column is 56.12 um and the row ends at x = 2.16 + 4 x 56.12 = 226.64,
+2.5 um inside the west 90% of the core.
 
-Rows stop 0.27 um short of each macro, so a channel holds rows 6.48 um long and
-103 rows high (181 um2). A pair has 156 inputs that need hold buffers (up to 780
-cells, about 45 um2) and 128 write-mask pins tied high, so the channel is about a
-quarter full. The stock tap step leaves rows shorter than 14 um beside a macro
-without taps, so the floorplan script places a tap in each channel row.
+Rows stop 0.27 um short of every macro, so a channel holds rows 10.8 um long and
+103 rows high (about 300 um2). A pair has 156 inputs that need hold buffers (up
+to 780 ``BUFx2``, 57 um2) and 128 write-mask pins tied high, so the channel is
+about a fifth full. The channel rows get an end cap, which is a tap, at each
+end.
 
-Each payload pair is 6.08 + 7.02 + 6.08 = 19.18 um wide and 16.8 um tall, with
-the same mirrored arrangement around a 7.02 um pin channel. Its 116 inputs need up
-to 580 buffers (about 34 um2) in 109 um2 of channel rows.
+Each payload pair is 6.08 + 7.02 + 6.08 = 19.18 um wide and 16.8 um tall,
+centred under its column, with the same mirrored arrangement around a 7.02 um
+pin channel. Its 116 inputs need up to 580 buffers (about 42 um2) in 109 um2 of
+channel rows. ``flow/README.rst`` gives every macro's corner and orientation.
 
 Keep-out
 ~~~~~~~~
 
 The process and thermal monitor takes a 10 x 10 um keep-out with its lower-left
-corner at 62% of the width and 80% of the height, at (132.1, 113.6) to
-(142.1, 123.6). It blocks placement and routing on M1 to M4. It lies in the
-dispatch band between the lane registers of lanes 2 and 3 and their queues, so
-those lanes' buses pass over it on M5 and above, while the tag buses in the queue
-band keep M2 and M4. It keeps its coordinates in the shrink, where it lies at 68%
-of the width.
+corner at 62% of the core's width and 80% of its height, at (158.5, 135.5). It
+blocks placement and routing on M1 to M4. It lies in the dispatch band between
+the lane registers of lanes 2 and 3 and their queues, so those lanes' buses pass
+over it on M5 and above, while the tag buses in the queue band keep M2 and M4.
+It keeps its coordinates in the shrink, where it lies at about 68% of the width.
 
 East strip
 ~~~~~~~~~~
 
-The easternmost 10% of the core (x = 191.7 to 213.0) holds no macro and no
-keep-out. A partial placement blockage keeps it at about half the average cell
-density. The east pins' input registers (verdicts and load writeback tags) sit in
-it and move with the edge.
-
-Off the macros and keep-out the average cell density is 8,750 / 25,584 = 34%, so
-the strip holds about 17%. The part that the shrink cuts (17.75 x 142 um) then
-holds about 430 um2, 5% of the cell area. Those cells and the neighbours they push
-aside come to about 10% of the cells, within the ECO's limit of 15%.
+The easternmost 10% of the core (x from 229.12) holds no macro and no keep-out.
+A partial placement blockage holds the global placer there to 18% density,
+about half the average cell density over the free core after global placement
+(37% in run 6). The detailed placer takes such a blockage for a hard one, so it
+is removed after global placement (``runs/02_floorplan_bringup.rst``). The east
+pins' input registers sit in the strip and move with the edge.
 
 Pins
 ~~~~
@@ -540,24 +562,26 @@ Pins
 Ports                                             Pins  Edge  Position
 ================================================  ====  ====  ===============================================
 ``disp_valid``, ``disp_uop``, ``disp_ready``      424   N     lane i over column i
-``flush_valid``, ``flush_thread``, ``flush_rob``  10    N     between the ALU1 and load lanes
+``flush_valid``, ``flush_thread``, ``flush_rob``  10    N     a 4 um slot between the ALU1 and load lanes
 ``iss_valid``, ``iss_uop``, ``iss_replay``        376   S     port i under column i
-``chk_*``                                         10    E     beside the checkers, 30% to 36% up
-``ldwb_valid``, ``ldwb_tag``                      18    E     level with the queue band
-``clk``, ``rst_n``, ``scan_en``                   3     W     middle of the edge (``clk`` is the root)
-``reg_*``, ``reg_clk``, ``reg_rst_n``             77    W     below the clock root
-``fill_valid``, ``fill_tag``                      6     W     just below the clock root
-``scan_in``, ``scan_out``                         8     W     beside the band of each chain
+``chk_*``                                         10    E     30% to 36% of the core height
+``ldwb_valid``, ``ldwb_tag``                      18    E     56% to 66%
+``clk``                                           1     W     middle of the edge, the clock root
+``rst_n``, ``scan_en``                            2     W     48% and 53%
+``reg_*``, ``reg_clk``, ``reg_rst_n``             77    W     18% to 40%
+``fill_valid``, ``fill_tag``                      6     W     43% to 46%
+``scan_in``, ``scan_out``                         8     W     12%, 55% and 85% for chains 0 to 2, 41% for 3
 ================================================  ====  ====  ===============================================
 
 That is 932 pins. North and south pins are on M5, east and west pins on M4.
-Lane i's 106 pins share its column, about nine M5 tracks a pin. All north and
-south pins lie in the west 90% of the width, 3.5 um inside the shrunk edge, so
-they keep their coordinates. East pins keep their order and their y and move west
-by 17.75 um.
+Lane i's 106 pins share its 56.12 um column, about ten M5 tracks a pin. The
+easternmost north and south pins are at x = 225.64, 7.7 um inside the shrunk
+edge at 44%, so they keep their coordinates. East pins keep their order and
+their y and move west with the edge.
 
-Signal routing uses M1 to M7. The macros block M1 to M4, so the issue outputs
-cross the replay-queue row on M5 and M7.
+Signal routing uses M2 to M7, with M1 only inside the cells' pins, and the
+clock nets M4 to M7. The macros block M1 to M4, so the issue outputs cross the
+replay-queue row on M5 and M7.
 
 Power grid
 ----------
@@ -571,65 +595,82 @@ M5            vertical     0.12        2.16                    also straps the m
 M6            horizontal   0.288       4.32
 M7            vertical     0.544       10.8                    joins M6 to M8
 M8            horizontal   1.6         10.8
-M9            vertical     1.6         10.8                    block supply pins
+M9            vertical     1.6         10.8                    block supply pins, 23 a net
 ============  ===========  ==========  ======================  ===========================
 
-VDD and VSS straps alternate, half a pitch apart. The M7 straps take about 12%
-of the M7 tracks and M5 and M6 about 18% of theirs. Via arrays between M6 and M7
-and between M8 and M9 are spread to the kit's cut spacing, because the default
-arrays break the DRC deck's via spacing rules. The platform gives M8 and M9 no
-resistance, so we take 0.4 ohm a square for both, the value that sign-off uses.
+VDD and VSS straps alternate, half a pitch apart. The via arrays from M6 to M7
+and from M7 to M8 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um,
+because the default arrays break the DRC deck's via spacing. The grid of run 10
+was sparser (M5 and M6 at 5.4 um, no M7, M8 and M9 at 20 um). It joined M5 to
+M8 by via stacks, whose M6 pads broke the deck's maximum M6 width (93 markers)
+and cut the M6 tracks under every M8 strap (``runs/06_first_signoff.rst``).
+The grid above is the one that run 11 takes, and it has not yet been through
+the drop or DRC checks.
 
 Feed
 ~~~~
 
 The block has no bumps of its own. We assume that the core's horizontal straps on
 the Pad layer cross each M9 pin at a pitch of 21.6 um or less, with a via array
-at each crossing. These crossings are the feed points of the drop analysis, about
-140 a net in the first revision (20 straps by 7 rows). Point feeds at the bump
-pitch alone are not enough. The sign-off notes for this kit report 2.7% of drop at
-1.6 W/mm2 with one feed point a bump at a 50 um pitch, which scales to about 4.3%
-at our density in the first revision and 4.7% in the shrink.
+at each crossing. Sign-off takes these crossings as the power sources, eight rows
+20.84 um apart on each of the 23 M9 pins of a net, 184 points a net. Point feeds
+at the bump pitch alone are not enough. The sign-off notes for this kit report
+2.7% of drop at 1.6 W/mm2 with one feed point a bump at a 50 um pitch, which
+would be about 8% at the density measured in run 10.
 
 Power
 ~~~~~
 
-The macros count 16 x 1.8 + 8 x 1.2 = 28.8 + 9.6 = 38.4 mW. The cells are
-estimated at about 39 mW, so the block takes about 77 mW, or 110 mA a rail at
-0.7 V (the typical corner, where the drop is checked). That is 2.55 W/mm2 over
-the first core and 2.78 W/mm2 over the shrunk one. The measured workload power
-replaces the cell estimate. The macros are denser than the average, at 7.7 W/mm2
-in the replay-queue row and 11.7 W/mm2 over a payload pair.
+The macros count 16 x 1.8 + 8 x 1.2 = 28.8 + 9.6 = 38.4 mW. The plan estimated
+the cells at about 39 mW, for 77 mW in all. The first whole sign-off (run 10)
+measured 196 mW at the typical corner, which is an estimate because the SRAMs
+have only a typical model. That is 280 mA a rail at 0.7 V, 4.66 W/mm2 over the
+first core and 5.09 W/mm2 over the shrunk one. The macros are denser than the
+average, at about 7.7 W/mm2 in the replay-queue row and 11.7 W/mm2 over a
+payload pair.
 
 Drop budget
 ~~~~~~~~~~~
 
 The limit of 3% a rail runs from the bump to the cell, and it is shared between
-the levels because their drops add. The block takes 1.5% (10.5 mV at 0.7 V) from
-the feed points to the cell pins, and the core's grid and bumps take the other
-1.5%. Each level below is estimated as a uniformly loaded strap fed at both ends,
-with drop J s R L^2 / 8 for current density J, served width s (the strap's pitch),
-resistance R a um and span L (the pitch of the layer that feeds it, or the feed
-pitch for M9). The payload pair column applies its macro density to the whole
-span, which makes it an upper bound. It is the same in both revisions.
+the levels because their drops add. The block takes 1.5% (10.5 mV at 0.7 V)
+from the feed points to the cell pins, and the core's grid and bumps take the
+other 1.5%.
+
+Run 10 missed it by far. Sign-off reported 21.0% on VDD and 22.5% on VSS, both
+at the payload macro of port 0, and 6.3% (44 mV) on average. Two causes add.
+The power was 2.5 times the plan's, and the grid was sparser than the plan's.
+A payload macro drawing 1.7 mA hung on one 0.12 um M5 strap a net, which reached
+the mesh only every 20 um, and that alone accounts for most of the 147 mV.
+
+Each level of the new grid is estimated below as a uniformly loaded strap fed at
+both ends, with drop J s R L^2 / 8 for current density J, served width s (the
+strap's pitch), resistance R a um and span L (the pitch of the layer that feeds
+it, or the feed pitch of 20.84 um for M9). We take 0.4 ohm a square for M8 and
+M9. The payload pair column applies the macros' density to the whole span,
+which makes it an upper bound, and it is the same in both revisions.
 
 ==================  ======  ===========  ======  =============
 Level               Span    First (mV)   Shrink  Payload pair
                     (um)                 (mV)    (mV)
 ==================  ======  ===========  ======  =============
-M1 and M2 rails     2.16    0.03         0.03    0.15
-M5                  4.32    0.07         0.08    0.33
-M6                  10.8    0.30         0.33    1.39
-M7                  10.8    0.42         0.46    1.94
-M8                  10.8    0.14         0.16    0.66
-M9                  21.6    0.57         0.62    2.64
-Vias                        0.3          0.3     1.2
-Total                       1.8 (0.26%)  2.0     8.3 (1.2%)
+M1 and M2 rails     2.16    0.06         0.06    0.15
+M5                  4.32    0.13         0.14    0.33
+M6                  10.8    0.55         0.60    1.39
+M7                  10.8    0.77         0.84    1.94
+M8                  10.8    0.26         0.28    0.66
+M9                  20.84   0.97         1.06    2.46
+Vias                        0.55         0.60    1.2
+Total                       3.3 (0.47%)  3.6     8.1 (1.2%)
 Budget                      10.5 (1.5%)  10.5    10.5
 ==================  ======  ===========  ======  =============
 
-The average drop sits well inside the budget. Over the payload pairs the bound
-comes within 2.2 mV of it, so the drop map must be read there first.
+The estimate must be read with care. The same method applied to the grid of
+run 10 gives about 11 mV (1.6%) on average, against the 44 mV that sign-off
+measured, so it is about four times optimistic. Scaled by that factor the new
+grid's average would still be about 13 mV, above the block's share. The drop
+check of run 11 decides, and the drop map must be read over the payload pairs
+first.
 
 Timing budgets
 --------------
@@ -712,3 +753,31 @@ macro's 218 ps clock to output, 240 ps with the derate, before the issue mux,
 which leaves about 700 ps for the mux and the wire to the issue register. Hold
 into the SRAM inputs is the main hold work (50 ps a pin at all corners), which
 is why the channels hold room for the buffers.
+
+Measured
+~~~~~~~~
+
+The first placements missed the budget on two groups of paths
+(``runs/03_first_placement.rst``). At N = 12 after setup repair (run 5) the
+worst slack was -32.9 ps, and every failing end started at the read data of a
+replay-queue SRAM, which fed the release, the flush epochs and the dispatch room
+in the same cycle. At N = 16 (run 6) the registered flush also failed, through
+33 to 35 gates of ROB-id compares. The RTL was then retimed: the head word sits
+in flip-flops before any of this logic, and the flush compare has a stage of its
+own. Routed timing since then is below, at the slow corner with propagated
+clocks.
+
+====  =========================================  ========  ========  =========
+Run   Stage                                      WNS (ps)  TNS (ns)  Hold (ps)
+====  =========================================  ========  ========  =========
+8     routed, sign-off (RTL during retiming)     -62.2     -19.0     -0.08
+9     global route (next RTL copy)               +24.8     0         +10.1
+10    routed, flow's extraction                  +31.2     0         +7.4
+10    routed, sign-off, both modes, all corners  pass      0         pass
+====  =========================================  ========  ========  =========
+
+In run 10 the ``clk`` tree had 284 to 310 ps of insertion delay and 26 ps of
+skew, and sign-off passed all 36 slack items. Paths through the SRAMs rest on
+their typical-only model with a 10% derate, so those figures are estimates.
+Run 10 was built from an RTL copy that has since moved on, and its function
+checks failed on that copy.
