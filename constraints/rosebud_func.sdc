@@ -26,7 +26,11 @@ if {![info exists ::rosebud_scan_free] || !$::rosebud_scan_free} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing model is written without the driving cell, which would otherwise count
+# into every arc from the clock port.
+if {![info exists ::rosebud_timing_model] || !$::rosebud_timing_model} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 # port budgets

@@ -18,8 +18,11 @@ MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/
 export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export CORNER = WC
-export CORNERS = slow fast
+# Repair sees all three corners of sign-off. With only slow and fast, a scan path passed hold
+# at both with 2.6 ps and missed it at typical.
+export CORNERS = slow typical fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = flow/rc.tcl
 
@@ -49,8 +52,18 @@ export PRE_DETAIL_PLACE_TCL = flow/pre_detail_place.tcl
 # clock tree
 # Port budgets follow the tree, so the constraints are read again before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# routing
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
+# The technology LEF has no antenna rules, so there is nothing to repair.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # finishing
+# The SRAMs have no layout in the kit and stay black boxes in the GDS.
 export GDS_ALLOW_EMPTY = fake.*

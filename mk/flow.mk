@@ -1,5 +1,5 @@
-# Layout flow: synthesis, floorplan, placement and the CI flow through global placement.
-# The commands of the team's tools come from tools/tools.mk.
+# Layout flow: synthesis, floorplan, placement, clock tree, routing and the final layout, and
+# the CI flow through global placement. The commands of the team's tools come from tools/tools.mk.
 
 FLOW_DIR ?= $(BUILD)/flow
 FLOW_WORK = $(FLOW_DIR)/orfs
@@ -15,6 +15,9 @@ PLACED_DEF = $(FLOW_DIR)/place/rosebud_gp.def
 PLACED_NETLIST = $(FLOW_DIR)/place/rosebud_gp.v
 FLOW_SDC = constraints/rosebud_flow.sdc
 MODE_SDC = constraints/rosebud_func.sdc constraints/rosebud_shift.sdc
+FINAL_DIR = $(FLOW_DIR)/final
+FINAL_DEF = $(FINAL_DIR)/rosebud.def
+FINAL_GDS = $(FINAL_DIR)/rosebud.gds
 
 # sources, as design.json lists them
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -32,7 +35,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 export FLOW_HOME
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad flow-clean-keys FORCE
+.PHONY: synth floorplan place cts grt route final views signoff ci-flow check-floorplan check-floorplan-bad flow-clean-keys FORCE
 
 # stage keys: content of each stage's inputs, chained to the stage before
 $(FLOW_DIR)/keys/synth: FORCE
@@ -49,6 +52,18 @@ $(FLOW_DIR)/keys/global_place: $(FLOW_DIR)/keys/floorplan FORCE
 
 $(FLOW_DIR)/keys/place: $(FLOW_DIR)/keys/global_place FORCE
 	@python3 flow/stage_key.py $@ $< flow/pre_detail_place.tcl flow/report_placed.tcl
+
+$(FLOW_DIR)/keys/cts: $(FLOW_DIR)/keys/place FORCE
+	@python3 flow/stage_key.py $@ $< flow/pre_cts.tcl flow/post_cts.tcl flow/report_stage.tcl
+
+$(FLOW_DIR)/keys/grt: $(FLOW_DIR)/keys/cts FORCE
+	@python3 flow/stage_key.py $@ $< flow/pre_global_route.tcl flow/post_global_route.tcl
+
+$(FLOW_DIR)/keys/route: $(FLOW_DIR)/keys/grt FORCE
+	@python3 flow/stage_key.py $@ $<
+
+$(FLOW_DIR)/keys/final: $(FLOW_DIR)/keys/route FORCE
+	@python3 flow/stage_key.py $@ $<
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -91,6 +106,84 @@ $(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_DIR)/keys/place $(PLACED_DEF
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report || { rm -f $@; exit 1; }
+
+# clock tree from the repaired placement, with its own repair (flow/post_cts.tcl)
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIR)/keys/cts $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=flow/report_stage.tcl RUN_LOG_NAME_STEM=4_report REPORT_STAGE=4_cts \
+	    REPORT_PARASITICS=placement || { rm -f $@; exit 1; }
+
+# Global routing with its repair. Detailed routing starts only from a route with no more than
+# ROUTE_OVERFLOW_LIMIT tracks of overflow and with timing within ROUTE_SETUP_FLOOR and
+# ROUTE_HOLD_FLOOR (ps) of closure; a route that misses is kept as 5_1_grt_rejected.odb.
+ROUTE_OVERFLOW_LIMIT ?= 0
+ROUTE_SETUP_FLOOR ?= -60
+ROUTE_HOLD_FLOOR ?= -5
+ROUTE_GATE = $(FLOW_WORK)/reports/asap7/rosebud/base/5_1_gate.txt
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/keys/grt $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(ROUTE_GATE) $(dir $(ROUTE_GATE))congestion*.rpt
+	$(ORFS) do-5_1_grt
+	@cat $(ROUTE_GATE)
+	@awk -v overflow=$(ROUTE_OVERFLOW_LIMIT) -v setup=$(ROUTE_SETUP_FLOOR) -v hold=$(ROUTE_HOLD_FLOOR) \
+	    '$$1 == "overflow" && $$2 > overflow { print "grt: overflow of " $$2 " tracks"; bad = 1 } \
+	     $$1 == "setup" && $$2 < setup { print "grt: setup slack " $$2 " ps is below " setup; bad = 1 } \
+	     $$1 == "hold" && $$2 < hold { print "grt: hold slack " $$2 " ps is below " hold; bad = 1 } \
+	     { seen[$$1] = 1 } END { if (!seen["overflow"] || !seen["setup"] || !seen["hold"]) { print "grt: gate report incomplete"; bad = 1 } exit bad }' \
+	    $(ROUTE_GATE) || { mv $@ $(FLOW_RESULTS)/5_1_grt_rejected.odb; exit 1; }
+
+# detailed routing and fill cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_DIR)/keys/route $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and GDS, with the SRAMs as black boxes; timing on extracted wires
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+$(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_DIR)/keys/final $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_* $(FINAL_DEF) $(FINAL_GDS)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	$(ORFS) run RUN_SCRIPT=flow/report_stage.tcl RUN_LOG_NAME_STEM=6_report_stage REPORT_STAGE=6_final \
+	    REPORT_PARASITICS=extracted
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/rosebud.v
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+
+# Hand-off views beside the final DEF, GDS and netlist: the abstract LEF, SPEF, SDC and the
+# timing model at SS and FF. Each corner's model comes from a session with only that corner's
+# libraries loaded, because with several loaded the fast model takes the slow clock to output.
+VIEWS_DIR = $(FLOW_DIR)/views
+views: $(VIEWS_DIR)/rosebud_slow.lib $(VIEWS_DIR)/rosebud_fast.lib
+
+$(VIEWS_DIR)/rosebud_%.lib: $(FINAL_DEF) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* CORNERS=$* VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+# Sign-off from a clean checkout: the layout to GDS, the whole sign-off run and the project's own
+# checks. Each step runs even when one before it failed, and the verdicts close the output.
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_CHECKS = scan-sim xcheck check-targets pins check-cases
+VERDICTS = $(FLOW_DIR)/verdicts.txt
+
+signoff: final
+	@rm -f $(VERDICTS)
+	@signoff run signoff/rosebud.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW_DIR)/signoff.log; \
+	verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(FLOW_DIR)/signoff.log | tail -1); \
+	echo "signoff run: $${verdict:-no verdict}" >> $(VERDICTS)
+	@for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then echo "$$check: passed" >> $(VERDICTS); \
+	    else echo "$$check: FAILED" >> $(VERDICTS); fi; \
+	done
+	@echo "Verdicts"; cat $(VERDICTS)
+	@! grep -q -e FAILED -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' -e 'no verdict' $(VERDICTS)
 
 # CI: the flow through global placement and the equivalence of its netlist with the RTL
 ci-flow: $(PLACED_DEF) $(FLOW_DIR)/equiv/passed

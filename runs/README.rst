@@ -2,11 +2,13 @@ Runs
 ====
 
 Each row is one run of the layout flow (``mk/flow.mk``) on the RTL of its day. Timing is at
-the slow corner, with ideal clocks before the clock tree and propagated ones in run 7.
-Overflow is that of the global placer, since no run has been routed yet, and the DRC count
-is that of the router's checker. Area is the placed area of cells, taps and macros, with
-the core's utilization. The records beside this file give the cause and fix of each run
-that decided something.
+the slow corner, with ideal clocks before the clock tree and propagated ones from run 7 on.
+A routed run gives sign-off's figures where sign-off ran, else the flow's own on extracted
+wires; hold is the worst of all corners. Overflow is that of the global placer up to run 7
+(a share of the bins) and that of the global router from run 8 on (tracks over the capacity
+left after the reserve for detailed routing). The DRC count is that of the router's checker.
+Area is the placed area of cells, taps and macros, with the core's utilization. The records
+beside this file give the cause and fix of each run that decided something.
 
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 Run   Design                              Stage reached          WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area (um2)          Record
@@ -21,6 +23,11 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
 6     later RTL, N = 16                   setup repair, CI flow  -214.7    -119.6    +3.1       0.099     \-     17,623 (42%)        ``03_first_placement.rst``
                                           with equivalence
 7     later RTL, N = 16                   clock tree and repair  -254.4    -252.9    +1.25      0.099     \-     18,171 (43%)        ``04_clock_tree_trial.rst``
+8     RTL during retiming, N = 12         GDS, sign-off of       -62.2     -19.0     -0.08      165       0      19,549 (47%)        ``05_first_route.rst``
+                                          slack and electrical
+9     next RTL copy, N = 12               global route (stopped  +24.8     0         +10.1      27        \-     19,255 (46%)        ``05_first_route.rst``
+                                          on overflow)
+10    RTL copy of 00:56, N = 12           GDS, whole sign-off    +52.8     0         +4.4       26        0      19,046 (45%)        ``06_first_signoff.rst``
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
