@@ -28,3 +28,10 @@ signoff-early: ci-flow
 
 clean:
 	rm -rf $(BUILD)/*
+
+# layout picture for the README, from the final DEF
+picture: $(BUILD)/flow/final/rosebud.def
+	mkdir -p $(BUILD)/picture
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/picture/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
+	convert $(BUILD)/picture/layout.png -resize 640x -colors 128 doc/images/layout.png
