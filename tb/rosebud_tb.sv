@@ -1,0 +1,1505 @@
+`timescale 1ns/1ps
+
+// Rosebud-RS top-level testbench
+
+module rosebud_tb;
+  import rosebud_tb_pkg::*;
+
+  // Clocks and resets; the clocks start low without an edge at time 0
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n;
+  logic reg_rst_n;
+
+  // Dispatch and flush
+  logic [3:0] disp_valid;
+  logic [415:0] disp_uop;
+  logic [3:0] disp_ready;
+  logic flush_valid;
+  logic flush_thread;
+  logic [7:0] flush_rob;
+
+  // Issue
+  logic [3:0] iss_valid;
+  logic [367:0] iss_uop;
+  logic [3:0] iss_replay;
+
+  // Load-store unit
+  logic chk_ld_early;
+  logic chk_ld_late;
+  logic chk_ld_l2miss;
+  logic [4:0] chk_ld_fill;
+  logic chk_sta_early;
+  logic chk_sta_late;
+  logic [1:0] ldwb_valid;
+  logic [15:0] ldwb_tag;
+  logic fill_valid;
+  logic [4:0] fill_tag;
+
+  // Register port
+  logic reg_req;
+  logic reg_we;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  // Scan
+  logic scan_en;
+  logic [3:0] scan_in;
+  logic [3:0] scan_out;
+
+  rosebud dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .disp_valid    (disp_valid),
+    .disp_uop      (disp_uop),
+    .disp_ready    (disp_ready),
+    .flush_valid   (flush_valid),
+    .flush_thread  (flush_thread),
+    .flush_rob     (flush_rob),
+    .iss_valid     (iss_valid),
+    .iss_uop       (iss_uop),
+    .iss_replay    (iss_replay),
+    .chk_ld_early  (chk_ld_early),
+    .chk_ld_late   (chk_ld_late),
+    .chk_ld_l2miss (chk_ld_l2miss),
+    .chk_ld_fill   (chk_ld_fill),
+    .chk_sta_early (chk_sta_early),
+    .chk_sta_late  (chk_sta_late),
+    .ldwb_valid    (ldwb_valid),
+    .ldwb_tag      (ldwb_tag),
+    .fill_valid    (fill_valid),
+    .fill_tag      (fill_tag),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  string test_name;
+  int seed;
+  real period_ns;
+  int clk_high_ps;
+  int clk_low_ps;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.067;
+    end
+    clk_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
+    forever begin
+      #(clk_low_ps / 1000.0);
+      clk = 1;
+      #(clk_high_ps / 1000.0);
+      clk = 0;
+    end
+  end
+
+  // The register clock starts 1.379 ns late so that its edges drift against clk.
+  initial begin
+    #1.379;
+    forever begin
+      #2.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cycle step, at every falling edge of clk
+
+  tb_bench bench;
+
+  always @(negedge clk) begin
+    bench.cycle = bench.cycle + 1;
+    bench.seen_ready = disp_ready;
+    bench.seen_valid = iss_valid;
+    bench.seen_uop = iss_uop;
+    bench.seen_replay = iss_replay;
+    if (!bench.finished) begin
+      bench.cycle_step();
+    end
+    rst_n = bench.rst_n;
+    disp_valid = bench.disp_valid;
+    disp_uop = bench.disp_uop;
+    flush_valid = bench.flush_valid;
+    flush_thread = bench.flush_thread;
+    flush_rob = bench.flush_rob;
+    chk_ld_early = bench.chk_ld_early;
+    chk_ld_late = bench.chk_ld_late;
+    chk_ld_l2miss = bench.chk_ld_l2miss;
+    chk_ld_fill = bench.chk_ld_fill;
+    chk_sta_early = bench.chk_sta_early;
+    chk_sta_late = bench.chk_sta_late;
+    ldwb_valid = bench.ldwb_valid;
+    ldwb_tag = bench.ldwb_tag;
+    fill_valid = bench.fill_valid;
+    fill_tag = bench.fill_tag;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port
+
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                            output bit [31:0] result, input int timeout = 400, input bit wait_edge = 1);
+    int waited = 0;
+    result = 0;
+    if (wait_edge) begin
+      @(negedge reg_clk);
+    end
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1;
+    while (reg_ack !== 1'b1) begin
+      @(negedge reg_clk);
+      waited += 1;
+      if (waited > timeout) begin
+        bench.fail($sformatf("no reg_ack for %s of register %02h", write ? "write" : "read", address));
+        return;
+      end
+    end
+    result = reg_rdata;
+    @(negedge reg_clk);
+    reg_req = 0;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      waited += 1;
+      if (waited > timeout) begin
+        bench.fail($sformatf("reg_ack stayed high after the request of register %02h fell", address));
+        return;
+      end
+    end
+
+    // Resume on a rising edge of clk, so that scenario code never shares a time step
+    // with the cycle step at the falling edge.
+    @(posedge clk);
+  endtask
+
+  task automatic reg_write(input bit [7:0] address, input bit [31:0] data);
+    bit [31:0] ignored;
+    reg_access(1, address, data, ignored);
+    if (address == REG_CONTROL) begin
+      bench.wd_enable = data[0];
+    end
+    if (address == REG_WD_LIMIT) begin
+      bench.wd_limit = data[15:0];
+    end
+  endtask
+
+  task automatic reg_read(input bit [7:0] address, output bit [31:0] data);
+    reg_access(0, address, 0, data);
+  endtask
+
+  task automatic reg_expect(input bit [7:0] address, input bit [31:0] mask, input bit [31:0] value);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask)) begin
+      bench.fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+    end
+  endtask
+
+  // Handshake rules seen from the requester
+  logic previous_ack;
+  logic [31:0] previous_rdata;
+  bit reg_monitor_on;
+
+  always @(negedge reg_clk) begin
+    if (reg_monitor_on && reg_rst_n === 1'b1 && !bench.finished) begin
+      if (reg_ack === 1'b1 && previous_ack !== 1'b1 && reg_req !== 1'b1) begin
+        bench.fail("reg_ack rose without a request");
+      end
+      if (reg_ack === 1'b0 && previous_ack === 1'b1 && reg_req === 1'b1) begin
+        bench.fail("reg_ack fell while the request was still high");
+      end
+      if (reg_ack === 1'b1 && previous_ack === 1'b1 && reg_req === 1'b1 && !reg_we && reg_rdata !== previous_rdata) begin
+        bench.fail("reg_rdata changed while reg_ack was high");
+      end
+    end
+    previous_ack = reg_ack;
+    previous_rdata = reg_rdata;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scenario helpers, called at rising edges of clk
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int timeout = 3000, string what = "traffic");
+    int waited = 0;
+    while (!bench.model_idle()) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > timeout) begin
+        for (int t = 0; t < 2; t++) begin
+          if (bench.rob_q[t].size() != 0) begin
+            tb_uop u = bench.rob_q[t][0];
+            $display("bench: oldest of thread %0d is %s, moved %0d, passes %0d, parked %0d, done %0d",
+                     t, bench.describe(u), u.moved_at, u.passes.size(), u.parked, u.done);
+          end
+        end
+        bench.fail($sformatf("%s did not drain within %0d cycles", what, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Stop new work and let everything in flight finish.
+  task automatic drain_traffic(int timeout = 4000);
+    bench.traffic_on = 0;
+    bench.flush_on = 0;
+    bench.fail_on = 0;
+    bench.livelock_hold = 0;
+    wait_idle(timeout);
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_moved(tb_uop u, int timeout = 400);
+    int waited = 0;
+    while (!u.moved) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > timeout) begin
+        bench.fail($sformatf("%s was not accepted within %0d cycles", bench.describe(u), timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(tb_uop u, int timeout = 2000);
+    int waited = 0;
+    while (!u.retired && !u.flushed) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > timeout) begin
+        bench.fail($sformatf("%s did not complete within %0d cycles", bench.describe(u), timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Reads every occupancy view and the counters once the block is empty.
+  task automatic check_quiet_registers();
+    bit [31:0] data;
+    int expected;
+    int slack;
+    int diff;
+    reg_expect(REG_QUEUE_OCC, 32'hffff_ffff, 0);
+    reg_expect(REG_RQ_OCC_T0, 32'hffff_ffff, 0);
+    reg_expect(REG_RQ_OCC_T1, 32'hffff_ffff, 0);
+    reg_expect(REG_SLOTS, 32'hffff_ffff, 0);
+    reg_read(REG_WD_STATUS, data);
+    if (data[15:0] != bench.wd_trips[15:0] || data[16]) begin
+      bench.fail($sformatf("WD_STATUS reads %08h with %0d trips seen", data, bench.wd_trips));
+    end
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int port = 0; port < 4; port++) begin
+        for (int thread = 0; thread < 2; thread++) begin
+          reg_read(REG_COUNT + 8 * kind + 2 * port + thread, data);
+          expected = bench.count_model[kind][port][thread];
+          slack = bench.count_slack[kind][port][thread];
+          diff = (int'(data[15:0]) - expected) & 16'hffff;
+          if (diff > slack && (32'h10000 - diff) > slack) begin
+            bench.fail($sformatf("counter kind %0d port %0d thread %0d reads %0d, %0d replays of that kind were seen (slack %0d)",
+                           kind, port, thread, data[15:0], expected, slack));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int index = 0; index < 32; index++) begin
+      reg_write(REG_COUNT + index, 0);
+    end
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int port = 0; port < 4; port++) begin
+        for (int thread = 0; thread < 2; thread++) begin
+          bench.count_model[kind][port][thread] = 0;
+          bench.count_slack[kind][port][thread] = 0;
+        end
+      end
+    end
+  endtask
+
+  // Core reset: falls in the next cycle and is held for the given number of cycles.
+  task automatic pulse_core_reset(int hold);
+    @(posedge clk);
+    bench.core_fall_at = bench.cycle + 1;
+    bench.core_rise_at = bench.cycle + 1 + hold;
+    while (bench.cycle < bench.core_rise_at + 2) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_ready(int timeout = 100);
+    int waited = 0;
+    while (bench.seen_ready !== 4'b1111) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > timeout) begin
+        bench.fail("disp_ready did not rise on every lane after the reset");
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed cases of tests/cases
+
+  task automatic test_cases();
+    int fd;
+    string line;
+    string name;
+    string names [$];
+    string mismatched [$];
+    string only = "";
+    string folder;
+    string difference;
+    int count;
+    void'($value$plusargs("case=%s", only));
+    if (!$value$plusargs("cases_dir=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    fd = $fopen({folder, "/index.txt"}, "r");
+    if (fd == 0) begin
+      bench.fail($sformatf("%s/index.txt is missing, so no case can be played", folder));
+      return;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      line = bench.strip_comment(line);
+      if (bench.blank(line)) begin
+        continue;
+      end
+      void'($sscanf(line, "%s", name));
+      if (name.len() > 5 && name.substr(name.len() - 5, name.len() - 1) == ".case") begin
+        name = name.substr(0, name.len() - 6);
+      end
+      if (only == "" || only == name) begin
+        names.push_back(name);
+      end
+    end
+    $fclose(fd);
+    if (names.size() == 0) begin
+      bench.fail("tests/cases/index.txt lists no case");
+      return;
+    end
+    bench.cases_mode = 1;
+    bench.model_on = 0;
+    foreach (names[k]) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bench.case_offers[lane].delete();
+      end
+      bench.case_verdict_kind.delete();
+      bench.case_verdict_fill.delete();
+      bench.case_flush.delete();
+      bench.case_fills.delete();
+      bench.case_ldwb.delete();
+      bench.case_pass_count.delete();
+      bench.case_chk.delete();
+      bench.case_trace.delete();
+      bench.case_expect.delete();
+      if (!bench.load_case({folder, "/", names[k], ".case"}) || !bench.load_expect({folder, "/", names[k], ".expect"})) begin
+        return;
+      end
+      bench.prepare_case_uops();
+      pulse_core_reset(5);
+      bench.case_waiting = 1;
+      while (bench.case_waiting || bench.case_running) begin
+        @(posedge clk);
+        if (bench.cycle > bench.core_rise_at + 200 && bench.case_waiting) begin
+          bench.fail("disp_ready did not rise on every lane after the reset");
+          return;
+        end
+      end
+      count = bench.case_trace.size() > bench.case_expect.size() ? bench.case_trace.size() : bench.case_expect.size();
+      difference = "";
+      for (int n = 0; n < count && difference == ""; n++) begin
+        if (n >= bench.case_trace.size()) begin
+          difference = $sformatf("expected '%s', the trace ended", bench.show_issue(bench.case_expect[n]));
+        end else if (n >= bench.case_expect.size()) begin
+          difference = $sformatf("issued '%s', nothing more expected", bench.show_issue(bench.case_trace[n]));
+        end else if (bench.case_trace[n] != bench.case_expect[n]) begin
+          difference = $sformatf("issued '%s', expected '%s'", bench.show_issue(bench.case_trace[n]), bench.show_issue(bench.case_expect[n]));
+        end
+      end
+      if (difference != "") begin
+        $display("bench: case %s differs: %s%s", names[k], difference,
+                 bench.case_error == "" ? "" : {"; the scoreboard objects at ", bench.case_error});
+        mismatched.push_back(names[k]);
+        continue;
+      end
+      if (bench.case_error != "") begin
+        $display("bench: case %s matches its trace, but the scoreboard objects at %s", names[k], bench.case_error);
+        mismatched.push_back(names[k]);
+        continue;
+      end
+      $display("bench: case %s matches its %0d expected issues", names[k], bench.case_expect.size());
+    end
+    bench.cases_mode = 0;
+    if (mismatched.size() != 0) begin
+      string list = "";
+      foreach (mismatched[k]) begin
+        list = {list, " ", mismatched[k]};
+      end
+      bench.fail($sformatf("%0d of %0d cases differ from their expected trace or break a rule:%s", mismatched.size(), names.size(), list));
+    end
+  endtask
+  // ---------------------------------------------------------------------------
+  // Sustained replay-free workload
+
+  task automatic test_workload();
+    real dispatched;
+    real issued;
+    int length = 3000;
+    bench.workload_mode = 1;
+    bench.fail_on = 0;
+    bench.flush_on = 0;
+    bench.quiet_verdicts = 1;
+    bench.src_rate = 600;
+    bench.src_ready_rate = 300;
+    bench.recent_depth = 24;
+    bench.stall_offer_rate = 0;
+    bench.traffic_on = 1;
+    wait_cycles(300);
+    bench.window_start = bench.cycle + 1;
+    bench.window_end = bench.window_start + length;
+    wait_cycles(length + 2);
+    bench.traffic_on = 0;
+    dispatched = real'(bench.window_moved) / length;
+    issued = real'(bench.window_issued) / length;
+    $display("bench: workload window %0d to %0d", bench.window_start, bench.window_end);
+    $display("FIGURE dispatched_per_cycle %0.4f", dispatched);
+    $display("FIGURE issued_per_cycle %0.4f", issued);
+    if (bench.window_stall) begin
+      bench.fail($sformatf("disp_ready fell in %0d in a replay-free workload", bench.window_stall_at));
+    end
+    drain_traffic();
+    bench.workload_mode = 0;
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Wakeup distances, dispatch after broadcast
+
+  // Producer P of the given kind, consumer C dispatched at a distance from P's broadcast.
+  task automatic chain_case(int thread, int kind, int distance, int consumer_port);
+    tb_uop producer;
+    tb_uop consumer;
+    longint start;
+    longint broadcast;
+    int port = kind == 0 ? PORT_ALU0 : kind == 1 ? PORT_ALU1 : kind == 2 ? PORT_STA : PORT_LOAD;
+    start = bench.cycle + 3;
+    producer = bench.make(thread, port, null, null, 1, kind == 4, start);
+    broadcast = kind <= 2 ? start + 4 : kind == 3 ? start + 7 : start + 16;
+    consumer = bench.make(thread, consumer_port, producer, null, 1, 0, broadcast + distance < start ? start : broadcast + distance);
+    producer.expect_issue = start + DISPATCH_TO_ISSUE;
+    wait_moved(producer);
+    if (producer.moved_at != start) begin
+      bench.fail($sformatf("%s moved in %0d, offered from %0d on an empty block", bench.describe(producer), producer.moved_at, start));
+    end
+    wait_moved(consumer);
+    consumer.expect_issue = consumer.moved_at + DISPATCH_TO_ISSUE;
+    if (broadcast + SELECT_TO_ISSUE > consumer.expect_issue) begin
+      consumer.expect_issue = broadcast + SELECT_TO_ISSUE;
+    end
+    wait_done(consumer);
+    wait_idle();
+  endtask
+
+  // Back-to-back chain on the ALU ports, one cycle apart, with an optional load at its head.
+  task automatic chain_run(int thread, bit with_load, int length);
+    tb_uop chain [$];
+    tb_uop head;
+    longint start = bench.cycle + 3;
+    head = bench.make(thread, with_load ? PORT_LOAD : PORT_ALU0, null, null, 1, 0, start);
+    chain.push_back(head);
+    for (int k = 1; k < length; k++) begin
+      chain.push_back(bench.make(thread, k % 2 == 0 ? PORT_ALU0 : PORT_ALU1, chain[k - 1], null, 1, 0, start));
+    end
+    wait_moved(head);
+    head.expect_issue = head.moved_at + DISPATCH_TO_ISSUE;
+    for (int k = 1; k < length; k++) begin
+      wait_moved(chain[k]);
+    end
+    for (int k = 1; k < length; k++) begin
+      chain[k].expect_issue = head.expect_issue + (with_load ? 4 : 1) + (k - 1);
+      if (chain[k].expect_issue < chain[k].moved_at + DISPATCH_TO_ISSUE) begin
+        chain[k].expect_issue = -1;
+      end
+    end
+    wait_done(chain[length - 1]);
+    wait_idle();
+  endtask
+
+  task automatic test_chains();
+    int distances [8] = '{-3, -2, -1, 0, 1, 2, 3, 20};
+    tb_uop old_producer;
+    tb_uop consumer;
+    bench.fail_on = 0;
+    bench.quiet_verdicts = 1;
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int k = 0; k < 8; k++) begin
+        chain_case((kind + k) % 2, kind, distances[k], (kind + k) % 4);
+      end
+    end
+    chain_run(0, 0, 8);
+    chain_run(1, 1, 8);
+
+    // A tag that was written long ago is ready in the table, with src_ready clear.
+    old_producer = bench.make(0, PORT_ALU0, null, null, 1, 0, bench.cycle + 2);
+    wait_done(old_producer);
+    wait_cycles(30);
+    consumer = bench.make(0, PORT_ALU1, old_producer, null, 1, 0, bench.cycle + 2);
+    wait_moved(consumer);
+    consumer.expect_issue = consumer.moved_at + DISPATCH_TO_ISSUE;
+    wait_done(consumer);
+    consumer = bench.make(0, PORT_STA, old_producer, null, 0, 0, bench.cycle + 2);
+    consumer.src_ready[0] = 1;
+    consumer.payload = consumer.payload;
+    wait_moved(consumer);
+    consumer.expect_issue = consumer.moved_at + DISPATCH_TO_ISSUE;
+    wait_done(consumer);
+    wait_idle();
+
+    // Same chains with verdicts that fail, then a random mix of dependent traffic
+    bench.quiet_verdicts = 0;
+    bench.fail_on = 1;
+    bench.flush_on = 0;
+    bench.l2_rate = 0;
+    bench.src_rate = 900;
+    bench.traffic_on = 1;
+    wait_cycles(3000);
+    drain_traffic();
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Replay loops
+
+  task automatic test_replay();
+    tb_uop load;
+    tb_uop second;
+    tb_uop third;
+    tb_uop store;
+    tb_uop chain [$];
+    longint start;
+    bench.fail_on = 0;
+
+    // Early failure with a back-to-back chain of eight behind it
+    for (int thread = 0; thread < 2; thread++) begin
+      start = bench.cycle + 3;
+      load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+      bench.plan(load, 1, VERDICT_EARLY);
+      chain.delete();
+      chain.push_back(load);
+      for (int k = 1; k <= 8; k++) begin
+        chain.push_back(bench.make(thread, k % 2 == 1 ? PORT_ALU0 : PORT_ALU1, chain[k - 1], null, 1, 0, start));
+      end
+      load.expect_issue = start + DISPATCH_TO_ISSUE;
+      wait_done(chain[8]);
+      wait_idle();
+    end
+
+    // Late failure, a TLB miss with a chain of six
+    for (int thread = 0; thread < 2; thread++) begin
+      start = bench.cycle + 3;
+      load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+      bench.plan(load, 1, VERDICT_LATE);
+      chain.delete();
+      chain.push_back(load);
+      for (int k = 1; k <= 6; k++) begin
+        chain.push_back(bench.make(thread, k % 2 == 1 ? PORT_ALU1 : PORT_ALU0, chain[k - 1], null, 1, 0, start));
+      end
+      wait_done(chain[6]);
+      wait_idle();
+    end
+
+    // Early and late replay on one slot: the early one is deferred with its consumers
+    for (int port = PORT_LOAD; port <= PORT_STA; port++) begin
+      start = bench.cycle + 3;
+      load = bench.make(0, port, null, null, 1, 0, start);
+      bench.plan(load, 1, VERDICT_LATE);
+      second = bench.make(0, port, null, null, 1, 0, start + 5);
+      bench.plan(second, 1, VERDICT_EARLY);
+      chain.delete();
+      chain.push_back(second);
+      for (int k = 1; k <= 3; k++) begin
+        chain.push_back(bench.make(0, k % 2 == 1 ? PORT_ALU0 : PORT_ALU1, chain[k - 1], null, 1, 0, start + 5));
+      end
+      load.expect_issue = start + DISPATCH_TO_ISSUE;
+      second.expect_issue = start + 5 + DISPATCH_TO_ISSUE;
+      wait_done(chain[3]);
+      wait_done(load);
+      if (second.passes.size() < 2 || second.passes[1].issue != second.passes[0].issue + LATE_LOOP) begin
+        bench.fail($sformatf("%s lost its early slot to a late replay but did not come back 12 cycles later", bench.describe(second)));
+      end
+      wait_idle();
+    end
+
+    // A second early failure through a slot whose early replay was deferred
+    start = bench.cycle + 3;
+    load = bench.make(1, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_LATE);
+    second = bench.make(1, PORT_LOAD, null, null, 1, 0, start + 5);
+    bench.plan(second, 1, VERDICT_EARLY);
+    bench.plan(second, 2, VERDICT_EARLY);
+    third = bench.make(1, PORT_ALU0, second, null, 1, 0, start + 5);
+    store = bench.make(1, PORT_STA, third, null, 1, 0, start + 5);
+    wait_done(store);
+    wait_done(second);
+    wait_idle();
+
+    // Pointer chase: the first load misses the L1, the second hits at its first pass
+    for (int thread = 0; thread < 2; thread++) begin
+      start = bench.cycle + 3;
+      load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+      bench.plan(load, 1, VERDICT_EARLY);
+      second = bench.make(thread, PORT_LOAD, load, null, 1, 0, start);
+      third = bench.make(thread, PORT_LOAD, second, null, 1, 0, start);
+      chain.delete();
+      chain.push_back(bench.make(thread, PORT_ALU0, third, null, 1, 0, start));
+      chain.push_back(bench.make(thread, PORT_STA, chain[0], second, 0, 0, start));
+      wait_done(chain[1]);
+      wait_idle();
+    end
+
+    // The same chase with a late miss on the middle load
+    start = bench.cycle + 3;
+    load = bench.make(0, PORT_LOAD, null, null, 1, 0, start);
+    second = bench.make(0, PORT_LOAD, load, null, 1, 0, start);
+    bench.plan(second, 1, VERDICT_LATE);
+    third = bench.make(0, PORT_LOAD, second, null, 1, 0, start);
+    store = bench.make(0, PORT_STA, third, load, 1, 0, start);
+    wait_done(store);
+    wait_idle();
+
+    // Store-address uops fail on their own; their consumers are not replayed for it
+    start = bench.cycle + 3;
+    store = bench.make(0, PORT_STA, null, null, 1, 0, start);
+    bench.plan(store, 1, VERDICT_EARLY);
+    bench.plan(store, 2, VERDICT_LATE);
+    second = bench.make(0, PORT_ALU0, store, null, 1, 0, start);
+    third = bench.make(0, PORT_ALU1, second, null, 1, 0, start);
+    wait_done(third);
+    wait_done(store);
+    wait_idle();
+
+    // Replays of the same load several times in a row
+    start = bench.cycle + 3;
+    load = bench.make(1, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_EARLY);
+    bench.plan(load, 2, VERDICT_LATE);
+    bench.plan(load, 3, VERDICT_EARLY);
+    second = bench.make(1, PORT_ALU1, load, null, 1, 0, start);
+    third = bench.make(1, PORT_LOAD, second, null, 1, 0, start);
+    bench.plan(third, 1, VERDICT_EARLY);
+    store = bench.make(1, PORT_ALU0, third, second, 1, 0, start);
+    wait_done(store);
+    wait_idle();
+
+    // Replay-heavy random traffic on both threads
+    bench.defaults();
+    bench.early_rate = '{0, 0, 250, 150};
+    bench.late_rate = '{0, 0, 120, 80};
+    bench.l2_rate = 0;
+    bench.src_rate = 850;
+    bench.fail_on = 1;
+    bench.flush_on = 0;
+    bench.traffic_on = 1;
+    wait_cycles(4000);
+    drain_traffic();
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Replay queues
+
+  task automatic park_release(int thread, int tag, int fill_after);
+    tb_uop load;
+    tb_uop user [4];
+    tb_uop late_user;
+    longint start = bench.cycle + 3;
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, tag);
+    user[0] = bench.make(thread, PORT_ALU0, load, null, 1, 0, start);
+    user[1] = bench.make(thread, PORT_STA, user[0], null, 1, 0, start);
+    user[2] = bench.make(thread, PORT_ALU1, user[1], null, 1, 0, start);
+    user[3] = bench.make(thread, PORT_LOAD, user[0], null, 1, 0, start);
+    late_user = bench.make(thread, PORT_ALU1, load, null, 1, 0, start + 20);
+    bench.schedule_fill(start + DISPATCH_TO_ISSUE + LATE_DECISION + fill_after, tag);
+    wait_done(late_user);
+    wait_done(user[3]);
+    wait_idle();
+  endtask
+
+  // A fill at a distance from the L2-miss verdict; one or two parked loads of one thread
+  task automatic fill_window(int thread, int distance, bit two);
+    tb_uop older;
+    tb_uop load;
+    tb_uop user;
+    longint start = bench.cycle + 4;
+    longint verdict;
+    int tag = 3 + (distance & 15);
+    int older_tag = 21;
+    if (two) begin
+      older = bench.make(thread, PORT_LOAD, null, null, 1, 0, start - 2);
+      bench.plan(older, 1, VERDICT_L2MISS, older_tag);
+      older.expect_issue = start - 2 + DISPATCH_TO_ISSUE;
+    end
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, tag);
+    user = bench.make(thread, PORT_ALU0, load, null, 1, 0, start);
+    load.expect_issue = start + DISPATCH_TO_ISSUE;
+    verdict = start + DISPATCH_TO_ISSUE + LATE_VERDICT;
+    bench.schedule_fill(verdict + distance, tag);
+    if (distance <= -FILL_WINDOW || two) begin
+      bench.schedule_fill(verdict + 40, two ? older_tag : tag);
+    end
+    wait_done(user);
+    wait_done(load);
+    if (two) begin
+      wait_done(older);
+    end
+    if (distance > -FILL_WINDOW && distance <= 0 && !two && load.passes[1].issue != load.passes[0].issue + LATE_LOOP) begin
+      bench.fail($sformatf("%s missed the L2 after a fill %0d cycles before its verdict and did not replay 12 cycles later",
+                     bench.describe(load), -distance));
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_park();
+    tb_uop load;
+    tb_uop other;
+    tb_uop store;
+    tb_uop user;
+    longint start;
+    bench.fail_on = 0;
+
+    // Park and release with consumers on every port
+    park_release(0, 5, 30);
+    park_release(1, 6, 3);
+    park_release(0, 7, 1);
+
+    // Fill from K+2 before to 4 after the verdict, with one and with two parked loads
+    for (int distance = -FILL_WINDOW - 2; distance <= 4; distance++) begin
+      fill_window(distance & 1, distance, 0);
+    end
+    for (int distance = -FILL_WINDOW - 2; distance <= 4; distance++) begin
+      fill_window(distance & 1, distance, 1);
+    end
+
+    // A fill for the younger parked load alone releases nothing
+    start = bench.cycle + 3;
+    load = bench.make(0, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 10);
+    other = bench.make(0, PORT_LOAD, null, null, 1, 0, start + 1);
+    bench.plan(other, 1, VERDICT_L2MISS, 11);
+    user = bench.make(0, PORT_ALU0, other, load, 1, 0, start + 1);
+    bench.schedule_fill(start + 30, 11);
+    bench.schedule_fill(start + 60, 10);
+    wait_done(user);
+    wait_idle();
+
+    // Both threads parked; each fill releases its own thread only
+    start = bench.cycle + 3;
+    load = bench.make(0, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 12);
+    other = bench.make(1, PORT_LOAD, null, null, 1, 0, start + 1);
+    bench.plan(other, 1, VERDICT_L2MISS, 13);
+    user = bench.make(1, PORT_ALU1, other, null, 1, 0, start + 1);
+    store = bench.make(0, PORT_STA, load, null, 0, 0, start + 2);
+    bench.schedule_fill(start + 40, 13);
+    bench.schedule_fill(start + 70, 12);
+    wait_done(user);
+    wait_done(store);
+    wait_idle();
+
+    // Younger failures park behind a parked load, older ones replay
+    start = bench.cycle + 3;
+    store = bench.make(1, PORT_STA, null, null, 0, 0, start + 8);
+    bench.plan(store, 1, VERDICT_EARLY);
+    load = bench.make(1, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 14);
+    other = bench.make(1, PORT_STA, null, null, 0, 0, start + 8);
+    bench.plan(other, 1, VERDICT_LATE);
+    user = bench.make(1, PORT_LOAD, null, null, 1, 0, start + 9);
+    bench.plan(user, 1, VERDICT_EARLY);
+    bench.schedule_fill(start + 50, 14);
+    wait_done(user);
+    wait_done(store);
+    wait_idle();
+
+    // A released load that misses again parks again
+    start = bench.cycle + 3;
+    load = bench.make(0, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 15);
+    bench.plan(load, 2, VERDICT_L2MISS, 16);
+    user = bench.make(0, PORT_ALU0, load, null, 1, 0, start);
+    bench.schedule_fill(start + 30, 15);
+    bench.schedule_fill(start + 80, 16);
+    wait_done(user);
+    wait_idle();
+
+    // Random mix with many L2 misses
+    bench.defaults();
+    bench.l2_rate = 120;
+    bench.secondary_rate = 400;
+    bench.early_rate = '{0, 0, 80, 60};
+    bench.fail_on = 1;
+    bench.flush_on = 0;
+    bench.traffic_on = 1;
+    wait_cycles(4000);
+    drain_traffic();
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Flush
+
+  // Uops around a flush point, flushed at a distance from their dispatch
+  task automatic flush_dispatch_window(int distance);
+    tb_uop anchor;
+    tb_uop victim [$];
+    tb_uop other;
+    longint start = bench.cycle + 4;
+    int thread = distance & 1;
+    anchor = bench.make(thread, PORT_ALU1, null, null, 1, 0, start - 1);
+    victim.push_back(bench.make(thread, PORT_ALU0, anchor, null, 1, 0, start));
+    victim.push_back(bench.make(thread, PORT_LOAD, null, null, 1, 0, start));
+    victim.push_back(bench.make(thread, PORT_STA, victim[0], null, 1, 0, start));
+    victim.push_back(bench.make(thread, PORT_ALU1, victim[1], null, 1, 0, start));
+    other = bench.make(1 - thread, PORT_ALU0, null, null, 1, 0, start);
+    bench.plan_flush(start + distance, thread, anchor.seq);
+    wait_done(anchor);
+    wait_done(other);
+    wait_cycles(20);
+    wait_idle();
+  endtask
+
+  // A flush at a distance from a load's first issue, through its replay or park
+  task automatic flush_replay_window(int distance, int kind);
+    tb_uop load;
+    tb_uop user;
+    tb_uop younger_user;
+    longint start = bench.cycle + 4;
+    int thread = distance & 1;
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, kind, 17);
+    user = bench.make(thread, PORT_ALU0, load, null, 1, 0, start);
+    younger_user = bench.make(thread, PORT_STA, user, null, 1, 0, start);
+    bench.plan_flush(start + DISPATCH_TO_ISSUE + distance, thread, distance % 3 == 0 ? load.seq - 1 : load.seq);
+    if (kind == VERDICT_L2MISS) begin
+      bench.schedule_fill(start + DISPATCH_TO_ISSUE + 30, 17);
+    end
+    wait_cycles(DISPATCH_TO_ISSUE + distance + 2);
+    wait_idle();
+    wait_cycles(40);
+  endtask
+
+  // A flush at a distance from the fill that releases a parked load
+  task automatic flush_release_window(int distance);
+    tb_uop load;
+    tb_uop user;
+    tb_uop later;
+    longint start = bench.cycle + 4;
+    longint release_at = start + 40;
+    int thread = distance & 1;
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 18);
+    user = bench.make(thread, PORT_ALU1, load, null, 1, 0, start);
+    later = bench.make(thread, PORT_ALU0, user, null, 1, 0, start + 20);
+    bench.schedule_fill(release_at, 18);
+    bench.plan_flush(release_at + distance, thread, distance % 2 == 0 ? load.seq : user.seq);
+    wait_cycles(50 + distance);
+    wait_idle();
+    wait_cycles(40);
+  endtask
+
+  task automatic test_flush();
+    tb_uop load;
+    tb_uop user;
+    longint start;
+    bench.fail_on = 0;
+    for (int distance = -2; distance <= 14; distance++) begin
+      flush_dispatch_window(distance);
+    end
+    for (int distance = 0; distance <= 14; distance++) begin
+      flush_replay_window(distance, VERDICT_EARLY);
+    end
+    for (int distance = 4; distance <= 16; distance++) begin
+      flush_replay_window(distance, VERDICT_LATE);
+    end
+    for (int distance = 4; distance <= 16; distance++) begin
+      flush_replay_window(distance, VERDICT_L2MISS);
+    end
+    for (int distance = -3; distance <= 8; distance++) begin
+      flush_release_window(distance);
+    end
+
+    // Flushes in a row while uops are parked, so that the epochs run round
+    start = bench.cycle + 3;
+    load = bench.make(0, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 19);
+    user = bench.make(0, PORT_ALU0, load, null, 1, 0, start);
+    for (int k = 0; k < 6; k++) begin
+      tb_uop filler = bench.make(0, PORT_ALU1, null, null, 1, 0, start + 20 + 6 * k);
+      bench.plan_flush(start + 22 + 6 * k, 0, filler.seq - 1);
+    end
+    bench.schedule_fill(start + 100, 19);
+    wait_cycles(110);
+    wait_idle();
+
+    // Random traffic with many flushes
+    bench.defaults();
+    bench.flush_rate = 250;
+    bench.fail_on = 1;
+    bench.flush_on = 1;
+    bench.traffic_on = 1;
+    wait_cycles(5000);
+    drain_traffic();
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Watchdog
+
+  // Seven loads that fail their early check at every pass fill the load port with replays.
+  task automatic livelock(int thread, int users, int limit, bit expect_trip, int hold_after = 0);
+    tb_uop load [7];
+    tb_uop user;
+    longint start = bench.cycle + 3;
+    int trips = bench.wd_trips;
+    int waited = 0;
+    bench.livelock_hold = 1;
+    for (int k = 0; k < 7; k++) begin
+      load[k] = bench.make(k < 4 ? thread : 1 - thread, PORT_LOAD, null, null, 1, 0, start);
+      load[k].livelock = 1;
+    end
+    for (int k = 0; k < users; k++) begin
+      user = bench.make(thread, k % 2 == 0 ? PORT_ALU0 : PORT_ALU1, load[k], null, 1, 0, start);
+      user = bench.make(thread, PORT_STA, user, null, 0, 0, start);
+    end
+    while (bench.wd_trips == trips && waited < 3 * limit + 200) begin
+      @(posedge clk);
+      waited += 1;
+    end
+    if (expect_trip && bench.wd_trips == trips) begin
+      bench.fail($sformatf("the watchdog did not trip on a livelock with limit %0d", limit));
+    end
+    if (!expect_trip && bench.wd_trips != trips) begin
+      bench.fail("the watchdog tripped while it was disabled");
+    end
+    wait_cycles(hold_after);
+    bench.livelock_hold = 0;
+  endtask
+
+  task automatic test_watchdog();
+    bit [31:0] data;
+    tb_uop waiting_user;
+    tb_uop load;
+    int trips;
+    bench.fail_on = 0;
+    reg_expect(REG_WD_STATUS, 32'hffff_ffff, 0);
+    reg_write(REG_WD_LIMIT, 40);
+    livelock(0, 3, 40, 1);
+    wait_idle();
+    reg_expect(REG_WD_STATUS, 32'h0001_ffff, 1);
+
+    // A long trip, read while it lasts
+    livelock(1, 2, 40, 1, 0);
+    bench.livelock_hold = 1;
+    reg_read(REG_WD_STATUS, data);
+    if (data[15:0] != 1 || !data[16]) begin
+      bench.fail($sformatf("WD_STATUS reads %08h during the second trip", data));
+    end
+    bench.livelock_hold = 0;
+    wait_idle();
+    reg_expect(REG_WD_STATUS, 32'h0001_ffff, 2);
+
+    // Disabled, the same livelock goes on
+    reg_write(REG_CONTROL, 0);
+    livelock(0, 1, 40, 0);
+    wait_idle();
+    reg_write(REG_CONTROL, 1);
+
+    // A limit of 0 acts as 1, so a single cycle that issues only a replay trips it.
+    reg_write(REG_WD_LIMIT, 0);
+    trips = bench.wd_trips;
+    load = bench.make(0, PORT_LOAD, null, null, 1, 0, bench.cycle + 3);
+    bench.plan(load, 1, VERDICT_EARLY);
+    wait_done(load);
+    wait_idle();
+    if (bench.wd_trips != trips + 1) begin
+      bench.fail($sformatf("%0d watchdog trips with a limit of 0 and one replay", bench.wd_trips - trips));
+    end
+    reg_expect(REG_WD_STATUS, 32'h0001_ffff, trips + 1);
+
+    // A consumer dispatched during the livelock waits in its queue through the trip
+    reg_write(REG_WD_LIMIT, 64);
+    fork
+      livelock(1, 2, 64, 1);
+      begin
+        wait_cycles(30);
+        waiting_user = bench.make(1, PORT_ALU0, bench.rob_q[1][0], null, 1, 0, 0);
+      end
+    join
+    wait_idle();
+
+    // Random traffic with livelocks mixed in and a low limit
+    bench.defaults();
+    reg_write(REG_WD_LIMIT, 24);
+    bench.livelock_rate = 60;
+    bench.early_rate = '{0, 0, 300, 200};
+    bench.fail_on = 1;
+    bench.flush_on = 1;
+    bench.traffic_on = 1;
+    for (int k = 0; k < 6; k++) begin
+      bench.livelock_hold = 1;
+      wait_cycles(300);
+      bench.livelock_hold = 0;
+      wait_cycles(300);
+    end
+    drain_traffic();
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic test_resets();
+    bit [31:0] data;
+    longint done_at;
+    int waited;
+    bench.defaults();
+    bench.fail_on = 1;
+    bench.flush_on = 1;
+    bench.traffic_on = 1;
+
+    // Core reset alone in mid-traffic, with a register read waiting through it
+    reg_write(REG_WD_LIMIT, 16'h1234);
+    reg_write(REG_CONTROL, 0);
+    wait_cycles(400);
+    fork
+      pulse_core_reset(8);
+      begin
+        wait_cycles(3);
+        reg_read(REG_ID, data);
+        done_at = bench.cycle;
+        if (data != ID_VALUE) begin
+          bench.fail($sformatf("ID reads %08h after a request held through the core reset", data));
+        end
+      end
+    join
+    if (done_at <= bench.core_rise_at + 1) begin
+      bench.fail($sformatf("a register access completed in %0d while the core reset was active", done_at));
+    end
+    wait_ready();
+    reg_expect(REG_WD_LIMIT, 32'h0000_ffff, WD_LIMIT_RESET);
+    reg_expect(REG_CONTROL, 32'h1, 1);
+    wait_cycles(400);
+
+    // Core reset alone, with dispatch offered in the first cycle that it can move
+    pulse_core_reset(4);
+    wait_cycles(300);
+
+    // Register reset alone in mid-traffic: an access is abandoned, requests are ignored
+    reg_write(REG_WD_LIMIT, 16'h0456);
+    @(negedge reg_clk);
+    reg_we = 1;
+    reg_addr = REG_WD_LIMIT;
+    reg_wdata = 16'h0789;
+    reg_req = 1;
+    @(negedge reg_clk);
+    reg_monitor_on = 0;
+    reg_rst_n = 0;
+    @(negedge reg_clk);
+    reg_req = 0;
+    repeat (2) @(negedge reg_clk);
+    reg_we = 0;
+    reg_addr = REG_ID;
+    reg_req = 1;
+    for (int k = 0; k < 6; k++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) begin
+        bench.fail("reg_ack is high while the register port reset is active");
+      end
+    end
+    reg_req = 0;
+    @(negedge reg_clk);
+    reg_rst_n = 1;
+    @(negedge reg_clk);
+    @(negedge reg_clk);
+    reg_monitor_on = 1;
+    previous_ack = 0;
+
+    // The request rises in the first reg_clk cycle after the reset ends.
+    reg_access(0, REG_ID, 0, data, 400, 0);
+    if (data != ID_VALUE) begin
+      bench.fail($sformatf("ID reads %08h in the first access after the register reset", data));
+    end
+    reg_read(REG_WD_LIMIT, data);
+    if (data[15:0] != 16'h0456 && data[15:0] != 16'h0789) begin
+      bench.fail($sformatf("WD_LIMIT reads %08h after an abandoned write", data));
+    end
+    bench.wd_limit = data[15:0];
+    wait_cycles(300);
+
+    // Both resets together
+    fork
+      pulse_core_reset(10);
+      begin
+        @(negedge reg_clk);
+        reg_monitor_on = 0;
+        reg_rst_n = 0;
+        repeat (5) @(negedge reg_clk);
+        reg_rst_n = 1;
+        repeat (2) @(negedge reg_clk);
+        reg_monitor_on = 1;
+        previous_ack = 0;
+      end
+    join
+    wait_ready();
+    reg_expect(REG_ID, 32'hffff_ffff, ID_VALUE);
+    reg_expect(REG_WD_LIMIT, 32'h0000_ffff, WD_LIMIT_RESET);
+    wait_cycles(300);
+    drain_traffic();
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers
+
+  function automatic bit [31:0] reset_value(bit [7:0] address);
+    case (address)
+      REG_ID: return ID_VALUE;
+      REG_CONTROL: return 1;
+      REG_WD_LIMIT: return WD_LIMIT_RESET;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] field_mask(bit [7:0] address);
+    if (address == REG_CONTROL) begin
+      return 32'h1;
+    end
+    if (address == REG_WD_LIMIT || (address >= REG_COUNT && address < REG_COUNT + 32)) begin
+      return 32'hffff;
+    end
+    return 32'hffff_ffff;
+  endfunction
+
+  // Replays of every kind on one thread
+  task automatic count_traffic(int thread, int tag);
+    tb_uop load;
+    tb_uop store;
+    tb_uop user [3];
+    longint start = bench.cycle + 3;
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_EARLY);
+    bench.plan(load, 2, VERDICT_LATE);
+    user[0] = bench.make(thread, PORT_ALU0, load, null, 1, 0, start);
+    user[1] = bench.make(thread, PORT_ALU1, user[0], null, 1, 0, start);
+    store = bench.make(thread, PORT_STA, null, null, 1, 0, start);
+    bench.plan(store, 1, VERDICT_EARLY);
+    bench.plan(store, 2, VERDICT_LATE);
+    wait_done(user[1]);
+    wait_done(store);
+    wait_idle();
+    start = bench.cycle + 3;
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, tag);
+    user[0] = bench.make(thread, PORT_ALU0, load, null, 1, 0, start);
+    user[1] = bench.make(thread, PORT_ALU1, user[0], null, 1, 0, start);
+    user[2] = bench.make(thread, PORT_STA, user[1], null, 1, 0, start);
+    bench.schedule_fill(start + 40, tag);
+    wait_done(user[2]);
+    wait_idle();
+  endtask
+
+  task automatic test_regs();
+    bit [31:0] limit_patterns [4] = '{32'h0000_a5a5, 32'h0000_5a5a, 32'hffff_0001, 32'h0000_0400};
+    bit [7:0] read_only [10] = '{8'h00, 8'h03, 8'h30, 8'h31, 8'h32, 8'h33, 8'h04, 8'h0f, 8'h34, 8'hff};
+    int occupancy_ports [8] = '{0, 0, 0, 1, 1, 2, 2, 3};
+    bit [31:0] data;
+    bit [31:0] pattern;
+    tb_uop load;
+    tb_uop user [$];
+    longint start;
+    bench.fail_on = 0;
+
+    // Reset values of every index
+    for (int address = 0; address < 256; address++) begin
+      reg_expect(address, 32'hffff_ffff, reset_value(address));
+    end
+
+    // Write and read back
+    reg_write(REG_CONTROL, 0);
+    reg_expect(REG_CONTROL, 32'h1, 0);
+    reg_write(REG_CONTROL, 32'hffff_ffff);
+    reg_expect(REG_CONTROL, 32'h1, 1);
+    foreach (limit_patterns[k]) begin
+      pattern = limit_patterns[k];
+      reg_write(REG_WD_LIMIT, pattern);
+      reg_expect(REG_WD_LIMIT, 32'hffff, pattern);
+    end
+    for (int index = 0; index < 32; index++) begin
+      reg_write(REG_COUNT + index, 16'h1111 * (index % 15 + 1) ^ index);
+    end
+    for (int index = 0; index < 32; index++) begin
+      reg_expect(REG_COUNT + index, 32'hffff, 16'h1111 * (index % 15 + 1) ^ index);
+    end
+
+    // Writes to read-only and unused indices are ignored
+    foreach (read_only[k]) begin
+      reg_write(read_only[k], 32'hffff_ffff);
+      reg_expect(read_only[k], 32'hffff_ffff, reset_value(read_only[k]));
+    end
+
+    // Counters follow the issue ports
+    clear_counters();
+    count_traffic(0, 4);
+    count_traffic(1, 8);
+    check_quiet_registers();
+
+    // A counter wraps
+    reg_write(REG_COUNT + 8 * COUNT_EARLY + 2 * PORT_LOAD + 1, 16'hffff);
+    bench.count_model[COUNT_EARLY][PORT_LOAD][1] = 16'hffff;
+    start = bench.cycle + 3;
+    load = bench.make(1, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_EARLY);
+    wait_done(load);
+    wait_idle();
+    reg_expect(REG_COUNT + 8 * COUNT_EARLY + 2 * PORT_LOAD + 1, 32'hffff, 0);
+
+    // Occupancy while consumers wait on a parked load
+    start = bench.cycle + 3;
+    load = bench.make(1, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 9);
+    user.delete();
+    foreach (occupancy_ports[k]) begin
+      user.push_back(bench.make(1, occupancy_ports[k], load, null, 1, 0, start + 20));
+    end
+    wait_cycles(40);
+    reg_expect(REG_QUEUE_OCC, 32'hffff_ffff, 32'h0102_0203);
+    reg_expect(REG_RQ_OCC_T1, 32'hffff_ffff, 32'h0001_0000);
+    reg_expect(REG_RQ_OCC_T0, 32'hffff_ffff, 0);
+    bench.schedule_fill(bench.cycle + 2, 9);
+    wait_idle();
+
+    // Slots held by three loads that keep failing, with the watchdog off
+    reg_write(REG_CONTROL, 0);
+    bench.livelock_hold = 1;
+    for (int k = 0; k < 3; k++) begin
+      load = bench.make(k & 1, PORT_LOAD, null, null, 1, 0, bench.cycle + 3);
+      load.livelock = 1;
+    end
+    wait_cycles(40);
+    reg_read(REG_SLOTS, data);
+    if ($countones(data[15:0]) != 3 || (data[31:16] & ~data[15:0]) != 0) begin
+      bench.fail($sformatf("SLOTS reads %08h with three loads replaying", data));
+    end
+    bench.livelock_hold = 0;
+    wait_idle();
+    reg_write(REG_CONTROL, 1);
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A short random run printed as a directed case (+dump), for the reference model
+
+  task automatic test_fuzz();
+    int length = 300;
+    void'($value$plusargs("cycles=%d", length));
+    bench.defaults();
+    bench.early_rate = '{0, 0, 250, 150};
+    bench.late_rate = '{0, 0, 100, 80};
+    bench.l2_rate = 60;
+    bench.fail_on = 1;
+    bench.flush_on = 0;
+    bench.bubble_rate = 0;
+    bench.quiet_verdicts = 1;
+    bench.spurious_fill_rate = 0;
+    bench.generate_limit = 110;
+    bench.traffic_on = 1;
+    wait_cycles(length);
+    drain_traffic();
+    bench.dump($sformatf("end %0d", bench.dump_cycle()));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random mixes
+
+  task automatic test_random();
+    bench.defaults();
+    reg_write(REG_WD_LIMIT, 48);
+    clear_counters();
+    bench.fail_on = 1;
+    bench.flush_on = 1;
+    bench.traffic_on = 1;
+    bench.spurious_fill_rate = 5;
+    bench.livelock_rate = 30;
+    for (int phase = 0; phase < 8; phase++) begin
+      case ((phase + seed) % 4)
+        0: begin
+          bench.early_rate = '{0, 0, 100, 60};
+          bench.late_rate = '{0, 0, 40, 30};
+          bench.l2_rate = 30;
+          bench.flush_rate = 60;
+        end
+        1: begin
+          bench.early_rate = '{0, 0, 250, 150};
+          bench.late_rate = '{0, 0, 100, 80};
+          bench.l2_rate = 60;
+          bench.flush_rate = 20;
+        end
+        2: begin
+          bench.early_rate = '{0, 0, 60, 30};
+          bench.late_rate = '{0, 0, 20, 20};
+          bench.l2_rate = 150;
+          bench.flush_rate = 150;
+        end
+        default: begin
+          bench.early_rate = '{0, 0, 150, 100};
+          bench.late_rate = '{0, 0, 50, 50};
+          bench.l2_rate = 40;
+          bench.flush_rate = 80;
+        end
+      endcase
+      bench.livelock_hold = phase % 3 == 2;
+      wait_cycles(1500);
+    end
+    bench.livelock_hold = 0;
+    drain_traffic();
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    bench = new();
+    bench.cycle = -1;
+    bench.cycle_limit = 400000;
+    rst_n = 0;
+    reg_rst_n = 0;
+    bench.core_fall_at = 0;
+    bench.core_rise_at = 8;
+    bench.core_held = 1;
+    bench.model_on = 0;
+    bench.dispatch_on = 1;
+    bench.traffic_on = 0;
+    bench.workload_mode = 0;
+    bench.cases_mode = 0;
+    bench.flush_on = 0;
+    bench.fail_on = 0;
+    bench.livelock_hold = 0;
+    bench.thread_turn = 0;
+    bench.next_serial = 1;
+    bench.moved_total = 0;
+    bench.issued_total = 0;
+    bench.window_start = -1;
+    bench.window_end = -1;
+    bench.window_moved = 0;
+    bench.window_issued = 0;
+    bench.window_stall = 0;
+    bench.window_stall_at = -1;
+    reg_monitor_on = 0;
+    previous_ack = 0;
+    previous_rdata = 0;
+    disp_valid = 0;
+    disp_uop = 0;
+    flush_valid = 0;
+    flush_thread = 0;
+    flush_rob = 0;
+    chk_ld_early = 0;
+    chk_ld_late = 0;
+    chk_ld_l2miss = 0;
+    chk_ld_fill = 0;
+    chk_sta_early = 0;
+    chk_sta_late = 0;
+    ldwb_valid = 0;
+    ldwb_tag = 0;
+    fill_valid = 0;
+    fill_tag = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    scan_en = 0;
+    scan_in = 0;
+    bench.defaults();
+    bench.clear_model();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    bench.trace_on = $test$plusargs("trace");
+    bench.dump_on = $test$plusargs("dump");
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    bench.random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) << 17) ^ longint'(seed);
+    for (int k = 0; k < 8; k++) begin
+      void'(bench.rand32());
+    end
+    $display("bench: test %s seed %0d clk %0d ps", test_name, seed, clk_high_ps + clk_low_ps);
+
+    // Both resets low from the start; the register reset lifts first.
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1;
+    repeat (2) @(negedge reg_clk);
+    reg_monitor_on = 1;
+    @(posedge clk);
+    while (bench.cycle < bench.core_rise_at + 2) begin
+      @(posedge clk);
+    end
+    wait_ready();
+
+    case (test_name)
+      "workload": test_workload();
+      "cases": test_cases();
+      "chains": test_chains();
+      "replay": test_replay();
+      "park": test_park();
+      "flush": test_flush();
+      "watchdog": test_watchdog();
+      "resets": test_resets();
+      "regs": test_regs();
+      "random": test_random();
+      "fuzz": test_fuzz();
+      default: bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (!bench.finished) begin
+      $display("bench: %0d cycles, %0d uops moved, %0d passes issued", bench.cycle, bench.moved_total, bench.issued_total);
+      $display("FIGURE cycles %0d", bench.cycle);
+      bench.finished = 1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+  // Time limit for a hung run
+  initial begin
+    #(2_000_000);
+    bench.fail("time limit reached");
+  end
+
+endmodule
