@@ -266,3 +266,15 @@ without them.
      - ``tests/cases/dr17_period_end_chain.case``, ``mark_ends_at_park.case``
        and ``period_end_without_decision.case``
      - passes on the model and the RTL
+   * - DR-18
+     - Uop 2515 has a mark carried to its next pass, so that pass will replay.
+       Its consumer 2516, already sent round its own late loop, issues beside
+       that pass and completes: no slot is failed any more, so nothing marks
+       it (bench runs chains and random, found on the RTL and confirmed on the
+       reference model).
+     - breaks function
+     - open: a carried mark is a property of one uop, and nothing passes it to
+       consumers that replay without waiting for their sources.
+     - bench runs ``+test=chains``, ``+test=random +seed=1`` and ``+seed=2``
+       (fail, listed in ``signoff/pending``)
+     - open
