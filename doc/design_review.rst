@@ -140,8 +140,10 @@ when every test or run in its "Covered by" column passes.
        the block).
      - sign-off ``ir`` check with the crossings as power sources, on both
        revisions (``runs/06_first_signoff.rst``)
-     - fails: 21.0% and 22.5% in run 10 with the old grid; the new grid (run 11)
-       and the shrink not run
+     - passes in run 11 with the specification's grid: 2.2% on VDD and 2.3% on
+       VSS (``runs/07_specification_grid.rst``), above the block's 1.5% share
+       at the payload macros; 21.0% and 22.5% in run 10 with the old grid; the
+       shrink not run
    * - DR-11
      - Sixteen macros 8.36 um wide in the west 90% of a 200 um die leave eight
        channels of 5.5 to 5.8 um, with rows of 1.5 um after halos, for about 320
@@ -154,8 +156,8 @@ when every test or run in its "Covered by" column passes.
        ``runs/06_first_signoff.rst``, ``scripts/check_floorplan.py`` on pairing,
        orientation and channel width, sign-off ``placement`` check for taps (run
        10)
-     - floorplan check and taps pass; run 10 left 26 tracks of overflow, cleared
-       by the detailed router
+     - floorplan check and taps pass; run 10 left 26 tracks of overflow, and
+       run 11 routed with none (``runs/07_specification_grid.rst``)
    * - DR-12
      - Lane 3 and the store-address issue port form the east column, and a
        north or south pin beyond 92% of the width falls outside the shrunk die,
