@@ -30,6 +30,8 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
 10    RTL copy of 00:56, N = 12           GDS, whole sign-off    +52.8     0         +4.4       26        0      19,046 (45%)        ``06_first_signoff.rst``
 11    RTL copy of 01:56, N = 12,          GDS, whole sign-off    +49.3     0         +8.9       0         0      19,182 (46%)        ``07_specification_grid.rst``
       specification's grid
+12    RTL of 03:44, area recovery at      GDS (flow's timing)    +26.7     0         +10.7      0         0      19,235 (46%)        ``08_area_recovery.rst``
+      global route
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
