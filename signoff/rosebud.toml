@@ -1,9 +1,10 @@
 # Rosebud-RS, first revision
 include = "signoff/rosebud.limits.toml"
 design = "design.json"
-# The timing audit (clocks, sdc, constrained, exceptions) checks the 932 ports one by one and
-# needed over an hour on the routed block, past the time-out of the default patience of 3.
-patience = 5
+# The timing audit (clocks, sdc, constrained, exceptions) checks the 932 ports one by one,
+# twice, and took 103 minutes on the routed block, past the time-out of the default patience
+# of 3 (60 minutes).
+patience = 8
 
 [files]
 synth = "build/flow/synth/rosebud.v"
