@@ -32,6 +32,10 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
       specification's grid
 12    RTL of 03:44, area recovery at      GDS (flow's timing)    +26.7     0         +10.7      0         0      19,235 (46%)        ``08_area_recovery.rst``
       global route
+13    RTL of 03:44 (DR-17 fix), flow      GDS, whole sign-off    +73.9     0         +7.6       0         0      19,276 (46%)        ``09_committed_rtl.rst``
+      of run 11
+14    as run 13, port buffers kept        GDS (flow's timing)    +34.4     0         +6.4       0         0      19,297 (46%)        ``09_committed_rtl.rst``
+      from repair
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;

@@ -6,10 +6,14 @@ design = "design.json"
 # of 3 (60 minutes).
 patience = 8
 
+# The flow's results; another run of the flow can be judged with -D flow=build/flow/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/rosebud.v"
-def = "build/flow/final/rosebud.def"
-gds = "build/flow/final/rosebud.gds"
+synth = "$flow/synth/rosebud.v"
+def = "$flow/final/rosebud.def"
+gds = "$flow/final/rosebud.gds"
 
 [[mode]]
 name = "func"
