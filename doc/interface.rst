@@ -91,8 +91,10 @@ ROB ids and age
 Each thread's ROB holds at most 128 uops, and the 8-bit ROB id counts up in
 program order with wrap-around. Uop a is younger than uop b of the same thread
 when ``(a - b) mod 256`` lies in 1 to 127. Rename dispatches each thread's uops
-in program order across the four lanes. Uops on several lanes in one cycle may
-come in any order among themselves.
+in program order: a uop moves only in a cycle in which every older uop of its
+thread has moved before or moves too. The lanes are ready independently, so
+rename holds a younger uop back while an older one waits for its lane. Uops that
+move in one cycle may come in any order among the lanes.
 
 Tag reuse
 ~~~~~~~~~
@@ -170,8 +172,8 @@ Bus  Driver                      Cycle         Mask
 1    port 1 slot                 S+1           union of the uop's source masks
 2    port 2 slot, ``wb_wake=0``  S+4           the load's slot bit and its source masks
 3    port 3 slot                 S+1           union of the uop's source masks
-4    ``ldwb_*[0]`` in cycle c    c+1           empty
-5    ``ldwb_*[1]`` in cycle c    c+1           empty
+4    ``ldwb_*[0]``, kept         I+10          empty
+5    ``ldwb_*[1]``, kept         I+10          empty
 ===  ==========================  ============  ==================================================
 
 A consumer woken by bus 0, 1 or 3 in cycle t can be selected in t, so it issues
@@ -181,6 +183,26 @@ drive bus 2, and its dependents wait for its tag on ``ldwb_*``.
 
 A source woken by a bus stores the bus's mask. A bus whose mask has a failed
 slot's bit wakes nothing.
+
+Load writeback
+~~~~~~~~~~~~~~
+
+For a load with ``wb_wake`` set, the load-store unit drives the load's
+``dst`` on one lane j of ``ldwb_*`` once for each pass whose data it has, in a
+cycle from I+4 to I+8 of that pass, and never for a pass that it failed early.
+It cannot know whether the block has marked the pass, so the block keeps the tag
+with the pass rather than broadcast it. A tag on ``ldwb_*`` in cycle c is kept
+by the pass on the load port that issued in c-8 to c-4 with ``wb_wake`` set and
+the same ``dst``. When that pass passes its late decision in I+9, the tag is
+driven on bus 4+j in I+10 with an empty mask. When the pass replays, parks or is
+flushed instead, the tag is dropped, and the load-store unit sends it again for
+a later pass. A tag that no pass keeps is ignored.
+
+Example: load B, with ``wb_wake`` set, issues in cycle 4 and takes its address
+from load A, which issued in cycle 0. The load-store unit drives B's tag on
+``ldwb_*[0]`` in cycle 10. A fails late in cycle 9, so B's pass is marked and
+replays in cycle 16, and the tag kept by the first pass is dropped. The tag that
+comes for the second pass, in cycle 20 to 24, is driven on bus 4 in cycle 26.
 
 Load slots
 ----------
@@ -208,7 +230,9 @@ late     I+8     ``chk_ld_late`` (TLB miss, store address unresolved),          
 
 ``chk_ld_l2miss`` implies a late failure. Verdict inputs in cycles that follow no
 issue on that port, or that belong to a pass that was flushed, failed its early
-check or was parked, are ignored. ALU uops get no verdicts.
+check or was parked, are ignored, with one exception: an L2 miss reported for a
+pass that failed its early check and was not marked is kept for the load's next
+pass (see Replay queues). ALU uops get no verdicts.
 
 A uop also fails when it is marked. A uop is marked when a load slot fails while
 the uop holds that slot's bit in one of its source masks, wherever the uop is
@@ -252,6 +276,17 @@ including the cycle of the L2-miss verdict). Then it replays late like any late
 failure. Parking takes the load's late-replay slot, which stays empty on the
 port.
 
+An L2 miss is also an L1 miss, so the load has usually failed its early check,
+and issued again in I+7, by the time the L2 miss is reported in I+8. That
+verdict is then kept with the load, with its fill tag, unless a fill with the tag
+came in the 16 cycles up to and including the verdict. The load's next pass that
+fails a check of its own, early or late, parks at that decision as if the check
+had reported the L2 miss with the kept fill tag, taking the slot it would have
+replayed in. An L2 miss reported for that pass itself takes the place of the kept
+one. The kept verdict is dropped when a fill with its tag comes, when the load's
+pass is marked (its address may change), when the load passes, and when it is
+flushed. The load then replays as before.
+
 From a park until its thread's four queues and head entries are empty again
 and no uop of the thread is on its way to park, every uop of that thread that is
 younger than the oldest parked load and would replay parks instead, in the queue
@@ -278,13 +313,18 @@ pass (``iss_replay`` is 1). A fill that matches nothing is ignored, unless an
 L2-miss verdict with its tag comes within the next 16 cycles (see above).
 
 Each replay queue holds 64 uops. Rename holds at most 60 uops of a thread on one
-port in the block at once, so a queue never overflows.
+port in the block at once, counting each uop from its dispatch until it retires
+or is flushed, so a queue never overflows. The block does not check this
+limit.
 
 Watchdog
 --------
 
 The watchdog counts consecutive cycles in which at least one uop issues and every
-issued uop is a replay. When the count reaches the limit in register
+issued uop is a replay. A second count for each port counts consecutive cycles
+in which the port's issue queue has a candidate but the slot goes to a replay
+(from a replay loop or a replay-queue head), so that one thread cannot starve a
+port of the other's progress. When any count reaches the limit in register
 ``WD_LIMIT``, the watchdog trips: ``disp_ready`` falls on every lane, and every
 uop that would replay parks instead as it reaches its slot. The issue queues issue
 what they can. Once no issue queue has a candidate and no replay is in flight,
@@ -390,7 +430,8 @@ Slot recovery and reuse
 
 Oldest parked load
   The oldest parked load of a thread is its oldest load that parked on an L2 miss
-  and is neither released nor flushed. Its fill tag is the one that releases the
+  (reported for the pass, or kept from an earlier pass) and is neither released
+  nor flushed. Its fill tag is the one that releases the
   thread. A park decided in cycle S already counts for the other replay decisions
   in S. Loads that park only because of the parking rule or the watchdog do not
   count. An L2-miss load that parks into a released queue of its thread is
@@ -424,7 +465,12 @@ Release
 
 Watchdog
   Any cycle with no issue, or with an issue that is not a replay, sets the count
-  to 0. The watchdog trips in the cycle the count reaches ``WD_LIMIT`` (a limit of
+  to 0. A port's own count rises in a select cycle S in which its issue queue has
+  an entry that the select could take and a late replay, an early replay or a
+  replay-queue head takes the slot, and any other select cycle sets it to 0. On
+  the load port an entry counts only while a load slot is free. The counts run only while
+  the watchdog is open and enabled, and all restart at 0 when it trips. The
+  watchdog trips in the cycle any count reaches ``WD_LIMIT`` (a limit of
   0 acts as 1), and ``disp_ready`` falls in the next cycle. "No replay in flight"
   means that no uop is between its select and its late decision. The condition
   is seen at the end of cycle c and the release acts from c+1. While the
