@@ -109,6 +109,8 @@ class Uop:
         self.parked_at = None
         self.carried_mark = False
         self.carried_markers = {}
+        self.l2_watch = None
+        self.kept_fill = None
 
     def name(self):
         return f"t{self.thread}:{self.rob:02x}"
@@ -137,6 +139,8 @@ class Pass:
         self.late_fail = False
         self.l2miss = False
         self.fill = 0
+        self.kept_park = False
+        self.writeback = None
 
     @property
     def issue(self):
@@ -190,6 +194,8 @@ class Rosebud:
 
         self.period_load = [None] * THREADS
         self.parks_now = set()
+        self.kept_loads = []
+        self.writebacks = []
 
         self.epoch = [0] * THREADS
         self.epoch_rob = [[None] * EPOCHS for _ in range(THREADS)]
@@ -200,6 +206,8 @@ class Rosebud:
         self.wd_limit = wd_limit
         self.wd_enable = wd_enable
         self.wd_count = 0
+        self.wd_port_count = [0] * PORTS
+        self.port_starved = [False] * PORTS
         self.wd_state = "open"
         self.wd_trips = 0
         self.wd_release_at = None
@@ -292,6 +300,7 @@ class Rosebud:
         if not trip.source_mask() & bit:
             return
         load = self.slot_owner[bits(bit)[0]]
+        self.drop_kept(trip.uop, "mark")
 
         # A parked load that still holds its slot marks as of its park, so
         # that its holders park too.
@@ -343,6 +352,50 @@ class Rosebud:
         for trip in self.passes:
             self.mark(trip, bit, kind, t)
 
+    # L2 misses kept across an early failure
+
+    def drop_kept(self, uop, why):
+        if uop.l2_watch is None and uop.kept_fill is None:
+            return
+        if uop.kept_fill is not None:
+            self.log(f"kept l2 miss of {uop.name()} dropped ({why})")
+        uop.l2_watch = None
+        uop.kept_fill = None
+        if uop in self.kept_loads:
+            self.kept_loads.remove(uop)
+
+    def watch_l2miss(self, trip):
+        """A load pass that failed its own early check unmarked.
+
+        Its late verdict may still report an L2 miss, which is kept for
+        the next pass. A kept verdict of an earlier pass is used here
+        instead, and the pass parks in the slot of its early replay.
+        """
+        uop = trip.uop
+        if uop.kept_fill is not None:
+            trip.kept_park = True
+            return
+        uop.l2_watch = trip.issue
+        if uop not in self.kept_loads:
+            self.kept_loads.append(uop)
+
+    def keep_l2miss(self, held, t):
+        """Keep the L2 miss reported for a pass that failed early unmarked.
+
+        The verdict belongs to the pass that issued in t-9, which has
+        usually left at its early decision. A fill of the tag in the window
+        up to the verdict makes it an ordinary miss, which is not kept.
+        """
+        for uop in list(self.kept_loads):
+            if uop.l2_watch is None or uop.l2_watch + LATE_DECISION != t:
+                continue
+            uop.l2_watch = None
+            if not held.chk_ld_l2miss or self.fill_seen(held.chk_ld_fill, t):
+                self.kept_loads.remove(uop)
+                continue
+            uop.kept_fill = held.chk_ld_fill
+            self.log(f"l2 miss of {uop.name()} kept, fill {uop.kept_fill:02x}")
+
     # Parking
 
     def oldest_parked_load(self, thread):
@@ -391,6 +444,7 @@ class Rosebud:
         )
 
     def park(self, uop, port, t, fill=None, keep_slot=False):
+        self.drop_kept(uop, "park")
         self.give_word(uop)
         uop.parked_at = t
         if keep_slot:
@@ -511,7 +565,9 @@ class Rosebud:
 
     def claim(self, trip, t):
         self.passes.remove(trip)
-        if self.must_park(trip):
+        if trip.kept_park and trip.uop.kept_fill is not None:
+            self.park(trip.uop, trip.port, t, fill=trip.uop.kept_fill)
+        elif self.must_park(trip):
             self.park(trip.uop, trip.port, t, keep_slot=trip in self.mark_failures)
         else:
             self.start_pass(trip.uop, trip.port, t, trip.masks, True)
@@ -582,6 +638,10 @@ class Rosebud:
                 else:
                     kept.append(uop)
             self.queue[port] = kept
+
+        for uop in list(self.kept_loads):
+            if covered(uop):
+                self.drop_kept(uop, "flush")
 
         for trip in list(self.passes):
             if covered(trip.uop):
@@ -665,6 +725,7 @@ class Rosebud:
         self.take_fills(held, t)
         self.read_lane_sources()
         self.recover_slots(t)
+        self.keep_writebacks(held, t)
         early_claims, late_claims, l2_parks = self.decide(held, t)
         taken = self.resolve_claims(early_claims, late_claims, l2_parks, t)
         self.drive_buses(held, t)
@@ -700,6 +761,9 @@ class Rosebud:
                 oldest = self.oldest_parked_load(thread)
                 if oldest is not None and oldest.fill == tag:
                     self.release_thread(thread)
+            for uop in list(self.kept_loads):
+                if uop.kept_fill == tag:
+                    self.drop_kept(uop, "fill")
         self.fills = [(c, tag) for c, tag in self.fills if c >= t - FILL_WINDOW - FILL_TO_RELEASE]
 
         if self.wd_release_at == t:
@@ -743,6 +807,7 @@ class Rosebud:
 
     def decide(self, held, t):
         self.apply_verdicts(held, t)
+        self.keep_l2miss(held, t)
         deferred = self.deferred_mask()
         early_claims = [None] * PORTS
         late_claims = [None] * PORTS
@@ -760,6 +825,8 @@ class Rosebud:
             elif trip.early_fail or trip.early_marked:
                 trip.loop = "early"
                 early_claims[trip.port] = trip
+                if trip.port == LOAD_PORT and trip.early_fail and not trip.early_marked:
+                    self.watch_l2miss(trip)
             else:
                 continue
             if trip.port == LOAD_PORT and trip.early_fail:
@@ -793,6 +860,10 @@ class Rosebud:
                 if trip.l2miss and not trip.late_marked and not self.fill_seen(trip.fill, t):
                     l2_parks.append(trip)
                     late_claims[trip.port] = trip
+                elif trip.late_fail and not trip.late_marked and not trip.l2miss and trip.uop.kept_fill is not None:
+                    trip.fill = trip.uop.kept_fill
+                    l2_parks.append(trip)
+                    late_claims[trip.port] = trip
                 elif trip.late_fail or trip.late_marked:
                     trip.loop = "late"
                     late_claims[trip.port] = trip
@@ -802,6 +873,11 @@ class Rosebud:
                     self.passes.remove(trip)
                     self.give_word(trip.uop)
                     self.release_slot(trip.uop, t)
+                    self.drop_kept(trip.uop, "pass")
+                    if trip.writeback is not None:
+                        self.writebacks.append((t + 1, trip.writeback, trip.uop.dst))
+                if trip.l2miss:
+                    self.drop_kept(trip.uop, "own l2 miss")
         return early_claims, late_claims, l2_parks
 
     def take_mark_failures(self):
@@ -852,6 +928,20 @@ class Rosebud:
             self.log(f"early replay of {early.uop.name()} deferred, slots {bits(lost)}")
         return taken
 
+    def keep_writebacks(self, held, t):
+        """Keep each ldwb tag with the load pass that issued 4 to 8 cycles before it."""
+        seen = t - 1
+        for lane in range(2):
+            if not held.ldwb_valid[lane]:
+                continue
+            for trip in self.passes:
+                uop = trip.uop
+                if trip.port != LOAD_PORT or not uop.wb_wake or uop.dst != held.ldwb_tag[lane]:
+                    continue
+                if seen - 8 <= trip.issue <= seen - 4:
+                    trip.writeback = lane
+                    self.log(f"ldwb {uop.dst:02x} kept by {uop.name()}")
+
     def drive_buses(self, held, t):
         # A marked pass will replay, so its broadcast wakes nothing, as
         # a broadcast with a failed slot's bit does.
@@ -859,9 +949,11 @@ class Rosebud:
         for trip, tag, mask in self.bus_drivers(t):
             if not mask & failed and not trip.early_marked and not trip.late_marked:
                 self.wake(tag, mask)
-        for j in range(2):
-            if held.ldwb_valid[j]:
-                self.wake(held.ldwb_tag[j], 0)
+        for cycle, lane, tag in self.writebacks:
+            if cycle == t:
+                self.wake(tag, 0)
+                self.log(f"writeback {tag:02x} on bus {PORTS + lane}")
+        self.writebacks = [w for w in self.writebacks if w[0] > t]
 
     def issue_heads(self, taken, t):
         release_write = [False] * PORTS
@@ -904,12 +996,14 @@ class Rosebud:
 
     def select(self, taken, t):
         any_candidate = False
+        self.port_starved = [False] * PORTS
         for port in range(PORTS):
             candidates = [u for u in self.queue[port] if u.entered < t and all(u.ready)]
             any_candidate = any_candidate or bool(candidates)
-            if taken[port] or not candidates:
-                continue
             if port == LOAD_PORT and self.free_slot_index(t) is None:
+                continue
+            self.port_starved[port] = bool(candidates) and taken[port]
+            if taken[port] or not candidates:
                 continue
             uop = min(candidates, key=lambda u: u.entered)
             self.queue[port].remove(uop)
@@ -953,16 +1047,24 @@ class Rosebud:
     def watchdog(self, outputs, any_candidate, t):
         if not self.wd_enable:
             self.wd_count = 0
+            self.wd_port_count = [0] * PORTS
             return
         if self.wd_state == "open":
             issued = [p for p in range(PORTS) if outputs.iss_valid[p]]
             if not issued or not all(outputs.iss_replay[p] for p in issued):
                 self.wd_count = 0
-                return
-            self.wd_count += 1
-            if self.wd_count >= self.wd_limit:
+            else:
+                self.wd_count += 1
+
+            # Each port also counts selects lost to replays while its queue could go
+            for port in range(PORTS):
+                self.wd_port_count[port] = self.wd_port_count[port] + 1 if self.port_starved[port] else 0
+            limit = max(self.wd_limit, 1)
+            if self.wd_count >= limit or max(self.wd_port_count) >= limit:
                 self.wd_state = "tripped"
-                self.log("watchdog trips")
+                self.log(f"watchdog trips, counts {self.wd_count} {self.wd_port_count}")
+                self.wd_count = 0
+                self.wd_port_count = [0] * PORTS
             return
 
         if not any_candidate and not self.passes and self.wd_release_at is None:
@@ -1036,9 +1138,10 @@ def parse_case(text, name="case"):
                     raise CaseError(f"{where}: a fill tag goes with l2miss only")
                 fill = int(args[4], 16) if len(args) == 5 else 0
                 key = (thread, rob, count)
-                if key in case.verdicts:
-                    raise CaseError(f"{where}: second verdict for one pass")
-                case.verdicts[key] = (kind, fill)
+                given = case.verdicts.setdefault(key, [])
+                if any((k == "early") == (kind == "early") for k, _ in given):
+                    raise CaseError(f"{where}: second verdict for one check of a pass")
+                given.append((kind, fill))
             elif keyword == "flush" and len(args) == 3:
                 cycle = int(args[0])
                 if cycle in case.flushes:
@@ -1107,21 +1210,18 @@ def run_case(case, trace=None, model=None):
             key = (word & 1, (word >> 1) & 0xFF)
             passes[key] = passes.get(key, 0) + 1
             issues.append((t, port, key[0], key[1], int(outputs.iss_replay[port])))
-            verdict = unused.pop((key[0], key[1], passes[key]), None)
-            if verdict is None:
-                continue
-            kind, fill = verdict
-            if port < LOAD_PORT or (kind == "l2miss" and port != LOAD_PORT):
-                raise CaseError(f"verdict {kind} for a uop on port {port}")
-            prefix = "chk_ld_" if port == LOAD_PORT else "chk_sta_"
-            if kind == "early":
-                checks.setdefault(t + 3, {})[prefix + "early"] = True
-            elif kind == "late":
-                checks.setdefault(t + 8, {})[prefix + "late"] = True
-            else:
-                slot = checks.setdefault(t + 8, {})
-                slot["chk_ld_l2miss"] = True
-                slot["chk_ld_fill"] = fill
+            for kind, fill in unused.pop((key[0], key[1], passes[key]), []):
+                if port < LOAD_PORT or (kind == "l2miss" and port != LOAD_PORT):
+                    raise CaseError(f"verdict {kind} for a uop on port {port}")
+                prefix = "chk_ld_" if port == LOAD_PORT else "chk_sta_"
+                if kind == "early":
+                    checks.setdefault(t + 3, {})[prefix + "early"] = True
+                elif kind == "late":
+                    checks.setdefault(t + 8, {})[prefix + "late"] = True
+                else:
+                    slot = checks.setdefault(t + 8, {})
+                    slot["chk_ld_l2miss"] = True
+                    slot["chk_ld_fill"] = fill
 
     if unused:
         missing = ", ".join(f"t{k[0]}:{k[1]:02x} pass {k[2]}" for k in sorted(unused))

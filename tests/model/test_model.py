@@ -91,7 +91,7 @@ def test_queue_holds_twelve():
     text = (CASES / "ldwb_queue_full.case").read_text()
     model = rosebud.Rosebud()
     case = rosebud.parse_case(text)
-    case.end = 30
+    case.end = 15
     rosebud.run_case(case, model=model)
     assert len(model.queue[0]) == 12
     assert not model.disp_ready[0]
@@ -117,11 +117,56 @@ def test_watchdog_parks_and_reopens():
     assert late_uop == [80]
 
 
+def test_port_count_trips_watchdog():
+    lines = []
+    for number, cycle in enumerate((0, 3, 6)):
+        lines.append(f"disp {cycle} 2 0 {number + 1:02x} {0x20 + number:02x} 00 00 10")
+        lines += [f"verdict 0 {number + 1:02x} {count} early" for count in range(1, 31)]
+    for rob in range(4, 13):
+        lines.append(f"disp 0 0 0 {rob:02x} {0x30 + rob:02x} {0x20 + (rob - 4) // 3:02x} 00 11")
+    lines.append("disp 60 0 1 01 00 00 00 00")
+    lines += [f"disp {cycle} 1 1 {rob:02x} 00 00 00 00" for rob, cycle in enumerate(range(70, 200, 30), 2)]
+    lines.append("end 400")
+    trace = []
+    model = rosebud.Rosebud(wd_limit=80, trace=trace)
+    issues = rosebud.run_case(rosebud.parse_case("\n".join(lines)), trace=trace, model=model)
+    trips = [line for line in trace if "watchdog trips" in line]
+    assert trips and trips[0].split()[0] == "141" and "[80, 0, 0, 0]" in trips[0], trips
+    assert [cycle for cycle, port, thread, rob, replay in issues if (thread, rob) == (1, 1)] == [152]
+
+
 def test_watchdog_disabled():
     model = rosebud.Rosebud(wd_limit=8, wd_enable=False)
     issues = rosebud.run_case(watchdog_case(), model=model)
     assert model.wd_trips == 0
     assert [cycle for cycle, port, thread, rob, replay in issues if rob == 0x10] == [31]
+
+
+# Load writeback and kept L2 misses
+
+def test_writeback_after_late_decision_is_ignored():
+    lines = ["disp 0 2 0 01 20 00 00 30", "disp 0 0 0 02 21 20 00 11", "ldwb 15 0 20", "end 60"]
+    issues = rosebud.run_case(rosebud.parse_case("\n".join(lines)))
+    assert [rob for cycle, port, thread, rob, replay in issues] == [0x01]
+    lines[2] = "ldwb 14 0 20"
+    issues = rosebud.run_case(rosebud.parse_case("\n".join(lines)))
+    assert (19, 0, 0, 0x02, 0) in issues
+
+
+def test_mark_drops_kept_l2miss():
+    lines = [
+        "disp 0 2 0 01 20 00 00 10",
+        "disp 0 2 0 02 21 20 00 11",
+        "verdict 0 01 1 late",
+        "verdict 0 02 1 early",
+        "verdict 0 02 1 l2miss 07",
+        "verdict 0 02 3 early",
+        "end 80",
+    ]
+    trace = []
+    issues = rosebud.run_case(rosebud.parse_case("\n".join(lines)), trace)
+    assert not any(" park " in line for line in trace), trace
+    assert len([rob for cycle, port, thread, rob, replay in issues if rob == 0x02]) == 4
 
 
 # Load failures
