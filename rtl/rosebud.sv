@@ -120,11 +120,15 @@ module rosebud
   mask_t            parking_slots [PORTS];
   mask_t            parked_kept_slots [PORTS];
 
+  // Writeback tags that the load port's shadow lets through after their passes' late checks
+  logic [1:0]  writeback_valid [PORTS];
+  logic [15:0] writeback_tag [PORTS];
+
   rosebud_wakeup u_wakeup (
     .clk          (clk),
     .core_reset   (core_reset),
-    .ldwb_valid   (ldwb_valid),
-    .ldwb_tag     (ldwb_tag),
+    .ldwb_valid   (writeback_valid[LOAD_PORT]),
+    .ldwb_tag     (writeback_tag[LOAD_PORT]),
     .port_buses   (port_buses),
     .failed_slots (failed_slots),
     .buses        (buses)
@@ -255,6 +259,8 @@ module rosebud
   logic [THREADS-1:0]       release_thread;
   logic [4:0]               verdict_fill [PORTS];
   logic                     fill_seen;
+  logic                     fill_now_valid;
+  logic [4:0]               fill_now_tag;
   logic                     load_parked [PORTS];
   logic                     load_parking [PORTS];
   logic                     load_parked_thread [PORTS];
@@ -310,6 +316,7 @@ module rosebud
 
   // Per-port pipeline
   logic [PORTS-1:0]  queue_candidate;
+  logic [PORTS-1:0]  port_starved;
   logic [PORTS-1:0]  port_busy;
   logic [PORTS-1:0]  claim_pass;
   logic [PORTS-1:0]  shadow_busy;
@@ -439,6 +446,9 @@ module rosebud
       .claim_park_marked (claim_park_marked)
     );
 
+    // A replay or head takes the slot while the select could take a queue entry
+    assign port_starved[p] = queue_candidate[p] && stall && (p != LOAD_PORT || slot_available);
+
     assign head_take[p] = take_head[0];
     assign head_take[PORTS + p] = take_head[1];
     assign head_taken[p] = |take_head;
@@ -532,6 +542,10 @@ module rosebud
       .chk_late           (chk_late),
       .chk_l2miss         (chk_l2miss),
       .chk_fill           (chk_fill),
+      .ldwb_valid         (ldwb_valid),
+      .ldwb_tag           (ldwb_tag),
+      .fill_now_valid     (fill_now_valid),
+      .fill_now_tag       (fill_now_tag),
       .flush              (flush),
       .failed_slots       (failed_slots),
       .failing_slots      (failing_slots),
@@ -582,6 +596,8 @@ module rosebud
       .load_parked_thread (load_parked_thread[p]),
       .load_parked_rob    (load_parked_rob[p]),
       .load_parked_fill   (load_parked_fill[p]),
+      .writeback_valid    (writeback_valid[p]),
+      .writeback_tag      (writeback_tag[p]),
       .busy               (shadow_busy[p])
     );
 
@@ -655,6 +671,8 @@ module rosebud
     .fill_tag           (fill_tag),
     .verdict_fill       (verdict_fill[LOAD_PORT]),
     .fill_seen          (fill_seen),
+    .fill_now_valid     (fill_now_valid),
+    .fill_now_tag       (fill_now_tag),
     .load_parked        (l2_parked),
     .load_parked_any    (load_parked[LOAD_PORT]),
     .load_parked_thread (load_parked_thread[LOAD_PORT]),
@@ -693,6 +711,7 @@ module rosebud
     .limit        (watchdog_limit),
     .issue_valid  (iss_valid),
     .issue_replay (iss_replay),
+    .port_starved (port_starved),
     .candidates   (|queue_candidate),
     .in_flight    ((|claim_pass) || (|port_busy) || (|shadow_busy)),
     .unreleased   (|queue_unreleased),

@@ -15,6 +15,8 @@ module rosebud_release
   input  logic [4:0]                  fill_tag,
   input  logic [4:0]                  verdict_fill,
   output logic                        fill_seen,
+  output logic                        fill_now_valid,
+  output logic [4:0]                  fill_now_tag,
 
   input  logic                        load_parked,
   input  logic                        load_parked_any,
@@ -69,6 +71,9 @@ module rosebud_release
       history_tag[k] <= history_tag[k-1];
     end
   end
+
+  assign fill_now_valid = fill_q_valid;
+  assign fill_now_tag = fill_q_tag;
 
   always_comb begin
     fill_seen = fill_q_valid && fill_q_tag == verdict_fill;

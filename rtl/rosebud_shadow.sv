@@ -18,6 +18,10 @@ module rosebud_shadow
   input  logic                chk_late,
   input  logic                chk_l2miss,
   input  logic [4:0]          chk_fill,
+  input  logic [1:0]          ldwb_valid,
+  input  logic [15:0]         ldwb_tag,
+  input  logic                fill_now_valid,
+  input  logic [4:0]          fill_now_tag,
 
   input  flush_t              flush,
   input  mask_t               failed_slots,
@@ -74,6 +78,8 @@ module rosebud_shadow
   output logic                load_parked_thread,
   output rob_t                load_parked_rob,
   output logic [4:0]          load_parked_fill,
+  output logic [1:0]          writeback_valid,
+  output logic [15:0]         writeback_tag,
   output logic                busy
 );
 
@@ -130,6 +136,8 @@ module rosebud_shadow
   // one whose replay is already decided.
   logic early_park_hit;
   logic stage_open [1:LATE_STAGE];
+  logic early_kept;
+  logic late_kept;
 
   always_comb begin
     for (int k = 1; k < EARLY_STAGE; k++) begin
@@ -177,7 +185,7 @@ module rosebud_shadow
   assign early_marked_late = stage_marked_late[EARLY_STAGE] || (|(early_marked_by & late_only_state));
   assign early_wants = early_alive && (early_verdict || stage_marked[EARLY_STAGE]);
   assign early_claim = early_wants && !early_marked_late;
-  assign early_park = park_early_uop || early_park_hit;
+  assign early_park = park_early_uop || early_park_hit || early_kept;
   assign early_info = stage_info[EARLY_STAGE];
   assign early_taken = early_claim && !late_claim;
   assign early_lost = early_claim && late_claim;
@@ -188,13 +196,15 @@ module rosebud_shadow
   logic late_alive;
   logic late_fail;
   logic late_l2miss;
+  logic late_l2park;
   logic late_passes;
 
   assign late_alive = stage_valid[LATE_STAGE] && !stage_killed[LATE_STAGE];
   assign late_fail = late_verdict && !stage_sent_early[LATE_STAGE];
   assign late_l2miss = (PORT == LOAD_PORT) && l2miss_verdict && !stage_replay_late[LATE_STAGE] && !(|stage_hit[LATE_STAGE]);
   assign late_claim = late_alive && (stage_replay_late[LATE_STAGE] || late_fail || (|stage_hit[LATE_STAGE]));
-  assign late_park = (late_l2miss && !fill_seen) || park_late_uop || stage_parked_hit[LATE_STAGE];
+  assign late_l2park = (late_l2miss && !fill_seen) || late_kept;
+  assign late_park = late_l2park || park_late_uop || stage_parked_hit[LATE_STAGE];
   assign late_info = stage_info[LATE_STAGE];
 
   // A slot that fails while a record is already set to replay (marked, or its replay
@@ -432,7 +442,7 @@ module rosebud_shadow
   // Only a load that parks for its own reason marks through its slot in the decision cycle. A
   // load that parks because of such a mark shares that slot's holders, so counting it would
   // only close a loop.
-  assign parking_slots = (PORT == LOAD_PORT) ? (slot_bit(late_claim && ((late_l2miss && !fill_seen) || park_late_uop), stage_info[LATE_STAGE].slot) | slot_bit(early_taken && park_early_uop, stage_info[EARLY_STAGE].slot) | parked_kept) : '0;
+  assign parking_slots = (PORT == LOAD_PORT) ? (slot_bit(late_claim && (late_l2park || park_late_uop), stage_info[LATE_STAGE].slot) | slot_bit(early_taken && (park_early_uop || early_kept), stage_info[EARLY_STAGE].slot) | parked_kept) : '0;
 
   // A load that a mark sends to park keeps its slot for one cycle. Its failure then marks the
   // holders through a parked load, and the slot is freed in that cycle.
@@ -457,11 +467,150 @@ module rosebud_shadow
   // Parks decided in this cycle
   // A flush in this cycle removes every uop that the park of a flushed load could make
   // park too, so the other decisions of the cycle take the park without the flush compare.
-  assign load_parked = late_claim && late_l2miss && !fill_seen;
-  assign load_parking = stage_valid[LATE_STAGE] && late_l2miss && !fill_seen;
-  assign load_parked_thread = stage_info[LATE_STAGE].thread;
-  assign load_parked_rob = stage_info[LATE_STAGE].rob;
-  assign load_parked_fill = verdict_fill;
+  // A park on a kept L2 miss comes at the early decision only when the slot has no late claim,
+  // so at most one L2-miss park is decided in a cycle.
+  logic       early_l2park;
+  logic [4:0] kept_fill_now;
+
+  assign early_l2park = early_taken && early_kept;
+  assign load_parked = (late_claim && late_l2park) || early_l2park;
+  assign load_parking = (stage_valid[LATE_STAGE] && late_l2park) || early_l2park;
+  assign load_parked_thread = early_l2park ? stage_info[EARLY_STAGE].thread : stage_info[LATE_STAGE].thread;
+  assign load_parked_rob = early_l2park ? stage_info[EARLY_STAGE].rob : stage_info[LATE_STAGE].rob;
+  assign load_parked_fill = (early_l2park || late_kept) ? kept_fill_now : verdict_fill;
+
+  // L2 misses kept across an early failure, one for each load slot. A load pass that fails its
+  // own early check unmarked starts a watch that reaches its late verdict in I+9, and an L2
+  // miss there is kept with the slot. The load's next pass parks on it when it fails a check
+  // of its own unmarked, at the early decision or at the late one. A mark of that pass sends
+  // it to replay instead, and its decision then drops the kept miss, as does a fill with the
+  // tag or the freeing of the slot. An early park whose slot goes to a late replay moves on
+  // with the record and parks at its late claim.
+  if (PORT == LOAD_PORT) begin : g_kept
+    mask_t      kept_valid;
+    logic [4:0] kept_fill [SLOTS];
+    mask_t      kept_live;
+    logic       early_clean;
+    logic       watch_valid [EARLY_STAGE+1:LATE_STAGE];
+    logic [3:0] watch_slot [EARLY_STAGE+1:LATE_STAGE];
+    logic       stage_kept_park [EARLY_STAGE+1:LATE_STAGE];
+    logic       late_kept_own;
+    logic       keep_now;
+
+    always_comb begin
+      for (int k = 0; k < SLOTS; k++) begin
+        kept_live[k] = kept_valid[k] && !(fill_now_valid && fill_now_tag == kept_fill[k]);
+      end
+    end
+
+    assign early_clean = early_alive && early_verdict && !stage_marked[EARLY_STAGE] && !(|stage_hit[EARLY_STAGE]);
+    assign early_kept = early_clean && kept_live[stage_info[EARLY_STAGE].slot];
+    assign late_kept_own = late_fail && !l2miss_verdict && !stage_replay_late[LATE_STAGE] && !(|stage_hit[LATE_STAGE])
+                        && kept_live[stage_info[LATE_STAGE].slot];
+    assign late_kept = late_alive && (late_kept_own || (stage_kept_park[LATE_STAGE] && !(|stage_hit[LATE_STAGE])
+                                      && kept_live[stage_info[LATE_STAGE].slot]));
+    assign kept_fill_now = early_l2park ? kept_fill[stage_info[EARLY_STAGE].slot] : kept_fill[stage_info[LATE_STAGE].slot];
+    assign keep_now = watch_valid[LATE_STAGE] && l2miss_verdict && !fill_seen;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        for (int k = EARLY_STAGE + 1; k <= LATE_STAGE; k++) begin
+          watch_valid[k] <= 1'b0;
+        end
+      end else begin
+        watch_valid[EARLY_STAGE+1] <= early_clean && !kept_live[stage_info[EARLY_STAGE].slot];
+        for (int k = EARLY_STAGE + 2; k <= LATE_STAGE; k++) begin
+          watch_valid[k] <= watch_valid[k-1] && !cleared_slots[watch_slot[k-1]];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      watch_slot[EARLY_STAGE+1] <= stage_info[EARLY_STAGE].slot;
+      stage_kept_park[EARLY_STAGE+1] <= early_kept && early_lost;
+      for (int k = EARLY_STAGE + 2; k <= LATE_STAGE; k++) begin
+        watch_slot[k] <= watch_slot[k-1];
+        stage_kept_park[k] <= stage_kept_park[k-1] && !(|stage_hit[k-1]);
+      end
+    end
+
+    // The late decision of the watching pass itself, when its early replay lost the slot,
+    // must not drop what it keeps, so the keep wins.
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        kept_valid <= '0;
+      end else begin
+        kept_valid <= kept_live & ~cleared_slots
+                    & ~slot_bit(early_taken, stage_info[EARLY_STAGE].slot)
+                    & ~slot_bit(late_alive, stage_info[LATE_STAGE].slot)
+                    | slot_bit(keep_now && !cleared_slots[watch_slot[LATE_STAGE]], watch_slot[LATE_STAGE]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (keep_now) begin
+        kept_fill[watch_slot[LATE_STAGE]] <= verdict_fill;
+      end
+    end
+  end else begin : g_no_kept
+    assign early_kept = 1'b0;
+    assign late_kept = 1'b0;
+    assign kept_fill_now = '0;
+  end
+
+  // Load writeback tags. A tag on ldwb_* stays with the load pass that issued four to eight
+  // cycles before it, and it goes to its bus only when that pass passes its late decision.
+  if (PORT == LOAD_PORT) begin : g_writeback
+    logic [1:0]  ldwb_q_valid;
+    logic [15:0] ldwb_q_tag;
+    logic        wb_kept [EARLY_STAGE+1:LATE_STAGE];
+    logic        wb_lane [EARLY_STAGE+1:LATE_STAGE];
+    logic        wb_now [EARLY_STAGE+1:LATE_STAGE];
+    logic        wb_now_lane [EARLY_STAGE+1:LATE_STAGE];
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        ldwb_q_valid <= '0;
+      end else begin
+        ldwb_q_valid <= ldwb_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      ldwb_q_tag <= ldwb_tag;
+    end
+
+    always_comb begin
+      for (int k = EARLY_STAGE + 1; k <= LATE_STAGE; k++) begin
+        logic hit0;
+        logic hit1;
+        logic kept;
+        logic lane;
+        kept = wb_kept[k];
+        lane = wb_lane[k];
+        hit0 = ldwb_q_valid[0] && stage_info[k].wb_wake && stage_info[k].dst == ldwb_q_tag[7:0];
+        hit1 = ldwb_q_valid[1] && stage_info[k].wb_wake && stage_info[k].dst == ldwb_q_tag[15:8];
+        wb_now[k] = stage_valid[k] && (kept || hit0 || hit1);
+        wb_now_lane[k] = hit1 || (!hit0 && kept && lane);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      wb_kept[EARLY_STAGE+1] <= 1'b0;
+      wb_lane[EARLY_STAGE+1] <= 1'b0;
+      for (int k = EARLY_STAGE + 2; k <= LATE_STAGE; k++) begin
+        wb_kept[k] <= wb_now[k-1];
+        wb_lane[k] <= wb_now_lane[k-1];
+      end
+    end
+
+    assign writeback_valid = {late_passes && wb_now[LATE_STAGE] && wb_now_lane[LATE_STAGE],
+                              late_passes && wb_now[LATE_STAGE] && !wb_now_lane[LATE_STAGE]};
+    assign writeback_tag = {2{stage_info[LATE_STAGE].dst}};
+  end else begin : g_no_writeback
+    assign writeback_valid = '0;
+    assign writeback_tag = '0;
+  end
 
   // Records that are still in flight at the end of the cycle. A record at its late
   // decision goes on only as the claim of a new pass, and one that parks at its early

@@ -15,7 +15,7 @@ module rosebud_wakeup
   output bus_t [BUSES-1:0]    buses
 );
 
-  // Load writeback tags registered at the east edge
+  // Kept writeback tags go out one cycle after their passes pass the late decision
   logic [1:0]  writeback_valid;
   logic [15:0] writeback_tag;
 

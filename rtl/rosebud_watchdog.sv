@@ -1,5 +1,6 @@
-// The watchdog counts consecutive cycles in which uops issue and all of them are replays.
-// At the limit it closes dispatch and makes every replay park. Whenever no queue has a
+// The watchdog counts consecutive cycles in which uops issue and all of them are replays, and
+// for each port the consecutive selects that a replay takes from a queue candidate. When any
+// count reaches the limit it closes dispatch and makes every replay park. Whenever no queue has a
 // candidate and no pass is in flight, it releases every replay queue in the next cycle,
 // first once, and again while words that parked since are not released. When the queues are
 // empty it opens dispatch again and counts one trip.
@@ -15,6 +16,7 @@ module rosebud_watchdog
 
   input  logic [PORTS-1:0]  issue_valid,
   input  logic [PORTS-1:0]  issue_replay,
+  input  logic [PORTS-1:0]  port_starved,
   input  logic              candidates,
   input  logic              in_flight,
   input  logic              unreleased,
@@ -35,6 +37,9 @@ module rosebud_watchdog
   watchdog_state_t state;
   logic [15:0] count;
   logic [15:0] count_next;
+  logic [15:0] port_count [PORTS];
+  logic [15:0] port_count_next [PORTS];
+  logic [PORTS-1:0] port_reached;
   logic replay_cycle;
   logic reached;
   logic quiet;
@@ -43,7 +48,14 @@ module rosebud_watchdog
 
   assign replay_cycle = (|issue_valid) && ((issue_valid & ~issue_replay) == '0);
   assign count_next = count + 16'd1;
-  assign reached = enable && state == COUNTING && replay_cycle && count_next >= limit;
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_count_next[p] = port_count[p] + 16'd1;
+      port_reached[p] = port_starved[p] && port_count_next[p] >= limit;
+    end
+  end
+
+  assign reached = enable && state == COUNTING && ((replay_cycle && count_next >= limit) || (|port_reached));
 
   // The condition is seen at the end of a cycle, and the release acts in the next one
   assign quiet = !candidates && !in_flight;
@@ -90,6 +102,16 @@ module rosebud_watchdog
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (core_reset || !enable || state != COUNTING || reached || !port_starved[p]) begin
+        port_count[p] <= '0;
+      end else begin
+        port_count[p] <= port_count_next[p];
+      end
     end
   end
 
