@@ -428,6 +428,24 @@ Slot recovery and reuse
   cleared in every mask in c, and can be taken by a select in c+2. A released
   load waits at its head for a free slot and takes a new one when it issues.
 
+Writeback tags
+  A tag on ``ldwb_*`` in cycle c is matched in c+1, so a tag in I+8 still
+  reaches the late decision of its pass in I+9. When a pass is matched twice,
+  the later tag sets the bus, and of two lanes in one cycle lane 1 does. A pass
+  that passes in I+9 drives its bus in I+10 even when a flush in I+9 removes the
+  load, because the load has left the block at its decision.
+
+Kept L2 misses
+  A pass counts as marked for this rule when a mark reached it before or in the
+  cycle of its early decision. A mark of that pass after its early decision, or
+  of the load's next pass, drops the kept miss, and so does a park of the load
+  for any other reason. The miss is kept in I+9 of the pass that reported it,
+  and a fill in cycle f drops it for the decisions from f+1 on. A park at an
+  early decision takes the early replay's slot. When a late replay takes that
+  slot, the load parks at its late claim five cycles later instead, if the kept
+  miss is still there. Either park counts as an L2-miss park in every other
+  rule, with the kept fill tag.
+
 Oldest parked load
   The oldest parked load of a thread is its oldest load that parked on an L2 miss
   (reported for the pass, or kept from an earlier pass) and is neither released
@@ -468,7 +486,8 @@ Watchdog
   to 0. A port's own count rises in a select cycle S in which its issue queue has
   an entry that the select could take and a late replay, an early replay or a
   replay-queue head takes the slot, and any other select cycle sets it to 0. On
-  the load port an entry counts only while a load slot is free. The counts run only while
+  the load port an entry counts only while a load slot is free. A replay claim
+  that parks takes the slot as well, although the slot stays empty. The counts run only while
   the watchdog is open and enabled, and all restart at 0 when it trips. The
   watchdog trips in the cycle any count reaches ``WD_LIMIT`` (a limit of
   0 acts as 1), and ``disp_ready`` falls in the next cycle. "No replay in flight"
