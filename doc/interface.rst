@@ -399,6 +399,24 @@ Passes started on a failed slot
   slot in its masks is failed is marked as if that slot failed in that cycle.
   A marked pass's broadcast wakes nothing.
 
+Sources of a replay loop pass
+  A pass that takes its slot through the early or late loop does not wait for
+  its sources. It reads them in the ready table in its select cycle S, after the
+  buses of S, as a queue entry would. When a source that rename did not mark
+  ready reads not ready, the pass is marked early in S, through no slot. The
+  table shows a producer's tag not ready from the failure of a slot in its mask
+  until a pass that is not marked broadcasts it again, so a consumer never
+  completes on a pass of its producer that replays. This needs rename to name a
+  tag as a destination again only after every uop that reads it has retired or
+  been flushed.
+
+  Example: ALU uop 03 reads load 02, and 04 reads 03. Both are in the late loop
+  when 02's slot fails early in cycle 38. The failure finds 03's pass of cycle 37
+  already set to replay, so it marks 03's next pass of 49 too, while 04's pass of
+  38 starts in the same cycle and takes the failure itself. 04's next pass, of
+  50, reads 03's tag not ready, because 03's passes of 37 and 49 broadcast
+  nothing. It replays early, again in 57, and completes after 03's pass of 61.
+
 Load failures
   A load fails its own slot whenever it is sent to replay or park, for any
   reason (its own verdict, an early mark or a late mark). When its own verdict

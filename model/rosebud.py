@@ -178,6 +178,7 @@ class Rosebud:
         self.slot_failed = [None] * LOAD_SLOTS
         self.slot_deferred = [False] * LOAD_SLOTS
         self.mark_failures = []
+        self.loop_passes = []
 
         self.table_ready = [False] * TAGS
         self.table_mask = [0] * TAGS
@@ -514,7 +515,18 @@ class Rosebud:
         if self.must_park(trip):
             self.park(trip.uop, trip.port, t, keep_slot=trip in self.mark_failures)
         else:
-            self.start_pass(trip.uop, trip.port, t, trip.masks, True)
+            self.loop_passes.append(self.start_pass(trip.uop, trip.port, t, trip.masks, True))
+
+    def check_loop_sources(self):
+        # A loop pass does not wait for its sources, so we read them after
+        # this cycle's buses and mark the pass early if one is not ready.
+        for trip in self.loop_passes:
+            uop = trip.uop
+            stale = [uop.sources[j] for j in range(2) if uop.needs(j) and not self.table_ready[uop.sources[j]]]
+            if stale and not trip.early_marked and not trip.late_marked:
+                trip.early_marked = True
+                self.log(f"mark {uop.name()} port {trip.port} (tag {stale[0]:02x} not ready)")
+        self.loop_passes = []
 
     def bus_drivers(self, t):
         buses = []
@@ -668,6 +680,7 @@ class Rosebud:
         early_claims, late_claims, l2_parks = self.decide(held, t)
         taken = self.resolve_claims(early_claims, late_claims, l2_parks, t)
         self.drive_buses(held, t)
+        self.check_loop_sources()
         release_write = self.issue_heads(taken, t)
         self.end_parking_periods()
         any_candidate = self.select(taken, t)

@@ -180,11 +180,13 @@ def test_wrong_epoch_record_is_caught():
 
 # Replay order
 
-def random_chain(seed):
+def random_chain(seed, failures=None):
     """Uops of both threads reading recent results, with one failed check.
 
     The failed check can be an L2 miss, so a chain can park behind its load
-    and be released before all of it has parked.
+    and be released before all of it has parked. With failures set, up to
+    that many checked uops fail early or late on their first one to three
+    passes instead, so that failures overlap in one chain.
     """
     rng = random.Random(seed)
     lines, producers, uops, checked = [], {0: [], 1: []}, {}, []
@@ -211,7 +213,12 @@ def random_chain(seed):
         if port >= 2:
             checked.append((key, port))
         rob[thread] += 1
-    if checked:
+    if failures is not None:
+        failing = {rng.choice(checked)[0] for _ in range(failures)} if checked else set()
+        for thread, number in sorted(failing):
+            for count in range(1, rng.randint(1, 3) + 1):
+                lines.append(f"verdict {thread} {number:02x} {count} {rng.choice(['early', 'late'])}")
+    elif checked:
         (thread, number), port = rng.choice(checked)
         kinds = ["early", "late"] + (["l2miss"] * 2 if port == rosebud.LOAD_PORT else [])
         kind = rng.choice(kinds)
@@ -227,19 +234,45 @@ def random_chain(seed):
     return "\n".join(lines), uops
 
 
+def stale_orders(seed, failures=None):
+    """Consumers whose last issue comes too early for their producer's last."""
+    text, uops = random_chain(seed, failures)
+    last = {}
+    for cycle, port, thread, rob, replay in rosebud.run_case(rosebud.parse_case(text)):
+        last[(thread, rob)] = cycle
+    writer = {dst: key for key, (port, dst, sources) in uops.items() if dst}
+    found = []
+    for key, (port, dst, sources) in uops.items():
+        assert key in last, f"seed {seed}: {key} never issued"
+        for tag in sources:
+            producer = writer[tag]
+            latency = 4 if uops[producer][0] == rosebud.LOAD_PORT else 1
+            if last[key] < last[producer] + latency:
+                found.append(f"seed {seed}: {key} before {producer}")
+    return found
+
+
 def test_consumers_follow_producers(seeds=range(200)):
     for seed in seeds:
-        text, uops = random_chain(seed)
-        last = {}
-        for cycle, port, thread, rob, replay in rosebud.run_case(rosebud.parse_case(text)):
-            last[(thread, rob)] = cycle
-        writer = {dst: key for key, (port, dst, sources) in uops.items() if dst}
-        for key, (port, dst, sources) in uops.items():
-            assert key in last, f"seed {seed}: {key} never issued"
-            for tag in sources:
-                producer = writer[tag]
-                latency = 4 if uops[producer][0] == rosebud.LOAD_PORT else 1
-                assert last[key] >= last[producer] + latency, f"seed {seed}: {key} before {producer}"
+        found = stale_orders(seed)
+        assert not found, found[0]
+
+
+# Seeds 1100 to 1299 hold a chain in which a carried mark gave a producer
+# one more replay than its consumer.
+def test_consumers_follow_producers_after_repeated_failures(seeds=range(1100, 1300)):
+    for seed in seeds:
+        found = stale_orders(seed, failures=6)
+        assert not found, found[0]
+
+
+def test_loop_pass_waits_for_marked_producer():
+    trace = []
+    case = rosebud.parse_case((CASES / "dr18_carried_mark_consumer.case").read_text())
+    issues = rosebud.run_case(case, trace=trace)
+    assert "  50 mark t0:04 port 1 (tag 12 not ready)" in trace
+    last = {rob: cycle for cycle, port, thread, rob, replay in issues}
+    assert last[0x04] >= last[0x03] + 1, last
 
 
 # Case reader
@@ -265,7 +298,16 @@ def test_verdict_on_alu_port_fails():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", type=Path, default=CASES, help="folder of cases to check")
+    parser.add_argument("--stress", type=int, metavar="SEEDS", help="count stale orders over this many seeds and stop")
+    parser.add_argument("--failures", type=int, help="failing uops in each stress seed (default: one failed check)")
     args = parser.parse_args()
+
+    if args.stress:
+        found = [item for seed in range(args.stress) for item in stale_orders(seed, args.failures)]
+        seeds = {item.split(":")[0] for item in found}
+        print("\n".join(found))
+        print(f"{len(found)} stale orders in {len(seeds)} of {args.stress} seeds")
+        return 1 if found else 0
 
     tests = [(name, item) for name, item in globals().items() if name.startswith("test_")]
     passed = failed = 0
