@@ -234,6 +234,9 @@ module rosebud
     end
   end
 
+  tag_t                     check_tag [2*PORTS];
+  logic                     check_ready [2*PORTS];
+
   rosebud_ready_table #(.LOOKUPS(4*PORTS)) u_ready_table (
     .clk           (clk),
     .core_reset    (core_reset),
@@ -245,7 +248,9 @@ module rosebud
     .claim_tag     (claim_tag),
     .lookup_tag    (lookup_tag),
     .lookup_ready  (lookup_ready),
-    .lookup_mask   (lookup_mask)
+    .lookup_mask   (lookup_mask),
+    .check_tag     (check_tag),
+    .check_ready   (check_ready)
   );
 
   // Replay control state common to all ports
@@ -336,6 +341,10 @@ module rosebud
     logic                     early_carried;
     mask_t                    early_carried_by;
     logic                     early_carried_park;
+    logic [15:0]              early_sources;
+    logic [15:0]              late_sources;
+    logic [15:0]              replay_sources;
+    logic                     replay_stale;
     logic                     claim_valid_s;
     pass_kind_t               claim_kind;
     logic                     claim_park;
@@ -398,6 +407,13 @@ module rosebud
       .freed_words      (queue_freed_words)
     );
 
+    // Sources of the replay claim in the ready table
+    assign replay_sources = late_claim ? late_sources : early_sources;
+    assign check_tag[2*p] = replay_sources[7:0];
+    assign check_tag[2*p+1] = replay_sources[15:8];
+    assign replay_stale = late_claim ? ((late_info.src1_wait && !check_ready[2*p]) || (late_info.src2_wait && !check_ready[2*p+1]))
+                                     : ((early_info.src1_wait && !check_ready[2*p]) || (early_info.src2_wait && !check_ready[2*p+1]));
+
     rosebud_slot_claim #(.PORT(p)) u_claim (
       .clk              (clk),
       .core_reset       (core_reset),
@@ -413,6 +429,7 @@ module rosebud
       .early_carried      (early_carried),
       .early_carried_by   (early_carried_by),
       .early_carried_park (early_carried_park),
+      .replay_stale     (replay_stale),
       .thread_epoch            (thread_epoch),
       .head_request     ({head_request[PORTS + p], head_request[p]}),
       .head_info        (port_head_info),
@@ -542,6 +559,7 @@ module rosebud
       .kept_slots         (parked_kept_slots[LOAD_PORT]),
       .record_valid       (record_valid),
       .record_info        (record_info),
+      .record_sources     (iss_uop[PAYLOAD_WIDTH*p + UOP_SRC1 +: 16]),
       .record_marked      (record_marked),
       .record_carried     (record_carried),
       .record_carried_park (record_carried_park),
@@ -561,6 +579,8 @@ module rosebud
       .late_claim         (late_claim),
       .late_park          (late_park),
       .late_info          (late_info),
+      .early_sources      (early_sources),
+      .late_sources       (late_sources),
       .early_carried      (early_carried),
       .early_carried_by   (early_carried_by),
       .early_carried_park (early_carried_park),

@@ -27,7 +27,10 @@ module rosebud_ready_table
 
   input  tag_t                lookup_tag [LOOKUPS],
   output logic                lookup_ready [LOOKUPS],
-  output mask_t               lookup_mask [LOOKUPS]
+  output mask_t               lookup_mask [LOOKUPS],
+
+  input  tag_t                check_tag [2*PORTS],
+  output logic                check_ready [2*PORTS]
 );
 
   localparam int RECORD_BUSES = 4;
@@ -141,6 +144,38 @@ module rosebud_ready_table
       end
       lookup_ready[q] = found ? !dead : ready[lookup_tag[q]];
       lookup_mask[q] = found ? mask : '0;
+    end
+  end
+
+  // Sources of the replay loop claims, as of the end of this cycle. A bus of this cycle
+  // wakes at once, and a record counts as failed with the slots that fail now, so the
+  // claim needs no mask.
+  always_comb begin
+    for (int q = 0; q < 2*PORTS; q++) begin
+      logic woken;
+      logic newer_hit;
+      logic found;
+      logic failed;
+      woken = 1'b0;
+      for (int b = 0; b < BUSES; b++) begin
+        woken = woken | (buses[b].valid && buses[b].tag == check_tag[q]);
+      end
+      newer_hit = 1'b0;
+      found = 1'b0;
+      failed = 1'b0;
+      for (int a = 1; a <= HISTORY_DEPTH; a++) begin
+        logic age_hit;
+        age_hit = 1'b0;
+        for (int b = 0; b < RECORD_BUSES; b++) begin
+          logic take;
+          take = record_valid[b][a] && record_tag[b][a] == check_tag[q] && !newer_hit;
+          age_hit = age_hit | take;
+          failed = failed | (take && record_failed[b][a]);
+        end
+        found = found | age_hit;
+        newer_hit = newer_hit | age_hit;
+      end
+      check_ready[q] = woken || (found ? !failed : ready[check_tag[q]]);
     end
   end
 

@@ -30,6 +30,7 @@ module rosebud_shadow
 
   input  logic                record_valid,
   input  uop_info_t           record_info,
+  input  logic [15:0]         record_sources,
   input  logic                record_marked,
   input  logic                record_carried,
   input  logic                record_carried_park,
@@ -51,6 +52,8 @@ module rosebud_shadow
   output logic                late_claim,
   output logic                late_park,
   output uop_info_t           late_info,
+  output logic [15:0]         early_sources,
+  output logic [15:0]         late_sources,
   output logic                early_carried,
   output mask_t               early_carried_by,
   output logic                early_carried_park,
@@ -101,6 +104,7 @@ module rosebud_shadow
   // Stages 1 to 9
   logic       stage_valid [1:LATE_STAGE];
   uop_info_t  stage_info [1:LATE_STAGE];
+  logic [15:0] stage_sources [1:LATE_STAGE];
   logic       stage_marked [1:EARLY_STAGE];
   mask_t      stage_marked_by [1:LATE_STAGE];
   logic       stage_marked_late [1:EARLY_STAGE];
@@ -179,6 +183,7 @@ module rosebud_shadow
   assign early_claim = early_wants && !early_marked_late;
   assign early_park = park_early_uop || early_park_hit;
   assign early_info = stage_info[EARLY_STAGE];
+  assign early_sources = stage_sources[EARLY_STAGE];
   assign early_taken = early_claim && !late_claim;
   assign early_lost = early_claim && late_claim;
 
@@ -196,6 +201,7 @@ module rosebud_shadow
   assign late_claim = late_alive && (stage_replay_late[LATE_STAGE] || late_fail || (|stage_hit[LATE_STAGE]));
   assign late_park = (late_l2miss && !fill_seen) || park_late_uop || stage_parked_hit[LATE_STAGE];
   assign late_info = stage_info[LATE_STAGE];
+  assign late_sources = stage_sources[LATE_STAGE];
 
   // A slot that fails while a record is already set to replay (marked, or its replay
   // decided) marks the record's next pass, which then replays through the late loop. Only a
@@ -282,6 +288,21 @@ module rosebud_shadow
     end
 
     assign stage_info[k] = info_q;
+
+    // Source tags, which a replay claim reads in the ready table
+    logic [15:0] sources_q;
+
+    if (k == 1) begin : g_sources_record
+      always_ff @(posedge stage_clk) begin
+        sources_q <= record_sources;
+      end
+    end else begin : g_sources_shift
+      always_ff @(posedge stage_clk) begin
+        sources_q <= stage_sources[k-1];
+      end
+    end
+
+    assign stage_sources[k] = sources_q;
 
     // Marked through the slot of a load that parked
     logic park_marked_q;

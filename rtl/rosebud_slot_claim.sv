@@ -22,6 +22,7 @@ module rosebud_slot_claim
   input  logic                  early_carried,
   input  mask_t                 early_carried_by,
   input  logic                  early_carried_park,
+  input  logic                  replay_stale,
   input  epoch_t                thread_epoch [THREADS],
   input  logic [THREADS-1:0]    head_request,
   input  uop_info_t             head_info [THREADS],
@@ -147,7 +148,8 @@ module rosebud_slot_claim
     end
   end
 
-  assign claim_marked = claim_carried || (|replay_hit);
+  // A replay whose source reads not ready in the ready table is marked early
+  assign claim_marked = claim_carried || (|replay_hit) || ((take_late || take_early) && replay_stale);
   assign claim_marked_late = claim_carried || (|(replay_hit & late_kind_slots));
 
   // Epoch stamp of a park
