@@ -9,12 +9,13 @@ review, and its findings are added here.
 
 Cases named ``tests/cases/*.case`` are played by the testbench run
 ``+test=cases``, and their expected traces come from the reference model
-``model/rosebud.py``. All 40 cases of ``tests/cases/index.txt`` match the model
-and the RTL. The other testbench runs are those of ``design.json``. Of them,
-``+test=chains``, ``+test=flush``, ``+test=watchdog`` and ``+test=random`` fail
-on the RTL, and the rows that rest on them stay open. Run numbers are those of
-``runs/README.rst``, and run 10 is the first whole sign-off. A row passes only
-when every test or run in its "Covered by" column passes.
+``model/rosebud.py``. All 41 cases of ``tests/cases/index.txt`` match the model,
+and the RTL gives the expected trace of each. The other testbench runs are those
+of ``design.json``. Of them, ``+test=chains`` and ``+test=random`` fail on the
+RTL, as ``+test=cases`` does on one case (see DR-18), and the rows that rest on
+them stay open. Run numbers are those of ``runs/README.rst``, and run 10 is the
+first whole sign-off. A row passes only when every test or run in its "Covered
+by" column passes.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +223,9 @@ without them.
      - ``tests/cases/dr13_repeated_failure.case`` and
        ``murphi_second_failure.case``, ``pipeline.m``, ``+test=random``; model
        stress: 47 stale orders in 31 of 3,000 seeds before, 18 in 12 after
-     - cases and ``pipeline.m`` pass; ``+test=random`` fails on the RTL; seed
-       291 still fails in the model
+     - cases and ``pipeline.m`` pass; ``+test=random`` fails on the RTL (see
+       DR-18); the stress checker of ``tests/model/test_model.py`` finds no
+       stale order at seed 291 or in any of 3,000 seeds with one failed check
    * - DR-14
      - A uop parks ahead of its own older producer in the same replay queue, or
        two queues of a thread wait on each other. The heads wait for good, and
@@ -269,14 +271,24 @@ without them.
        and ``period_end_without_decision.case``
      - passes on the model and the RTL
    * - DR-18
-     - Uop 2515 has a mark carried to its next pass, so that pass will replay.
-       Its consumer 2516, already sent round its own late loop, issues beside
-       that pass and completes: no slot is failed any more, so nothing marks
-       it (bench runs chains and random, found on the RTL and confirmed on the
-       reference model).
+     - Load 01 fails late twice, and load 02, which takes its address from 01,
+       fails early on its third pass. ALU uop 03 reads 02 and 04 reads 03, and
+       both are in the late loop. The early failure finds 03's pass already set
+       to replay, so it also marks 03's next pass, while 04's pass that starts
+       in the same cycle takes the failure itself. 04's next pass carries no
+       mark, issues beside 03's marked pass and completes (bench runs chains
+       and random, on the RTL and the reference model).
      - breaks function
-     - open: a carried mark is a property of one uop, and nothing passes it to
-       consumers that replay without waiting for their sources.
-     - bench runs ``+test=chains``, ``+test=random +seed=1`` and ``+seed=2``
-       (fail, listed in ``signoff/pending``)
-     - open
+     - A pass that takes its slot through the early or late loop reads its
+       waiting sources in the ready table in its select cycle and is marked
+       early when one reads not ready. Each shadow stage keeps the two source
+       tags, and the ready table has eight more lookups. ``make synth`` with
+       four threads gives 99,750 cells, against 94,790 for the RTL before.
+     - ``tests/cases/dr18_carried_mark_consumer.case``, repeated-failure chains
+       of ``tests/model/test_model.py`` (stress with six failing uops: 6 stale
+       orders in 6 of 3,000 seeds before, none after; with ten: 24 in 15
+       before, none after), bench runs ``+test=cases``, ``+test=chains``,
+       ``+test=random +seed=1`` and ``+seed=2``
+     - case and stress pass on the model, and the RTL gives the case's trace;
+       the four bench runs fail because the scoreboard does not know the rule
+       yet and rejects the new early replays
