@@ -520,7 +520,8 @@ Flush
   uop selected in f does not broadcast in f+1. A flushed replay-queue word is
   dropped when it reaches the head, at the head's pace (the next word follows
   from S+4), whether or not its queue is released. A dispatch in the cycle of a flush counts toward the next flush. A
-  park decided in f is stamped with the epoch before the flush of f.
+  park decided in f is stamped with the epoch before the flush of f, and one
+  decided in f+1 with the epoch after it.
   ``disp_ready`` is low on every lane in c+1 when, at the end of c, a word of
   either thread in its replay queues carries that thread's epoch plus 1 (mod 4).
   Flushed words count until they leave.
