@@ -48,7 +48,8 @@ module rosebud_flush_epoch
   end
 
   // Epochs. A dispatch in the cycle of a flush, and a park decided in the cycle after it,
-  // count toward the next flush.
+  // count toward the next flush. Park stamps take the epoch after the registered flush,
+  // because a park decided while it acts belongs to the epoch that it opens.
   epoch_t             epoch [THREADS];
   epoch_t             epoch_next [THREADS];
   logic [THREADS-1:0] active_since;
@@ -65,7 +66,7 @@ module rosebud_flush_epoch
       advance[t] = flushed && (active_since[t] || parked_before[t]);
       joined[t] = flushed && !advance[t];
       epoch_next[t] = epoch[t] + EPOCH_BITS'(advance[t]);
-      thread_epoch[t] = epoch[t];
+      thread_epoch[t] = epoch_next[t];
     end
   end
 
