@@ -593,6 +593,33 @@ module rosebud_tb;
   // ---------------------------------------------------------------------------
   // Replay loops
 
+  // Load B takes its address from load A and wakes its consumers through ldwb_*. The
+  // load-store unit sends B's tag for its first pass, which A's failure marks, so that
+  // tag must be dropped and only the tag of a pass that passes may wake the consumers.
+  task automatic writeback_after_mark(int thread, int kind, int delay);
+    tb_uop first_load;
+    tb_uop load;
+    tb_uop user [3];
+    longint start = bench.cycle + 3;
+    first_load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(first_load, 1, kind, 22);
+    load = bench.make(thread, PORT_LOAD, first_load, null, 1, 1, start);
+    load.wb_delay = delay;
+    user[0] = bench.make(thread, PORT_ALU0, load, null, 1, 0, start);
+    user[1] = bench.make(thread, PORT_ALU1, user[0], null, 1, 0, start);
+    user[2] = bench.make(thread, PORT_STA, load, user[1], 0, 0, start);
+    if (kind == VERDICT_L2MISS) begin
+      bench.schedule_fill(start + 40, 22);
+    end
+    wait_done(user[2]);
+    wait_done(load);
+    if (load.passes.size() < 2 || load.passes[0].wb_sent_at < 0) begin
+      bench.fail($sformatf("%s was meant to get a tag for its first pass and replay, but it took %0d passes",
+                           bench.describe(load), load.passes.size()));
+    end
+    wait_idle();
+  endtask
+
   task automatic test_replay();
     tb_uop load;
     tb_uop second;
@@ -713,6 +740,13 @@ module rosebud_tb;
     store = bench.make(1, PORT_ALU0, third, second, 1, 0, start);
     wait_done(store);
     wait_idle();
+
+    // Writeback tags of a load whose address comes from a load that fails
+    writeback_after_mark(0, VERDICT_LATE, WB_FIRST);
+    writeback_after_mark(1, VERDICT_LATE, WB_LAST);
+    writeback_after_mark(0, VERDICT_EARLY, WB_FIRST);
+    writeback_after_mark(1, VERDICT_EARLY, 6);
+    writeback_after_mark(1, VERDICT_L2MISS, 5);
 
     // Replay-heavy random traffic on both threads
     bench.defaults();

@@ -14,6 +14,8 @@ package rosebud_tb_pkg;
   localparam int EARLY_LOOP = 7;
   localparam int LATE_LOOP = 12;
   localparam int FILL_WINDOW = 16;
+  localparam int WB_FIRST = 4;
+  localparam int WB_LAST = 8;
   localparam int LOAD_SLOTS = 16;
   localparam int SLOT_REST = 2;
   localparam int WD_PARK_WINDOW = 200;
@@ -155,11 +157,12 @@ package rosebud_tb_pkg;
     bit slot_kept;
     longint slot_deferred_at;
     longint ldwb_at;
+    int wb_delay;
     int fill_tag;
     bit l2_parked;
     longint parked_at;
     bit livelock;
-    longint ldwb_due;
+    bit livelock_late;
 
     // directed verdicts, by pass number from 1
     int plan_kind [int];
@@ -186,11 +189,12 @@ package rosebud_tb_pkg;
       slot_deferred = 0;
       slot_kept = 0;
       ldwb_at = -1;
+      wb_delay = -1;
       fill_tag = -1;
       l2_parked = 0;
       parked_at = -1;
       livelock = 0;
-      ldwb_due = -1;
+      livelock_late = 0;
       expect_issue = -1;
       offer_at = 0;
       moved_at = -1;
@@ -216,6 +220,10 @@ package rosebud_tb_pkg;
     bit own_late;
     bit own_l2miss;
     int fill_tag;
+
+    // load writeback tag sent by the load-store unit for this pass
+    longint wb_due;
+    longint wb_sent_at;
 
     // marks, each with the load whose slot failed and the cycle
     bit early_marked;
@@ -257,6 +265,8 @@ package rosebud_tb_pkg;
       own_late = 0;
       own_l2miss = 0;
       fill_tag = 0;
+      wb_due = -1;
+      wb_sent_at = -1;
       early_marked = 0;
       early_marked_at = -1;
       late_marked = 0;
@@ -489,7 +499,7 @@ package rosebud_tb_pkg;
     longint last_fill [32];
     longint fill_busy_until [32];
     int fill_plan [longint];
-    tb_uop ldwb_queue [$];
+    tb_pass ldwb_queue [$];
 
     // Flushes
     int flush_plan_thread [longint];
@@ -1106,7 +1116,7 @@ package rosebud_tb_pkg;
       int index;
       tb_pass chosen;
       if (p.port == PORT_LOAD && p.wb_wake) begin
-        return p.ldwb_at + 4;
+        return p.ldwb_at < 0 ? 64'h7fff_ffff_ffff : p.ldwb_at + SELECT_TO_ISSUE;
       end
       if (p.passes.size() == 0) begin
         return 64'h7fff_ffff_ffff;
@@ -1372,8 +1382,8 @@ package rosebud_tb_pkg;
         end
         producer = u.producer[i];
         if (producer.port == PORT_LOAD && producer.wb_wake) begin
-          if (!loop && (producer.ldwb_at < 0 || producer.ldwb_at + 1 > select)) begin
-            premature(p, $sformatf("before the writeback of its load %s", describe(producer)));
+          if (!loop && (producer.ldwb_at < 0 || producer.ldwb_at > select)) begin
+            premature(p, $sformatf("before the writeback tag of %s was kept by a pass that passed", describe(producer)));
           end
           continue;
         end
@@ -1763,9 +1773,8 @@ package rosebud_tb_pkg;
         word_close(u, cycle);
         if (u.port == PORT_LOAD) begin
           free_slot(u, cycle);
-          if (u.wb_wake && u.dst_valid) begin
-            u.ldwb_due = cycle + (quiet_verdicts ? 0 : rand_below(4));
-            ldwb_queue.push_back(u);
+          if (u.wb_wake && u.dst_valid && p.wb_sent_at >= 0) begin
+            u.ldwb_at = cycle + 1;
           end
         end
         return;
@@ -2074,6 +2083,10 @@ package rosebud_tb_pkg;
       if (u.port == PORT_LOAD || u.port == PORT_STA) begin
         choose_early_verdict(p);
       end
+      if (u.port == PORT_LOAD && u.wb_wake && u.dst_valid && !p.own_early && !cases_mode) begin
+        p.wb_due = cycle + (u.wb_delay >= 0 ? u.wb_delay : quiet_verdicts ? WB_FIRST : rand_between(WB_FIRST, WB_LAST));
+        ldwb_queue.push_back(p);
+      end
       pass_ring[u.port][cycle & 63] = p;
       inflight.push_back(p);
       if (kind == PASS_FIRST) begin
@@ -2236,7 +2249,7 @@ package rosebud_tb_pkg;
       if (!fail_on || !clean) begin
         return;
       end
-      if (u.port == PORT_LOAD && chance(l2_rate)) begin
+      if (u.port == PORT_LOAD && !(u.wb_wake && p.wb_sent_at >= 0) && chance(l2_rate)) begin
         tag = pick_fill_tag(chance(secondary_rate));
         if (tag >= 0) begin
           p.own_l2miss = 1;
@@ -2345,20 +2358,23 @@ package rosebud_tb_pkg;
         dump($sformatf("fill %0d %02h", dump_cycle(), fill_tag));
       end
 
-      // Load writebacks, two a cycle
+      // Load writebacks, two a cycle, earliest deadline first. A pass that failed its
+      // early check or missed the L2 has no data and gets no tag.
+      for (int k = ldwb_queue.size() - 1; k >= 0; k--) begin
+        tb_pass p = ldwb_queue[k];
+        if (p.owner.flushed || p.own_early || p.own_l2miss || p.issue + WB_LAST < cycle) begin
+          ldwb_queue.delete(k);
+        end
+      end
+      ldwb_queue.sort(x) with (x.issue);
       for (int j = 0; j < 2; j++) begin
-        for (int k = 0; k < ldwb_queue.size(); k++) begin
-          tb_uop u = ldwb_queue[k];
-          if (u.flushed) begin
-            ldwb_queue.delete(k);
-            k -= 1;
-            continue;
-          end
-          if (u.ldwb_due <= cycle) begin
+        foreach (ldwb_queue[k]) begin
+          tb_pass p = ldwb_queue[k];
+          if (p.wb_due <= cycle || p.issue + WB_LAST == cycle) begin
             ldwb_valid[j] = 1;
-            ldwb_tag[8 * j +: 8] = u.dst;
-            u.ldwb_at = cycle;
-            dump($sformatf("ldwb %0d %0d %02h", dump_cycle(), j, u.dst));
+            ldwb_tag[8 * j +: 8] = p.owner.dst;
+            p.wb_sent_at = cycle;
+            dump($sformatf("ldwb %0d %0d %02h", dump_cycle(), j, p.owner.dst));
             ldwb_queue.delete(k);
             break;
           end
@@ -3123,11 +3139,12 @@ package rosebud_tb_pkg;
       note_flushed_words(thread);
     endfunction
 
+    // A tag is kept by the pass on the load port that issued four to eight cycles before.
     function void case_writeback(int tag);
-      foreach (case_current[key]) begin
-        tb_uop u = case_current[key];
-        if (u.port == PORT_LOAD && u.wb_wake && u.dst_valid && u.dst == tag && u.ldwb_at < 0) begin
-          u.ldwb_at = cycle;
+      for (longint at = cycle - WB_LAST; at <= cycle - WB_FIRST; at++) begin
+        tb_pass p = pass_on(PORT_LOAD, at);
+        if (p != null && p.owner.wb_wake && p.owner.dst_valid && p.owner.dst == tag) begin
+          p.wb_sent_at = cycle;
         end
       end
     endfunction
