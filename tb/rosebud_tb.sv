@@ -298,6 +298,7 @@ module rosebud_tb;
     int expected;
     int slack;
     int diff;
+    bench.check_nothing_lost();
     reg_expect(REG_QUEUE_OCC, 32'hffff_ffff, 0);
     reg_expect(REG_RQ_OCC_T0, 32'hffff_ffff, 0);
     reg_expect(REG_RQ_OCC_T1, 32'hffff_ffff, 0);
@@ -548,12 +549,65 @@ module rosebud_tb;
     wait_idle();
   endtask
 
+  // A producer and its consumer move in one cycle on two lanes. The producer names the tag
+  // of an earlier producer, which the ready table still shows ready.
+  task automatic reused_tag(int thread, int producer_port, int consumer_port);
+    tb_uop old_producer;
+    tb_uop producer;
+    tb_uop consumer;
+    longint start;
+    int waited = 0;
+    old_producer = bench.make(thread, (producer_port + 1) % 4, null, null, 1, 0, bench.cycle + 2);
+    wait_done(old_producer);
+    bench.drop_tag(old_producer.dst);
+    while (bench.tag_state[old_producer.dst] != TAG_FREE) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > 200) begin
+        bench.fail($sformatf("tag %02h of %s was not free again within 200 cycles", old_producer.dst, bench.describe(old_producer)));
+        return;
+      end
+    end
+    wait_cycles(20);
+    start = bench.cycle + 3;
+    bench.want_dst = old_producer.dst;
+    producer = bench.make(thread, producer_port, null, null, 1, 0, start);
+    consumer = bench.make(thread, consumer_port, producer, null, 1, 0, start);
+    if (producer.dst != old_producer.dst) begin
+      bench.fail($sformatf("%s did not get the tag %02h back", bench.describe(producer), old_producer.dst));
+    end
+    if (producer_port >= PORT_LOAD) begin
+      bench.plan(producer, 1, VERDICT_EARLY);
+    end
+    wait_moved(producer);
+    wait_moved(consumer);
+    if (producer.moved_at != consumer.moved_at) begin
+      bench.fail($sformatf("%s and %s were meant to move in one cycle, but moved in %0d and %0d", bench.describe(producer),
+                           bench.describe(consumer), producer.moved_at, consumer.moved_at));
+    end
+    wait_done(consumer);
+    wait_done(producer);
+    if (consumer.passes[0].issue < producer.passes[0].bus_cycle() + SELECT_TO_ISSUE) begin
+      bench.fail($sformatf("%s issued in %0d, before the tag %02h of %s was on its bus in %0d", bench.describe(consumer),
+                           consumer.passes[0].issue, producer.dst, bench.describe(producer), producer.passes[0].bus_cycle()));
+    end
+    wait_idle();
+  endtask
+
   task automatic test_chains();
     int distances [8] = '{-3, -2, -1, 0, 1, 2, 3, 20};
     tb_uop old_producer;
     tb_uop consumer;
     bench.fail_on = 0;
     bench.quiet_verdicts = 1;
+
+    // Tag reuse with producer and consumer in one cycle, the consumer on either side
+    reused_tag(0, PORT_ALU0, PORT_ALU1);
+    reused_tag(1, PORT_ALU1, PORT_ALU0);
+    reused_tag(0, PORT_LOAD, PORT_ALU0);
+    reused_tag(1, PORT_STA, PORT_LOAD);
+    reused_tag(1, PORT_ALU0, PORT_STA);
+
     for (int kind = 0; kind < 5; kind++) begin
       for (int k = 0; k < 8; k++) begin
         chain_case((kind + k) % 2, kind, distances[k], (kind + k) % 4);
@@ -818,6 +872,83 @@ module rosebud_tb;
     wait_idle();
   endtask
 
+  // A load parks on an L2 miss, and a younger load that fails late parks behind it because
+  // its thread is parking. Its dependent fails early a cycle before, so it parks ahead of
+  // its producer and reaches the head first after the fill. When the producer misses again
+  // on its released pass, younger loads parked between them hold the dependent back until
+  // that miss, so the producer parks again behind its waiting dependent.
+  task automatic head_of_line(int thread, int between, bit miss_again);
+    tb_uop load;
+    tb_uop producer;
+    tb_uop dependent;
+    tb_uop other [$];
+    longint start = bench.cycle + 3;
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 23);
+    producer = bench.make(thread, PORT_LOAD, null, null, 1, 0, start + 4);
+    bench.plan(producer, 1, VERDICT_LATE);
+    dependent = bench.make(thread, PORT_LOAD, producer, null, 1, 0, start + 8);
+    bench.plan(dependent, 1, VERDICT_EARLY);
+    for (int k = 0; k < between; k++) begin
+      other.push_back(bench.make(thread, PORT_LOAD, null, null, 1, 0, start + 10));
+      bench.plan(other[k], 1, VERDICT_EARLY);
+    end
+    bench.schedule_fill(start + 30, 23);
+    if (miss_again) begin
+      bench.plan(producer, 2, VERDICT_L2MISS, 24);
+      bench.schedule_fill(start + 110, 24);
+    end
+    wait_done(dependent, 600);
+    wait_done(producer, 600);
+    if (dependent.park_times.size() == 0 || producer.park_times.size() == 0 || dependent.park_times[0] >= producer.park_times[0]) begin
+      bench.fail($sformatf("%s was meant to park ahead of its producer %s", bench.describe(dependent), bench.describe(producer)));
+    end
+    wait_idle();
+  endtask
+
+  // One load of a thread parks on an L2 miss, and younger loads fail their early check and
+  // park behind it until rename holds its limit of uops on the load port.
+  task automatic replay_queue_limit(int thread);
+    tb_uop load;
+    tb_uop other [$];
+    string lost = "";
+    int waited = 0;
+    longint start = bench.cycle + 3;
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 25);
+    while (bench.port_count[thread][PORT_LOAD] < PORT_LIMIT) begin
+      other.push_back(bench.make(thread, PORT_LOAD, null, null, 1, 0, start + 5));
+      bench.plan(other[other.size() - 1], 1, VERDICT_EARLY);
+    end
+    while (bench.parked[thread][PORT_LOAD].size() < PORT_LIMIT && waited < 400) begin
+      @(posedge clk);
+      waited += 1;
+    end
+    if (bench.parked[thread][PORT_LOAD].size() != PORT_LIMIT) begin
+      bench.fail($sformatf("%0d loads of thread %0d parked, where %0d were meant to", bench.parked[thread][PORT_LOAD].size(),
+                           thread, PORT_LIMIT));
+    end
+    reg_expect(thread == 0 ? REG_RQ_OCC_T0 : REG_RQ_OCC_T1, 32'hffff_ffff, PORT_LIMIT << (8 * PORT_LOAD));
+    bench.schedule_fill(bench.cycle + 2, 25);
+    waited = 0;
+    while (waited < 8 * PORT_LIMIT && !(load.retired && other[other.size() - 1].retired)) begin
+      @(posedge clk);
+      waited += 1;
+    end
+    if (!load.retired) begin
+      lost = {lost, " ", bench.describe(load)};
+    end
+    foreach (other[k]) begin
+      if (!other[k].retired && !other[k].flushed) begin
+        lost = {lost, " ", bench.describe(other[k])};
+      end
+    end
+    if (lost != "") begin
+      bench.fail($sformatf("uops parked on the load port never completed:%s", lost));
+    end
+    wait_idle();
+  endtask
+
   task automatic test_park();
     tb_uop load;
     tb_uop other;
@@ -890,6 +1021,15 @@ module rosebud_tb;
     bench.schedule_fill(start + 80, 16);
     wait_done(user);
     wait_idle();
+
+    // Heads that are not ready, ahead of their producer in one queue
+    for (int between = 0; between <= 3; between++) begin
+      head_of_line(between & 1, between, 0);
+      head_of_line(between & 1, between, 1);
+    end
+
+    // A replay queue filled to the rename limit
+    replay_queue_limit(0);
 
     // Random mix with many L2 misses
     bench.defaults();

@@ -29,6 +29,7 @@ package rosebud_tb_pkg;
   // Rename limits
   localparam int ROB_SIZE = 128;
   localparam int PORT_LIMIT = 60;
+  localparam int REPLAY_QUEUE_WORDS = 64;
 
   // Ports
   localparam int PORT_ALU0 = 0;
@@ -446,6 +447,11 @@ package rosebud_tb_pkg;
     tb_uop waiting [4][$];
     tb_uop zombies [$];
     int port_count [2][4];
+    int held_in_block [2][4];
+    longint moved_count;
+    longint retired_total;
+    longint flushed_total;
+    int want_dst;
     int thread_turn;
 
     // Physical tags
@@ -806,6 +812,7 @@ package rosebud_tb_pkg;
         next_failures.delete();
         for (int p = 0; p < 4; p++) begin
           port_count[t][p] = 0;
+          held_in_block[t][p] = 0;
           parked[t][p].delete();
         end
       end
@@ -845,6 +852,10 @@ package rosebud_tb_pkg;
           end
         end
       end
+      want_dst = -1;
+      moved_count = 0;
+      retired_total = 0;
+      flushed_total = 0;
       wd_enable = 1;
       wd_limit = WD_LIMIT_RESET;
       wd_count = 0;
@@ -888,6 +899,22 @@ package rosebud_tb_pkg;
       u.src_ready[index] = 0;
     endfunction
 
+    // Rename lets go of a tag, so that it can be named again once its writer is done.
+    function void drop_tag(int tag);
+      tb_uop writer = tag_writer[tag];
+      if (tag_state[tag] != TAG_LIVE || writer == null) begin
+        return;
+      end
+      foreach (recent[writer.thread][k]) begin
+        if (recent[writer.thread][k] == tag) begin
+          recent[writer.thread].delete(k);
+          break;
+        end
+      end
+      tag_state[tag] = TAG_DRAIN;
+      drain.push_back(tag);
+    endfunction
+
     function bit [103:0] uop_bits(tb_uop u);
       bit [103:0] bits;
       bits[91:0] = u.payload;
@@ -910,6 +937,18 @@ package rosebud_tb_pkg;
           return 0;
         end
         index = rand_below(free_tags.size());
+        if (want_dst >= 0) begin
+          index = -1;
+          foreach (free_tags[k]) begin
+            if (free_tags[k] == want_dst) begin
+              index = k;
+            end
+          end
+          want_dst = -1;
+          if (index < 0) begin
+            return 0;
+          end
+        end
         u.dst = free_tags[index];
         free_tags.delete(index);
         tag_state[u.dst] = TAG_LIVE;
@@ -1169,6 +1208,8 @@ package rosebud_tb_pkg;
           u.retired_at = cycle;
           void'(rob_q[t].pop_front());
           port_count[t][u.port] -= 1;
+          held_in_block[t][u.port] -= 1;
+          retired_total += 1;
           release_sources(u);
 
           // Kept a while, so that a late issue of it is reported by name.
@@ -1676,6 +1717,10 @@ package rosebud_tb_pkg;
       u.carried_times.delete();
       u.park_unsure_from = -1;
       parked[u.thread][u.port].push_back(p);
+      if (parked[u.thread][u.port].size() + ghost_count[u.thread][u.port] > REPLAY_QUEUE_WORDS) begin
+        fail($sformatf("replay queue (thread %0d port %0d) holds %0d uops, more than its %0d words", u.thread, u.port,
+                       parked[u.thread][u.port].size() + ghost_count[u.thread][u.port], REPLAY_QUEUE_WORDS));
+      end
       if (trace_on) begin
         $display("trace %0d %s parks from pass %0d (decided %0d)%s", cycle, describe(u), p.number, low,
                  p.parked_in_release ? ", released in turn" : "");
@@ -2416,6 +2461,10 @@ package rosebud_tb_pkg;
       u.flushed = 1;
       u.flush_cycle = at;
       port_count[u.thread][u.port] -= 1;
+      if (u.moved) begin
+        held_in_block[u.thread][u.port] -= 1;
+        flushed_total += 1;
+      end
       release_sources(u);
       if (u.dst_valid && tag_writer[u.dst] == u) begin
         if (!u.moved) begin
@@ -2730,6 +2779,36 @@ package rosebud_tb_pkg;
           end
         end
         moved_total += 1;
+        moved_count += 1;
+        held_in_block[u.thread][u.port] += 1;
+        if (held_in_block[u.thread][u.port] > PORT_LIMIT) begin
+          fail($sformatf("rename moved %s with %0d uops of its thread on port %0d in the block, more than %0d",
+                         describe(u), held_in_block[u.thread][u.port], u.port, PORT_LIMIT));
+        end
+      end
+      check_program_order();
+    endfunction
+
+    // A uop moves only in a cycle in which every older uop of its thread has moved
+    // before or moves too.
+    function void check_program_order();
+      for (int t = 0; t < 2; t++) begin
+        tb_uop held_back = null;
+        foreach (rob_q[t][k]) begin
+          tb_uop u = rob_q[t][k];
+          if (!u.moved && held_back == null) begin
+            held_back = u;
+          end else if (u.moved && u.moved_at == cycle && held_back != null) begin
+            fail($sformatf("rename moved %s in %0d ahead of the older %s", describe(u), cycle, describe(held_back)));
+          end
+        end
+      end
+    endfunction
+
+    // Every uop that moved has retired or been flushed once the block is idle.
+    function void check_nothing_lost();
+      if (moved_count != retired_total + flushed_total) begin
+        fail($sformatf("%0d uops moved, but only %0d retired and %0d were flushed", moved_count, retired_total, flushed_total));
       end
     endfunction
 
@@ -2851,13 +2930,20 @@ package rosebud_tb_pkg;
       end
       inflight = keep;
 
-      // A released head whose producers are done must leave its queue.
+      // A released queue issues a uop at least every 150 cycles while one of its words is
+      // ready, because a head that is not ready goes back to the tail.
       for (int t = 0; t < 2; t++) begin
         for (int port = 0; port < 4; port++) begin
-          if (parked[t][port].size() != 0 && release_seen(parked[t][port][0], cycle - RELEASE_PATIENCE, 1)
-              && producers_done(parked[t][port][0].owner)) begin
-            fail($sformatf("%s was released from replay queue (thread %0d port %0d) but did not issue within %0d cycles",
-                           describe(parked[t][port][0].owner), t, port, RELEASE_PATIENCE));
+          if (queue_release_issue[t][port] >= cycle - RELEASE_PATIENCE) begin
+            continue;
+          end
+          foreach (parked[t][port][k]) begin
+            tb_pass p = parked[t][port][k];
+            if (release_seen(p, cycle - RELEASE_PATIENCE, 1) && producers_done(p.owner)) begin
+              fail($sformatf("replay queue (thread %0d port %0d) issued nothing for %0d cycles, with %0d uops in it of which %s was released and ready",
+                             t, port, RELEASE_PATIENCE, parked[t][port].size(), describe(p.owner)));
+              break;
+            end
           end
         end
       end
