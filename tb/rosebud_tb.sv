@@ -637,6 +637,7 @@ module rosebud_tb;
     bench.fail_on = 1;
     bench.flush_on = 0;
     bench.l2_rate = 0;
+    bench.kept_rate = 0;
     bench.src_rate = 900;
     bench.traffic_on = 1;
     wait_cycles(3000);
@@ -807,6 +808,7 @@ module rosebud_tb;
     bench.early_rate = '{0, 0, 250, 150};
     bench.late_rate = '{0, 0, 120, 80};
     bench.l2_rate = 0;
+    bench.kept_rate = 0;
     bench.src_rate = 850;
     bench.fail_on = 1;
     bench.flush_on = 0;
@@ -902,6 +904,31 @@ module rosebud_tb;
     wait_done(producer, 600);
     if (dependent.park_times.size() == 0 || producer.park_times.size() == 0 || dependent.park_times[0] >= producer.park_times[0]) begin
       bench.fail($sformatf("%s was meant to park ahead of its producer %s", bench.describe(dependent), bench.describe(producer)));
+    end
+    wait_idle();
+  endtask
+
+  // An L2 miss reported after the same pass failed its early check on the L1 miss is kept,
+  // so the load parks at its next failure and its fill releases it. A fill just after the
+  // verdict drops the kept miss, and the load replays as before.
+  task automatic kept_miss(int thread, int tag, int fill_after, int second);
+    tb_uop load;
+    tb_uop user;
+    longint start = bench.cycle + 3;
+    longint fill_at = start + DISPATCH_TO_ISSUE + LATE_VERDICT + fill_after;
+    int expected = fill_after >= 5 ? PASS_RELEASE : second == VERDICT_EARLY ? PASS_EARLY : PASS_LATE;
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_MISS, tag);
+    bench.plan(load, 2, second);
+    load.miss_until = fill_at;
+    user = bench.make(thread, PORT_ALU0, load, null, 1, 0, start);
+    bench.schedule_fill(fill_at, tag);
+    wait_done(user);
+    wait_done(load);
+    if (load.passes.size() != 3 || load.passes[2].kind != expected) begin
+      bench.fail($sformatf("%s took %0d passes with its fill %0d cycles after its L2 miss, where 3 were due and the last %s",
+                           bench.describe(load), load.passes.size(), fill_after,
+                           expected == PASS_RELEASE ? "released from its replay queue" : "a replay"));
     end
     wait_idle();
   endtask
@@ -1030,6 +1057,12 @@ module rosebud_tb;
 
     // A replay queue filled to the rename limit
     replay_queue_limit(0);
+
+    // L2 misses kept across an early failure
+    kept_miss(0, 26, 30, VERDICT_EARLY);
+    kept_miss(1, 27, 12, VERDICT_EARLY);
+    kept_miss(0, 28, 40, VERDICT_LATE);
+    kept_miss(1, 29, 1, VERDICT_EARLY);
 
     // Random mix with many L2 misses
     bench.defaults();

@@ -83,6 +83,7 @@ package rosebud_tb_pkg;
   localparam int VERDICT_EARLY = 1;
   localparam int VERDICT_LATE = 2;
   localparam int VERDICT_L2MISS = 3;
+  localparam int VERDICT_MISS = 4;
 
   typedef class tb_pass;
   typedef class tb_uop;
@@ -160,6 +161,8 @@ package rosebud_tb_pkg;
     longint ldwb_at;
     int wb_delay;
     int fill_tag;
+    int kept_fill;
+    longint miss_until;
     bit l2_parked;
     longint parked_at;
     bit livelock;
@@ -192,6 +195,8 @@ package rosebud_tb_pkg;
       ldwb_at = -1;
       wb_delay = -1;
       fill_tag = -1;
+      kept_fill = -1;
+      miss_until = -1;
       l2_parked = 0;
       parked_at = -1;
       livelock = 0;
@@ -253,6 +258,7 @@ package rosebud_tb_pkg;
     longint park_hi;
     bit parked_in_release;
     bit l2_park;
+    bit kept_park;
     int epoch_stamp;
 
     function new(tb_uop u, int n, int k, longint at);
@@ -292,6 +298,7 @@ package rosebud_tb_pkg;
       park_hi = -1;
       parked_in_release = 0;
       l2_park = 0;
+      kept_park = 0;
       epoch_stamp = 0;
     endfunction
 
@@ -423,6 +430,7 @@ package rosebud_tb_pkg;
     int early_rate [4];
     int late_rate [4];
     int l2_rate;
+    int kept_rate;
     int secondary_rate;
     int flush_rate;
     int stall_offer_rate;
@@ -486,6 +494,7 @@ package rosebud_tb_pkg;
     tb_pass pending_failures [$];
     tb_pass next_failures [$];
     tb_pass own_early_failures [$];
+    tb_pass kept_checks [$];
     tb_pass late_claims [4];
     tb_pass early_claims [4];
     longint queue_release_issue [2][4];
@@ -810,6 +819,7 @@ package rosebud_tb_pkg;
         end
         pending_failures.delete();
         next_failures.delete();
+        kept_checks.delete();
         for (int p = 0; p < 4; p++) begin
           port_count[t][p] = 0;
           held_in_block[t][p] = 0;
@@ -1359,6 +1369,9 @@ package rosebud_tb_pkg;
         p.bad = 1;
         p.bad_at = at;
       end
+      if (u.port == PORT_LOAD) begin
+        u.kept_fill = -1;
+      end
       if (p.loop != LOOP_NONE || p.early_marked || p.late_marked) begin
         if (!u.carried) begin
           u.carried = 1;
@@ -1765,42 +1778,68 @@ package rosebud_tb_pkg;
       end
     endfunction
 
+    // A load parks on an L2 miss, reported for the pass or kept from an earlier one, and
+    // becomes its thread's oldest parked load unless its queue is released already.
+    function void park_l2(tb_pass p, int tag, longint slot);
+      tb_uop u = p.owner;
+      p.claimed_at = cycle;
+      p.allow = ALLOW_PARK;
+      set_claim(u.port, slot, 1);
+      u.fill_tag = tag;
+      u.kept_fill = -1;
+      u.parked_at = cycle;
+      p.l2_park = 1;
+      // A park into a released queue needs no fill, but it still starts the parking period.
+      // Heads still in flight may have emptied the queues, so the period in progress
+      // may have ended and this park may start a new one.
+      if (period_active[u.thread] && period_may_end(u.thread, cycle) && younger(u.seq, period_oldest[u.thread])) begin
+        if (!period_loose[u.thread] || younger(period_loose_oldest[u.thread], period_oldest[u.thread])) begin
+          period_loose_oldest[u.thread] = period_oldest[u.thread];
+        end
+        period_loose[u.thread] = 1;
+        period_oldest[u.thread] = u.seq;
+      end
+      if (!period_active[u.thread] || younger(period_oldest[u.thread], u.seq)) begin
+        period_oldest[u.thread] = u.seq;
+      end
+      period_active[u.thread] = 1;
+      if (!release_active[u.thread][u.port]) begin
+        u.l2_parked = 1;
+        l2_parked[u.thread].push_back(u);
+      end else if (trace_on) begin
+        $display("trace %0d %s parks into a released queue holding %0d uops", cycle, describe(u),
+                 parked[u.thread][u.port].size());
+      end
+      park_pass(p, cycle, slot);
+    endfunction
+
     // Own late verdict of a load: the slot fails in the decision cycle, and an L2 miss
-    // of an unmarked pass with no recent fill parks the load.
+    // of an unmarked pass with no recent fill parks the load. So does any failure of
+    // an unmarked pass while an earlier L2 miss is kept.
     function void decide_own_late(tb_pass p);
       tb_uop u = p.owner;
       fail_slot(p, 1);
       if (p.own_l2miss && !p.late_marked && !fill_recent(p.fill_tag, p.issue + LATE_VERDICT)) begin
         p.late_decided = 1;
         p.loop = LOOP_LATE;
-        p.claimed_at = cycle;
-        p.allow = ALLOW_PARK;
-        set_claim(u.port, p.late_slot, 1);
-        u.fill_tag = p.fill_tag;
-        u.parked_at = cycle;
-        p.l2_park = 1;
-        // A park into a released queue needs no fill, but it still starts the parking period.
-        // Heads still in flight may have emptied the queues, so the period in progress
-        // may have ended and this park may start a new one.
-        if (period_active[u.thread] && period_may_end(u.thread, cycle) && younger(u.seq, period_oldest[u.thread])) begin
-          if (!period_loose[u.thread] || younger(period_loose_oldest[u.thread], period_oldest[u.thread])) begin
-            period_loose_oldest[u.thread] = period_oldest[u.thread];
-          end
-          period_loose[u.thread] = 1;
-          period_oldest[u.thread] = u.seq;
-        end
-        if (!period_active[u.thread] || younger(period_oldest[u.thread], u.seq)) begin
-          period_oldest[u.thread] = u.seq;
-        end
-        period_active[u.thread] = 1;
-        if (!release_active[u.thread][u.port]) begin
-          u.l2_parked = 1;
-          l2_parked[u.thread].push_back(u);
-        end else if (trace_on) begin
-          $display("trace %0d %s parks into a released queue holding %0d uops", cycle, describe(u),
-                   parked[u.thread][u.port].size());
-        end
-        park_pass(p, cycle, p.late_slot);
+        park_l2(p, p.fill_tag, p.late_slot);
+      end else if (!p.own_l2miss && u.kept_fill >= 0 && !p.bad) begin
+        p.late_decided = 1;
+        p.loop = LOOP_LATE;
+        park_l2(p, u.kept_fill, p.late_slot);
+      end
+    endfunction
+
+    // An L2 miss reported for a pass that failed its early check, and was not marked, is
+    // kept for the load's next pass unless its fill came in the last 16 cycles.
+    function void keep_l2_miss(tb_pass p);
+      tb_uop u = p.owner;
+      if (u.flushed || p.bad || fill_recent(p.fill_tag, p.issue + LATE_VERDICT) || u.done) begin
+        return;
+      end
+      u.kept_fill = p.fill_tag;
+      if (trace_on) begin
+        $display("trace %0d %s keeps the L2 miss of pass %0d, fill tag %02h", cycle, describe(u), p.number, p.fill_tag);
       end
     endfunction
 
@@ -1818,6 +1857,7 @@ package rosebud_tb_pkg;
         word_close(u, cycle);
         if (u.port == PORT_LOAD) begin
           free_slot(u, cycle);
+          u.kept_fill = -1;
           if (u.wb_wake && u.dst_valid && p.wb_sent_at >= 0) begin
             u.ldwb_at = cycle + 1;
           end
@@ -1871,6 +1911,9 @@ package rosebud_tb_pkg;
       end
       if (p.late_marked || (p.early_marked && through_deferred(p))) begin
         p.loop = LOOP_LATE;
+      end else if (own_failure && u.port == PORT_LOAD && u.kept_fill >= 0 && !p.early_marked) begin
+        p.loop = LOOP_EARLY;
+        p.kept_park = 1;
       end else if (own_failure || p.early_marked) begin
         p.loop = LOOP_EARLY;
         early_claims[u.port] = p;
@@ -2065,7 +2108,8 @@ package rosebud_tb_pkg;
       end
       p = parked[u.thread][u.port][index];
       if (!release_seen(p, at)) begin
-        fail($sformatf("%s issued in %0d from its replay queue without a release since it parked in %0d", describe(u), at, p.park_lo));
+        fail($sformatf("%s issued in %0d from its replay queue without a release since it parked in %0d%s", describe(u), at, p.park_lo,
+                       p.kept_park ? $sformatf(" on the L2 miss kept from its pass %0d (fill tag %02h)", p.number - 1, u.fill_tag) : ""));
       end
       if (at < queue_release_issue[u.thread][u.port] + 4) begin
         fail($sformatf("replay queue (thread %0d port %0d) issued %s in %0d, %0d cycles after its previous uop",
@@ -2232,7 +2276,9 @@ package rosebud_tb_pkg;
       tb_uop u = p.owner;
       int plan = planned(u, p.number);
       if (plan >= 0) begin
-        p.own_early = plan == VERDICT_EARLY;
+        p.own_early = plan == VERDICT_EARLY || plan == VERDICT_MISS;
+      end else if (u.port == PORT_LOAD && u.miss_until >= cycle + EARLY_VERDICT) begin
+        p.own_early = 1;
       end else if (u.livelock && u.port == PORT_LOAD) begin
         p.own_early = livelock_active();
       end else if (fail_on) begin
@@ -2308,6 +2354,45 @@ package rosebud_tb_pkg;
       p.own_late = chance(late_rate[u.port]);
     endfunction
 
+    // An L2 miss reported after the pass failed its early check on an L1 miss. The random
+    // mix gives it only to loads with no source, whose passes are never marked, and puts
+    // the fill either before the next pass's early decision or well after it.
+    function bit report_kept_miss(tb_pass p);
+      tb_uop u = p.owner;
+      int plan = planned(u, p.number);
+      int tag;
+      longint fill_at;
+      if (plan >= 0) begin
+        if (plan != VERDICT_MISS) begin
+          return 0;
+        end
+        p.own_l2miss = 1;
+        p.fill_tag = u.plan_fill[p.number];
+      end else begin
+        if (!fail_on || p.bad || (p.allow & ALLOW_PARK) || u.livelock || u.src_valid[0] || u.src_valid[1]
+            || !chance(kept_rate)) begin
+          return 0;
+        end
+        tag = pick_fill_tag(0);
+        if (tag < 0) begin
+          return 0;
+        end
+        p.own_l2miss = 1;
+        p.fill_tag = tag;
+        fill_at = cycle + 1;
+        if (fill_plan.exists(fill_at) || !chance(250)) begin
+          fill_at = cycle + rand_between(5, fill_delay_max < 5 ? 5 : fill_delay_max);
+          while (fill_plan.exists(fill_at)) begin
+            fill_at += 1;
+          end
+        end
+        schedule_fill(fill_at, tag);
+        u.miss_until = fill_at;
+      end
+      kept_checks.push_back(p);
+      return 1;
+    endfunction
+
     function void drive_verdicts();
       tb_pass early_pass;
       tb_pass late_pass;
@@ -2340,6 +2425,16 @@ package rosebud_tb_pkg;
         end
         late_pass = pass_on(port, cycle - LATE_VERDICT);
         if (late_pass == null || late_pass.owner.flushed) begin
+          continue;
+        end
+        if (port == PORT_LOAD && late_pass.own_early && late_pass.state != STATE_PARKED) begin
+          chk_ld_l2miss = 0;
+          if (report_kept_miss(late_pass)) begin
+            chk_ld_l2miss = 1;
+            chk_ld_fill = late_pass.fill_tag;
+            dump($sformatf("verdict %0d %02h %0d l2miss %02h", late_pass.owner.thread, late_pass.owner.rob, late_pass.number,
+                           late_pass.fill_tag));
+          end
           continue;
         end
         ignored = late_pass.own_early || late_pass.state == STATE_PARKED;
@@ -2431,6 +2526,13 @@ package rosebud_tb_pkg;
     function void note_fill(int tag);
       tb_uop oldest;
       for (int t = 0; t < 2; t++) begin
+        foreach (rob_q[t][k]) begin
+          if (rob_q[t][k].kept_fill == tag) begin
+            rob_q[t][k].kept_fill = -1;
+          end
+        end
+      end
+      for (int t = 0; t < 2; t++) begin
         oldest = null;
         for (int k = 0; k < l2_parked[t].size(); k++) begin
           if (oldest == null || younger(oldest.seq, l2_parked[t][k].seq)) begin
@@ -2460,6 +2562,7 @@ package rosebud_tb_pkg;
       tb_pass last;
       u.flushed = 1;
       u.flush_cycle = at;
+      u.kept_fill = -1;
       port_count[u.thread][u.port] -= 1;
       if (u.moved) begin
         held_in_block[u.thread][u.port] -= 1;
@@ -2881,6 +2984,14 @@ package rosebud_tb_pkg;
         resolve(inflight[k]);
       end
 
+      // L2 misses reported after an early failure
+      for (int k = kept_checks.size() - 1; k >= 0; k--) begin
+        if (kept_checks[k].issue + LATE_DECISION <= cycle) begin
+          keep_l2_miss(kept_checks[k]);
+          kept_checks.delete(k);
+        end
+      end
+
       // Early decisions see the marks of earlier cycles only
       foreach (inflight[k]) begin
         p = inflight[k];
@@ -2902,7 +3013,15 @@ package rosebud_tb_pkg;
       end
       pending_failures.delete();
       foreach (own_early_failures[k]) begin
-        fail_slot(own_early_failures[k], own_early_failures[k].loop == LOOP_LATE);
+        p = own_early_failures[k];
+        fail_slot(p, p.loop == LOOP_LATE);
+
+        // A kept L2 miss parks the load in its early slot. Should a late replay take
+        // that slot, the load parks in its late slot instead, so both are left unjudged.
+        if (p.kept_park) begin
+          set_claim(p.owner.port, p.late_slot, 2);
+          park_l2(p, p.owner.kept_fill, p.early_slot);
+        end
       end
       own_early_failures.delete();
       foreach (inflight[k]) begin
@@ -3067,6 +3186,7 @@ package rosebud_tb_pkg;
       early_rate = '{0, 0, 100, 60};
       late_rate = '{0, 0, 40, 30};
       l2_rate = 30;
+      kept_rate = 150;
       secondary_rate = 250;
       flush_rate = 60;
       stall_offer_rate = 300;
