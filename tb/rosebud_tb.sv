@@ -1217,6 +1217,55 @@ module rosebud_tb;
     bench.livelock_hold = 0;
   endtask
 
+  // Thread 0's loads fail late at every pass, and their consumers fill every ALU0 slot with
+  // late replays: 8 behind the first load and 4 behind the second, six cycles later. Thread 1
+  // keeps issuing new uops on ALU1 and the load port, so every cycle issues a first pass, and
+  // its uop in the ALU0 queue can only get a slot through the port's own watchdog count.
+  task automatic port_starvation(int limit);
+    tb_uop load [2];
+    tb_uop starved;
+    longint start;
+    int trips = bench.wd_trips;
+    int waited = 0;
+    reg_write(REG_WD_LIMIT, limit);
+    bench.defaults();
+
+    // The watchdog stays off until thread 1's traffic runs, or the replays alone would trip it.
+    reg_write(REG_CONTROL, 0);
+    bench.livelock_hold = 1;
+    start = bench.cycle + 3;
+    for (int k = 0; k < 2; k++) begin
+      load[k] = bench.make(0, PORT_LOAD, null, null, 1, 0, start + 6 * k);
+      load[k].livelock_late = 1;
+      for (int n = 0; n < 8 - 4 * k; n++) begin
+        void'(bench.make(0, PORT_ALU0, load[k], null, 1, 0, start + 6 * k));
+      end
+    end
+    wait_cycles(40);
+    bench.port_weight = '{0, 60, 40, 0};
+    bench.wb_rate = 0;
+    bench.bubble_rate = 0;
+    bench.stall_offer_rate = 0;
+    bench.traffic_threads = 2'b10;
+    bench.traffic_on = 1;
+    wait_cycles(30);
+    reg_write(REG_CONTROL, 1);
+    starved = bench.make(1, PORT_ALU0, null, null, 1, 0, bench.cycle + 2);
+    while (bench.wd_trips == trips && waited < limit + 100) begin
+      @(posedge clk);
+      waited += 1;
+    end
+    if (bench.wd_trips == trips) begin
+      bench.fail($sformatf("%s waited in the ALU0 queue for %0d cycles without a watchdog trip (limit %0d)",
+                           bench.describe(starved), waited, limit));
+    end
+    wait_done(starved, 300);
+    bench.livelock_hold = 0;
+    bench.traffic_on = 0;
+    wait_idle();
+    bench.defaults();
+  endtask
+
   task automatic test_watchdog();
     bit [31:0] data;
     tb_uop waiting_user;
@@ -1268,6 +1317,9 @@ module rosebud_tb;
       end
     join
     wait_idle();
+
+    // One port starved by the other thread's replays while every cycle issues a new uop
+    port_starvation(20);
 
     // Random traffic with livelocks mixed in and a low limit
     bench.defaults();

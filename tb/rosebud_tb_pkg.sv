@@ -440,6 +440,7 @@ package rosebud_tb_pkg;
     int fill_delay_max;
     int livelock_rate;
     int spurious_fill_rate;
+    bit [1:0] traffic_threads;
 
     // Core reset
     longint core_fall_at;
@@ -875,6 +876,7 @@ package rosebud_tb_pkg;
       wd_empty_check_at = -1;
       wd_trips = 0;
       wd_trip_times.delete();
+      clear_starve_counts();
     endfunction
 
     // ---------------------------------------------------------------------------
@@ -1097,6 +1099,9 @@ package rosebud_tb_pkg;
       end
       for (int k = 0; k < 2; k++) begin
         thread = k;
+        if (!traffic_threads[thread]) begin
+          continue;
+        end
         if (workload_mode) begin
           while (pending[thread].size() < 12) begin
             if (!generate_group(thread)) begin
@@ -2337,6 +2342,10 @@ package rosebud_tb_pkg;
         end
         return;
       end
+      if (u.livelock_late && clean) begin
+        p.own_late = livelock_active();
+        return;
+      end
       if (!fail_on || !clean) begin
         return;
       end
@@ -2934,6 +2943,7 @@ package rosebud_tb_pkg;
           wd_trip_at = cycle;
           wd_trips += 1;
           wd_trip_times.push_back(cycle);
+          clear_starve_counts();
           $display("bench: watchdog limit %0d reached in %0d", wd_limit, cycle);
         end
         return;
@@ -2944,6 +2954,97 @@ package rosebud_tb_pkg;
         wd_count = 0;
         wd_empty_check_at = cycle + SELECT_TO_ISSUE;
         $display("bench: dispatch reopened in %0d", cycle);
+      end
+    endfunction
+
+    // Each port also counts the select cycles in which its issue queue has a candidate and
+    // a replay takes the slot. The bench knows the candidates only within bounds, so it
+    // keeps a count that is sure and one that is possible, and learns a trip that only
+    // the possible count explains from disp_ready, which falls in the cycle after the
+    // select.
+    int starve_sure [4];
+    int starve_maybe [4];
+
+    function void clear_starve_counts();
+      for (int port = 0; port < 4; port++) begin
+        starve_sure[port] = 0;
+        starve_maybe[port] = 0;
+      end
+    endfunction
+
+    function void starve_step();
+      longint select = cycle - SELECT_TO_ISSUE;
+      int limit = wd_limit == 0 ? 1 : wd_limit;
+      int reached = -1;
+      int possible = -1;
+      bit room_short = 1;
+      bit closed;
+      if (!wd_enable || (wd_tripped && wd_trip_at < select) || select < room_from) begin
+        clear_starve_counts();
+        return;
+      end
+      for (int port = 0; port < 4; port++) begin
+        bit replay_sure = seen_valid[port] === 1'b1 && seen_replay[port] === 1'b1;
+        bit replay_maybe = replay_sure || (seen_valid[port] !== 1'b1 && claim_on(port, cycle) != 0);
+        bit candidate_sure = 0;
+        bit candidate_maybe = 0;
+        foreach (waiting[port][k]) begin
+          tb_uop u = waiting[port][k];
+          if (u.moved_at + 3 > select) begin
+            continue;
+          end
+          if (surely_ready(u, select) && (port != PORT_LOAD || slot_surely_free(select))) begin
+            candidate_sure = 1;
+          end
+          if (!surely_waiting(u, select)) begin
+            candidate_maybe = 1;
+          end
+        end
+        starve_sure[port] = replay_sure && candidate_sure ? starve_sure[port] + 1 : 0;
+        starve_maybe[port] = replay_maybe && candidate_maybe ? starve_maybe[port] + 1 : 0;
+        if (starve_sure[port] >= limit && reached < 0) begin
+          reached = port;
+        end
+        if (starve_maybe[port] >= limit && possible < 0) begin
+          possible = port;
+        end
+        if (entries_held[port] + 2 < QUEUE_ENTRIES && words_held[port] + 2 < PAYLOAD_WORDS) begin
+          room_short = 0;
+        end
+      end
+      if (ready_ring_at[(select + 1) & 63] != select + 1) begin
+        return;
+      end
+      closed = ready_ring[(select + 1) & 63] === 4'b0000;
+      if (reached >= 0 && !closed) begin
+        fail($sformatf("port %0d had a candidate in its issue queue and gave its slot to a replay in %0d selects up to %0d, but disp_ready is %b in %0d, so the watchdog (limit %0d) did not trip",
+                       reached, starve_sure[reached], select, ready_ring[(select + 1) & 63], select + 1, wd_limit));
+        return;
+      end
+      if (closed && (reached >= 0 || (possible >= 0 && !room_short))) begin
+        trip_at_select(select, reached >= 0 ? reached : possible);
+      end
+    endfunction
+
+    // A trip found three cycles late: replays claimed since then park instead.
+    function void trip_at_select(longint select, int port);
+      if (!wd_tripped) begin
+        wd_tripped = 1;
+        wd_trips += 1;
+        wd_trip_times.push_back(select);
+      end else begin
+        wd_trip_times[wd_trip_times.size() - 1] = select;
+      end
+      wd_trip_at = select;
+      wd_count = 0;
+      clear_starve_counts();
+      $display("bench: watchdog count of port %0d reached %0d in %0d", port, wd_limit, select);
+      foreach (inflight[k]) begin
+        tb_pass p = inflight[k];
+        if (p.state == STATE_PENDING && p.claimed_at > select && p.allow != ALLOW_PARK) begin
+          p.allow = ALLOW_PARK;
+          park_pass(p, p.claimed_at, p.loop == LOOP_EARLY ? p.early_slot : p.late_slot);
+        end
       end
     endfunction
 
@@ -2978,6 +3079,8 @@ package rosebud_tb_pkg;
           check_idle_port(port);
         end
       end
+
+      starve_step();
 
       // Slots that passed unused
       foreach (inflight[k]) begin
@@ -3196,6 +3299,7 @@ package rosebud_tb_pkg;
       fill_delay_max = 60;
       livelock_rate = 0;
       spurious_fill_rate = 5;
+      traffic_threads = 2'b11;
       quiet_verdicts = 0;
     endfunction
     // ---------------------------------------------------------------------------
