@@ -2364,8 +2364,9 @@ package rosebud_tb_pkg;
     endfunction
 
     // An L2 miss reported after the pass failed its early check on an L1 miss. The random
-    // mix gives it only to loads with no source, whose passes are never marked, and puts
-    // the fill either before the next pass's early decision or well after it.
+    // mix gives it only to loads with no source, whose passes are never marked, and only
+    // once the early replay has issued. It puts the fill either before the next pass's
+    // early decision or well after it.
     function bit report_kept_miss(tb_pass p);
       tb_uop u = p.owner;
       int plan = planned(u, p.number);
@@ -2378,8 +2379,8 @@ package rosebud_tb_pkg;
         p.own_l2miss = 1;
         p.fill_tag = u.plan_fill[p.number];
       end else begin
-        if (!fail_on || p.bad || (p.allow & ALLOW_PARK) || u.livelock || u.src_valid[0] || u.src_valid[1]
-            || !chance(kept_rate)) begin
+        if (!fail_on || p.bad || p.state != STATE_REPLAY || p.loop != LOOP_EARLY || u.livelock || u.src_valid[0]
+            || u.src_valid[1] || !chance(kept_rate)) begin
           return 0;
         end
         tag = pick_fill_tag(0);
