@@ -21,7 +21,7 @@ model-test:
 	python3 tests/model/test_model.py
 
 signoff-bench:
-	signoff run signoff/rosebud.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
+	signoff run signoff/rosebud.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
 
 signoff-early: ci-flow
 	signoff run signoff/rosebud.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
