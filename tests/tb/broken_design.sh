@@ -2,7 +2,11 @@
 # Runs the testbench on broken copies of the design; every run must fail.
 #
 # Each copy under build/tb/broken/NAME renames the top to rosebud_inner and puts a
-# wrapper named rosebud around it that breaks one promise of doc/interface.rst.
+# wrapper named rosebud around it that breaks one promise of doc/interface.rst. A
+# mutation may also edit its copy of the RTL or of the bench with sed (FILE:EXPRESSION,
+# several joined by ';;'). A bench edit breaks the bench's own rename, which its checks
+# must then catch. A mutation may name the text of the failure that must catch it,
+# because some runs also fail on the unbroken design.
 # The unbroken design runs first and must pass the same runs.
 # Usage: tests/tb/broken_design.sh [NAME ...]; RTL_DIR=DIR takes the design from DIR.
 
@@ -15,20 +19,27 @@ design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))[
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # name | run | wrapper body placed between the inner instance's port list and endmodule
+# | edits | text of the BENCH FAIL line that must catch it (empty: any)
 mutations=(
-  "none|+test=cases +test=workload +test=replay +test=regs|"
-  "no_flush|+test=cases|assign inner_flush_valid = 1'b0;"
-  "early_verdict_late|+test=replay|always_ff @(posedge clk) early_delayed <= chk_ld_early; assign inner_chk_ld_early = early_delayed;"
-  "payload_bit|+test=workload|assign iss_uop = inner_iss_uop ^ (368'(iss_valid[1]) << (92 + 40));"
-  "replay_flag|+test=replay|assign iss_replay = 4'b0000;"
-  "ready_always|+test=workload|assign disp_ready = 4'b1111;"
-  "rdata_bit|+test=regs|assign reg_rdata = inner_reg_rdata & ~32'h1;"
+  "none|+test=cases +test=workload +test=replay +test=regs||"
+  "no_flush|+test=cases|assign inner_flush_valid = 1'b0;||"
+  "early_verdict_late|+test=replay|always_ff @(posedge clk) early_delayed <= chk_ld_early; assign inner_chk_ld_early = early_delayed;||"
+  "payload_bit|+test=workload|assign iss_uop = inner_iss_uop ^ (368'(iss_valid[1]) << (92 + 40));||"
+  "replay_flag|+test=replay|assign iss_replay = 4'b0000;||"
+  "ready_always|+test=workload|assign disp_ready = 4'b1111;||"
+  "rdata_bit|+test=regs|assign reg_rdata = inner_reg_rdata & ~32'h1;||"
+  "no_write_back|+test=park||rtl/rosebud_replay_queue.sv:s/assign write_back = claimable .*/assign write_back = 1'b0;/|issued nothing for 150 cycles"
+  "no_same_cycle_producer|+test=chains||rtl/rosebud_dispatch.sv:s/producer_in_d0 = producer_in_d0 . (claim_valid.*/producer_in_d0 = producer_in_d0;/|broadcast its tag"
+  "lost_release|+test=park||rtl/rosebud_replay_queue.sv:s/assign killed = flush_kills(flush, THREAD, head.rob);/assign killed = !(!flush_kills(flush, THREAD, head.rob) \&\& head.rob != 8'h9a);/|issued nothing for 150 cycles"
+  "rename_out_of_order|+test=random||tb/rosebud_tb_pkg.sv:/if (u.offer_at > cycle .. used\[u.port\]) begin/{n;s/break;/continue;/}|ahead of the older"
+  "rename_over_limit|+test=park||tb/rosebud_tb_pkg.sv:s/port_count\[thread\]\[port\] >= PORT_LIMIT/port_count[thread][port] >= PORT_LIMIT + 6/;;tb/rosebud_tb.sv:s/\[PORT_LOAD\] < PORT_LIMIT)/[PORT_LOAD] < PORT_LIMIT + 6)/|uops of its thread on port 2 in the block"
+  "queue_over_limit|+test=park||tb/rosebud_tb_pkg.sv:s/port_count\[thread\]\[port\] >= PORT_LIMIT/port_count[thread][port] >= PORT_LIMIT + 6/;;tb/rosebud_tb_pkg.sv:s/if (held_in_block\[u.thread\]\[u.port\] > PORT_LIMIT)/if (0)/;;tb/rosebud_tb.sv:s/\[PORT_LOAD\] < PORT_LIMIT)/[PORT_LOAD] < PORT_LIMIT + 6)/|more than its 64 words"
 )
 
 names=("$@")
 failed=0
 for entry in "${mutations[@]}"; do
-  IFS='|' read -r name run body <<< "$entry"
+  IFS='|' read -r name run body edits expect <<< "$entry"
   if [ ${#names[@]} -gt 0 ] && [[ ! " ${names[*]} " =~ " $name " ]]; then
     continue
   fi
@@ -36,8 +47,20 @@ for entry in "${mutations[@]}"; do
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
   cp "$rtl_dir"/*.sv "$dir/rtl/"
+  mkdir -p "$dir/tb"
+  cp tb/rosebud_tb*.sv "$dir/tb/"
   sed -i 's/^module rosebud$/module rosebud_inner/' "$dir/rtl/rosebud.sv"
   grep -q '^module rosebud_inner' "$dir/rtl/rosebud.sv" || { echo "$name: top module not found"; exit 1; }
+
+  # Edits of the copies; each must change its file.
+  if [ -n "$edits" ]; then
+    while read -r edit; do
+      file=${edit%%:*}
+      cp "$dir/$file" "$dir/$file.before"
+      sed -i "${edit#*:}" "$dir/$file"
+      cmp -s "$dir/$file" "$dir/$file.before" && { echo "$name: edit of $file changed nothing"; exit 1; }
+    done < <(echo "$edits" | sed 's/;;/\n/g')
+  fi
 
   # Wrapper: every port goes through an inner_ net that the mutation may override.
   python3 - "$dir/rtl/rosebud_wrapper.sv" "$body" <<'PY'
@@ -71,8 +94,16 @@ PY
   for file in $design; do
     files="$files $dir/$file"
   done
+  bench_files=""
+  for file in $bench; do
+    if [[ $file == tb/* && $file != tb/*/* ]]; then
+      bench_files="$bench_files $dir/$file"
+    else
+      bench_files="$bench_files $file"
+    fi
+  done
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
-    --top-module rosebud_tb -Mdir "$dir/obj" $files "$dir/rtl/rosebud_wrapper.sv" $bench > "$dir/build.log" 2>&1 \
+    --top-module rosebud_tb -Mdir "$dir/obj" $files "$dir/rtl/rosebud_wrapper.sv" $bench_files > "$dir/build.log" 2>&1 \
     || { echo "$name: build failed, see $dir/build.log"; failed=1; continue; }
   if [ "$name" = "none" ]; then
     for args in $run; do
@@ -87,9 +118,12 @@ PY
     continue
   fi
   "$dir/obj/Vrosebud_tb" $run +period_ns=1.067 > "$dir/run.log" 2>&1
-  verdict=$(grep -m1 -o 'BENCH FAIL.*' "$dir/run.log" | cut -c1-110)
-  if [ -n "$verdict" ]; then
-    printf 'caught  %-20s %-16s %s\n' "$name" "$run" "$verdict"
+  verdict=$(grep -m1 -o 'BENCH FAIL.*' "$dir/run.log")
+  if [ -n "$verdict" ] && [[ "$verdict" != *"$expect"* ]]; then
+    printf 'OTHER   %-20s %-16s %s\n' "$name" "$run" "$(echo "$verdict" | cut -c1-160)"
+    failed=1
+  elif [ -n "$verdict" ]; then
+    printf 'caught  %-20s %-16s %s\n' "$name" "$run" "$(echo "$verdict" | cut -c1-160)"
   else
     printf 'MISSED  %-20s %-16s %s\n' "$name" "$run" "$(grep -v '^- ' "$dir/run.log" | tail -n 1)"
     failed=1
