@@ -2398,6 +2398,12 @@ package rosebud_tb_pkg;
         end
         schedule_fill(fill_at, tag);
         u.miss_until = fill_at;
+
+        // The early replay issued in I+7, before the miss was known, and its early verdict
+        // is still to come.
+        if (u.passes.size() > p.number && u.passes[p.number].issue + EARLY_VERDICT > cycle) begin
+          u.passes[p.number].own_early = fill_at >= u.passes[p.number].issue + EARLY_VERDICT;
+        end
       end
       kept_checks.push_back(p);
       return 1;
