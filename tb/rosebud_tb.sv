@@ -298,6 +298,7 @@ module rosebud_tb;
     int expected;
     int slack;
     int diff;
+    bench.check_nothing_lost();
     reg_expect(REG_QUEUE_OCC, 32'hffff_ffff, 0);
     reg_expect(REG_RQ_OCC_T0, 32'hffff_ffff, 0);
     reg_expect(REG_RQ_OCC_T1, 32'hffff_ffff, 0);
@@ -548,12 +549,65 @@ module rosebud_tb;
     wait_idle();
   endtask
 
+  // A producer and its consumer move in one cycle on two lanes. The producer names the tag
+  // of an earlier producer, which the ready table still shows ready.
+  task automatic reused_tag(int thread, int producer_port, int consumer_port);
+    tb_uop old_producer;
+    tb_uop producer;
+    tb_uop consumer;
+    longint start;
+    int waited = 0;
+    old_producer = bench.make(thread, (producer_port + 1) % 4, null, null, 1, 0, bench.cycle + 2);
+    wait_done(old_producer);
+    bench.drop_tag(old_producer.dst);
+    while (bench.tag_state[old_producer.dst] != TAG_FREE) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > 200) begin
+        bench.fail($sformatf("tag %02h of %s was not free again within 200 cycles", old_producer.dst, bench.describe(old_producer)));
+        return;
+      end
+    end
+    wait_cycles(20);
+    start = bench.cycle + 3;
+    bench.want_dst = old_producer.dst;
+    producer = bench.make(thread, producer_port, null, null, 1, 0, start);
+    consumer = bench.make(thread, consumer_port, producer, null, 1, 0, start);
+    if (producer.dst != old_producer.dst) begin
+      bench.fail($sformatf("%s did not get the tag %02h back", bench.describe(producer), old_producer.dst));
+    end
+    if (producer_port >= PORT_LOAD) begin
+      bench.plan(producer, 1, VERDICT_EARLY);
+    end
+    wait_moved(producer);
+    wait_moved(consumer);
+    if (producer.moved_at != consumer.moved_at) begin
+      bench.fail($sformatf("%s and %s were meant to move in one cycle, but moved in %0d and %0d", bench.describe(producer),
+                           bench.describe(consumer), producer.moved_at, consumer.moved_at));
+    end
+    wait_done(consumer);
+    wait_done(producer);
+    if (consumer.passes[0].issue < producer.passes[0].bus_cycle() + SELECT_TO_ISSUE) begin
+      bench.fail($sformatf("%s issued in %0d, before the tag %02h of %s was on its bus in %0d", bench.describe(consumer),
+                           consumer.passes[0].issue, producer.dst, bench.describe(producer), producer.passes[0].bus_cycle()));
+    end
+    wait_idle();
+  endtask
+
   task automatic test_chains();
     int distances [8] = '{-3, -2, -1, 0, 1, 2, 3, 20};
     tb_uop old_producer;
     tb_uop consumer;
     bench.fail_on = 0;
     bench.quiet_verdicts = 1;
+
+    // Tag reuse with producer and consumer in one cycle, the consumer on either side
+    reused_tag(0, PORT_ALU0, PORT_ALU1);
+    reused_tag(1, PORT_ALU1, PORT_ALU0);
+    reused_tag(0, PORT_LOAD, PORT_ALU0);
+    reused_tag(1, PORT_STA, PORT_LOAD);
+    reused_tag(1, PORT_ALU0, PORT_STA);
+
     for (int kind = 0; kind < 5; kind++) begin
       for (int k = 0; k < 8; k++) begin
         chain_case((kind + k) % 2, kind, distances[k], (kind + k) % 4);
@@ -583,6 +637,7 @@ module rosebud_tb;
     bench.fail_on = 1;
     bench.flush_on = 0;
     bench.l2_rate = 0;
+    bench.kept_rate = 0;
     bench.src_rate = 900;
     bench.traffic_on = 1;
     wait_cycles(3000);
@@ -592,6 +647,33 @@ module rosebud_tb;
 
   // ---------------------------------------------------------------------------
   // Replay loops
+
+  // Load B takes its address from load A and wakes its consumers through ldwb_*. The
+  // load-store unit sends B's tag for its first pass, which A's failure marks, so that
+  // tag must be dropped and only the tag of a pass that passes may wake the consumers.
+  task automatic writeback_after_mark(int thread, int kind, int delay);
+    tb_uop first_load;
+    tb_uop load;
+    tb_uop user [3];
+    longint start = bench.cycle + 3;
+    first_load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(first_load, 1, kind, 22);
+    load = bench.make(thread, PORT_LOAD, first_load, null, 1, 1, start);
+    load.wb_delay = delay;
+    user[0] = bench.make(thread, PORT_ALU0, load, null, 1, 0, start);
+    user[1] = bench.make(thread, PORT_ALU1, user[0], null, 1, 0, start);
+    user[2] = bench.make(thread, PORT_STA, load, user[1], 0, 0, start);
+    if (kind == VERDICT_L2MISS) begin
+      bench.schedule_fill(start + 40, 22);
+    end
+    wait_done(user[2]);
+    wait_done(load);
+    if (load.passes.size() < 2 || load.passes[0].wb_sent_at < 0) begin
+      bench.fail($sformatf("%s was meant to get a tag for its first pass and replay, but it took %0d passes",
+                           bench.describe(load), load.passes.size()));
+    end
+    wait_idle();
+  endtask
 
   task automatic test_replay();
     tb_uop load;
@@ -714,11 +796,19 @@ module rosebud_tb;
     wait_done(store);
     wait_idle();
 
+    // Writeback tags of a load whose address comes from a load that fails
+    writeback_after_mark(0, VERDICT_LATE, WB_FIRST);
+    writeback_after_mark(1, VERDICT_LATE, WB_LAST);
+    writeback_after_mark(0, VERDICT_EARLY, WB_FIRST);
+    writeback_after_mark(1, VERDICT_EARLY, 6);
+    writeback_after_mark(1, VERDICT_L2MISS, 5);
+
     // Replay-heavy random traffic on both threads
     bench.defaults();
     bench.early_rate = '{0, 0, 250, 150};
     bench.late_rate = '{0, 0, 120, 80};
     bench.l2_rate = 0;
+    bench.kept_rate = 0;
     bench.src_rate = 850;
     bench.fail_on = 1;
     bench.flush_on = 0;
@@ -780,6 +870,108 @@ module rosebud_tb;
     if (distance > -FILL_WINDOW && distance <= 0 && !two && load.passes[1].issue != load.passes[0].issue + LATE_LOOP) begin
       bench.fail($sformatf("%s missed the L2 after a fill %0d cycles before its verdict and did not replay 12 cycles later",
                      bench.describe(load), -distance));
+    end
+    wait_idle();
+  endtask
+
+  // A load parks on an L2 miss, and a younger load that fails late parks behind it because
+  // its thread is parking. Its dependent fails early a cycle before, so it parks ahead of
+  // its producer and reaches the head first after the fill. When the producer misses again
+  // on its released pass, younger loads parked between them hold the dependent back until
+  // that miss, so the producer parks again behind its waiting dependent.
+  task automatic head_of_line(int thread, int between, bit miss_again);
+    tb_uop load;
+    tb_uop producer;
+    tb_uop dependent;
+    tb_uop other [$];
+    longint start = bench.cycle + 3;
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 23);
+    producer = bench.make(thread, PORT_LOAD, null, null, 1, 0, start + 4);
+    bench.plan(producer, 1, VERDICT_LATE);
+    dependent = bench.make(thread, PORT_LOAD, producer, null, 1, 0, start + 8);
+    bench.plan(dependent, 1, VERDICT_EARLY);
+    for (int k = 0; k < between; k++) begin
+      other.push_back(bench.make(thread, PORT_LOAD, null, null, 1, 0, start + 10));
+      bench.plan(other[k], 1, VERDICT_EARLY);
+    end
+    bench.schedule_fill(start + 30, 23);
+    if (miss_again) begin
+      bench.plan(producer, 2, VERDICT_L2MISS, 24);
+      bench.schedule_fill(start + 110, 24);
+    end
+    wait_done(dependent, 600);
+    wait_done(producer, 600);
+    if (dependent.park_times.size() == 0 || producer.park_times.size() == 0 || dependent.park_times[0] >= producer.park_times[0]) begin
+      bench.fail($sformatf("%s was meant to park ahead of its producer %s", bench.describe(dependent), bench.describe(producer)));
+    end
+    wait_idle();
+  endtask
+
+  // An L2 miss reported after the same pass failed its early check on the L1 miss is kept,
+  // so the load parks at its next failure and its fill releases it. A fill just after the
+  // verdict drops the kept miss, and the load replays as before.
+  task automatic kept_miss(int thread, int tag, int fill_after, int second);
+    tb_uop load;
+    tb_uop user;
+    longint start = bench.cycle + 3;
+    longint fill_at = start + DISPATCH_TO_ISSUE + LATE_VERDICT + fill_after;
+    int expected = fill_after >= 5 ? PASS_RELEASE : second == VERDICT_EARLY ? PASS_EARLY : PASS_LATE;
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_MISS, tag);
+    bench.plan(load, 2, second);
+    load.miss_until = fill_at;
+    user = bench.make(thread, PORT_ALU0, load, null, 1, 0, start);
+    bench.schedule_fill(fill_at, tag);
+    wait_done(user);
+    wait_done(load);
+    if (load.passes.size() != 3 || load.passes[2].kind != expected) begin
+      bench.fail($sformatf("%s took %0d passes with its fill %0d cycles after its L2 miss, where 3 were due and the last %s",
+                           bench.describe(load), load.passes.size(), fill_after,
+                           expected == PASS_RELEASE ? "released from its replay queue" : "a replay"));
+    end
+    wait_idle();
+  endtask
+
+  // One load of a thread parks on an L2 miss, and younger loads fail their early check and
+  // park behind it until rename holds its limit of uops on the load port.
+  task automatic replay_queue_limit(int thread);
+    tb_uop load;
+    tb_uop other [$];
+    string lost = "";
+    int waited = 0;
+    longint start = bench.cycle + 3;
+    load = bench.make(thread, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 25);
+    while (bench.port_count[thread][PORT_LOAD] < PORT_LIMIT) begin
+      other.push_back(bench.make(thread, PORT_LOAD, null, null, 1, 0, start + 5));
+      bench.plan(other[other.size() - 1], 1, VERDICT_EARLY);
+    end
+    while (bench.parked[thread][PORT_LOAD].size() < PORT_LIMIT && waited < 400) begin
+      @(posedge clk);
+      waited += 1;
+    end
+    if (bench.parked[thread][PORT_LOAD].size() != PORT_LIMIT) begin
+      bench.fail($sformatf("%0d loads of thread %0d parked, where %0d were meant to", bench.parked[thread][PORT_LOAD].size(),
+                           thread, PORT_LIMIT));
+    end
+    reg_expect(thread == 0 ? REG_RQ_OCC_T0 : REG_RQ_OCC_T1, 32'hffff_ffff, PORT_LIMIT << (8 * PORT_LOAD));
+    bench.schedule_fill(bench.cycle + 2, 25);
+    waited = 0;
+    while (waited < 8 * PORT_LIMIT && !(load.retired && other[other.size() - 1].retired)) begin
+      @(posedge clk);
+      waited += 1;
+    end
+    if (!load.retired) begin
+      lost = {lost, " ", bench.describe(load)};
+    end
+    foreach (other[k]) begin
+      if (!other[k].retired && !other[k].flushed) begin
+        lost = {lost, " ", bench.describe(other[k])};
+      end
+    end
+    if (lost != "") begin
+      bench.fail($sformatf("uops parked on the load port never completed:%s", lost));
     end
     wait_idle();
   endtask
@@ -856,6 +1048,21 @@ module rosebud_tb;
     bench.schedule_fill(start + 80, 16);
     wait_done(user);
     wait_idle();
+
+    // Heads that are not ready, ahead of their producer in one queue
+    for (int between = 0; between <= 3; between++) begin
+      head_of_line(between & 1, between, 0);
+      head_of_line(between & 1, between, 1);
+    end
+
+    // A replay queue filled to the rename limit
+    replay_queue_limit(0);
+
+    // L2 misses kept across an early failure
+    kept_miss(0, 26, 30, VERDICT_EARLY);
+    kept_miss(1, 27, 12, VERDICT_EARLY);
+    kept_miss(0, 28, 40, VERDICT_LATE);
+    kept_miss(1, 29, 1, VERDICT_EARLY);
 
     // Random mix with many L2 misses
     bench.defaults();
@@ -1010,6 +1217,55 @@ module rosebud_tb;
     bench.livelock_hold = 0;
   endtask
 
+  // Thread 0's loads fail late at every pass, and their consumers fill every ALU0 slot with
+  // late replays: 8 behind the first load and 4 behind the second, six cycles later. Thread 1
+  // keeps issuing new uops on ALU1 and the load port, so every cycle issues a first pass, and
+  // its uop in the ALU0 queue can only get a slot through the port's own watchdog count.
+  task automatic port_starvation(int limit);
+    tb_uop load [2];
+    tb_uop starved;
+    longint start;
+    int trips = bench.wd_trips;
+    int waited = 0;
+    reg_write(REG_WD_LIMIT, limit);
+    bench.defaults();
+
+    // The watchdog stays off until thread 1's traffic runs, or the replays alone would trip it.
+    reg_write(REG_CONTROL, 0);
+    bench.livelock_hold = 1;
+    start = bench.cycle + 3;
+    for (int k = 0; k < 2; k++) begin
+      load[k] = bench.make(0, PORT_LOAD, null, null, 1, 0, start + 6 * k);
+      load[k].livelock_late = 1;
+      for (int n = 0; n < 8 - 4 * k; n++) begin
+        void'(bench.make(0, PORT_ALU0, load[k], null, 1, 0, start + 6 * k));
+      end
+    end
+    wait_cycles(40);
+    bench.port_weight = '{0, 60, 40, 0};
+    bench.wb_rate = 0;
+    bench.bubble_rate = 0;
+    bench.stall_offer_rate = 0;
+    bench.traffic_threads = 2'b10;
+    bench.traffic_on = 1;
+    wait_cycles(30);
+    reg_write(REG_CONTROL, 1);
+    starved = bench.make(1, PORT_ALU0, null, null, 1, 0, bench.cycle + 2);
+    while (bench.wd_trips == trips && waited < limit + 100) begin
+      @(posedge clk);
+      waited += 1;
+    end
+    if (bench.wd_trips == trips) begin
+      bench.fail($sformatf("%s waited in the ALU0 queue for %0d cycles without a watchdog trip (limit %0d)",
+                           bench.describe(starved), waited, limit));
+    end
+    wait_done(starved, 300);
+    bench.livelock_hold = 0;
+    bench.traffic_on = 0;
+    wait_idle();
+    bench.defaults();
+  endtask
+
   task automatic test_watchdog();
     bit [31:0] data;
     tb_uop waiting_user;
@@ -1061,6 +1317,9 @@ module rosebud_tb;
       end
     join
     wait_idle();
+
+    // One port starved by the other thread's replays while every cycle issues a new uop
+    port_starvation(20);
 
     // Random traffic with livelocks mixed in and a low limit
     bench.defaults();

@@ -14,6 +14,8 @@ package rosebud_tb_pkg;
   localparam int EARLY_LOOP = 7;
   localparam int LATE_LOOP = 12;
   localparam int FILL_WINDOW = 16;
+  localparam int WB_FIRST = 4;
+  localparam int WB_LAST = 8;
   localparam int LOAD_SLOTS = 16;
   localparam int SLOT_REST = 2;
   localparam int WD_PARK_WINDOW = 200;
@@ -27,6 +29,7 @@ package rosebud_tb_pkg;
   // Rename limits
   localparam int ROB_SIZE = 128;
   localparam int PORT_LIMIT = 60;
+  localparam int REPLAY_QUEUE_WORDS = 64;
 
   // Ports
   localparam int PORT_ALU0 = 0;
@@ -80,6 +83,7 @@ package rosebud_tb_pkg;
   localparam int VERDICT_EARLY = 1;
   localparam int VERDICT_LATE = 2;
   localparam int VERDICT_L2MISS = 3;
+  localparam int VERDICT_MISS = 4;
 
   typedef class tb_pass;
   typedef class tb_uop;
@@ -155,11 +159,14 @@ package rosebud_tb_pkg;
     bit slot_kept;
     longint slot_deferred_at;
     longint ldwb_at;
+    int wb_delay;
     int fill_tag;
+    int kept_fill;
+    longint miss_until;
     bit l2_parked;
     longint parked_at;
     bit livelock;
-    longint ldwb_due;
+    bit livelock_late;
 
     // directed verdicts, by pass number from 1
     int plan_kind [int];
@@ -186,11 +193,14 @@ package rosebud_tb_pkg;
       slot_deferred = 0;
       slot_kept = 0;
       ldwb_at = -1;
+      wb_delay = -1;
       fill_tag = -1;
+      kept_fill = -1;
+      miss_until = -1;
       l2_parked = 0;
       parked_at = -1;
       livelock = 0;
-      ldwb_due = -1;
+      livelock_late = 0;
       expect_issue = -1;
       offer_at = 0;
       moved_at = -1;
@@ -216,6 +226,10 @@ package rosebud_tb_pkg;
     bit own_late;
     bit own_l2miss;
     int fill_tag;
+
+    // load writeback tag sent by the load-store unit for this pass
+    longint wb_due;
+    longint wb_sent_at;
 
     // marks, each with the load whose slot failed and the cycle
     bit early_marked;
@@ -244,6 +258,7 @@ package rosebud_tb_pkg;
     longint park_hi;
     bit parked_in_release;
     bit l2_park;
+    bit kept_park;
     int epoch_stamp;
 
     function new(tb_uop u, int n, int k, longint at);
@@ -257,6 +272,8 @@ package rosebud_tb_pkg;
       own_late = 0;
       own_l2miss = 0;
       fill_tag = 0;
+      wb_due = -1;
+      wb_sent_at = -1;
       early_marked = 0;
       early_marked_at = -1;
       late_marked = 0;
@@ -281,6 +298,7 @@ package rosebud_tb_pkg;
       park_hi = -1;
       parked_in_release = 0;
       l2_park = 0;
+      kept_park = 0;
       epoch_stamp = 0;
     endfunction
 
@@ -412,6 +430,7 @@ package rosebud_tb_pkg;
     int early_rate [4];
     int late_rate [4];
     int l2_rate;
+    int kept_rate;
     int secondary_rate;
     int flush_rate;
     int stall_offer_rate;
@@ -421,6 +440,7 @@ package rosebud_tb_pkg;
     int fill_delay_max;
     int livelock_rate;
     int spurious_fill_rate;
+    bit [1:0] traffic_threads;
 
     // Core reset
     longint core_fall_at;
@@ -436,6 +456,11 @@ package rosebud_tb_pkg;
     tb_uop waiting [4][$];
     tb_uop zombies [$];
     int port_count [2][4];
+    int held_in_block [2][4];
+    longint moved_count;
+    longint retired_total;
+    longint flushed_total;
+    int want_dst;
     int thread_turn;
 
     // Physical tags
@@ -470,6 +495,7 @@ package rosebud_tb_pkg;
     tb_pass pending_failures [$];
     tb_pass next_failures [$];
     tb_pass own_early_failures [$];
+    tb_pass kept_checks [$];
     tb_pass late_claims [4];
     tb_pass early_claims [4];
     longint queue_release_issue [2][4];
@@ -489,7 +515,7 @@ package rosebud_tb_pkg;
     longint last_fill [32];
     longint fill_busy_until [32];
     int fill_plan [longint];
-    tb_uop ldwb_queue [$];
+    tb_pass ldwb_queue [$];
 
     // Flushes
     int flush_plan_thread [longint];
@@ -794,8 +820,10 @@ package rosebud_tb_pkg;
         end
         pending_failures.delete();
         next_failures.delete();
+        kept_checks.delete();
         for (int p = 0; p < 4; p++) begin
           port_count[t][p] = 0;
+          held_in_block[t][p] = 0;
           parked[t][p].delete();
         end
       end
@@ -835,6 +863,10 @@ package rosebud_tb_pkg;
           end
         end
       end
+      want_dst = -1;
+      moved_count = 0;
+      retired_total = 0;
+      flushed_total = 0;
       wd_enable = 1;
       wd_limit = WD_LIMIT_RESET;
       wd_count = 0;
@@ -844,6 +876,7 @@ package rosebud_tb_pkg;
       wd_empty_check_at = -1;
       wd_trips = 0;
       wd_trip_times.delete();
+      clear_starve_counts();
     endfunction
 
     // ---------------------------------------------------------------------------
@@ -878,6 +911,22 @@ package rosebud_tb_pkg;
       u.src_ready[index] = 0;
     endfunction
 
+    // Rename lets go of a tag, so that it can be named again once its writer is done.
+    function void drop_tag(int tag);
+      tb_uop writer = tag_writer[tag];
+      if (tag_state[tag] != TAG_LIVE || writer == null) begin
+        return;
+      end
+      foreach (recent[writer.thread][k]) begin
+        if (recent[writer.thread][k] == tag) begin
+          recent[writer.thread].delete(k);
+          break;
+        end
+      end
+      tag_state[tag] = TAG_DRAIN;
+      drain.push_back(tag);
+    endfunction
+
     function bit [103:0] uop_bits(tb_uop u);
       bit [103:0] bits;
       bits[91:0] = u.payload;
@@ -900,6 +949,18 @@ package rosebud_tb_pkg;
           return 0;
         end
         index = rand_below(free_tags.size());
+        if (want_dst >= 0) begin
+          index = -1;
+          foreach (free_tags[k]) begin
+            if (free_tags[k] == want_dst) begin
+              index = k;
+            end
+          end
+          want_dst = -1;
+          if (index < 0) begin
+            return 0;
+          end
+        end
         u.dst = free_tags[index];
         free_tags.delete(index);
         tag_state[u.dst] = TAG_LIVE;
@@ -1038,6 +1099,9 @@ package rosebud_tb_pkg;
       end
       for (int k = 0; k < 2; k++) begin
         thread = k;
+        if (!traffic_threads[thread]) begin
+          continue;
+        end
         if (workload_mode) begin
           while (pending[thread].size() < 12) begin
             if (!generate_group(thread)) begin
@@ -1106,7 +1170,7 @@ package rosebud_tb_pkg;
       int index;
       tb_pass chosen;
       if (p.port == PORT_LOAD && p.wb_wake) begin
-        return p.ldwb_at + 4;
+        return p.ldwb_at < 0 ? 64'h7fff_ffff_ffff : p.ldwb_at + SELECT_TO_ISSUE;
       end
       if (p.passes.size() == 0) begin
         return 64'h7fff_ffff_ffff;
@@ -1159,6 +1223,8 @@ package rosebud_tb_pkg;
           u.retired_at = cycle;
           void'(rob_q[t].pop_front());
           port_count[t][u.port] -= 1;
+          held_in_block[t][u.port] -= 1;
+          retired_total += 1;
           release_sources(u);
 
           // Kept a while, so that a late issue of it is reported by name.
@@ -1308,6 +1374,9 @@ package rosebud_tb_pkg;
         p.bad = 1;
         p.bad_at = at;
       end
+      if (u.port == PORT_LOAD) begin
+        u.kept_fill = -1;
+      end
       if (p.loop != LOOP_NONE || p.early_marked || p.late_marked) begin
         if (!u.carried) begin
           u.carried = 1;
@@ -1372,8 +1441,8 @@ package rosebud_tb_pkg;
         end
         producer = u.producer[i];
         if (producer.port == PORT_LOAD && producer.wb_wake) begin
-          if (!loop && (producer.ldwb_at < 0 || producer.ldwb_at + 1 > select)) begin
-            premature(p, $sformatf("before the writeback of its load %s", describe(producer)));
+          if (!loop && (producer.ldwb_at < 0 || producer.ldwb_at > select)) begin
+            premature(p, $sformatf("before the writeback tag of %s was kept by a pass that passed", describe(producer)));
           end
           continue;
         end
@@ -1666,6 +1735,10 @@ package rosebud_tb_pkg;
       u.carried_times.delete();
       u.park_unsure_from = -1;
       parked[u.thread][u.port].push_back(p);
+      if (parked[u.thread][u.port].size() + ghost_count[u.thread][u.port] > REPLAY_QUEUE_WORDS) begin
+        fail($sformatf("replay queue (thread %0d port %0d) holds %0d uops, more than its %0d words", u.thread, u.port,
+                       parked[u.thread][u.port].size() + ghost_count[u.thread][u.port], REPLAY_QUEUE_WORDS));
+      end
       if (trace_on) begin
         $display("trace %0d %s parks from pass %0d (decided %0d)%s", cycle, describe(u), p.number, low,
                  p.parked_in_release ? ", released in turn" : "");
@@ -1710,42 +1783,68 @@ package rosebud_tb_pkg;
       end
     endfunction
 
+    // A load parks on an L2 miss, reported for the pass or kept from an earlier one, and
+    // becomes its thread's oldest parked load unless its queue is released already.
+    function void park_l2(tb_pass p, int tag, longint slot);
+      tb_uop u = p.owner;
+      p.claimed_at = cycle;
+      p.allow = ALLOW_PARK;
+      set_claim(u.port, slot, 1);
+      u.fill_tag = tag;
+      u.kept_fill = -1;
+      u.parked_at = cycle;
+      p.l2_park = 1;
+      // A park into a released queue needs no fill, but it still starts the parking period.
+      // Heads still in flight may have emptied the queues, so the period in progress
+      // may have ended and this park may start a new one.
+      if (period_active[u.thread] && period_may_end(u.thread, cycle) && younger(u.seq, period_oldest[u.thread])) begin
+        if (!period_loose[u.thread] || younger(period_loose_oldest[u.thread], period_oldest[u.thread])) begin
+          period_loose_oldest[u.thread] = period_oldest[u.thread];
+        end
+        period_loose[u.thread] = 1;
+        period_oldest[u.thread] = u.seq;
+      end
+      if (!period_active[u.thread] || younger(period_oldest[u.thread], u.seq)) begin
+        period_oldest[u.thread] = u.seq;
+      end
+      period_active[u.thread] = 1;
+      if (!release_active[u.thread][u.port]) begin
+        u.l2_parked = 1;
+        l2_parked[u.thread].push_back(u);
+      end else if (trace_on) begin
+        $display("trace %0d %s parks into a released queue holding %0d uops", cycle, describe(u),
+                 parked[u.thread][u.port].size());
+      end
+      park_pass(p, cycle, slot);
+    endfunction
+
     // Own late verdict of a load: the slot fails in the decision cycle, and an L2 miss
-    // of an unmarked pass with no recent fill parks the load.
+    // of an unmarked pass with no recent fill parks the load. So does any failure of
+    // an unmarked pass while an earlier L2 miss is kept.
     function void decide_own_late(tb_pass p);
       tb_uop u = p.owner;
       fail_slot(p, 1);
       if (p.own_l2miss && !p.late_marked && !fill_recent(p.fill_tag, p.issue + LATE_VERDICT)) begin
         p.late_decided = 1;
         p.loop = LOOP_LATE;
-        p.claimed_at = cycle;
-        p.allow = ALLOW_PARK;
-        set_claim(u.port, p.late_slot, 1);
-        u.fill_tag = p.fill_tag;
-        u.parked_at = cycle;
-        p.l2_park = 1;
-        // A park into a released queue needs no fill, but it still starts the parking period.
-        // Heads still in flight may have emptied the queues, so the period in progress
-        // may have ended and this park may start a new one.
-        if (period_active[u.thread] && period_may_end(u.thread, cycle) && younger(u.seq, period_oldest[u.thread])) begin
-          if (!period_loose[u.thread] || younger(period_loose_oldest[u.thread], period_oldest[u.thread])) begin
-            period_loose_oldest[u.thread] = period_oldest[u.thread];
-          end
-          period_loose[u.thread] = 1;
-          period_oldest[u.thread] = u.seq;
-        end
-        if (!period_active[u.thread] || younger(period_oldest[u.thread], u.seq)) begin
-          period_oldest[u.thread] = u.seq;
-        end
-        period_active[u.thread] = 1;
-        if (!release_active[u.thread][u.port]) begin
-          u.l2_parked = 1;
-          l2_parked[u.thread].push_back(u);
-        end else if (trace_on) begin
-          $display("trace %0d %s parks into a released queue holding %0d uops", cycle, describe(u),
-                   parked[u.thread][u.port].size());
-        end
-        park_pass(p, cycle, p.late_slot);
+        park_l2(p, p.fill_tag, p.late_slot);
+      end else if (!p.own_l2miss && u.kept_fill >= 0 && !p.bad) begin
+        p.late_decided = 1;
+        p.loop = LOOP_LATE;
+        park_l2(p, u.kept_fill, p.late_slot);
+      end
+    endfunction
+
+    // An L2 miss reported for a pass that failed its early check, and was not marked, is
+    // kept for the load's next pass unless its fill came in the last 16 cycles.
+    function void keep_l2_miss(tb_pass p);
+      tb_uop u = p.owner;
+      if (u.flushed || p.bad || fill_recent(p.fill_tag, p.issue + LATE_VERDICT) || u.done) begin
+        return;
+      end
+      u.kept_fill = p.fill_tag;
+      if (trace_on) begin
+        $display("trace %0d %s keeps the L2 miss of pass %0d, fill tag %02h", cycle, describe(u), p.number, p.fill_tag);
       end
     endfunction
 
@@ -1763,9 +1862,9 @@ package rosebud_tb_pkg;
         word_close(u, cycle);
         if (u.port == PORT_LOAD) begin
           free_slot(u, cycle);
-          if (u.wb_wake && u.dst_valid) begin
-            u.ldwb_due = cycle + (quiet_verdicts ? 0 : rand_below(4));
-            ldwb_queue.push_back(u);
+          u.kept_fill = -1;
+          if (u.wb_wake && u.dst_valid && p.wb_sent_at >= 0) begin
+            u.ldwb_at = cycle + 1;
           end
         end
         return;
@@ -1817,6 +1916,9 @@ package rosebud_tb_pkg;
       end
       if (p.late_marked || (p.early_marked && through_deferred(p))) begin
         p.loop = LOOP_LATE;
+      end else if (own_failure && u.port == PORT_LOAD && u.kept_fill >= 0 && !p.early_marked) begin
+        p.loop = LOOP_EARLY;
+        p.kept_park = 1;
       end else if (own_failure || p.early_marked) begin
         p.loop = LOOP_EARLY;
         early_claims[u.port] = p;
@@ -2011,7 +2113,8 @@ package rosebud_tb_pkg;
       end
       p = parked[u.thread][u.port][index];
       if (!release_seen(p, at)) begin
-        fail($sformatf("%s issued in %0d from its replay queue without a release since it parked in %0d", describe(u), at, p.park_lo));
+        fail($sformatf("%s issued in %0d from its replay queue without a release since it parked in %0d%s", describe(u), at, p.park_lo,
+                       p.kept_park ? $sformatf(" on the L2 miss kept from its pass %0d (fill tag %02h)", p.number - 1, u.fill_tag) : ""));
       end
       if (at < queue_release_issue[u.thread][u.port] + 4) begin
         fail($sformatf("replay queue (thread %0d port %0d) issued %s in %0d, %0d cycles after its previous uop",
@@ -2073,6 +2176,10 @@ package rosebud_tb_pkg;
       end
       if (u.port == PORT_LOAD || u.port == PORT_STA) begin
         choose_early_verdict(p);
+      end
+      if (u.port == PORT_LOAD && u.wb_wake && u.dst_valid && !p.own_early && !cases_mode) begin
+        p.wb_due = cycle + (u.wb_delay >= 0 ? u.wb_delay : quiet_verdicts ? WB_FIRST : rand_between(WB_FIRST, WB_LAST));
+        ldwb_queue.push_back(p);
       end
       pass_ring[u.port][cycle & 63] = p;
       inflight.push_back(p);
@@ -2174,7 +2281,9 @@ package rosebud_tb_pkg;
       tb_uop u = p.owner;
       int plan = planned(u, p.number);
       if (plan >= 0) begin
-        p.own_early = plan == VERDICT_EARLY;
+        p.own_early = plan == VERDICT_EARLY || plan == VERDICT_MISS;
+      end else if (u.port == PORT_LOAD && u.miss_until >= cycle + EARLY_VERDICT) begin
+        p.own_early = 1;
       end else if (u.livelock && u.port == PORT_LOAD) begin
         p.own_early = livelock_active();
       end else if (fail_on) begin
@@ -2233,10 +2342,14 @@ package rosebud_tb_pkg;
         end
         return;
       end
+      if (u.livelock_late && clean) begin
+        p.own_late = livelock_active();
+        return;
+      end
       if (!fail_on || !clean) begin
         return;
       end
-      if (u.port == PORT_LOAD && chance(l2_rate)) begin
+      if (u.port == PORT_LOAD && !(u.wb_wake && p.wb_sent_at >= 0) && chance(l2_rate)) begin
         tag = pick_fill_tag(chance(secondary_rate));
         if (tag >= 0) begin
           p.own_l2miss = 1;
@@ -2248,6 +2361,52 @@ package rosebud_tb_pkg;
         end
       end
       p.own_late = chance(late_rate[u.port]);
+    endfunction
+
+    // An L2 miss reported after the pass failed its early check on an L1 miss. The random
+    // mix gives it only to loads with no source, whose passes are never marked, and only
+    // once the early replay has issued. It puts the fill either before the next pass's
+    // early decision or well after it.
+    function bit report_kept_miss(tb_pass p);
+      tb_uop u = p.owner;
+      int plan = planned(u, p.number);
+      int tag;
+      longint fill_at;
+      if (plan >= 0) begin
+        if (plan != VERDICT_MISS) begin
+          return 0;
+        end
+        p.own_l2miss = 1;
+        p.fill_tag = u.plan_fill[p.number];
+      end else begin
+        if (!fail_on || p.bad || p.state != STATE_REPLAY || p.loop != LOOP_EARLY || u.livelock || u.src_valid[0]
+            || u.src_valid[1] || !chance(kept_rate)) begin
+          return 0;
+        end
+        tag = pick_fill_tag(0);
+        if (tag < 0) begin
+          return 0;
+        end
+        p.own_l2miss = 1;
+        p.fill_tag = tag;
+        fill_at = cycle + 1;
+        if (fill_plan.exists(fill_at) || !chance(250)) begin
+          fill_at = cycle + rand_between(5, fill_delay_max < 5 ? 5 : fill_delay_max);
+          while (fill_plan.exists(fill_at)) begin
+            fill_at += 1;
+          end
+        end
+        schedule_fill(fill_at, tag);
+        u.miss_until = fill_at;
+
+        // The early replay issued in I+7, before the miss was known, and its early verdict
+        // is still to come.
+        if (u.passes.size() > p.number && u.passes[p.number].issue + EARLY_VERDICT > cycle) begin
+          u.passes[p.number].own_early = fill_at >= u.passes[p.number].issue + EARLY_VERDICT;
+        end
+      end
+      kept_checks.push_back(p);
+      return 1;
     endfunction
 
     function void drive_verdicts();
@@ -2282,6 +2441,16 @@ package rosebud_tb_pkg;
         end
         late_pass = pass_on(port, cycle - LATE_VERDICT);
         if (late_pass == null || late_pass.owner.flushed) begin
+          continue;
+        end
+        if (port == PORT_LOAD && late_pass.own_early && late_pass.state != STATE_PARKED) begin
+          chk_ld_l2miss = 0;
+          if (report_kept_miss(late_pass)) begin
+            chk_ld_l2miss = 1;
+            chk_ld_fill = late_pass.fill_tag;
+            dump($sformatf("verdict %0d %02h %0d l2miss %02h", late_pass.owner.thread, late_pass.owner.rob, late_pass.number,
+                           late_pass.fill_tag));
+          end
           continue;
         end
         ignored = late_pass.own_early || late_pass.state == STATE_PARKED;
@@ -2345,20 +2514,23 @@ package rosebud_tb_pkg;
         dump($sformatf("fill %0d %02h", dump_cycle(), fill_tag));
       end
 
-      // Load writebacks, two a cycle
+      // Load writebacks, two a cycle, earliest deadline first. A pass that failed its
+      // early check or missed the L2 has no data and gets no tag.
+      for (int k = ldwb_queue.size() - 1; k >= 0; k--) begin
+        tb_pass p = ldwb_queue[k];
+        if (p.owner.flushed || p.own_early || p.own_l2miss || p.issue + WB_LAST < cycle) begin
+          ldwb_queue.delete(k);
+        end
+      end
+      ldwb_queue.sort(x) with (x.issue);
       for (int j = 0; j < 2; j++) begin
-        for (int k = 0; k < ldwb_queue.size(); k++) begin
-          tb_uop u = ldwb_queue[k];
-          if (u.flushed) begin
-            ldwb_queue.delete(k);
-            k -= 1;
-            continue;
-          end
-          if (u.ldwb_due <= cycle) begin
+        foreach (ldwb_queue[k]) begin
+          tb_pass p = ldwb_queue[k];
+          if (p.wb_due <= cycle || p.issue + WB_LAST == cycle) begin
             ldwb_valid[j] = 1;
-            ldwb_tag[8 * j +: 8] = u.dst;
-            u.ldwb_at = cycle;
-            dump($sformatf("ldwb %0d %0d %02h", dump_cycle(), j, u.dst));
+            ldwb_tag[8 * j +: 8] = p.owner.dst;
+            p.wb_sent_at = cycle;
+            dump($sformatf("ldwb %0d %0d %02h", dump_cycle(), j, p.owner.dst));
             ldwb_queue.delete(k);
             break;
           end
@@ -2369,6 +2541,13 @@ package rosebud_tb_pkg;
     // A fill releases a thread when it matches its oldest parked load.
     function void note_fill(int tag);
       tb_uop oldest;
+      for (int t = 0; t < 2; t++) begin
+        foreach (rob_q[t][k]) begin
+          if (rob_q[t][k].kept_fill == tag) begin
+            rob_q[t][k].kept_fill = -1;
+          end
+        end
+      end
       for (int t = 0; t < 2; t++) begin
         oldest = null;
         for (int k = 0; k < l2_parked[t].size(); k++) begin
@@ -2399,7 +2578,12 @@ package rosebud_tb_pkg;
       tb_pass last;
       u.flushed = 1;
       u.flush_cycle = at;
+      u.kept_fill = -1;
       port_count[u.thread][u.port] -= 1;
+      if (u.moved) begin
+        held_in_block[u.thread][u.port] -= 1;
+        flushed_total += 1;
+      end
       release_sources(u);
       if (u.dst_valid && tag_writer[u.dst] == u) begin
         if (!u.moved) begin
@@ -2714,6 +2898,36 @@ package rosebud_tb_pkg;
           end
         end
         moved_total += 1;
+        moved_count += 1;
+        held_in_block[u.thread][u.port] += 1;
+        if (held_in_block[u.thread][u.port] > PORT_LIMIT) begin
+          fail($sformatf("rename moved %s with %0d uops of its thread on port %0d in the block, more than %0d",
+                         describe(u), held_in_block[u.thread][u.port], u.port, PORT_LIMIT));
+        end
+      end
+      check_program_order();
+    endfunction
+
+    // A uop moves only in a cycle in which every older uop of its thread has moved
+    // before or moves too.
+    function void check_program_order();
+      for (int t = 0; t < 2; t++) begin
+        tb_uop held_back = null;
+        foreach (rob_q[t][k]) begin
+          tb_uop u = rob_q[t][k];
+          if (!u.moved && held_back == null) begin
+            held_back = u;
+          end else if (u.moved && u.moved_at == cycle && held_back != null) begin
+            fail($sformatf("rename moved %s in %0d ahead of the older %s", describe(u), cycle, describe(held_back)));
+          end
+        end
+      end
+    endfunction
+
+    // Every uop that moved has retired or been flushed once the block is idle.
+    function void check_nothing_lost();
+      if (moved_count != retired_total + flushed_total) begin
+        fail($sformatf("%0d uops moved, but only %0d retired and %0d were flushed", moved_count, retired_total, flushed_total));
       end
     endfunction
 
@@ -2736,6 +2950,7 @@ package rosebud_tb_pkg;
           wd_trip_at = cycle;
           wd_trips += 1;
           wd_trip_times.push_back(cycle);
+          clear_starve_counts();
           $display("bench: watchdog limit %0d reached in %0d", wd_limit, cycle);
         end
         return;
@@ -2746,6 +2961,97 @@ package rosebud_tb_pkg;
         wd_count = 0;
         wd_empty_check_at = cycle + SELECT_TO_ISSUE;
         $display("bench: dispatch reopened in %0d", cycle);
+      end
+    endfunction
+
+    // Each port also counts the select cycles in which its issue queue has a candidate and
+    // a replay takes the slot. The bench knows the candidates only within bounds, so it
+    // keeps a count that is sure and one that is possible, and learns a trip that only
+    // the possible count explains from disp_ready, which falls in the cycle after the
+    // select.
+    int starve_sure [4];
+    int starve_maybe [4];
+
+    function void clear_starve_counts();
+      for (int port = 0; port < 4; port++) begin
+        starve_sure[port] = 0;
+        starve_maybe[port] = 0;
+      end
+    endfunction
+
+    function void starve_step();
+      longint select = cycle - SELECT_TO_ISSUE;
+      int limit = wd_limit == 0 ? 1 : wd_limit;
+      int reached = -1;
+      int possible = -1;
+      bit room_short = 1;
+      bit closed;
+      if (!wd_enable || (wd_tripped && wd_trip_at < select) || select < room_from) begin
+        clear_starve_counts();
+        return;
+      end
+      for (int port = 0; port < 4; port++) begin
+        bit replay_sure = seen_valid[port] === 1'b1 && seen_replay[port] === 1'b1;
+        bit replay_maybe = replay_sure || (seen_valid[port] !== 1'b1 && claim_on(port, cycle) != 0);
+        bit candidate_sure = 0;
+        bit candidate_maybe = 0;
+        foreach (waiting[port][k]) begin
+          tb_uop u = waiting[port][k];
+          if (u.moved_at + 3 > select) begin
+            continue;
+          end
+          if (surely_ready(u, select) && (port != PORT_LOAD || slot_surely_free(select))) begin
+            candidate_sure = 1;
+          end
+          if (!surely_waiting(u, select)) begin
+            candidate_maybe = 1;
+          end
+        end
+        starve_sure[port] = replay_sure && candidate_sure ? starve_sure[port] + 1 : 0;
+        starve_maybe[port] = replay_maybe && candidate_maybe ? starve_maybe[port] + 1 : 0;
+        if (starve_sure[port] >= limit && reached < 0) begin
+          reached = port;
+        end
+        if (starve_maybe[port] >= limit && possible < 0) begin
+          possible = port;
+        end
+        if (entries_held[port] + 2 < QUEUE_ENTRIES && words_held[port] + 2 < PAYLOAD_WORDS) begin
+          room_short = 0;
+        end
+      end
+      if (ready_ring_at[(select + 1) & 63] != select + 1) begin
+        return;
+      end
+      closed = ready_ring[(select + 1) & 63] === 4'b0000;
+      if (reached >= 0 && !closed) begin
+        fail($sformatf("port %0d had a candidate in its issue queue and gave its slot to a replay in %0d selects up to %0d, but disp_ready is %b in %0d, so the watchdog (limit %0d) did not trip",
+                       reached, starve_sure[reached], select, ready_ring[(select + 1) & 63], select + 1, wd_limit));
+        return;
+      end
+      if (closed && (reached >= 0 || (possible >= 0 && !room_short))) begin
+        trip_at_select(select, reached >= 0 ? reached : possible);
+      end
+    endfunction
+
+    // A trip found three cycles late: replays claimed since then park instead.
+    function void trip_at_select(longint select, int port);
+      if (!wd_tripped) begin
+        wd_tripped = 1;
+        wd_trips += 1;
+        wd_trip_times.push_back(select);
+      end else begin
+        wd_trip_times[wd_trip_times.size() - 1] = select;
+      end
+      wd_trip_at = select;
+      wd_count = 0;
+      clear_starve_counts();
+      $display("bench: watchdog count of port %0d reached %0d in %0d", port, wd_limit, select);
+      foreach (inflight[k]) begin
+        tb_pass p = inflight[k];
+        if (p.state == STATE_PENDING && p.claimed_at > select && p.allow != ALLOW_PARK) begin
+          p.allow = ALLOW_PARK;
+          park_pass(p, p.claimed_at, p.loop == LOOP_EARLY ? p.early_slot : p.late_slot);
+        end
       end
     endfunction
 
@@ -2781,9 +3087,19 @@ package rosebud_tb_pkg;
         end
       end
 
+      starve_step();
+
       // Slots that passed unused
       foreach (inflight[k]) begin
         resolve(inflight[k]);
+      end
+
+      // L2 misses reported after an early failure
+      for (int k = kept_checks.size() - 1; k >= 0; k--) begin
+        if (kept_checks[k].issue + LATE_DECISION <= cycle) begin
+          keep_l2_miss(kept_checks[k]);
+          kept_checks.delete(k);
+        end
       end
 
       // Early decisions see the marks of earlier cycles only
@@ -2807,7 +3123,15 @@ package rosebud_tb_pkg;
       end
       pending_failures.delete();
       foreach (own_early_failures[k]) begin
-        fail_slot(own_early_failures[k], own_early_failures[k].loop == LOOP_LATE);
+        p = own_early_failures[k];
+        fail_slot(p, p.loop == LOOP_LATE);
+
+        // A kept L2 miss parks the load in its early slot. Should a late replay take
+        // that slot, the load parks in its late slot instead, so both are left unjudged.
+        if (p.kept_park) begin
+          set_claim(p.owner.port, p.late_slot, 2);
+          park_l2(p, p.owner.kept_fill, p.early_slot);
+        end
       end
       own_early_failures.delete();
       foreach (inflight[k]) begin
@@ -2835,13 +3159,20 @@ package rosebud_tb_pkg;
       end
       inflight = keep;
 
-      // A released head whose producers are done must leave its queue.
+      // A released queue issues a uop at least every 150 cycles while one of its words is
+      // ready, because a head that is not ready goes back to the tail.
       for (int t = 0; t < 2; t++) begin
         for (int port = 0; port < 4; port++) begin
-          if (parked[t][port].size() != 0 && release_seen(parked[t][port][0], cycle - RELEASE_PATIENCE, 1)
-              && producers_done(parked[t][port][0].owner)) begin
-            fail($sformatf("%s was released from replay queue (thread %0d port %0d) but did not issue within %0d cycles",
-                           describe(parked[t][port][0].owner), t, port, RELEASE_PATIENCE));
+          if (queue_release_issue[t][port] >= cycle - RELEASE_PATIENCE) begin
+            continue;
+          end
+          foreach (parked[t][port][k]) begin
+            tb_pass p = parked[t][port][k];
+            if (release_seen(p, cycle - RELEASE_PATIENCE, 1) && producers_done(p.owner)) begin
+              fail($sformatf("replay queue (thread %0d port %0d) issued nothing for %0d cycles, with %0d uops in it of which %s was released and ready",
+                             t, port, RELEASE_PATIENCE, parked[t][port].size(), describe(p.owner)));
+              break;
+            end
           end
         end
       end
@@ -2965,6 +3296,7 @@ package rosebud_tb_pkg;
       early_rate = '{0, 0, 100, 60};
       late_rate = '{0, 0, 40, 30};
       l2_rate = 30;
+      kept_rate = 150;
       secondary_rate = 250;
       flush_rate = 60;
       stall_offer_rate = 300;
@@ -2974,6 +3306,7 @@ package rosebud_tb_pkg;
       fill_delay_max = 60;
       livelock_rate = 0;
       spurious_fill_rate = 5;
+      traffic_threads = 2'b11;
       quiet_verdicts = 0;
     endfunction
     // ---------------------------------------------------------------------------
@@ -3123,11 +3456,12 @@ package rosebud_tb_pkg;
       note_flushed_words(thread);
     endfunction
 
+    // A tag is kept by the pass on the load port that issued four to eight cycles before.
     function void case_writeback(int tag);
-      foreach (case_current[key]) begin
-        tb_uop u = case_current[key];
-        if (u.port == PORT_LOAD && u.wb_wake && u.dst_valid && u.dst == tag && u.ldwb_at < 0) begin
-          u.ldwb_at = cycle;
+      for (longint at = cycle - WB_LAST; at <= cycle - WB_FIRST; at++) begin
+        tb_pass p = pass_on(PORT_LOAD, at);
+        if (p != null && p.owner.wb_wake && p.owner.dst_valid && p.owner.dst == tag) begin
+          p.wb_sent_at = cycle;
         end
       end
     endfunction
