@@ -32,7 +32,8 @@ Module                      Copies  Contents
 ``rosebud_dispatch``        1       lane registers D0 and D1, payload free lists, dispatch
                                     room and ``disp_ready``
 ``rosebud_ready_table``     1       256 ready bits, nine cycles of history of buses 0 to 3,
-                                    nine lookups
+                                    nine lookups for dispatch and heads, eight for replay
+                                    loop passes
 ``rosebud_issue_queue``     4       N entries with ready bits and masks, wakeup compare, age
                                     matrix, oldest-ready grant
 ``rosebud_wakeup``          1       the six buses, each dropped while its mask holds a
@@ -43,7 +44,8 @@ Module                      Copies  Contents
 ``rosebud_issue_mux``       4       stages R and M, payload read, issue register, park write
 ``rosebud_payload_ram``     4       32 words of 92 bits in two ``fakeregfile_32x46``
 ``rosebud_shadow``          4       records of each pass up to the late decision, early and
-                                    late decisions, marks
+                                    late decisions, marks, kept writeback tags and L2
+                                    misses on the load port
 ``rosebud_replay_queue``    8       one per thread and port, head entry in flip-flops,
                                     write-back at the tail, flushed-word drop
 ``rosebud_replay_ram``      8       64 words of 128 bits in two ``fakeregfile_64x64``
@@ -51,7 +53,8 @@ Module                      Copies  Contents
                                     16-cycle fill history, head lookups
 ``rosebud_flush_epoch``     1       registered flush, two-bit epochs of both threads,
                                     epoch-wrap hold
-``rosebud_watchdog``        1       replay count, trip, releases and reopening
+``rosebud_watchdog``        1       replay count, a starvation count for each port, trip,
+                                    releases and reopening
 ``rosebud_regs``            1       register file and replay counters
 ``rosebud_reg_port``        1       four-phase crossing between ``reg_clk`` and ``clk``
 ==========================  ======  ==========================================================
@@ -124,7 +127,8 @@ Rename cannot see the buses, so a consumer can reach dispatch after its producer
 has broadcast. The ready table keeps one ready bit for each of the 256 physical
 tags and a history of the last nine cycles of buses 0 to 3. Each history record
 holds the tag, the mask, a valid bit and a sticky dead bit that is set when any
-bit of its mask fails. Buses 4 and 5 carry final tags and set table bits
+bit of its mask fails. Buses 4 and 5 carry final tags, since a writeback tag
+goes out only after its load's pass has passed the late check, and set table bits
 directly. A record leaves the history after nine cycles and writes its outcome
 into the table (1 when live, 0 when dead). A dispatch that names a tag as its
 destination clears that tag's bit.
@@ -137,6 +141,13 @@ buses of D0 and D1, so no broadcast falls between the table and the queue. The
 exact mask matters because a mask with extra bits could drop a ready bit that no
 later broadcast restores. The eight replay-queue head entries share a ninth read
 port, one head a cycle.
+
+A pass that comes round a replay loop has not waited for its sources, so it reads
+them in the table too, in its select cycle, through eight more lookups (two for
+each port). A source that reads not ready marks the pass early. This catches a
+consumer whose producer's pass was marked when it started, which broadcasts
+nothing and fails no slot of its own (DR-18). Each shadow stage keeps the two
+source tags for these lookups.
 
 Nine cycles of history are enough. A record made in cycle t that carries the bit
 of a load's slot was made no earlier than that load's bus-2 cycle I+1, so the
@@ -187,9 +198,11 @@ source mask            16    union of both sources' masks, for marking
 load slot              4     load port only
 marked, late-only      2     replay reason and loop
 replay                 1     ``iss_replay`` of the next pass
+source tags            16    ready-table lookups of a replay loop pass
+kept writeback         2     load port only, a tag came in I+4 to I+8
 =====================  ====  ==================================================
 
-The record takes 58 bits. Claims are decided in S with the priority of
+The record takes 76 bits on the load port. Claims are decided in S with the priority of
 ``doc/interface.rst``, section "Select and issue" (late replay, early replay,
 replay-queue head, select). A claim is computed from flip-flops only, namely the
 verdict registers at the east edge and the records. When a claim wins, the port's
@@ -254,6 +267,18 @@ one left, so each queue issues at most one uop every four cycles. At its claim
 the released uop takes a payload word and writes its payload there for later
 replays, which holds dispatch on that lane for one cycle.
 
+An L2 miss is also an L1 miss, so a load that misses both has usually failed
+its early check and issued again by the time its late verdict reports the L2
+miss. The load-port shadow then keeps that verdict and its fill tag with the
+load's slot, and the load's next pass that fails a check of its own parks on it,
+instead of circling every seven cycles until the fill.
+
+A load whose dependents wait for its writeback tag (``wb_wake``) gets that tag
+from the load-store unit without knowing whether the block has marked the pass.
+The load-port shadow keeps a tag that comes in I+4 to I+8 with the pass, and
+drives it on bus 4 or 5 only when the pass passes its late check, so a consumer
+never wakes on data that will be replayed.
+
 Each queue holds 64 words, and rename keeps at most 60 uops of a thread on one
 port in the block, so a queue cannot overflow. The exact cycles of the release,
 the parking period, the head pace and the write-back are those of
@@ -291,6 +316,12 @@ since, and dispatch opens again once they are empty. This breaks the
 store-forwarding deadlock that the reference describes in its section
 "Deadlocks", where looping dependents fill the issue slots and starve the
 store-data uop.
+
+The global count misses that deadlock when the other thread keeps issuing new
+uops on other ports, because each of them sets the count to 0. Each port
+therefore has a count of its own, of consecutive select cycles in which its queue
+has an entry to take but a replay claim takes the slot. Any count reaching the
+limit trips the watchdog.
 Clocks, resets and modes
 ------------------------
 
