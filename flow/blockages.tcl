@@ -22,6 +22,19 @@ foreach layer {M1 M2 M3 M4} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
 }
 
+# Nets that would cross the keep-out on M1 to M4 go round it, and with cells packed against
+# its edges the global router ran out of tracks beside it. A ring at half the density leaves
+# room for the detours. Like the east strip, it binds global placement only.
+set ring 3.0
+set ring_left [expr {$monitor_left - $ring}]
+set ring_bottom [expr {$monitor_bottom - $ring}]
+set ring_right [expr {$monitor_left + $monitor_size + $ring}]
+set ring_top [expr {$monitor_bottom + $monitor_size + $ring}]
+create_blockage -region [list $ring_left $ring_bottom $monitor_left $ring_top] -max_density 50
+create_blockage -region [list [lindex $monitor 2] $ring_bottom $ring_right $ring_top] -max_density 50
+create_blockage -region [list $monitor_left $ring_bottom [lindex $monitor 2] $monitor_bottom] -max_density 50
+create_blockage -region [list $monitor_left [lindex $monitor 3] [lindex $monitor 2] $ring_top] -max_density 50
+
 # The east strip holds the east pins' registers at about half the average density, so that the
 # shrink moves few cells.
 set strip_left [expr {$core_right - $east_strip * $core_width}]

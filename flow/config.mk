@@ -32,8 +32,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # floorplan
 # Die and core are sized in flow/README.rst. Width to height is 1.5, long edges north and south.
-export DIE_AREA = 0 0 256.500 171.000
-export CORE_AREA = 2.160 2.160 254.340 168.840
+export DIE_AREA = 0 0 270.000 180.000
+export CORE_AREA = 2.160 2.160 267.840 177.840
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4

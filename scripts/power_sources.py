@@ -2,10 +2,12 @@
 """Writes the drop check's feed points into signoff/rosebud.toml from the core and the M9 mesh."""
 
 import argparse
+import math
 import re
 import sys
 
-ROWS = 8
+# The core's horizontal straps above the block cross each M9 pin at most this far apart (um).
+FEED_PITCH = 21.6
 
 
 def core_area(config):
@@ -28,7 +30,8 @@ def top_straps(pdn):
 def points(core, straps):
     left, bottom, right, top = core
     height = top - bottom
-    rows = [round(bottom + (row + 0.5) * height / ROWS, 2) for row in range(ROWS)]
+    count = math.ceil(height / FEED_PITCH)
+    rows = [round(bottom + (row + 0.5) * height / count, 2) for row in range(count)]
 
     # pdngen lays the first net of the grid at the offset and the second one width plus
     # spacing further on, both at the pitch
@@ -75,11 +78,11 @@ def main():
         return
 
     toml = open(args.toml).read()
-    pattern = re.compile(r"sources\.VDD = \[.*?\]\nsources\.VSS = \[.*?\]\n", re.S)
+    pattern = re.compile(r"sources\.VDD = \[\n.*?\n\]\nsources\.VSS = \[\n.*?\n\]\n", re.S)
     if len(pattern.findall(toml)) != 1:
         sys.exit(f"{args.toml}: expected one sources.VDD and sources.VSS block")
     open(args.toml, "w").write(pattern.sub(lambda _: text, toml))
-    print(f"{len(nets['VDD'])} points a net, rows at {rows}")
+    print(f"{len(nets['VDD'])} points on VDD, {len(nets['VSS'])} on VSS, rows at {rows}")
 
 
 if __name__ == "__main__":
