@@ -1435,14 +1435,19 @@ package rosebud_tb_pkg;
       longint select = p.select_cycle();
       bit queued = (p.kind == PASS_FIRST);
       bit loop = (p.kind == PASS_EARLY || p.kind == PASS_LATE);
+      bit stale = 0;
       for (int i = 0; i < 2; i++) begin
         if (!u.src_valid[i] || u.src_ready[i] || u.producer[i] == null) begin
           continue;
         end
         producer = u.producer[i];
         if (producer.port == PORT_LOAD && producer.wb_wake) begin
-          if (!loop && (producer.ldwb_at < 0 || producer.ldwb_at > select)) begin
-            premature(p, $sformatf("before the writeback tag of %s was kept by a pass that passed", describe(producer)));
+          if (producer.ldwb_at < 0 || producer.ldwb_at > select) begin
+            if (loop) begin
+              stale = 1;
+            end else begin
+              premature(p, $sformatf("before the writeback tag of %s was kept by a pass that passed", describe(producer)));
+            end
           end
           continue;
         end
@@ -1452,6 +1457,11 @@ package rosebud_tb_pkg;
             used = producer.passes[k];
             break;
           end
+        end
+        // The ready table shows the tag not ready until a pass that is not marked
+        // broadcasts it again.
+        if (loop && (used == null || (used.bad && used.bad_at <= select))) begin
+          stale = 1;
         end
         if (used == null) begin
           if (loop) begin
@@ -1504,6 +1514,19 @@ package rosebud_tb_pkg;
         u.carried_times.delete();
         if (trace_on) begin
           $display("trace %0d carried mark on %s pass %0d", cycle, describe(u), p.number);
+        end
+      end
+
+      // A loop pass that reads a source not ready is marked early, through no slot.
+      if (stale && !p.early_marked && !p.late_marked) begin
+        p.early_marked = 1;
+        p.early_marked_at = select;
+        if (!p.bad) begin
+          p.bad = 1;
+          p.bad_at = select;
+        end
+        if (trace_on) begin
+          $display("trace %0d %s pass %0d reads a source not ready", cycle, describe(u), p.number);
         end
       end
 
