@@ -407,6 +407,7 @@ module rosebud_tb;
       for (int lane = 0; lane < 4; lane++) begin
         bench.case_offers[lane].delete();
       end
+      bench.case_verdict_early.delete();
       bench.case_verdict_kind.delete();
       bench.case_verdict_fill.delete();
       bench.case_flush.delete();

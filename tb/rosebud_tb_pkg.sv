@@ -84,6 +84,7 @@ package rosebud_tb_pkg;
   localparam int VERDICT_LATE = 2;
   localparam int VERDICT_L2MISS = 3;
   localparam int VERDICT_MISS = 4;
+  localparam int VERDICT_EARLY_LATE = 5;
 
   typedef class tb_pass;
   typedef class tb_uop;
@@ -2304,7 +2305,7 @@ package rosebud_tb_pkg;
       tb_uop u = p.owner;
       int plan = planned(u, p.number);
       if (plan >= 0) begin
-        p.own_early = plan == VERDICT_EARLY || plan == VERDICT_MISS;
+        p.own_early = plan == VERDICT_EARLY || plan == VERDICT_MISS || plan == VERDICT_EARLY_LATE;
       end else if (u.port == PORT_LOAD && u.miss_until >= cycle + EARLY_VERDICT) begin
         p.own_early = 1;
       end else if (u.livelock && u.port == PORT_LOAD) begin
@@ -3338,6 +3339,7 @@ package rosebud_tb_pkg;
 
 
     case_offer_t case_offers [4][$];
+    bit case_verdict_early [string];
     int case_verdict_kind [string];
     int case_verdict_fill [string];
     int case_flush [longint];
@@ -3439,6 +3441,24 @@ package rosebud_tb_pkg;
           if (thread == all[n].thread && rob == all[n].rob) begin
             plan(all[n], number, case_verdict_kind[name], case_verdict_fill[name]);
           end
+        end
+
+        // A pass with both checks failing: the early one decides, and only an L2 miss
+        // of its late one counts.
+        foreach (case_verdict_early[name]) begin
+          int thread;
+          int rob;
+          int number;
+          int kind;
+          void'($sscanf(name, "%d %d %d", thread, rob, number));
+          if (thread != all[n].thread || rob != all[n].rob) begin
+            continue;
+          end
+          kind = VERDICT_EARLY;
+          if (case_verdict_kind.exists(name)) begin
+            kind = case_verdict_kind[name] == VERDICT_L2MISS ? VERDICT_MISS : VERDICT_EARLY_LATE;
+          end
+          plan(all[n], number, kind, case_verdict_fill.exists(name) ? case_verdict_fill[name] : 0);
         end
       end
     endfunction
@@ -3546,9 +3566,11 @@ package rosebud_tb_pkg;
         entry.replay = seen_replay[port];
         case_trace.push_back(entry);
         name = $sformatf("%0d %0d %0d", thread, rob, number);
+        if (case_verdict_early.exists(name)) begin
+          case_schedule(now + EARLY_VERDICT, port == PORT_LOAD ? 1 : 8);
+        end
         if (case_verdict_kind.exists(name)) begin
           case (case_verdict_kind[name])
-            VERDICT_EARLY: case_schedule(now + EARLY_VERDICT, port == PORT_LOAD ? 1 : 8);
             VERDICT_LATE: case_schedule(now + LATE_VERDICT, port == PORT_LOAD ? 2 : 16);
             VERDICT_L2MISS: case_schedule(now + LATE_VERDICT, 6 | (case_verdict_fill[name] << 8));
             default: ;
@@ -3696,10 +3718,17 @@ package rosebud_tb_pkg;
               return 0;
             end
             key = $sformatf("%0d %0d %0d", values[0], values[1], values[2]);
-            case_verdict_fill[key] = 0;
+            if (words[4] == "early" ? case_verdict_early.exists(key) : case_verdict_kind.exists(key)) begin
+              fail($sformatf("%s: a second %s verdict for one pass in '%s'", path, words[4] == "early" ? "early" : "late",
+                             line));
+              return 0;
+            end
             case (words[4])
-              "early": case_verdict_kind[key] = VERDICT_EARLY;
-              "late": case_verdict_kind[key] = VERDICT_LATE;
+              "early": case_verdict_early[key] = 1;
+              "late": begin
+                case_verdict_kind[key] = VERDICT_LATE;
+                case_verdict_fill[key] = 0;
+              end
               "l2miss": begin
                 case_verdict_kind[key] = VERDICT_L2MISS;
                 if (words.size() != 6 || !is_number(words[5], 1)) begin
