@@ -260,6 +260,7 @@ package rosebud_tb_pkg;
     bit parked_in_release;
     bit l2_park;
     bit kept_park;
+    bit deferred_late;
     int epoch_stamp;
 
     function new(tb_uop u, int n, int k, longint at);
@@ -300,6 +301,7 @@ package rosebud_tb_pkg;
       parked_in_release = 0;
       l2_park = 0;
       kept_park = 0;
+      deferred_late = 0;
       epoch_stamp = 0;
     endfunction
 
@@ -1774,6 +1776,54 @@ package rosebud_tb_pkg;
         u.slot_kept = 1;
       end else if (u.port == PORT_LOAD) begin
         free_slot(u, p.mark_failure && low < cycle ? low + 1 : low);
+        if (low < cycle) begin
+          undo_deferral(u, low);
+        end
+      end
+    endfunction
+
+    // A load park that was known only at its slot freed the slot, and ended its late-only
+    // flag, back in its decision cycle. Early decisions since then that the flag sent
+    // round the late loop are taken again.
+    function void undo_deferral(tb_uop load, longint freed);
+      foreach (inflight[k]) begin
+        tb_pass p = inflight[k];
+        longint decided = p.issue + EARLY_DECISION;
+        bit through = 0;
+        bit other = 0;
+        if (p.state != STATE_PENDING || !p.deferred_late || p.late_marked || p.late_decided || p.claimed_at >= 0
+            || decided <= freed || decided > cycle) begin
+          continue;
+        end
+        foreach (p.early_roots[n]) begin
+          tb_uop root = p.early_roots[n];
+          if (root == load) begin
+            through = 1;
+          end else if (root.slot_deferred && root.slot_held && root.slot_deferred_at < decided) begin
+            other = 1;
+          end
+        end
+        if (!through || other) begin
+          continue;
+        end
+        p.deferred_late = 0;
+        if (claim_on(p.owner.port, p.early_slot) == 1) begin
+          continue;
+        end
+        p.loop = LOOP_EARLY;
+        if (trace_on) begin
+          $display("trace %0d %s pass %0d replays early after all, the slot of %s was freed in %0d", cycle,
+                   describe(p.owner), p.number, describe(load), freed);
+        end
+
+        // A marked load that failed its slot already did so early.
+        foreach (p.owner.failures[n]) begin
+          if (p.owner.failures[n].source == p) begin
+            p.owner.failures[n].late = 0;
+          end
+        end
+        set_claim(p.owner.port, p.early_slot, 1);
+        claim(p, ALLOW_EARLY, decided);
       end
     endfunction
 
@@ -1785,10 +1835,11 @@ package rosebud_tb_pkg;
     // Decisions
 
     // A claim takes the replay slot: the uop parks there or replays.
-    function void claim(tb_pass p, int outcome);
+    function void claim(tb_pass p, int outcome, longint at = -1);
       tb_uop u = p.owner;
-      int status = park_status(p, cycle);
-      p.claimed_at = cycle;
+      longint now = at < 0 ? cycle : at;
+      int status = park_status(p, now);
+      p.claimed_at = now;
       if (status != 1) begin
         p.allow |= outcome;
       end
@@ -1796,13 +1847,13 @@ package rosebud_tb_pkg;
         p.allow |= ALLOW_PARK;
       end
       if (status == 2 && u.port == PORT_LOAD) begin
-        u.park_unsure_from = cycle;
+        u.park_unsure_from = now;
       end
       if (p.allow == ALLOW_PARK) begin
-        park_pass(p, cycle, outcome == ALLOW_EARLY ? p.early_slot : p.late_slot);
+        park_pass(p, now, outcome == ALLOW_EARLY ? p.early_slot : p.late_slot);
       end
       if (trace_on) begin
-        $display("trace %0d %s pass %0d claims its %s slot, allows %0d", cycle, describe(u), p.number,
+        $display("trace %0d %s pass %0d claims its %s slot, allows %0d", now, describe(u), p.number,
                  outcome == ALLOW_EARLY ? "early" : "late", p.allow);
       end
     endfunction
@@ -1894,6 +1945,13 @@ package rosebud_tb_pkg;
         return;
       end
       p.loop = LOOP_LATE;
+
+      // A kept L2 miss whose early slot went to a late replay parks the load at its
+      // late claim, if the miss is still kept.
+      if (p.kept_park && u.kept_fill >= 0) begin
+        park_l2(p, u.kept_fill, p.late_slot);
+        return;
+      end
       late_claims[u.port] = p;
     endfunction
 
@@ -1938,11 +1996,15 @@ package rosebud_tb_pkg;
       if (p.state != STATE_PENDING) begin
         return;
       end
-      if (p.late_marked || (p.early_marked && through_deferred(p))) begin
+      if (p.late_marked) begin
         p.loop = LOOP_LATE;
+      end else if (p.early_marked && through_deferred(p)) begin
+        p.loop = LOOP_LATE;
+        p.deferred_late = 1;
       end else if (own_failure && u.port == PORT_LOAD && u.kept_fill >= 0 && !p.early_marked) begin
         p.loop = LOOP_EARLY;
         p.kept_park = 1;
+        early_claims[u.port] = p;
       end else if (own_failure || p.early_marked) begin
         p.loop = LOOP_EARLY;
         early_claims[u.port] = p;
@@ -1985,6 +2047,8 @@ package rosebud_tb_pkg;
           if (trace_on) begin
             $display("trace %0d early replay of %s pass %0d loses its slot", cycle, describe(early.owner), early.number);
           end
+        end else if (early.kept_park) begin
+          park_l2(early, early.owner.kept_fill, early.early_slot);
         end else begin
           set_claim(port, early.early_slot, 1);
           claim(early, ALLOW_EARLY);
@@ -3149,13 +3213,6 @@ package rosebud_tb_pkg;
       foreach (own_early_failures[k]) begin
         p = own_early_failures[k];
         fail_slot(p, p.loop == LOOP_LATE);
-
-        // A kept L2 miss parks the load in its early slot. Should a late replay take
-        // that slot, the load parks in its late slot instead, so both are left unjudged.
-        if (p.kept_park) begin
-          set_claim(p.owner.port, p.late_slot, 2);
-          park_l2(p, p.owner.kept_fill, p.early_slot);
-        end
       end
       own_early_failures.delete();
       foreach (inflight[k]) begin
