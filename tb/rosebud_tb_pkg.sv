@@ -607,6 +607,13 @@ package rosebud_tb_pkg;
       return a_seq > b_seq;
     endfunction
 
+    // Younger by ROB id, as the block compares them. The load that a parking period
+    // counts from may have retired, so a uop more than 127 ids on is not younger.
+    function bit rob_younger(int a_seq, int b_seq);
+      int distance = (a_seq - b_seq) & 255;
+      return distance >= 1 && distance <= 127;
+    endfunction
+
     function tb_pass pass_on(int port, longint at);
       tb_pass p;
       if (at < 0) begin
@@ -1701,13 +1708,13 @@ package rosebud_tb_pkg;
       end
 
       // The parking period lasts until the thread's queues have emptied.
-      if (period_active[u.thread] && younger(u.seq, period_oldest[u.thread])) begin
+      if (period_active[u.thread] && rob_younger(u.seq, period_oldest[u.thread])) begin
         if (!period_may_end(u.thread, at)) begin
           return 1;
         end
         status = 2;
       end
-      if (period_loose[u.thread] && younger(u.seq, period_loose_oldest[u.thread])) begin
+      if (period_loose[u.thread] && rob_younger(u.seq, period_loose_oldest[u.thread])) begin
         status = 2;
       end
       return status;
@@ -1872,14 +1879,14 @@ package rosebud_tb_pkg;
       // A park into a released queue needs no fill, but it still starts the parking period.
       // Heads still in flight may have emptied the queues, so the period in progress
       // may have ended and this park may start a new one.
-      if (period_active[u.thread] && period_may_end(u.thread, cycle) && younger(u.seq, period_oldest[u.thread])) begin
-        if (!period_loose[u.thread] || younger(period_loose_oldest[u.thread], period_oldest[u.thread])) begin
+      if (period_active[u.thread] && period_may_end(u.thread, cycle) && rob_younger(u.seq, period_oldest[u.thread])) begin
+        if (!period_loose[u.thread] || rob_younger(period_loose_oldest[u.thread], period_oldest[u.thread])) begin
           period_loose_oldest[u.thread] = period_oldest[u.thread];
         end
         period_loose[u.thread] = 1;
         period_oldest[u.thread] = u.seq;
       end
-      if (!period_active[u.thread] || younger(period_oldest[u.thread], u.seq)) begin
+      if (!period_active[u.thread] || rob_younger(period_oldest[u.thread], u.seq)) begin
         period_oldest[u.thread] = u.seq;
       end
       period_active[u.thread] = 1;
@@ -2490,7 +2497,15 @@ package rosebud_tb_pkg;
         // The early replay issued in I+7, before the miss was known, and its early verdict
         // is still to come.
         if (u.passes.size() > p.number && u.passes[p.number].issue + EARLY_VERDICT > cycle) begin
-          u.passes[p.number].own_early = fill_at >= u.passes[p.number].issue + EARLY_VERDICT;
+          tb_pass next = u.passes[p.number];
+          bit was_early = next.own_early;
+          next.own_early = fill_at >= next.issue + EARLY_VERDICT;
+
+          // A pass that now has its data gets its writeback tag after all.
+          if (was_early && !next.own_early && u.wb_wake && u.dst_valid) begin
+            next.wb_due = next.issue + (quiet_verdicts ? WB_FIRST : rand_between(WB_FIRST, WB_LAST));
+            ldwb_queue.push_back(next);
+          end
         end
       end
       kept_checks.push_back(p);
@@ -3240,8 +3255,8 @@ package rosebud_tb_pkg;
       end
       inflight = keep;
 
-      // A released queue issues a uop at least every 150 cycles while one of its words is
-      // ready, because a head that is not ready goes back to the tail.
+      // A released queue issues a uop within 150 cycles once one of its words is ready,
+      // because a head that is not ready goes back to the tail.
       for (int t = 0; t < 2; t++) begin
         for (int port = 0; port < 4; port++) begin
           if (queue_release_issue[t][port] >= cycle - RELEASE_PATIENCE) begin
@@ -3249,7 +3264,8 @@ package rosebud_tb_pkg;
           end
           foreach (parked[t][port][k]) begin
             tb_pass p = parked[t][port][k];
-            if (release_seen(p, cycle - RELEASE_PATIENCE, 1) && producers_done(p.owner)) begin
+            longint ready_at = producers_done_at(p.owner);
+            if (release_seen(p, cycle - RELEASE_PATIENCE, 1) && ready_at >= 0 && ready_at < cycle - RELEASE_PATIENCE) begin
               fail($sformatf("replay queue (thread %0d port %0d) issued nothing for %0d cycles, with %0d uops in it of which %s was released and ready",
                              t, port, RELEASE_PATIENCE, parked[t][port].size(), describe(p.owner)));
               break;
