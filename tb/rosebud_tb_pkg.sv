@@ -18,7 +18,6 @@ package rosebud_tb_pkg;
   localparam int WB_LAST = 8;
   localparam int LOAD_SLOTS = 16;
   localparam int SLOT_REST = 2;
-  localparam int WD_PARK_WINDOW = 200;
   localparam int TAG_REUSE_GAP = 12;
   localparam int RELEASE_PATIENCE = 150;
 
@@ -511,6 +510,8 @@ package rosebud_tb_pkg;
     longint wd_trip_at;
     longint wd_reopen_at;
     longint wd_empty_check_at;
+    longint wd_release_times [$];
+    bit wd_release_sure [$];
     int wd_trips;
     longint wd_trip_times [$];
 
@@ -886,6 +887,8 @@ package rosebud_tb_pkg;
       wd_empty_check_at = -1;
       wd_trips = 0;
       wd_trip_times.delete();
+      wd_release_times.delete();
+      wd_release_sure.delete();
       clear_starve_counts();
     endfunction
 
@@ -2184,9 +2187,15 @@ package rosebud_tb_pkg;
           return 1;
         end
       end
-      // The watchdog releases what parked before its trip and, while it drains, after it.
+      // The watchdog releases what parked before its trip, and while it drains, what
+      // parked up to a cycle after which its release condition may have held.
       foreach (wd_trip_times[k]) begin
-        if (wd_trip_times[k] < at - 3 && (wd_trip_times[k] >= p.park_lo || (!sure && wd_trip_times[k] + WD_PARK_WINDOW >= p.park_lo))) begin
+        if (wd_trip_times[k] < at - 3 && wd_trip_times[k] >= p.park_lo) begin
+          return 1;
+        end
+      end
+      foreach (wd_release_times[k]) begin
+        if (wd_release_times[k] > p.park_lo && wd_release_times[k] + SELECT_TO_ISSUE <= at && (!sure || wd_release_sure[k])) begin
           return 1;
         end
       end
@@ -3158,6 +3167,49 @@ package rosebud_tb_pkg;
       end
     endfunction
 
+    // While the watchdog is tripped, every replay queue is released in c+1 when at the end
+    // of c no issue queue has a candidate and no uop is between its select and its late
+    // decision. Selects of c are seen in c+3, so c is judged then. A pass whose park is
+    // still open, or an entry that may be a candidate, makes the release only possible.
+    function void wd_release_step();
+      longint last = cycle - SELECT_TO_ISSUE;
+      bit sure = 1;
+      bit tripped = wd_trip_times.size() != 0 && wd_trip_at <= last && (wd_tripped || last < wd_reopen_at);
+      if (!tripped) begin
+        return;
+      end
+      for (int port = 0; port < 4; port++) begin
+        for (longint at = last - LATE_DECISION + 1; at <= cycle; at++) begin
+          tb_pass p = pass_on(port, at);
+          if (p == null) begin
+            continue;
+          end
+          if (p.owner.flushed && p.owner.flush_cycle < last) begin
+            continue;
+          end
+          if (p.state == STATE_PARKED && p.park_lo <= last) begin
+            continue;
+          end
+          if (p.state == STATE_PENDING && p.claimed_at >= 0 && p.claimed_at <= last && (p.allow & ALLOW_PARK)) begin
+            sure = 0;
+            continue;
+          end
+          return;
+        end
+        foreach (waiting[port][k]) begin
+          if (surely_ready(waiting[port][k], last)) begin
+            return;
+          end
+          sure = 0;
+        end
+      end
+      wd_release_times.push_back(last + 1);
+      wd_release_sure.push_back(sure);
+      if (trace_on) begin
+        $display("trace %0d watchdog release %s in %0d", cycle, sure ? "sure" : "possible", last + 1);
+      end
+    endfunction
+
     function void watchdog_checks();
       if (wd_tripped && cycle == wd_trip_at + 1 && seen_ready != 0) begin
         fail($sformatf("disp_ready is %b in the cycle after the watchdog reached its limit in %0d", seen_ready, wd_trip_at));
@@ -3303,6 +3355,7 @@ package rosebud_tb_pkg;
         end
       end
       watchdog_step();
+      wd_release_step();
       watchdog_checks();
       check_dispatch_room();
       retire_step();
