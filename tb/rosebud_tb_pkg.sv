@@ -1674,10 +1674,14 @@ package rosebud_tb_pkg;
       end
     endfunction
 
-    // Whether every parked uop of the thread may have left its queue by this cycle
+    // Whether every parked uop of the thread may have left its queue by this cycle. Parks
+    // decided in this cycle are not in the queues yet, so they do not hold the period.
     function bit period_may_end(int thread, longint at);
       for (int port = 0; port < 4; port++) begin
         foreach (parked[thread][port][k]) begin
+          if (parked[thread][port][k].park_lo >= at) begin
+            continue;
+          end
           if (!release_seen(parked[thread][port][k], at + SELECT_TO_ISSUE) || surely_waiting(parked[thread][port][k].owner, at)) begin
             return 0;
           end
@@ -2404,12 +2408,23 @@ package rosebud_tb_pkg;
       return livelock_hold;
     endfunction
 
+    function bit fill_pending(int tag);
+      foreach (fill_plan[at]) begin
+        if (at > cycle && fill_plan[at] == tag) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // A secondary miss shares a fill that is still to come. A tag whose fill has come
+    // already would leave the load parked for good.
     function int pick_fill_tag(bit secondary);
       int tag;
       if (secondary) begin
         for (int n = 0; n < 8; n++) begin
           tag = rand_below(32);
-          if (fill_busy_until[tag] > cycle && last_fill[tag] < cycle - 20) begin
+          if (fill_busy_until[tag] > cycle && last_fill[tag] < cycle - 20 && fill_pending(tag)) begin
             return tag;
           end
         end
