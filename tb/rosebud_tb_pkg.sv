@@ -2948,6 +2948,7 @@ package rosebud_tb_pkg;
       flush_valid = 1;
       flush_thread = thread[0];
       flush_rob = flush_seq & 255;
+      dump($sformatf("flush %0d %0d %02h", dump_cycle(), thread, flush_rob));
       if (trace_on) begin
         $display("trace %0d flush thread %0d rob %02h", cycle, thread, flush_rob);
       end
