@@ -18,7 +18,6 @@ package rosebud_tb_pkg;
   localparam int WB_LAST = 8;
   localparam int LOAD_SLOTS = 16;
   localparam int SLOT_REST = 2;
-  localparam int WD_PARK_WINDOW = 200;
   localparam int TAG_REUSE_GAP = 12;
   localparam int RELEASE_PATIENCE = 150;
 
@@ -84,6 +83,7 @@ package rosebud_tb_pkg;
   localparam int VERDICT_LATE = 2;
   localparam int VERDICT_L2MISS = 3;
   localparam int VERDICT_MISS = 4;
+  localparam int VERDICT_EARLY_LATE = 5;
 
   typedef class tb_pass;
   typedef class tb_uop;
@@ -259,6 +259,7 @@ package rosebud_tb_pkg;
     bit parked_in_release;
     bit l2_park;
     bit kept_park;
+    bit deferred_late;
     int epoch_stamp;
 
     function new(tb_uop u, int n, int k, longint at);
@@ -299,6 +300,7 @@ package rosebud_tb_pkg;
       parked_in_release = 0;
       l2_park = 0;
       kept_park = 0;
+      deferred_late = 0;
       epoch_stamp = 0;
     endfunction
 
@@ -508,6 +510,8 @@ package rosebud_tb_pkg;
     longint wd_trip_at;
     longint wd_reopen_at;
     longint wd_empty_check_at;
+    longint wd_release_times [$];
+    bit wd_release_sure [$];
     int wd_trips;
     longint wd_trip_times [$];
 
@@ -602,6 +606,13 @@ package rosebud_tb_pkg;
 
     function bit younger(int a_seq, int b_seq);
       return a_seq > b_seq;
+    endfunction
+
+    // Younger by ROB id, as the block compares them. The load that a parking period
+    // counts from may have retired, so a uop more than 127 ids on is not younger.
+    function bit rob_younger(int a_seq, int b_seq);
+      int distance = (a_seq - b_seq) & 255;
+      return distance >= 1 && distance <= 127;
     endfunction
 
     function tb_pass pass_on(int port, longint at);
@@ -876,6 +887,8 @@ package rosebud_tb_pkg;
       wd_empty_check_at = -1;
       wd_trips = 0;
       wd_trip_times.delete();
+      wd_release_times.delete();
+      wd_release_sure.delete();
       clear_starve_counts();
     endfunction
 
@@ -1435,14 +1448,19 @@ package rosebud_tb_pkg;
       longint select = p.select_cycle();
       bit queued = (p.kind == PASS_FIRST);
       bit loop = (p.kind == PASS_EARLY || p.kind == PASS_LATE);
+      bit stale = 0;
       for (int i = 0; i < 2; i++) begin
         if (!u.src_valid[i] || u.src_ready[i] || u.producer[i] == null) begin
           continue;
         end
         producer = u.producer[i];
         if (producer.port == PORT_LOAD && producer.wb_wake) begin
-          if (!loop && (producer.ldwb_at < 0 || producer.ldwb_at > select)) begin
-            premature(p, $sformatf("before the writeback tag of %s was kept by a pass that passed", describe(producer)));
+          if (producer.ldwb_at < 0 || producer.ldwb_at > select) begin
+            if (loop) begin
+              stale = 1;
+            end else begin
+              premature(p, $sformatf("before the writeback tag of %s was kept by a pass that passed", describe(producer)));
+            end
           end
           continue;
         end
@@ -1452,6 +1470,11 @@ package rosebud_tb_pkg;
             used = producer.passes[k];
             break;
           end
+        end
+        // The ready table shows the tag not ready until a pass that is not marked
+        // broadcasts it again.
+        if (loop && (used == null || (used.bad && used.bad_at <= select))) begin
+          stale = 1;
         end
         if (used == null) begin
           if (loop) begin
@@ -1504,6 +1527,19 @@ package rosebud_tb_pkg;
         u.carried_times.delete();
         if (trace_on) begin
           $display("trace %0d carried mark on %s pass %0d", cycle, describe(u), p.number);
+        end
+      end
+
+      // A loop pass that reads a source not ready is marked early, through no slot.
+      if (stale && !p.early_marked && !p.late_marked) begin
+        p.early_marked = 1;
+        p.early_marked_at = select;
+        if (!p.bad) begin
+          p.bad = 1;
+          p.bad_at = select;
+        end
+        if (trace_on) begin
+          $display("trace %0d %s pass %0d reads a source not ready", cycle, describe(u), p.number);
         end
       end
 
@@ -1638,10 +1674,14 @@ package rosebud_tb_pkg;
       end
     endfunction
 
-    // Whether every parked uop of the thread may have left its queue by this cycle
+    // Whether every parked uop of the thread may have left its queue by this cycle. Parks
+    // decided in this cycle are not in the queues yet, so they do not hold the period.
     function bit period_may_end(int thread, longint at);
       for (int port = 0; port < 4; port++) begin
         foreach (parked[thread][port][k]) begin
+          if (parked[thread][port][k].park_lo >= at) begin
+            continue;
+          end
           if (!release_seen(parked[thread][port][k], at + SELECT_TO_ISSUE) || surely_waiting(parked[thread][port][k].owner, at)) begin
             return 0;
           end
@@ -1675,13 +1715,13 @@ package rosebud_tb_pkg;
       end
 
       // The parking period lasts until the thread's queues have emptied.
-      if (period_active[u.thread] && younger(u.seq, period_oldest[u.thread])) begin
+      if (period_active[u.thread] && rob_younger(u.seq, period_oldest[u.thread])) begin
         if (!period_may_end(u.thread, at)) begin
           return 1;
         end
         status = 2;
       end
-      if (period_loose[u.thread] && younger(u.seq, period_loose_oldest[u.thread])) begin
+      if (period_loose[u.thread] && rob_younger(u.seq, period_loose_oldest[u.thread])) begin
         status = 2;
       end
       return status;
@@ -1750,6 +1790,54 @@ package rosebud_tb_pkg;
         u.slot_kept = 1;
       end else if (u.port == PORT_LOAD) begin
         free_slot(u, p.mark_failure && low < cycle ? low + 1 : low);
+        if (low < cycle) begin
+          undo_deferral(u, low);
+        end
+      end
+    endfunction
+
+    // A load park that was known only at its slot freed the slot, and ended its late-only
+    // flag, back in its decision cycle. Early decisions since then that the flag sent
+    // round the late loop are taken again.
+    function void undo_deferral(tb_uop load, longint freed);
+      foreach (inflight[k]) begin
+        tb_pass p = inflight[k];
+        longint decided = p.issue + EARLY_DECISION;
+        bit through = 0;
+        bit other = 0;
+        if (p.state != STATE_PENDING || !p.deferred_late || p.late_marked || p.late_decided || p.claimed_at >= 0
+            || decided <= freed || decided > cycle) begin
+          continue;
+        end
+        foreach (p.early_roots[n]) begin
+          tb_uop root = p.early_roots[n];
+          if (root == load) begin
+            through = 1;
+          end else if (root.slot_deferred && root.slot_held && root.slot_deferred_at < decided) begin
+            other = 1;
+          end
+        end
+        if (!through || other) begin
+          continue;
+        end
+        p.deferred_late = 0;
+        if (claim_on(p.owner.port, p.early_slot) == 1) begin
+          continue;
+        end
+        p.loop = LOOP_EARLY;
+        if (trace_on) begin
+          $display("trace %0d %s pass %0d replays early after all, the slot of %s was freed in %0d", cycle,
+                   describe(p.owner), p.number, describe(load), freed);
+        end
+
+        // A marked load that failed its slot already did so early.
+        foreach (p.owner.failures[n]) begin
+          if (p.owner.failures[n].source == p) begin
+            p.owner.failures[n].late = 0;
+          end
+        end
+        set_claim(p.owner.port, p.early_slot, 1);
+        claim(p, ALLOW_EARLY, decided);
       end
     endfunction
 
@@ -1761,10 +1849,11 @@ package rosebud_tb_pkg;
     // Decisions
 
     // A claim takes the replay slot: the uop parks there or replays.
-    function void claim(tb_pass p, int outcome);
+    function void claim(tb_pass p, int outcome, longint at = -1);
       tb_uop u = p.owner;
-      int status = park_status(p, cycle);
-      p.claimed_at = cycle;
+      longint now = at < 0 ? cycle : at;
+      int status = park_status(p, now);
+      p.claimed_at = now;
       if (status != 1) begin
         p.allow |= outcome;
       end
@@ -1772,13 +1861,13 @@ package rosebud_tb_pkg;
         p.allow |= ALLOW_PARK;
       end
       if (status == 2 && u.port == PORT_LOAD) begin
-        u.park_unsure_from = cycle;
+        u.park_unsure_from = now;
       end
       if (p.allow == ALLOW_PARK) begin
-        park_pass(p, cycle, outcome == ALLOW_EARLY ? p.early_slot : p.late_slot);
+        park_pass(p, now, outcome == ALLOW_EARLY ? p.early_slot : p.late_slot);
       end
       if (trace_on) begin
-        $display("trace %0d %s pass %0d claims its %s slot, allows %0d", cycle, describe(u), p.number,
+        $display("trace %0d %s pass %0d claims its %s slot, allows %0d", now, describe(u), p.number,
                  outcome == ALLOW_EARLY ? "early" : "late", p.allow);
       end
     endfunction
@@ -1797,14 +1886,14 @@ package rosebud_tb_pkg;
       // A park into a released queue needs no fill, but it still starts the parking period.
       // Heads still in flight may have emptied the queues, so the period in progress
       // may have ended and this park may start a new one.
-      if (period_active[u.thread] && period_may_end(u.thread, cycle) && younger(u.seq, period_oldest[u.thread])) begin
-        if (!period_loose[u.thread] || younger(period_loose_oldest[u.thread], period_oldest[u.thread])) begin
+      if (period_active[u.thread] && period_may_end(u.thread, cycle) && rob_younger(u.seq, period_oldest[u.thread])) begin
+        if (!period_loose[u.thread] || rob_younger(period_loose_oldest[u.thread], period_oldest[u.thread])) begin
           period_loose_oldest[u.thread] = period_oldest[u.thread];
         end
         period_loose[u.thread] = 1;
         period_oldest[u.thread] = u.seq;
       end
-      if (!period_active[u.thread] || younger(period_oldest[u.thread], u.seq)) begin
+      if (!period_active[u.thread] || rob_younger(period_oldest[u.thread], u.seq)) begin
         period_oldest[u.thread] = u.seq;
       end
       period_active[u.thread] = 1;
@@ -1870,6 +1959,13 @@ package rosebud_tb_pkg;
         return;
       end
       p.loop = LOOP_LATE;
+
+      // A kept L2 miss whose early slot went to a late replay parks the load at its
+      // late claim, if the miss is still kept.
+      if (p.kept_park && u.kept_fill >= 0) begin
+        park_l2(p, u.kept_fill, p.late_slot);
+        return;
+      end
       late_claims[u.port] = p;
     endfunction
 
@@ -1914,11 +2010,15 @@ package rosebud_tb_pkg;
       if (p.state != STATE_PENDING) begin
         return;
       end
-      if (p.late_marked || (p.early_marked && through_deferred(p))) begin
+      if (p.late_marked) begin
         p.loop = LOOP_LATE;
+      end else if (p.early_marked && through_deferred(p)) begin
+        p.loop = LOOP_LATE;
+        p.deferred_late = 1;
       end else if (own_failure && u.port == PORT_LOAD && u.kept_fill >= 0 && !p.early_marked) begin
         p.loop = LOOP_EARLY;
         p.kept_park = 1;
+        early_claims[u.port] = p;
       end else if (own_failure || p.early_marked) begin
         p.loop = LOOP_EARLY;
         early_claims[u.port] = p;
@@ -1961,6 +2061,8 @@ package rosebud_tb_pkg;
           if (trace_on) begin
             $display("trace %0d early replay of %s pass %0d loses its slot", cycle, describe(early.owner), early.number);
           end
+        end else if (early.kept_park) begin
+          park_l2(early, early.owner.kept_fill, early.early_slot);
         end else begin
           set_claim(port, early.early_slot, 1);
           claim(early, ALLOW_EARLY);
@@ -2089,9 +2191,15 @@ package rosebud_tb_pkg;
           return 1;
         end
       end
-      // The watchdog releases what parked before its trip and, while it drains, after it.
+      // The watchdog releases what parked before its trip, and while it drains, what
+      // parked up to a cycle after which its release condition may have held.
       foreach (wd_trip_times[k]) begin
-        if (wd_trip_times[k] < at - 3 && (wd_trip_times[k] >= p.park_lo || (!sure && wd_trip_times[k] + WD_PARK_WINDOW >= p.park_lo))) begin
+        if (wd_trip_times[k] < at - 3 && wd_trip_times[k] >= p.park_lo) begin
+          return 1;
+        end
+      end
+      foreach (wd_release_times[k]) begin
+        if (wd_release_times[k] > p.park_lo && wd_release_times[k] + SELECT_TO_ISSUE <= at && (!sure || wd_release_sure[k])) begin
           return 1;
         end
       end
@@ -2281,7 +2389,7 @@ package rosebud_tb_pkg;
       tb_uop u = p.owner;
       int plan = planned(u, p.number);
       if (plan >= 0) begin
-        p.own_early = plan == VERDICT_EARLY || plan == VERDICT_MISS;
+        p.own_early = plan == VERDICT_EARLY || plan == VERDICT_MISS || plan == VERDICT_EARLY_LATE;
       end else if (u.port == PORT_LOAD && u.miss_until >= cycle + EARLY_VERDICT) begin
         p.own_early = 1;
       end else if (u.livelock && u.port == PORT_LOAD) begin
@@ -2300,12 +2408,23 @@ package rosebud_tb_pkg;
       return livelock_hold;
     endfunction
 
+    function bit fill_pending(int tag);
+      foreach (fill_plan[at]) begin
+        if (at > cycle && fill_plan[at] == tag) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // A secondary miss shares a fill that is still to come. A tag whose fill has come
+    // already would leave the load parked for good.
     function int pick_fill_tag(bit secondary);
       int tag;
       if (secondary) begin
         for (int n = 0; n < 8; n++) begin
           tag = rand_below(32);
-          if (fill_busy_until[tag] > cycle && last_fill[tag] < cycle - 20) begin
+          if (fill_busy_until[tag] > cycle && last_fill[tag] < cycle - 20 && fill_pending(tag)) begin
             return tag;
           end
         end
@@ -2402,7 +2521,15 @@ package rosebud_tb_pkg;
         // The early replay issued in I+7, before the miss was known, and its early verdict
         // is still to come.
         if (u.passes.size() > p.number && u.passes[p.number].issue + EARLY_VERDICT > cycle) begin
-          u.passes[p.number].own_early = fill_at >= u.passes[p.number].issue + EARLY_VERDICT;
+          tb_pass next = u.passes[p.number];
+          bit was_early = next.own_early;
+          next.own_early = fill_at >= next.issue + EARLY_VERDICT;
+
+          // A pass that now has its data gets its writeback tag after all.
+          if (was_early && !next.own_early && u.wb_wake && u.dst_valid) begin
+            next.wb_due = next.issue + (quiet_verdicts ? WB_FIRST : rand_between(WB_FIRST, WB_LAST));
+            ldwb_queue.push_back(next);
+          end
         end
       end
       kept_checks.push_back(p);
@@ -2821,6 +2948,7 @@ package rosebud_tb_pkg;
       flush_valid = 1;
       flush_thread = thread[0];
       flush_rob = flush_seq & 255;
+      dump($sformatf("flush %0d %0d %02h", dump_cycle(), thread, flush_rob));
       if (trace_on) begin
         $display("trace %0d flush thread %0d rob %02h", cycle, thread, flush_rob);
       end
@@ -3055,6 +3183,49 @@ package rosebud_tb_pkg;
       end
     endfunction
 
+    // While the watchdog is tripped, every replay queue is released in c+1 when at the end
+    // of c no issue queue has a candidate and no uop is between its select and its late
+    // decision. Selects of c are seen in c+3, so c is judged then. A pass whose park is
+    // still open, or an entry that may be a candidate, makes the release only possible.
+    function void wd_release_step();
+      longint last = cycle - SELECT_TO_ISSUE;
+      bit sure = 1;
+      bit tripped = wd_trip_times.size() != 0 && wd_trip_at <= last && (wd_tripped || last < wd_reopen_at);
+      if (!tripped) begin
+        return;
+      end
+      for (int port = 0; port < 4; port++) begin
+        for (longint at = last - LATE_DECISION + 1; at <= cycle; at++) begin
+          tb_pass p = pass_on(port, at);
+          if (p == null) begin
+            continue;
+          end
+          if (p.owner.flushed && p.owner.flush_cycle < last) begin
+            continue;
+          end
+          if (p.state == STATE_PARKED && p.park_lo <= last) begin
+            continue;
+          end
+          if (p.state == STATE_PENDING && p.claimed_at >= 0 && p.claimed_at <= last && (p.allow & ALLOW_PARK)) begin
+            sure = 0;
+            continue;
+          end
+          return;
+        end
+        foreach (waiting[port][k]) begin
+          if (surely_ready(waiting[port][k], last)) begin
+            return;
+          end
+          sure = 0;
+        end
+      end
+      wd_release_times.push_back(last + 1);
+      wd_release_sure.push_back(sure);
+      if (trace_on) begin
+        $display("trace %0d watchdog release %s in %0d", cycle, sure ? "sure" : "possible", last + 1);
+      end
+    endfunction
+
     function void watchdog_checks();
       if (wd_tripped && cycle == wd_trip_at + 1 && seen_ready != 0) begin
         fail($sformatf("disp_ready is %b in the cycle after the watchdog reached its limit in %0d", seen_ready, wd_trip_at));
@@ -3125,13 +3296,6 @@ package rosebud_tb_pkg;
       foreach (own_early_failures[k]) begin
         p = own_early_failures[k];
         fail_slot(p, p.loop == LOOP_LATE);
-
-        // A kept L2 miss parks the load in its early slot. Should a late replay take
-        // that slot, the load parks in its late slot instead, so both are left unjudged.
-        if (p.kept_park) begin
-          set_claim(p.owner.port, p.late_slot, 2);
-          park_l2(p, p.owner.kept_fill, p.early_slot);
-        end
       end
       own_early_failures.delete();
       foreach (inflight[k]) begin
@@ -3159,8 +3323,8 @@ package rosebud_tb_pkg;
       end
       inflight = keep;
 
-      // A released queue issues a uop at least every 150 cycles while one of its words is
-      // ready, because a head that is not ready goes back to the tail.
+      // A released queue issues a uop within 150 cycles once one of its words is ready,
+      // because a head that is not ready goes back to the tail.
       for (int t = 0; t < 2; t++) begin
         for (int port = 0; port < 4; port++) begin
           if (queue_release_issue[t][port] >= cycle - RELEASE_PATIENCE) begin
@@ -3168,7 +3332,8 @@ package rosebud_tb_pkg;
           end
           foreach (parked[t][port][k]) begin
             tb_pass p = parked[t][port][k];
-            if (release_seen(p, cycle - RELEASE_PATIENCE, 1) && producers_done(p.owner)) begin
+            longint ready_at = producers_done_at(p.owner);
+            if (release_seen(p, cycle - RELEASE_PATIENCE, 1) && ready_at >= 0 && ready_at < cycle - RELEASE_PATIENCE) begin
               fail($sformatf("replay queue (thread %0d port %0d) issued nothing for %0d cycles, with %0d uops in it of which %s was released and ready",
                              t, port, RELEASE_PATIENCE, parked[t][port].size(), describe(p.owner)));
               break;
@@ -3206,6 +3371,7 @@ package rosebud_tb_pkg;
         end
       end
       watchdog_step();
+      wd_release_step();
       watchdog_checks();
       check_dispatch_room();
       retire_step();
@@ -3315,6 +3481,7 @@ package rosebud_tb_pkg;
 
 
     case_offer_t case_offers [4][$];
+    bit case_verdict_early [string];
     int case_verdict_kind [string];
     int case_verdict_fill [string];
     int case_flush [longint];
@@ -3416,6 +3583,24 @@ package rosebud_tb_pkg;
           if (thread == all[n].thread && rob == all[n].rob) begin
             plan(all[n], number, case_verdict_kind[name], case_verdict_fill[name]);
           end
+        end
+
+        // A pass with both checks failing: the early one decides, and only an L2 miss
+        // of its late one counts.
+        foreach (case_verdict_early[name]) begin
+          int thread;
+          int rob;
+          int number;
+          int kind;
+          void'($sscanf(name, "%d %d %d", thread, rob, number));
+          if (thread != all[n].thread || rob != all[n].rob) begin
+            continue;
+          end
+          kind = VERDICT_EARLY;
+          if (case_verdict_kind.exists(name)) begin
+            kind = case_verdict_kind[name] == VERDICT_L2MISS ? VERDICT_MISS : VERDICT_EARLY_LATE;
+          end
+          plan(all[n], number, kind, case_verdict_fill.exists(name) ? case_verdict_fill[name] : 0);
         end
       end
     endfunction
@@ -3523,9 +3708,11 @@ package rosebud_tb_pkg;
         entry.replay = seen_replay[port];
         case_trace.push_back(entry);
         name = $sformatf("%0d %0d %0d", thread, rob, number);
+        if (case_verdict_early.exists(name)) begin
+          case_schedule(now + EARLY_VERDICT, port == PORT_LOAD ? 1 : 8);
+        end
         if (case_verdict_kind.exists(name)) begin
           case (case_verdict_kind[name])
-            VERDICT_EARLY: case_schedule(now + EARLY_VERDICT, port == PORT_LOAD ? 1 : 8);
             VERDICT_LATE: case_schedule(now + LATE_VERDICT, port == PORT_LOAD ? 2 : 16);
             VERDICT_L2MISS: case_schedule(now + LATE_VERDICT, 6 | (case_verdict_fill[name] << 8));
             default: ;
@@ -3673,10 +3860,17 @@ package rosebud_tb_pkg;
               return 0;
             end
             key = $sformatf("%0d %0d %0d", values[0], values[1], values[2]);
-            case_verdict_fill[key] = 0;
+            if (words[4] == "early" ? case_verdict_early.exists(key) : case_verdict_kind.exists(key)) begin
+              fail($sformatf("%s: a second %s verdict for one pass in '%s'", path, words[4] == "early" ? "early" : "late",
+                             line));
+              return 0;
+            end
             case (words[4])
-              "early": case_verdict_kind[key] = VERDICT_EARLY;
-              "late": case_verdict_kind[key] = VERDICT_LATE;
+              "early": case_verdict_early[key] = 1;
+              "late": begin
+                case_verdict_kind[key] = VERDICT_LATE;
+                case_verdict_fill[key] = 0;
+              end
               "l2miss": begin
                 case_verdict_kind[key] = VERDICT_L2MISS;
                 if (words.size() != 6 || !is_number(words[5], 1)) begin
