@@ -9,11 +9,10 @@ review, and its findings are added here.
 
 Cases named ``tests/cases/*.case`` are played by the testbench run
 ``+test=cases``, and their expected traces come from the reference model
-``model/rosebud.py``. All 41 cases of ``tests/cases/index.txt`` match the model,
+``model/rosebud.py``. All 48 cases of ``tests/cases/index.txt`` match the model,
 and the RTL gives the expected trace of each. The other testbench runs are those
-of ``design.json``. Of them, ``+test=chains`` and ``+test=random`` fail on the
-RTL, as ``+test=cases`` does on one case (see DR-18), and the rows that rest on
-them stay open. Run numbers are those of ``runs/README.rst``, and run 10 is the
+of ``design.json``. Of them, every run except ``+test=park`` passes on the RTL at
+commit 2d1bae2, and the rows that rest on ``+test=park`` stay open. Run numbers are those of ``runs/README.rst``, and run 10 is the
 first whole sign-off. A row passes only when every test or run in its "Covered
 by" column passes.
 
@@ -38,7 +37,7 @@ by" column passes.
      - ``tests/cases/dr01_late_dispatch.case``, bench run ``+test=chains`` with
        consumers 1, 2, 3 and 20 cycles after the broadcast, with and without a
        load in the chain
-     - case passes; ``+test=chains`` fails on the RTL
+     - passes
    * - DR-02
      - Load L misses the L1 with a back-to-back chain of eight dependents. At
        the early decision the dependents in S, R and M escape the kill, and the
@@ -81,7 +80,8 @@ by" column passes.
      - ``tests/cases/dr05_release_order.case``, ``+test=park``,
        ``+test=watchdog`` for a release after a trip,
        ``model/murphi/messages.m``
-     - case, ``+test=park`` and model pass; ``+test=watchdog`` fails on the RTL
+     - case, ``+test=watchdog`` and model pass; ``+test=park`` fails on the RTL
+       (see ``signoff/pending``)
    * - DR-06
      - A flush in cycle f removed uops from the queues and shadow in f+1, but
        uops in D0, D1, S, R and M and a park in progress escaped and issued with
@@ -95,7 +95,7 @@ by" column passes.
        ``dr06_flush_replay.case``, ``dr06_flush_parked.case``,
        ``dr06_flush_oldest_parked.case`` and ``dr06_epoch_hold.case``,
        ``+test=flush``, flush checks of ``messages.m``
-     - cases and model pass; ``+test=flush`` fails on the RTL
+     - passes
    * - DR-07
      - A secondary L2 miss reports fill tag 3 in I+8, but fill 3 returned in
        I+7. The release finds nothing parked, the load parks in I+11 and waits
@@ -106,7 +106,8 @@ by" column passes.
      - ``tests/cases/dr07_fill_window.case``, ``dr07_fill_at_verdict.case`` and
        ``dr07_two_parked_loads.case``, ``+test=park`` with the fill from 18
        before to 4 after the verdict, deadlock freedom in ``messages.m``
-     - passes
+     - cases and model pass; ``+test=park`` fails on the RTL (see
+       ``signoff/pending``)
    * - DR-08
      - At N = 16 the plan gives 83 flip-flops an entry and about 5,000 hold
        buffers, so about 58,000 cells and 8,000 um2. In 200 x 134 um that is 47%
@@ -223,8 +224,7 @@ without them.
      - ``tests/cases/dr13_repeated_failure.case`` and
        ``murphi_second_failure.case``, ``pipeline.m``, ``+test=random``; model
        stress: 47 stale orders in 31 of 3,000 seeds before, 18 in 12 after
-     - cases and ``pipeline.m`` pass; ``+test=random`` fails on the RTL (see
-       DR-18); the stress checker of ``tests/model/test_model.py`` finds no
+     - cases, ``pipeline.m`` and ``+test=random`` pass; the stress checker of ``tests/model/test_model.py`` finds no
        stale order at seed 291 or in any of 3,000 seeds with one failed check
    * - DR-14
      - A uop parks ahead of its own older producer in the same replay queue, or
@@ -257,7 +257,7 @@ without them.
      - The epoch also advances on a flush that follows a park, and a joined
        epoch keeps the older of the two ROB ids.
      - ``tests/cases/murphi_epoch_join.case``, ``messages.m``, ``+test=flush``
-     - case and model pass; ``+test=flush`` fails on the RTL
+     - passes
    * - DR-17
      - Load 03 fails late and marks load 05 and 05's consumer 06. 05 parks
        because its thread is parking, and its slot is freed at once, so the
@@ -289,6 +289,116 @@ without them.
        orders in 6 of 3,000 seeds before, none after; with ten: 24 in 15
        before, none after), bench runs ``+test=cases``, ``+test=chains``,
        ``+test=random +seed=1`` and ``+seed=2``
-     - case and stress pass on the model, and the RTL gives the case's trace;
-       the four bench runs fail because the scoreboard does not know the rule
-       yet and rejects the new early replays
+     - passes
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements raised six more cases, found
+without running anything. Each held for the plan as written. DR-19, DR-22 and
+DR-23 needed a change of the design, and DR-20, DR-21 and DR-24 were already
+handled by rules of ``doc/interface.rst``, which now state them more plainly.
+DR-25 was found by random comparison of the reference model with the RTL while
+these fixes were tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 25 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-19
+     - Load B takes its address from load A and waits for nothing on bus 2
+       (``wb_wake``). A fails late, so B's pass is marked and replays, but the
+       load-store unit cannot know this and sends B's writeback tag for the
+       first pass. The tag woke B's consumer D with an empty mask, and D
+       completed on B's wrong data.
+     - breaks function
+     - The tag is kept with the pass that issued four to eight cycles before
+       and goes out on bus 4 or 5 only when that pass passes its late check.
+       The load-store unit sends the tag once for each pass, in I+4 to I+8.
+     - ``tests/cases/ldwb_kept_to_late_check.case`` (fails on the RTL before
+       the fix), writeback stimulus of ``+test=replay`` and the bench's
+       dependence check on every writeback consumer
+     - passes
+   * - DR-20
+     - Load Y, which takes its address from load X, misses the L1 and parks
+       while its thread is parking. X fails late and parks behind Y in the
+       same queue. After the release only the head can issue, Y waits for X
+       and X waits behind Y.
+     - breaks function
+     - Already handled by the fix of DR-14: a head whose sources are not ready
+       while released words wait behind it is written back at the tail.
+     - ``tests/cases/dr14_head_write_back.case`` and
+       ``head_write_back_again.case`` (a released load that misses again and
+       parks behind its dependent), both passing on the RTL before any change,
+       head-of-line stimulus and the silent-queue check of ``+test=park``
+     - passes
+   * - DR-21
+     - Rename offers producer P on lane 0 and its consumer C on lane 1, and
+       only lane 1 is ready. C reads the stale ready bit of P's reused tag and
+       issues before P. Even when both move together, C reads the table in the
+       cycle in which P clears it.
+     - breaks function
+     - Already handled. Rename moves each thread's uops in program order, so
+       C never moves ahead of P, and a dispatch clears its tag before the D0
+       reads of the next cycle, so C sees it not ready. Both are stated in the
+       interface, sections "ROB ids and age" and "Cycle rules".
+     - ``tests/cases/same_cycle_alu_lanes.case`` (passing on the RTL before
+       any change), the bench's rename order check and the same-cycle tag
+       reuse stimulus of ``+test=chains``
+     - passes
+   * - DR-22
+     - A load misses the L1 and the L2. Its early failure sends it round the
+       early loop, and the L2-miss verdict of the first pass comes after the
+       second pass has issued. The verdict belonged to a pass that failed
+       early and was ignored, so the load circled every seven cycles until the
+       fill and never parked.
+     - costs performance
+     - The L2-miss verdict of a pass that failed early and was not marked is
+       kept with the load's slot. The load's next pass that fails a check of
+       its own parks on it. A fill with its tag, a mark, a pass or a flush drops
+       it.
+     - ``tests/cases/l2miss_kept_after_early.case`` and
+       ``l2miss_kept_fill_first.case``, pass counts of four loads in
+       ``+test=park``, kept L2 misses in ``+test=random``
+     - cases and ``+test=random`` pass; ``+test=park`` fails on the
+       RTL (see ``signoff/pending``)
+   * - DR-23
+     - Thread 0's looping loads and their dependents take every ALU0 slot, so
+       the store-data uop that the loads wait for never issues, while thread 1
+       keeps issuing new uops on other ports. Each of them set the watchdog's
+       count to 0, so it never tripped.
+     - breaks function
+     - Each port also counts consecutive select cycles in which its queue has
+       an entry to take and a replay claim takes the slot. Any count that
+       reaches ``WD_LIMIT`` trips the watchdog.
+     - ``tests/cases/wd_port_starved.case`` (fails on the RTL before the fix),
+       starvation run of ``+test=watchdog`` with a limit of 20
+     - passes
+   * - DR-24
+     - A thread's oldest load misses the L2 and parks, and 64 younger loads
+       miss too and park behind it. The 65th overwrites a word or is lost.
+     - breaks function
+     - Already handled by a rule on rename: at most 60 uops of a thread on one
+       port in the block, counted from dispatch to retirement or flush. The
+       block does not check it.
+     - 60 parked loads of one thread on the load port in ``+test=park``, with
+       the bench's checks of the 60-uop limit, of at most 64 words a queue and
+       that every uop retires or is flushed
+     - ``+test=park`` fails on the RTL (see ``signoff/pending``)
+   * - DR-25
+     - A load's L2-miss park is decided in the cycle after a flush of its
+       thread. The RTL stamped the word with the epoch before the flush, so
+       after two more flushes the word looked like the thread's next epoch and
+       dispatch stayed held until the load left.
+     - breaks function
+     - A park decided in f+1 takes the epoch that the flush of f opened, as
+       the reference model already did.
+     - ``tests/cases/park_after_flush_epoch.case`` (fails on the RTL before
+       the fix)
+     - passes
