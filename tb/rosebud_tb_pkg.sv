@@ -2397,9 +2397,6 @@ package rosebud_tb_pkg;
       end else if (fail_on) begin
         p.own_early = chance(early_rate[u.port]);
       end
-      if (p.own_early) begin
-        dump($sformatf("verdict %0d %02h %0d early", u.thread, u.rob, p.number));
-      end
     endfunction
 
     bit livelock_hold;
@@ -2560,6 +2557,9 @@ package rosebud_tb_pkg;
       for (int port = PORT_LOAD; port <= PORT_STA; port++) begin
         early_pass = pass_on(port, cycle - EARLY_VERDICT);
         if (early_pass != null && !early_pass.owner.flushed) begin
+          if (early_pass.own_early) begin
+            dump($sformatf("verdict %0d %02h %0d early", early_pass.owner.thread, early_pass.owner.rob, early_pass.number));
+          end
           if (port == PORT_LOAD) begin
             chk_ld_early = early_pass.own_early;
           end else begin
@@ -2594,12 +2594,12 @@ package rosebud_tb_pkg;
           continue;
         end
         choose_late_verdict(late_pass);
-      if (late_pass.own_l2miss) begin
-        dump($sformatf("verdict %0d %02h %0d l2miss %02h", late_pass.owner.thread, late_pass.owner.rob, late_pass.number,
-                       late_pass.fill_tag));
-      end else if (late_pass.own_late) begin
-        dump($sformatf("verdict %0d %02h %0d late", late_pass.owner.thread, late_pass.owner.rob, late_pass.number));
-      end
+        if (late_pass.own_l2miss) begin
+          dump($sformatf("verdict %0d %02h %0d l2miss %02h", late_pass.owner.thread, late_pass.owner.rob, late_pass.number,
+                         late_pass.fill_tag));
+        end else if (late_pass.own_late) begin
+          dump($sformatf("verdict %0d %02h %0d late", late_pass.owner.thread, late_pass.owner.rob, late_pass.number));
+        end
         if (port == PORT_LOAD) begin
           chk_ld_late = late_pass.own_late || (late_pass.own_l2miss && rand32() % 2);
           chk_ld_l2miss = late_pass.own_l2miss;
