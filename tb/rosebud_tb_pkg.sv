@@ -1714,9 +1714,16 @@ package rosebud_tb_pkg;
         status = 2;
       end
 
-      // The parking period lasts until the thread's queues have emptied.
+      // The parking period lasts until the thread's queues have emptied. While we cannot
+      // tell whether it ended before its latest L2-miss park, it counts from that park or
+      // from the older load, so a uop must park only when it is younger than both.
       if (period_active[u.thread] && rob_younger(u.seq, period_oldest[u.thread])) begin
-        if (!period_may_end(u.thread, at)) begin
+        if (!period_may_end(u.thread, at)
+            && (!period_loose[u.thread] || rob_younger(u.seq, period_loose_oldest[u.thread]))) begin
+          if (trace_on) begin
+            $display("trace %0d %s pass %0d parks, younger than rob %02h of the parking period", at, describe(u), p.number,
+                     period_oldest[u.thread] & 255);
+          end
           return 1;
         end
         status = 2;
@@ -1897,6 +1904,11 @@ package rosebud_tb_pkg;
         period_oldest[u.thread] = u.seq;
       end
       period_active[u.thread] = 1;
+      if (trace_on) begin
+        $display("trace %0d %s parks on an L2 miss, period of thread %0d counts from rob %02h%s", cycle, describe(u),
+                 u.thread, period_oldest[u.thread] & 255,
+                 period_loose[u.thread] ? $sformatf(", or from rob %02h", period_loose_oldest[u.thread] & 255) : "");
+      end
       if (!release_active[u.thread][u.port]) begin
         u.l2_parked = 1;
         l2_parked[u.thread].push_back(u);
