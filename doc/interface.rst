@@ -482,7 +482,10 @@ Parking period
   a uop of the thread that is younger than the oldest L2-miss load parked in the
   period, released or not, parks instead of replaying. A flush that removes that
   load also removes every younger parked uop of the thread, so its words are
-  dropped at the head and the period ends once they have left.
+  dropped at the head and the period ends once they have left. The ROB id of
+  that load stays the period's reference after the load has retired, and a uop
+  is compared with it by ROB id alone. A uop more than 127 ids past it is
+  therefore not younger and replays.
 
 Release
   A fill in cycle f that matches the oldest parked load's fill tag releases the
@@ -509,7 +512,8 @@ Watchdog
   the watchdog is open and enabled, and all restart at 0 when it trips. The
   watchdog trips in the cycle any count reaches ``WD_LIMIT`` (a limit of
   0 acts as 1), and ``disp_ready`` falls in the next cycle. "No replay in flight"
-  means that no uop is between its select and its late decision. The condition
+  means that no uop is between its select and its late decision. A pass that
+  parked at its early decision has left and is not in flight. The condition
   is seen at the end of cycle c and the release acts from c+1. While the
   watchdog stays tripped, a uop that parks again after that release is released
   the next time the condition holds. Dispatch opens in the cycle after all eight
