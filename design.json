@@ -72,7 +72,8 @@
       "+test=resets",
       "+test=regs",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=9"
     ],
     "timescale": "1ns/1ps"
   },
