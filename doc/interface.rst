@@ -468,10 +468,12 @@ Oldest parked load
   The oldest parked load of a thread is its oldest load that parked on an L2 miss
   (reported for the pass, or kept from an earlier pass) and is neither released
   nor flushed. Its fill tag is the one that releases the
-  thread. A park decided in cycle S already counts for the other replay decisions
-  in S. Loads that park only because of the parking rule or the watchdog do not
-  count. An L2-miss load that parks into a released queue of its thread is
-  released in turn and does not count either.
+  thread. A load that parks in cycle S already counts for the other parks
+  decided in S, so none of them is released at once (see Release). Which uops
+  park in S is settled by the parking period. Loads that park only because of
+  the parking rule or the watchdog do not count. An L2-miss load that parks
+  into a released queue of its thread is released in turn and does not count
+  either.
 
 Parking period
   A thread parks from its first L2-miss park until its four queues and head
@@ -486,6 +488,19 @@ Parking period
   that load stays the period's reference after the load has retired, and a uop
   is compared with it by ROB id alone. A uop more than 127 ids past it is
   therefore not younger and replays.
+
+  In a cycle S in which a load of the thread parks on an L2 miss, a uop of
+  the thread whose replay is decided in S also parks when it is younger than
+  that load, even when it is not younger than the period's reference. Such a
+  load parks on the load port on an L2 miss reported for its pass or kept from
+  an earlier pass, at its early or its late decision, and it counts also when
+  it parks into a released queue. A load that parks only because of the
+  parking period, the watchdog or a mark does not count. From S+1 the
+  reference is the older of the period's reference and that load, or that load
+  when the period starts in S. For example, with load 02 as the reference,
+  store 93 replays in a cycle without such a park, but it parks when its replay
+  is decided in the cycle in which load 30 parks on an L2 miss, because 93 is
+  younger than 30.
 
 Release
   A fill in cycle f that matches the oldest parked load's fill tag releases the

@@ -194,6 +194,7 @@ class Rosebud:
         self.head_turn = [0] * PORTS
 
         self.period_load = [None] * THREADS
+        self.l2_parks_now = [None] * THREADS
         self.parks_now = set()
         self.kept_loads = []
         self.writebacks = []
@@ -429,8 +430,25 @@ class Rosebud:
     def must_park(self, trip):
         if self.wd_state != "open" or self.marked_by_parked_load(trip):
             return True
-        load = self.parking_load(trip.uop.thread)
-        return load is not None and younger(trip.uop.rob, load.rob)
+        thread = trip.uop.thread
+        loads = (self.parking_load(thread), self.l2_parks_now[thread])
+        return any(load is not None and younger(trip.uop.rob, load.rob) for load in loads)
+
+    def take_l2_parks(self):
+        """Fold this cycle's L2-miss parks into the parking periods.
+
+        The other decisions of the cycle have compared each uop with the
+        parking load apart from the period's reference, so a uop younger
+        than that load has parked even if it lies more than 127 ids past
+        the reference. The older of the two is the reference from now on.
+        """
+        for thread, uop in enumerate(self.l2_parks_now):
+            if uop is None:
+                continue
+            load = self.parking_load(thread)
+            if load is None or younger(load.rob, uop.rob):
+                self.period_load[thread] = uop
+        self.l2_parks_now = [None] * THREADS
 
     def marked_by_parked_load(self, trip):
         """A pass marked through the slot of a load that has parked since.
@@ -466,9 +484,7 @@ class Rosebud:
 
         # An L2-miss park starts or extends the parking period
         if fill is not None:
-            load = self.parking_load(thread)
-            if load is None or younger(load.rob, uop.rob):
-                self.period_load[thread] = uop
+            self.l2_parks_now[thread] = uop
 
         entry = Parked(uop, self.epoch[thread], t + PARK_TO_HEAD, fill)
         if self.parks_released(uop, port, fill):
@@ -740,6 +756,7 @@ class Rosebud:
         self.keep_writebacks(held, t)
         early_claims, late_claims, l2_parks = self.decide(held, t)
         taken = self.resolve_claims(early_claims, late_claims, l2_parks, t)
+        self.take_l2_parks()
         self.drive_buses(held, t)
         self.check_loop_sources()
         release_write = self.issue_heads(taken, t)

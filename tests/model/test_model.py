@@ -169,6 +169,17 @@ def test_mark_drops_kept_l2miss():
     assert len([rob for cycle, port, thread, rob, replay in issues if rob == 0x02]) == 4
 
 
+# Parking periods
+
+def test_park_beside_younger_l2miss():
+    trace = []
+    case = rosebud.parse_case((CASES / "period_oldest_wrap.case").read_text())
+    issues = rosebud.run_case(case, trace=trace)
+    assert "  54 park t0:30 port 2 fill 06" in trace, trace
+    assert "  54 park t0:93 port 3" in trace, trace
+    assert [cycle for cycle, port, thread, rob, replay in issues if rob == 0x93] == [50, 94]
+
+
 # Load failures
 
 def test_marked_load_fails_slot_next_cycle():
