@@ -455,10 +455,13 @@ Writeback tags
 
 Kept L2 misses
   A pass counts as marked for this rule when a mark reached it before or in the
-  cycle of its early decision. A mark of that pass after its early decision, or
-  of the load's next pass, drops the kept miss, and so does a park of the load
-  for any other reason. The miss is kept in I+9 of the pass that reported it,
-  and a fill in cycle f drops it for the decisions from f+1 on. A park at an
+  cycle of its early decision. A mark of that pass after its early decision
+  drops the kept miss. So does a mark of the load's next pass, whatever its
+  cause, also the early mark of a source that reads not ready (see Sources of a
+  replay loop pass), because the marked pass replays instead of parking. A park
+  of the load for any other reason drops the miss too. The miss is kept in I+9
+  of the pass that reported it, and a fill in cycle f drops it for the
+  decisions from f+1 on. A park at an
   early decision takes the early replay's slot. When a late replay takes that
   slot, the load parks at its late claim five cycles later instead, if the kept
   miss is still there. Either park counts as an L2-miss park in every other

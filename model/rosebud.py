@@ -850,6 +850,12 @@ class Rosebud:
         for trip in self.passes:
             if trip.issue + EARLY_DECISION != t or trip.loop is not None:
                 continue
+
+            # A marked load pass replays whatever marked it, also a source
+            # that read not ready at its select, so it drops a kept L2 miss.
+            if trip.port == LOAD_PORT and (trip.early_marked or trip.late_marked):
+                self.drop_kept(trip.uop, "mark")
+
             if trip.late_marked or trip.early_slots & deferred:
                 trip.loop = "late"
             elif trip.early_fail or trip.early_marked:

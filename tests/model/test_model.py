@@ -169,6 +169,29 @@ def test_mark_drops_kept_l2miss():
     assert len([rob for cycle, port, thread, rob, replay in issues if rob == 0x02]) == 4
 
 
+# Load 02 keeps the L2 miss of its first pass, and its next pass reads tag 20
+# not ready at its select. Only a second writer of 20 (uop 03, which the tag
+# reuse rule would hold back) clears the tag without a failed slot.
+def test_stale_source_mark_drops_kept_l2miss():
+    lines = [
+        "disp 0 0 0 01 20 00 00 10",
+        "disp 0 2 0 02 21 20 00 11",
+        "disp 9 1 0 03 20 00 00 10",
+        "verdict 0 02 1 early",
+        "verdict 0 02 1 l2miss 07",
+        "verdict 0 02 3 early",
+        "fill 60 07",
+        "end 90",
+    ]
+    trace = []
+    issues = rosebud.run_case(rosebud.parse_case("\n".join(lines)), trace)
+    assert "  11 mark t0:02 port 2 (tag 20 not ready)" in trace, trace
+    assert "  16 l2 miss of t0:02 kept, fill 07" in trace, trace
+    assert "  18 kept l2 miss of t0:02 dropped (mark)" in trace, trace
+    assert not any(" park " in line for line in trace), trace
+    assert [cycle for cycle, port, thread, rob, replay in issues if rob == 0x02] == [7, 14, 21, 28]
+
+
 # Parking periods
 
 def test_park_beside_younger_l2miss():
