@@ -63,6 +63,15 @@ N is the number of entries in each issue queue (``QUEUE_ENTRIES`` in
 ``rosebud_pkg.sv``). It was planned at 16 within a range of 12 to 20, and it
 is set to 12 after the first syntheses (see Size).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit b6cefce, the RTL of layout run 17. Every testbench run
+passes on it, every directed case gives its expected trace, and the bench covers
+100% of its lines and 99.7% of its branches. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, which its commit message names,
+and the review table gets a row for it.
+
 Pipeline
 --------
 
@@ -439,29 +448,29 @@ cells. N = 12 came nearest the planned 50,000 cells and was the only size that
 met the clock in the synthesis estimate, so ``QUEUE_ENTRIES`` is 12.
 
 Retiming the flush and replay-queue paths for the clock (see Timing) added
-cells. Run 10 synthesized 92,958 cells, and the RTL copy prepared for run 11
-gives 94,343 (12,665 flip-flops, 118 clock gates, 24 macros). A later synthesis
-of the RTL gave 94,814. The flip-flop count is within 1% of the plan's 12,541,
-so the excess is logic. At N = 12 the copy for run 11 splits as follows.
+cells, and so did the fixes of DR-18 to DR-25. The frozen RTL synthesizes to
+101,042 cells (13,423 flip-flops, 118 clock gates, 24 macros) in run 17. The
+flip-flop count is 7% above the plan's 12,541, so most of the excess is logic.
+It splits as follows.
 
 =======================================  ======
 Unit                                     Cells
 =======================================  ======
-Top module (glue and inverters)          31,407
-Dispatch                                 15,305
-Issue queues (4)                         14,737
-Ready table                              9,505
-Shadows and checkers (4)                 9,085
-Issue muxes (4)                          5,523
-Replay queues (8)                        4,512
-Registers and register port              2,898
-Flush epochs, load slots, release        1,264
-Watchdog, wakeup, claims, synchronizer   107
-Total, macros aside                      94,319
+Top module (glue and inverters)          33,136
+Dispatch                                 15,361
+Issue queues (4)                         13,904
+Issue muxes (4)                          10,737
+Shadows and checkers (4)                 10,607
+Ready table                              8,309
+Replay queues (8)                        4,431
+Registers and register port              2,912
+Flush epochs, load slots, release        1,333
+Watchdog, wakeup, claims, synchronizer   336
+Total, with the 24 macros                101,066
 =======================================  ======
 
-Placed, run 10 held 109,029 cells without fill and taps, with 2,791 hold
-buffers after the clock tree and 2,022 more at global route.
+Routed, run 17 holds 120,846 standard cells by ``make check-targets``, with the
+clock trees and hold buffers, and fills 43.93% of the core.
 
 Payload words
 ~~~~~~~~~~~~~
