@@ -1308,6 +1308,11 @@ module rosebud_tb;
     end
     reg_expect(REG_WD_STATUS, 32'h0001_ffff, trips + 1);
 
+    // A limit of 16385 trips only once the count has carried into bit 14
+    reg_write(REG_WD_LIMIT, 16'h4001);
+    livelock(0, 0, 16'h4001, 1);
+    wait_idle();
+
     // A consumer dispatched during the livelock waits in its queue through the trip
     reg_write(REG_WD_LIMIT, 64);
     fork
