@@ -1140,6 +1140,31 @@ module rosebud_tb;
     wait_cycles(40);
   endtask
 
+  // A load that parks on an L2 miss in the cycle of a flush that removes it gives its slot
+  // back once. A load of the other thread that selects two cycles later takes that slot
+  // again, which SLOTS shows while the load replays.
+  task automatic flush_park_slot();
+    tb_uop load;
+    tb_uop next_load;
+    bit [31:0] data;
+    longint start = bench.cycle + 4;
+    longint decision = start + DISPATCH_TO_ISSUE + LATE_DECISION;
+    load = bench.make(0, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 21);
+    next_load = bench.make(1, PORT_LOAD, null, null, 1, 0, decision - 1);
+    next_load.livelock = 1;
+    bench.livelock_hold = 1;
+    bench.plan_flush(decision, 0, load.seq - 1);
+    wait_cycles(decision - bench.cycle + 8);
+    reg_read(REG_SLOTS, data);
+    if (data[15:0] != 16'h0001) begin
+      bench.fail($sformatf("SLOTS reads %08h while %s, selected two cycles after slot 0 was freed, replays",
+                           data, bench.describe(next_load)));
+    end
+    bench.livelock_hold = 0;
+    wait_idle();
+  endtask
+
   task automatic test_flush();
     tb_uop load;
     tb_uop user;
@@ -1182,6 +1207,7 @@ module rosebud_tb;
     bench.traffic_on = 1;
     wait_cycles(5000);
     drain_traffic();
+    flush_park_slot();
     check_quiet_registers();
   endtask
 
