@@ -1293,6 +1293,43 @@ module rosebud_tb;
     bench.defaults();
   endtask
 
+  // The watchdog is tripped and a flush removes the last pass in flight, an ALU0 uop in its
+  // shadow, in the cycle after its load's late decision. The release then comes in the next
+  // cycle, so a parked load issues five cycles after the flush.
+  task automatic release_after_flush();
+    tb_uop load;
+    tb_uop user;
+    longint issue;
+    longint flush_at;
+    longint released = -1;
+    reg_write(REG_WD_LIMIT, 40);
+    fork
+      livelock(0, 0, 40, 1);
+      begin
+        wait_cycles(20);
+        load = bench.make(1, PORT_LOAD, null, null, 1, 0, 0);
+        user = bench.make(1, PORT_ALU0, load, null, 1, 0, 0);
+      end
+    join
+    while (load.passes.size() == 0) begin
+      @(posedge clk);
+    end
+    issue = load.passes[0].issue;
+    flush_at = issue + LATE_DECISION + 1;
+    bench.plan_flush(flush_at, 1, load.seq);
+    while (bench.cycle < issue + 20) begin
+      @(posedge clk);
+      if (released < 0 && bench.seen_valid[PORT_LOAD] && bench.seen_replay[PORT_LOAD]) begin
+        released = bench.cycle;
+      end
+    end
+    if (released != flush_at + 5) begin
+      bench.fail($sformatf("the first released load issued in %0d, but the flush in %0d removed the last pass in flight",
+                           released, flush_at));
+    end
+    wait_idle();
+  endtask
+
   task automatic test_watchdog();
     bit [31:0] data;
     tb_uop waiting_user;
@@ -1349,6 +1386,8 @@ module rosebud_tb;
       end
     join
     wait_idle();
+
+    release_after_flush();
 
     // One port starved by the other thread's replays while every cycle issues a new uop
     port_starvation(20);
