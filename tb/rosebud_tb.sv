@@ -1140,6 +1140,31 @@ module rosebud_tb;
     wait_cycles(40);
   endtask
 
+  // A load that parks on an L2 miss in the cycle of a flush that removes it gives its slot
+  // back once. A load of the other thread that selects two cycles later takes that slot
+  // again, which SLOTS shows while the load replays.
+  task automatic flush_park_slot();
+    tb_uop load;
+    tb_uop next_load;
+    bit [31:0] data;
+    longint start = bench.cycle + 4;
+    longint decision = start + DISPATCH_TO_ISSUE + LATE_DECISION;
+    load = bench.make(0, PORT_LOAD, null, null, 1, 0, start);
+    bench.plan(load, 1, VERDICT_L2MISS, 21);
+    next_load = bench.make(1, PORT_LOAD, null, null, 1, 0, decision - 1);
+    next_load.livelock = 1;
+    bench.livelock_hold = 1;
+    bench.plan_flush(decision, 0, load.seq - 1);
+    wait_cycles(decision - bench.cycle + 8);
+    reg_read(REG_SLOTS, data);
+    if (data[15:0] != 16'h0001) begin
+      bench.fail($sformatf("SLOTS reads %08h while %s, selected two cycles after slot 0 was freed, replays",
+                           data, bench.describe(next_load)));
+    end
+    bench.livelock_hold = 0;
+    wait_idle();
+  endtask
+
   task automatic test_flush();
     tb_uop load;
     tb_uop user;
@@ -1182,6 +1207,7 @@ module rosebud_tb;
     bench.traffic_on = 1;
     wait_cycles(5000);
     drain_traffic();
+    flush_park_slot();
     check_quiet_registers();
   endtask
 
@@ -1267,6 +1293,43 @@ module rosebud_tb;
     bench.defaults();
   endtask
 
+  // The watchdog is tripped and a flush removes the last pass in flight, an ALU0 uop in its
+  // shadow, in the cycle after its load's late decision. The release then comes in the next
+  // cycle, so a parked load issues five cycles after the flush.
+  task automatic release_after_flush();
+    tb_uop load;
+    tb_uop user;
+    longint issue;
+    longint flush_at;
+    longint released = -1;
+    reg_write(REG_WD_LIMIT, 40);
+    fork
+      livelock(0, 0, 40, 1);
+      begin
+        wait_cycles(20);
+        load = bench.make(1, PORT_LOAD, null, null, 1, 0, 0);
+        user = bench.make(1, PORT_ALU0, load, null, 1, 0, 0);
+      end
+    join
+    while (load.passes.size() == 0) begin
+      @(posedge clk);
+    end
+    issue = load.passes[0].issue;
+    flush_at = issue + LATE_DECISION + 1;
+    bench.plan_flush(flush_at, 1, load.seq);
+    while (bench.cycle < issue + 20) begin
+      @(posedge clk);
+      if (released < 0 && bench.seen_valid[PORT_LOAD] && bench.seen_replay[PORT_LOAD]) begin
+        released = bench.cycle;
+      end
+    end
+    if (released != flush_at + 5) begin
+      bench.fail($sformatf("the first released load issued in %0d, but the flush in %0d removed the last pass in flight",
+                           released, flush_at));
+    end
+    wait_idle();
+  endtask
+
   task automatic test_watchdog();
     bit [31:0] data;
     tb_uop waiting_user;
@@ -1308,6 +1371,11 @@ module rosebud_tb;
     end
     reg_expect(REG_WD_STATUS, 32'h0001_ffff, trips + 1);
 
+    // A limit of 16385 trips only once the count has carried into bit 14
+    reg_write(REG_WD_LIMIT, 16'h4001);
+    livelock(0, 0, 16'h4001, 1);
+    wait_idle();
+
     // A consumer dispatched during the livelock waits in its queue through the trip
     reg_write(REG_WD_LIMIT, 64);
     fork
@@ -1318,6 +1386,8 @@ module rosebud_tb;
       end
     join
     wait_idle();
+
+    release_after_flush();
 
     // One port starved by the other thread's replays while every cycle issues a new uop
     port_starvation(20);
