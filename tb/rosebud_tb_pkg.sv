@@ -742,7 +742,7 @@ package rosebud_tb_pkg;
         for (int port = 0; port < 4; port++) begin
           foreach (parked[t][port][k]) begin
             tb_pass p = parked[t][port][k];
-            if (release_seen(p, c) && epoch_count(t, c + 1) - epoch_count(t, p.park_lo) >= 3) begin
+            if (release_seen(p, c + SELECT_TO_ISSUE) && epoch_count(t, c + 1) - epoch_count(t, p.park_lo) >= 3) begin
               return;
             end
           end
@@ -2882,6 +2882,8 @@ package rosebud_tb_pkg;
     // A flush advances the thread's epoch after a dispatch or a park since the previous
     // one. A head written back also counts, which the bench cannot see, and a park
     // still open may or may not have happened, so then the epoch is no longer known.
+    // A released head can be written back from the cycle after the release, so a word
+    // counts here once it may have left its head by the flush, not once it may have issued.
     function void advance_epoch(int thread);
       if (dispatched_since_flush[thread]) begin
         epoch_changes[thread].push_back(cycle);
@@ -2894,7 +2896,7 @@ package rosebud_tb_pkg;
         end
         for (int port = 0; port < 4; port++) begin
           foreach (parked[thread][port][k]) begin
-            if (release_seen(parked[thread][port][k], cycle)) begin
+            if (release_seen(parked[thread][port][k], cycle + SELECT_TO_ISSUE)) begin
               epoch_known[thread] = 0;
             end
           end
