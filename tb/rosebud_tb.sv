@@ -1185,6 +1185,7 @@ module rosebud_tb;
     for (int distance = -3; distance <= 8; distance++) begin
       flush_release_window(distance);
     end
+    flush_park_slot();
 
     // Flushes in a row while uops are parked, so that the epochs run round
     start = bench.cycle + 3;
@@ -1207,7 +1208,6 @@ module rosebud_tb;
     bench.traffic_on = 1;
     wait_cycles(5000);
     drain_traffic();
-    flush_park_slot();
     check_quiet_registers();
   endtask
 
