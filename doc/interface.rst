@@ -543,7 +543,9 @@ Flush
   dropped when it reaches the head, at the head's pace (the next word follows
   from S+4), whether or not its queue is released. A dispatch in the cycle of a flush counts toward the next flush. A
   park decided in f is stamped with the epoch before the flush of f, and one
-  decided in f+1 with the epoch after it.
+  decided in f+1 with the epoch after it. A head written back at the tail counts
+  as a park in the cycle S in which it leaves the head, both for the advance of
+  the next flush and for its new stamp.
   ``disp_ready`` is low on every lane in c+1 when, at the end of c, a word of
   either thread in its replay queues carries that thread's epoch plus 1 (mod 4).
   Flushed words count until they leave.
