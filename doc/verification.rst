@@ -60,7 +60,7 @@ Mutants killed, control logic  16 of 20        14
 
 The one branch not reached is the then-arm at ``rosebud_slot_claim.sv`` line 65.
 Three of the eight surviving mutants are now killed by later bench checks, seen
-on a rerun of the mutants check: 2 (a flushed shadow record counted in flight,
+on CI's run of the mutants check at commit a7f8934 (27 of 30 and 17 of 20): 2 (a flushed shadow record counted in flight,
 so the watchdog release came a cycle late), 9 (a load parked and flushed in one
 cycle freed its slot twice) and 103 (bit 14 of the watchdog count). For the
 other five we argue that no legal input tells them from the RTL, and none of
@@ -78,6 +78,11 @@ these arguments has been proved by a tool:
   decides late 13 cycles after that issue, so such a mark cannot come.
 - 108 lets one ready-table record of bus 3 survive a core reset. Its tag can
   only be read after its producer's dispatch, whose claim voids the record.
+
+In that CI run mutant 6 survives (bit 30 of ``head_info`` inverted at
+``rosebud_slot_claim.sv`` line 110), which run 17's sign-off had killed. The
+bench changes since then moved the random traffic that killed it, so it needs a
+directed test of its own, which it does not have yet.
 
 Known weaknesses
 ----------------

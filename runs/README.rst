@@ -36,6 +36,12 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
       of run 11
 14    as run 13, port buffers kept        GDS (flow's timing)    +34.4     0         +6.4       0         0      19,297 (46%)        ``09_committed_rtl.rst``
       from repair
+15    as run 14, on a new machine         slack and electrical   +46.5     0         +4.4       0         0      19,297 (46%)        ``10_outline_for_44.rst``
+                                          sign-off
+16    RTL of DR-18 and DR-19 to DR-24     setup repair           +35.3     0         +1.6       \-        \-     19,780 (47%)        ``10_outline_for_44.rst``
+      fixes, old core
+17    frozen RTL (b6cefce), 270 x 180     GDS, whole sign-off    +46.4     0         +7.8       0         0      20,504 (44%)        ``10_outline_for_44.rst``
+      um outline
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
