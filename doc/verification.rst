@@ -79,10 +79,65 @@ these arguments has been proved by a tool:
 - 108 lets one ready-table record of bus 3 survive a core reset. Its tag can
   only be read after its producer's dispatch, whose claim voids the record.
 
-In that CI run mutant 6 survives (bit 30 of ``head_info`` inverted at
-``rosebud_slot_claim.sv`` line 110), which run 17's sign-off had killed. The
-bench changes since then moved the random traffic that killed it, so it needs a
-directed test of its own, which it does not have yet.
+In that CI run mutant 6 survives, which run 17's sign-off had killed. The check
+reports it as bit 30 of ``head_info[head_thread]`` inverted at
+``rosebud_slot_claim.sv`` line 110, in the store-address port's claim. The bit
+number is that of the wire that synthesis built for the head's fields, not that
+of ``uop_info_t``. In the check's mutated netlist this wire has 37 bits, because
+``word`` and ``slot`` are left out: the thread in bit 36, then the ROB id, ``dst``,
+``dst_valid``, ``wb_wake``, the two source waits and the mask in bits 15 to 0.
+Bit 30 is therefore bit 2 of the ROB id. The mutant gives a uop that is released
+on port 3 the wrong ROB id from its select to the end of its shadow. Its payload
+on ``iss_uop`` comes from its payload word and stays right. The ROB id of a pass
+is used only in the flush compares of R, M, the issue register and the shadow,
+and in the park compares against the thread's oldest parked load.
+
+The directed case ``released_store_flush`` flushes a released store-address uop
+on its way to issue, with the flush boundary between the true ROB id and the one
+with bit 2 inverted. In each thread a load parks on an L2 miss, and a
+store-address uop and its consumer are marked through the load's slot and park.
+In thread 0 the store is 02, and the flush behind 03 comes in cycle 35, in which
+the released store takes port 3. The store is older than 03, so it stays and
+issues in cycle 38. In thread 1 the store is 06, and the flush behind 05 in cycle
+41 removes it from the issue register. With bit 2 inverted, thread 0's store is
+taken for 06 and removed, and thread 1's store is taken for 02 and issues after
+its flush.
+
+We ran the mutants check's own testbench, which holds the mutated netlist and
+was built from the bench and RTL of commit 67dce96, from the repository's root,
+so that it plays the directed cases as committed here. Each run was
+``+test=cases`` with Verilator seed 1 or 2 and a 1.067 ns clock, and
+``+signoff_mutant=150`` selects no mutant.
+
+=========================  ======================  ========================  ==========
+Run                        ``released_store_dst``  ``released_store_flush``  Result
+=========================  ======================  ========================  ==========
+``+signoff_mutant=150``    match                   match                     BENCH PASS
+``+signoff_mutant=6``      match                   differs                   BENCH FAIL
+=========================  ======================  ========================  ==========
+
+With mutant 6, thread 0's store is missing from cycle 38, and the scoreboard
+objects to thread 1's store on ``iss_*`` in cycle 42, after its flush. Each
+thread's half of the case, played alone as a case of its own, also failed with
+mutant 6 and passed without a mutant. On the RTL as committed, the twelve runs
+of ``make sim`` passed and took 24.0 s together, ``make check-cases`` matched
+all 52 cases and ``make model-test`` passed its 22 tests. The next run of the
+mutants check will count the kill.
+
+The directed case ``released_store_dst`` came from reading bit 30 as bit 1 of
+``dst``, and it does not kill mutant 6. It stays because it covers the released
+store's broadcast on bus 3. In each thread, load 01 parks, store-address uop 02
+and its consumer 03 park behind it, and a second consumer 04 is dispatched
+while the store's tag reads not ready. The store's released pass is then the
+only broadcast that wakes 03 in its head entry and 04 in its issue queue, both
+one cycle after the store issues. With bit 1 of ``dst`` inverted in that claim
+in an uncommitted copy of the RTL, ``+test=cases`` failed on
+``released_store_dst`` and on ``released_store_flush``, whose thread 0 consumer
+waits for the same broadcast. The same copy also failed ``+test=park``,
+``+test=flush``, ``+test=watchdog``, ``+test=resets`` and the three random runs,
+because a wrong tag leaves consumers asleep in much of the bench's traffic. A
+wrong ROB id shows only when a flush lands in those few cycles with its boundary
+between the two ids, which no run of the bench had produced.
 
 Known weaknesses
 ----------------
