@@ -38,6 +38,8 @@ type
     marked_late: boolean;
     deferred: boolean;
     carry: boolean;
+    early_loop: boolean;
+    tagged: boolean;
     since: since_t;
     link: delta_t;
     doomed: boolean;
@@ -88,18 +90,26 @@ var
   releasing: boolean;
   miss: miss_t;
   fill_seen: boolean;
+  kept: 0..UOPS;
+  owed: 0..UOPS;
+  wb_wake: boolean;
+  wb_pending: boolean;
   fails_left: 0..FAILS;
 
 -- Program: uop 0 and uop 1 are independent loads, uop 2 an ALU uop that
 -- reads uop 1, uop 3 an ALU uop that reads uop 2. Port 0 is the ALU port,
--- port 1 the load port. The tag of uop u is u. Fields link and doomed are
--- ghosts: link is the age difference to the producer pass that this pass
--- read, doomed says that this pass read a bad value.
+-- port 1 the load port. The tag of uop u is u. Uop 1 has wb_wake set in one
+-- of the two start states. Fields link and doomed are ghosts: link is the
+-- age difference to the producer pass that this pass read, doomed says
+-- that this pass read a bad value. Ghost owed names the load whose next
+-- pass must park on a kept L2 miss.
 
 const
   ALU: 0;
   LD: 1;
   NO_SOURCE: 4;
+  NO_UOP: 4;
+  WRITEBACK_LOAD: 1;
 
 function port_of(u: uop_t): port_t;
 begin
@@ -199,6 +209,8 @@ begin
   undefine p.marked_late;
   undefine p.deferred;
   undefine p.carry;
+  undefine p.early_loop;
+  undefine p.tagged;
   undefine p.since;
   undefine p.link;
   undefine p.doomed;
@@ -348,6 +360,49 @@ begin
   return u > oldest;
 end;
 
+-- A load with wb_wake set drives no bus 2, so its failed slot stays failed
+-- until it passes or parks.
+function drives_load_bus(u: uop_t): boolean;
+begin
+  return !(wb_wake & u = WRITEBACK_LOAD);
+end;
+
+-- The L2-miss verdict of this cycle belongs to the load pass that issued
+-- nine cycles ago. When that pass replayed at its early decision, its next
+-- pass is now at age 2.
+function miss_has_pass(): boolean;
+begin
+  if shadow[LD][9].valid then return !marked(shadow[LD][9]); endif;
+  return shadow[LD][2].valid & shadow[LD][2].early_loop;
+end;
+
+-- The load-store unit sends a writeback tag once for every pass that it
+-- did not fail early, four to eight cycles after its issue.
+function writeback_due(): boolean;
+begin
+  if !wb_wake | !shadow[LD][8].valid then return false; endif;
+  return shadow[LD][8].uop = WRITEBACK_LOAD & !shadow[LD][8].tagged & !shadow[LD][8].deferred;
+end;
+
+function writeback_age(early_fail: boolean): 0..LAST_AGE+1;
+begin
+  for a: age_t do
+    if a >= 4 & a <= 8 & shadow[LD][a].valid then
+      if shadow[LD][a].uop = WRITEBACK_LOAD & !shadow[LD][a].tagged &
+         !shadow[LD][a].deferred & !(a = 4 & early_fail) then
+        return a;
+      endif;
+    endif;
+  endfor;
+  return LAST_AGE + 1;
+end;
+
+procedure park_on_miss(u: uop_t);
+begin
+  if !park_mode | u < oldest then oldest := u; endif;
+  park_mode := true;
+end;
+
 procedure new_pass(var x: pass_r; u: uop_t; m: mask_t; replay: boolean; since: since_t);
 begin
   x.valid := true;
@@ -359,6 +414,8 @@ begin
   x.marked_late := false;
   x.deferred := false;
   x.carry := false;
+  x.early_loop := since = 4 & port_of(u) = LD;
+  x.tagged := false;
   x.since := since;
   undefine x.link;
   undefine x.doomed;
@@ -413,17 +470,24 @@ end;
 
 -- One clock cycle
 
-ruleset dispatches: 0..2; early_fail: boolean; late: late_t; fill: boolean do
+-- An L2 miss reported for a pass that replayed at its early decision costs
+-- no failure of its own, because that pass has already failed.
+
+ruleset dispatches: 0..2; early_fail: boolean; late: late_t; fill: boolean; ldwb: boolean do
   rule "cycle"
     (dispatches >= 1 -> next_uop < UOPS & disp_ready[port_of(next_uop)]) &
     (dispatches = 2 -> next_uop + 1 < UOPS & disp_ready[port_of(next_uop + 1)] &
                        port_of(next_uop) != port_of(next_uop + 1)) &
-    (early_fail ? 1 : 0) + (late != LATE_PASS ? 1 : 0) <= fails_left &
+    (early_fail ? 1 : 0) +
+    (late = LATE_FAIL | (late = LATE_L2MISS & shadow[LD][9].valid & !shadow[LD][9].deferred) ? 1 : 0)
+      <= fails_left &
     (early_fail -> shadow[LD][4].valid & !marked(shadow[LD][4])) &
-    (late != LATE_PASS -> shadow[LD][9].valid &
-                          !marked(shadow[LD][9]) & !shadow[LD][9].deferred) &
-    (late = LATE_L2MISS -> miss = MISS_NONE) &
-    (fill -> miss = MISS_PENDING)
+    (late = LATE_FAIL -> shadow[LD][9].valid &
+                         !marked(shadow[LD][9]) & !shadow[LD][9].deferred) &
+    (late = LATE_L2MISS -> miss = MISS_NONE & miss_has_pass()) &
+    (fill -> miss = MISS_PENDING) &
+    (ldwb -> wb_wake & writeback_age(early_fail) <= LAST_AGE) &
+    (writeback_due() -> ldwb)
   ==>
   var claim: array [port_t] of pass_r;
       bubble: array [port_t] of boolean;
@@ -437,15 +501,37 @@ ruleset dispatches: 0..2; early_fail: boolean; late: late_t; fill: boolean do
       fresh: mask_t;
       spare_entries: -2..ENTRIES;
       spare_words: -2..WORDS;
+      new_kept: 0..UOPS;
+      writeback: boolean;
   begin
 
-    -- Fill compare, registered from the last cycle
-    if fill_seen & park_mode & !releasing then
-      releasing := true;
-      for p: port_t do rq[p].released := rq[p].count; endfor;
+    -- Fill compare, registered from the last cycle. The fill also drops a
+    -- kept L2 miss for the decisions from this cycle on.
+    if fill_seen then
+      if park_mode & !releasing then
+        releasing := true;
+        for p: port_t do rq[p].released := rq[p].count; endfor;
+      endif;
+      kept := NO_UOP;
+      owed := NO_UOP;
     endif;
     fill_seen := fill;
     if fill then miss := MISS_DONE; endif;
+
+    -- Writeback tag: kept by its pass, driven on bus 4 the cycle after
+    -- that pass passes
+    writeback := wb_pending;
+    wb_pending := false;
+    if ldwb then
+      shadow[LD][writeback_age(early_fail)].tagged := true;
+    endif;
+
+    -- L2 miss of a pass that replayed early, kept for the load's next pass
+    new_kept := NO_UOP;
+    if late = LATE_L2MISS & !shadow[LD][9].valid then
+      new_kept := shadow[LD][2].uop;
+      miss := MISS_PENDING;
+    endif;
 
     for p: port_t do
       clear_pass(claim[p]);
@@ -456,7 +542,7 @@ ruleset dispatches: 0..2; early_fail: boolean; late: late_t; fill: boolean do
 
     -- The load's next pass ends its slot failure in the cycle that it drives
     -- bus 2, ahead of the marking below, so that this bus wakes.
-    if shadow[LD][1].valid then
+    if shadow[LD][1].valid & drives_load_bus(shadow[LD][1].uop) then
       k := slot_of(shadow[LD][1].uop);
       if slots[k].state = SLOT_FAILED then
         slots[k].state := SLOT_HELD;
@@ -464,26 +550,35 @@ ruleset dispatches: 0..2; early_fail: boolean; late: late_t; fill: boolean do
       endif;
     endif;
 
-    -- Late decisions
+    -- Late decisions. A load whose own check fails while it keeps an L2
+    -- miss parks on it, also at the late claim of an early replay that lost
+    -- its slot.
     for p: port_t do
       if shadow[p][9].valid then
         x := shadow[p][9];
         u := x.uop;
-        if late != LATE_PASS & p = LD then fails_left := fails_left - 1; endif;
-        if p = LD & late = LATE_L2MISS & !marked(x) & !x.deferred then
+        if p = LD & (late = LATE_FAIL | (late = LATE_L2MISS & !x.deferred)) then
+          fails_left := fails_left - 1;
+        endif;
+        if p = LD & !marked(x) &
+           ((late = LATE_L2MISS & !x.deferred) |
+            (kept = u & (late = LATE_FAIL | x.deferred))) then
           k := slot_of(u);
           slots[k].state := SLOT_FAILED;
           slots[k].late := true;
           fresh[k] := true;
           spoil(u, 9);
           miss := MISS_PENDING;
-          if !park_mode | u < oldest then oldest := u; endif;
-          park_mode := true;
+          park_on_miss(u);
           new_pass(claim[p], u, x.mask, true, 9);
           claim[p].park := true;
           claim[p].marked_late := x.carry;
           clear_pass(shadow[p][9]);
         elsif marked(x) | x.deferred | (p = LD & late = LATE_FAIL) then
+          if p = LD & late = LATE_L2MISS then
+            new_kept := u;
+            miss := MISS_PENDING;
+          endif;
           if p = LD then
             k := slot_of(u);
             slots[k].state := SLOT_FAILED;
@@ -499,6 +594,9 @@ ruleset dispatches: 0..2; early_fail: boolean; late: late_t; fill: boolean do
           assert !x.doomed "a uop passed on a source from a failed pass";
           assert x.link = 0 "a uop passed before its producer pass was decided";
           settle_links(u, 9);
+          if kept = u then kept := NO_UOP; endif;
+          if owed = u then owed := NO_UOP; endif;
+          if p = LD & x.tagged then wb_pending := true; endif;
           if p = LD then
             k := slot_of(u);
             slots[k].state := SLOT_REST1;
@@ -544,6 +642,10 @@ ruleset dispatches: 0..2; early_fail: boolean; late: late_t; fill: boolean do
             claim[p].park := x.park;
             claim[p].marked_late := x.carry;
             clear_pass(shadow[p][4]);
+            if p = LD & early_fail & kept = u & !marked(x) then
+              claim[p].park := true;
+              park_on_miss(u);
+            endif;
           endif;
         elsif marked(x) then
           shadow[p][4].marked_late := true;
@@ -587,11 +689,28 @@ ruleset dispatches: 0..2; early_fail: boolean; late: late_t; fill: boolean do
       if table[t].ready & failed(table[t].mask) then table[t].ready := false; endif;
     endfor;
 
+    -- A load whose next pass fails a check of its own must park on the kept
+    -- miss. A miss reported in this cycle is kept only after the check,
+    -- because it belongs to the load's next pass.
+    if claim[LD].valid then
+      if claim[LD].uop = owed & !claim[LD].park then
+        error "a load replayed on a kept L2 miss";
+      endif;
+    endif;
+    if new_kept != NO_UOP then
+      if !(claim[LD].valid & claim[LD].uop = new_kept & claim[LD].park) then
+        kept := new_kept;
+        owed := new_kept;
+      endif;
+    endif;
+
     -- Claims that park take their slot as a bubble
     for p: port_t do
       if claim[p].valid then
         if claim[p].park then
           u := claim[p].uop;
+          if kept = u then kept := NO_UOP; endif;
+          if owed = u then owed := NO_UOP; endif;
           if port_of(u) = LD then
             k := slot_of(u);
             slots[k].state := SLOT_REST1;
@@ -615,10 +734,16 @@ ruleset dispatches: 0..2; early_fail: boolean; late: late_t; fill: boolean do
     endif;
     if shadow[LD][1].valid then
       x := shadow[LD][1];
-      k := slot_of(x.uop);
-      m := x.mask;
-      m[k] := true;
-      if !marked(x) & !failed(m) then wake(x.uop, m); endif;
+      if drives_load_bus(x.uop) then
+        k := slot_of(x.uop);
+        m := x.mask;
+        m[k] := true;
+        if !marked(x) & !failed(m) then wake(x.uop, m); endif;
+      endif;
+    endif;
+    if writeback then
+      assert retired[WRITEBACK_LOAD] "a writeback tag woke its consumers before its load passed";
+      wake(WRITEBACK_LOAD, none());
     endif;
 
     -- Select: replay claim, then replay queue head, then the issue queue
@@ -679,6 +804,7 @@ ruleset dispatches: 0..2; early_fail: boolean; late: late_t; fill: boolean do
           shadow[p][LAST_AGE - a] := shadow[p][LAST_AGE - 1 - a];
         endif;
       endfor;
+      if shadow[p][3].valid then shadow[p][3].early_loop := false; endif;
       x := stage_m[p];
       if x.valid then
         x.since := x.since + 1;
@@ -815,8 +941,13 @@ ruleset dispatches: 0..2; early_fail: boolean; late: late_t; fill: boolean do
   endrule;
 endruleset;
 
+ruleset writeback_wake: boolean do
 startstate
 begin
+  wb_wake := writeback_wake;
+  wb_pending := false;
+  kept := NO_UOP;
+  owed := NO_UOP;
   for p: port_t do
     clear_source(d0[p]);
     clear_source(d1[p]);
@@ -850,6 +981,7 @@ begin
   fill_seen := false;
   fails_left := FAILS;
 endstartstate;
+endruleset;
 
 -- Ownership
 
