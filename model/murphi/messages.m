@@ -36,6 +36,8 @@ type
     pass_ok: boolean;
     read_latest: boolean;
     doomed: boolean;
+    kept: boolean;
+    kept_tag: tag_t;
   end;
 
   queue_r: record
@@ -184,6 +186,8 @@ begin
   uops[u].marked := false;
   uops[u].park := false;
   uops[u].dead := false;
+  uops[u].kept := false;
+  undefine uops[u].kept_tag;
   undefine uops[u].ready;
   undefine uops[u].spec;
   undefine uops[u].pass_spec;
@@ -194,6 +198,20 @@ begin
     undefine uops[u].pass_ok;
   endif;
   slots[u] := SLOT_FREE;
+end;
+
+-- An L2 miss kept from a pass that failed early applies to the load's next
+-- pass only. A mark, a fill of its tag, a pass, a park or a flush drops it.
+procedure drop_kept(u: uop_t);
+begin
+  uops[u].kept := false;
+  undefine uops[u].kept_tag;
+end;
+
+procedure mark(u: uop_t);
+begin
+  uops[u].marked := true;
+  drop_kept(u);
 end;
 
 -- End releases and reopen dispatch once nothing is parked, then drop state
@@ -241,11 +259,14 @@ begin
     if uops[DEPENDENT].spec then uops[DEPENDENT].ready := false; endif;
   case PIPE, SHADOW_EARLY, SHADOW_LATE:
     if uops[DEPENDENT].pass_spec then
-      uops[DEPENDENT].marked := true;
+      mark(DEPENDENT);
       if parks then uops[DEPENDENT].park := true; endif;
     endif;
   case LOOP:
-    if uops[DEPENDENT].pass_spec & parks then uops[DEPENDENT].park := true; endif;
+    if uops[DEPENDENT].pass_spec then
+      drop_kept(DEPENDENT);
+      if parks then uops[DEPENDENT].park := true; endif;
+    endif;
   case PARKING, PARKED, RENAME, RETIRED, FLUSHED:
   else
     error "slot failure reached an unexpected place";
@@ -295,7 +316,7 @@ begin
       uops[u].doomed := !uops[PRODUCER].pass_ok;
     endif;
     if uops[u].pass_spec & slots[PRODUCER] = SLOT_FAILED then
-      uops[u].marked := true;
+      mark(u);
     endif;
   endif;
   drive_load_bus(u);
@@ -311,6 +332,7 @@ begin
   uops[u].place := PARKING;
   uops[u].marked := false;
   uops[u].park := false;
+  drop_kept(u);
   uops[u].epoch := epoch[thread_of(u)];
   undefine uops[u].pass_spec;
   undefine uops[u].read_latest;
@@ -320,6 +342,7 @@ end;
 
 procedure fail_pass(u: uop_t);
 begin
+  drop_kept(u);
   slots[u] := SLOT_FAILED;
   if u = PRODUCER then
     spoil_pass();
@@ -337,7 +360,6 @@ procedure park_on_miss(u: uop_t; g: tag_t);
 var t: thread_t;
 begin
   t := thread_of(u);
-  if fills[g] = FILL_IDLE then fills[g] := FILL_PENDING; endif;
   slots[u] := SLOT_FAILED;
   if u = PRODUCER then
     spoil_pass();
@@ -458,11 +480,36 @@ ruleset u: uop_t; fail: boolean do
   rule "early verdict"
     uops[u].place = SHADOW_EARLY & (u = DEPENDENT -> producer_early_done())
   ==>
+  var kept_tag: tag_t;
   begin
-    if fail | uops[u].marked then
+    if uops[u].marked then
+      fail_pass(u);
+    elsif fail & uops[u].kept then
+      kept_tag := uops[u].kept_tag;
+      park_on_miss(u, kept_tag);
+    elsif fail then
       fail_pass(u);
     else
       uops[u].place := SHADOW_LATE;
+    endif;
+    settle();
+  endrule;
+endruleset;
+
+-- An early failure whose late verdict will report an L2 miss. The verdict
+-- comes after the load has left for its early replay, and the load keeps
+-- it unless a fill of its tag came in the window before it.
+ruleset u: uop_t; g: tag_t do
+  rule "early verdict, L2 miss to come"
+    uops[u].place = SHADOW_EARLY & (u = DEPENDENT -> producer_early_done()) &
+    !uops[u].marked & !uops[u].kept & fills[g] != FILL_RECENT
+  ==>
+  begin
+    fail_pass(u);
+    if uops[u].place = LOOP then
+      uops[u].kept := true;
+      uops[u].kept_tag := g;
+      if fills[g] = FILL_IDLE then fills[g] := FILL_PENDING; endif;
     endif;
     settle();
   endrule;
@@ -475,14 +522,19 @@ ruleset u: uop_t; kind: late_t; g: tag_t do
     uops[u].place = SHADOW_LATE & (u = DEPENDENT -> producer_late_done()) &
     (kind != LATE_L2MISS -> g = 0)
   ==>
+  var kept_tag: tag_t;
   begin
-    if uops[u].marked | kind = LATE_FAIL then
+    if uops[u].marked then
       fail_pass(u);
     elsif kind = LATE_PASS then
       retire(u);
-    elsif fills[g] = FILL_RECENT then
+    elsif kind = LATE_FAIL & uops[u].kept then
+      kept_tag := uops[u].kept_tag;
+      park_on_miss(u, kept_tag);
+    elsif kind = LATE_FAIL | fills[g] = FILL_RECENT then
       fail_pass(u);
     else
+      if fills[g] = FILL_IDLE then fills[g] := FILL_PENDING; endif;
       park_on_miss(u, g);
     endif;
     settle();
@@ -589,6 +641,11 @@ ruleset g: tag_t do
   ==>
   begin
     fills[g] := FILL_RECENT;
+    for u: uop_t do
+      if uops[u].kept then
+        if uops[u].kept_tag = g then drop_kept(u); endif;
+      endif;
+    endfor;
     for t: thread_t do
       if park_mode[t] & !releasing[t] then
         if oldest_tag[t] = g then release(t); endif;
@@ -649,9 +706,10 @@ endruleset;
 
 -- Watchdog
 
+-- The ports that the model leaves out keep their own starvation counts, so
+-- the watchdog can trip in any state.
 rule "watchdog trip"
-  watchdog = WD_IDLE & trips_left > 0 &
-  exists u: uop_t do uops[u].place = LOOP endexists
+  watchdog = WD_IDLE & trips_left > 0
 ==>
 begin
   watchdog := WD_TRIPPED;
@@ -659,11 +717,11 @@ begin
   settle();
 endrule;
 
+-- A uop on its way to park is not in flight, also when it parked at its
+-- early decision.
 rule "watchdog release"
   watchdog != WD_IDLE &
-  !(exists u: uop_t do
-      (uops[u].place = QUEUE & source_ready(u)) | uops[u].place = LOOP | uops[u].place = PARKING
-    endexists) &
+  !(exists u: uop_t do (uops[u].place = QUEUE & source_ready(u)) | in_flight(u) endexists) &
   (watchdog = WD_TRIPPED | exists t: thread_t do rq[t].released < rq[t].count endexists)
 ==>
 begin
@@ -727,6 +785,13 @@ invariant "released words are the oldest words"
 
 invariant "a load slot is held exactly while its load is in flight"
   forall u: uop_t do (slots[u] != SLOT_FREE) = in_flight(u) endforall;
+
+-- Fills
+
+invariant "a parking thread waits on a fill still to come"
+  forall t: thread_t do
+    (park_mode[t] & !releasing[t]) -> fills[oldest_tag[t]] = FILL_PENDING
+  endforall;
 
 -- No lost uop: from every state the block can drain
 
