@@ -322,8 +322,8 @@ these fixes were tested.
        and goes out on bus 4 or 5 only when that pass passes its late check.
        The load-store unit sends the tag once for each pass, in I+4 to I+8.
      - ``tests/cases/ldwb_kept_to_late_check.case`` (fails on the RTL before
-       the fix), writeback stimulus of ``+test=replay`` and the bench's
-       dependence check on every writeback consumer
+       the fix), writeback stimulus of ``+test=replay``, the bench's
+       dependence check on every writeback consumer, and ``pipeline.m``
      - passes
    * - DR-20
      - Load Y, which takes its address from load X, misses the L1 and parks
@@ -365,7 +365,8 @@ these fixes were tested.
        it.
      - ``tests/cases/l2miss_kept_after_early.case`` and
        ``l2miss_kept_fill_first.case``, pass counts of four loads in
-       ``+test=park``, kept L2 misses in ``+test=random``
+       ``+test=park``, kept L2 misses in ``+test=random``, ``pipeline.m`` and
+       ``messages.m``
      - cases and ``+test=random`` pass; ``+test=park`` fails on the
        RTL (see ``signoff/pending``)
    * - DR-23

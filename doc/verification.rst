@@ -96,4 +96,7 @@ Known weaknesses
   case ``epoch_advance_write_back`` covers that situation instead.
 - A dump of a long random run cannot be replayed in the model as one case,
   because ROB ids wrap.
-- The Murphi models (``make model``) predate the rules of DR-18 to DR-25.
+- The Murphi models (``make model``) check the kept writeback tag and the kept
+  L2 miss of the second review, but DR-18, DR-25 and the parking period's
+  compares across a ROB-id wrap lie outside both models (Murphi models of
+  the replay protocol, section "Rules of the second review").
