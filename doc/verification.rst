@@ -41,8 +41,8 @@ Besides each run's own checks, the scoreboard checks in every run that rename
 moves uops in program order, holds at most 60 uops of a thread on one port,
 never fills a replay queue past 64 words, and that every uop that moved retires
 or is flushed. ``tests/tb/broken_design.sh`` plays each check against a copy of
-the RTL or the bench with one fault put in. On the bench of commit 2795a7c all
-twelve faults were caught, and it has not been run since.
+the RTL or the bench with one fault put in. On the bench of commit 67dce96 all
+twelve faults were caught, and the unbroken design passed the same four runs.
 
 Coverage and mutants
 --------------------
