@@ -491,53 +491,73 @@ Floorplan
 Outline
 ~~~~~~~
 
-Utilization counts cells, taps and macros over the core. The plan sized the
-core at 213.0 x 142.0 um from an estimated 8,750 um2 of cells. The placed RTL
-needed about half as much again, so the outline was sized from the placed
-areas of run 5 (N = 12) and run 4 (N = 16):
+Utilization counts cells, taps and macros over the core. The core is 265.68 x
+175.68 um (46,675 um2) and the die 270.0 x 180.0 um, 1.5:1 with the long edges
+north and south and a margin of 2.16 um (eight rows) on each side (``DIE_AREA``
+and ``CORE_AREA`` in ``flow/config.mk``). The outline was sized from run 16,
+which placed the RTL with the fixes of DR-18 to DR-24 on the earlier core, and
+from the growth that the clock tree, hold repair and routing had added in run 15:
 
-===========================================  ==========  ==========
-Area at placement, before the clock tree     N = 12      N = 16
-===========================================  ==========  ==========
-Standard cells and taps (um2)                12,048      13,442
-Hold buffers, five on each of 1,712 SRAM     624         624
-inputs (``BUFx2``, 0.0729 um2)
-Clock tree and later repair (5%)             600         670
-Macros                                       4,562       4,562
-Total                                        17,834      19,298
-Core needed at 44% (um2)                     40,532      43,859
-===========================================  ==========  ==========
+===========================================  ==========
+Area                                         Run 16
+===========================================  ==========
+Cells, taps and macros after placement       19,780 um2
+Growth to the routed layout in run 15        3.8%
+Expected routed area                         20,540 um2
+Core needed at 44%                           46,680 um2
+===========================================  ==========
 
-The core was set between the two, at 252.18 x 166.68 um (42,033 um2, 1.5:1 with
-the long edges north and south), which gives 42.4% at N = 12 and 45.9% at
-N = 16. The die is 2.16 um (eight rows) larger on each side, 256.5 x 171.0 um
-(``flow/config.mk``). Run 10 measured 19,046 um2 after routing, 45.3% of the
-core. Coordinates below are in um from the south-west corner of the die, so
-the core runs from x = 2.16 to 254.34.
+The earlier core of 252.18 x 166.68 um had been sized from the placed areas of
+runs 4 and 5, and run 16 filled 47% of it before the clock tree. Run 17, the
+first on the present outline, measured 20,504 um2 after routing, 43.93% of the
+core.
 
-The shrink keeps the height, the cells and the macros. At the 44% of the
-target, 48% needs a core width of 252.18 x 44 / 48 = 231.17 um, so the east
-edge moves west by 21.0 um (8.3%). With the area of run 10 (45.3%) it needs
-19,046 / (0.48 x 166.68) = 238.1 um, a move of 14.1 um (5.6%). Both lie inside
-the east strip of 10% (25.2 um), so macros, the keep-out, the clock root and
-every north and south pin stay west of x = 229.12.
+Coordinates below are in um from the south-west corner of the die, so the core
+runs from x = 2.16 to 267.84 and from y = 2.16 to 177.84. They are computed
+from the floorplan scripts (``flow/geometry.tcl``, ``macros.tcl``,
+``blockages.tcl`` and ``pins.tcl``). Run 17's DEF agrees with them, except that
+the pins sit on their routing tracks (up to 0.16 um away) and the keep-out's
+placement blockage on the row grid (see Keep-out).
 
-=========================  ================  ================
-Figure                     First revision    Shrink at 48%
-=========================  ================  ================
-Core (um)                  252.18 x 166.68   231.17 x 166.68
-Core area (um2)            42,033            38,531
-Utilization                44% (target),     48%
-                           45.3% (run 10)
-=========================  ================  ================
+The shrink keeps the height, the cells and the macros, and moves only the east
+edge. From run 17's measured utilization, 48% needs a core width of 265.68 x
+43.93 / 48 = 243.15 um, so the east edge moves west by 22.53 um (8.5% of the
+width), to x = 245.31. From the 44% target the width is 265.68 x 44 / 48 =
+243.54 um, a move of 22.14 um (8.3%), to x = 245.70. Both moves are smaller
+than the east strip (10% of the width, 26.57 um), so the new edge falls inside
+the strip, and everything that must keep its coordinates stays west of it:
+
+====================================  ============  ===============================
+Feature                               East x        West of the edge at 245.31
+====================================  ============  ===============================
+Macros (east end of the replay row)   226.64        18.67 um
+Keep-out, and its low-density ring    176.88        68.43 um
+                                      (179.88)      (65.43 um)
+Clock root (``clk``, y = 90.0)        0             on the west edge
+Easternmost north and south pins      225.64        19.67 um
+                                      (225.66 in    (19.65 um)
+                                      run 17)
+====================================  ============  ===============================
+
+With the width from the 44% target every margin grows by 0.39 um.
+
+=========================  ================  ==================================
+Figure                     Run 17            Shrink at 48%
+=========================  ================  ==================================
+Core (um)                  265.68 x 175.68   243.15 x 175.68 (243.54 from the
+                                             target)
+Core area (um2)            46,675            42,717 (42,785)
+Die (um), same margin      270.0 x 180.0     247.47 x 180.0 (247.86)
+Utilization                43.93%            48%
+=========================  ================  ==================================
 
 Columns and bands
 ~~~~~~~~~~~~~~~~~
 
 The four ports form columns from west to east (ALU0, ALU1, load, store address),
 matching dispatch lanes 0 to 3 on the north edge and issue ports 0 to 3 on the
-south edge. The macros take two bands on the south side, and the logic is not
-fenced.
+south edge. Column p runs from x = 2.16 + 56.12p to 58.28 + 56.12p. The macros
+take two bands on the south side.
 
 ================  ==============  ==========================================================
 Band              y               Contents
@@ -547,11 +567,14 @@ Replay queues     2.16 to 30.16   16 ``fakeregfile_64x64`` in eight mirrored pai
 Payload           45.36 to 62.16  one mirrored ``fakeregfile_32x46`` pair under each queue
 ================  ==============  ==========================================================
 
-In the placement at N = 12 the issue muxes, shadows, load slots
-and release logic settled around the payload pairs (median y of 40 to 75 um),
-the queues in the middle of the block (83 to 122 um), the ready table in the
-north-east beside lanes 2 and 3, and the register port and registers in the
-south-west near their pins (``flow/README.rst``).
+The logic is not fenced. In run 17 (medians of the cell origins of each unit in
+its DEF) the logic of the replay queues sits in and just above the replay-queue row
+(median y of 24 to 36 um), the issue muxes, shadows and load slots above the
+payload pairs (81 to 115 um), the issue queues across the middle and north (82
+to 143 um), the ready table in the north-east beside lanes 2 and 3 (at about
+(224, 140)), and the registers and register port in the west beside their pins
+(median x of 12 to 18 um). A unit need not stay over its own column. The queue
+of port 0, for example, has its median at x = 72, east of that of port 1 at 40.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -559,10 +582,27 @@ Macro row and channels
 Each replay pair holds the two macros of one queue (one thread and port). The lo
 half is mirrored so that both macros' M4 pins face a shared channel, and the
 backs of neighbouring pairs abut. Thread 0 takes the western pair of each
-column. With a channel of width c a column is 4 x 8.36 + 2c wide. The larger
-outline lets the channel grow from the planned 7.02 um to 11.34 um (210 sites),
-so a column is 56.12 um and the row ends at x = 2.16 + 4 x 56.12 = 226.64,
-2.5 um inside the west 90% of the core.
+column. With a channel of width c a column is 4 x 8.36 + 2c wide. The outline
+leaves room for a channel of 11.34 um (210 sites) in place of the planned
+7.02 um, so a column is 56.12 um and the row ends at x = 2.16 + 4 x 56.12 =
+226.64, 14.63 um west of the east strip. The channel of thread t and port p runs
+from x = 10.52 + 56.12p + 28.06t to 21.86 + 56.12p + 28.06t, for example from
+150.82 to 162.16 for thread 1 on the load port.
+
+The lower-left corners below are those of ``flow/macros.tcl``, with the
+replay-queue macros at y = 2.16 and the payload macros at y = 45.36. Run 17's
+DEF holds every macro at these corners, with MY written as FN.
+
+====  ==========  ==========  ==========  ==========  ==========  ==========
+Port  Replay,     Replay,     Replay,     Replay,     Payload,    Payload,
+      thread 0,   thread 0,   thread 1,   thread 1,   lo (MY)     hi (R0)
+      lo (MY)     hi (R0)     lo (MY)     hi (R0)
+====  ==========  ==========  ==========  ==========  ==========  ==========
+0     2.16        21.86       30.22       49.92       20.63       33.73
+1     58.28       77.98       86.34       106.04      76.75       89.85
+2     114.40      134.10      142.46      162.16      132.87      145.97
+3     170.52      190.22      198.58      218.28      188.99      202.09
+====  ==========  ==========  ==========  ==========  ==========  ==========
 
 Rows stop 0.27 um short of every macro, so a channel holds rows 10.8 um long and
 103 rows high (about 300 um2). A pair has 156 inputs that need hold buffers (up
@@ -572,28 +612,40 @@ end.
 
 Each payload pair is 6.08 + 7.02 + 6.08 = 19.18 um wide and 16.8 um tall,
 centred under its column, with the same mirrored arrangement around a 7.02 um
-pin channel. Its 116 inputs need up to 580 buffers (about 42 um2) in 109 um2 of
-channel rows. ``flow/README.rst`` gives every macro's corner and orientation.
+pin channel (x = 26.71 + 56.12p to 33.73 + 56.12p). Its 116 inputs need up to
+580 buffers (about 42 um2) in 109 um2 of channel rows.
 
 Keep-out
 ~~~~~~~~
 
 The process and thermal monitor takes a 10 x 10 um keep-out with its lower-left
-corner at 62% of the core's width and 80% of its height, at (158.5, 135.5). It
-blocks placement and routing on M1 to M4. It lies in the dispatch band between
+corner at 62% of the core's width and 80% of its height, at (166.88, 142.70).
+It blocks placement and routing on M1 to M4. It lies in the dispatch band between
 the lane registers of lanes 2 and 3 and their queues, so those lanes' buses pass
 over it on M5 and above, while the tag buses in the queue band keep M2 and M4.
-It keeps its coordinates in the shrink, where it lies at about 68% of the width.
+A ring 3 um wide around it (x = 163.88 to 179.88, y = 139.70 to 155.70) holds the
+global placer to half the density, which leaves the global router room for the
+nets that go round it. Taps that would fall inside the keep-out are removed.
+
+In run 17's DEF the placement blockage lies at (166.88, 142.56) to (176.88,
+152.56), 0.14 um lower than the script gives and on the row grid, and no wire on
+M1 to M4 crosses it. The DEF does not list the M1 to M4 obstructions themselves.
+The keep-out keeps its coordinates in the shrink, where it lies at about 68% of
+the width.
 
 East strip
 ~~~~~~~~~~
 
-The easternmost 10% of the core (x from 229.12) holds no macro and no keep-out.
-A partial placement blockage holds the global placer there to 18% density,
-about half the average cell density over the free core after global placement
-(37% in run 6). The detailed placer takes such a blockage for a hard one, so it
-is removed after global placement (``runs/02_floorplan_bringup.rst``). The east
-pins' input registers sit in the strip and move with the edge.
+The easternmost 10% of the core (x from 241.27, 26.57 um wide) holds no macro
+and no keep-out. A partial placement blockage holds the global placer there to
+18% density, about half the average cell density over the free core after
+global placement (37% in run 6, on the earlier core). The detailed placer takes
+such a blockage for a hard one, so it is removed after global placement (Runs,
+"Floorplan and CI bring-up", section "East strip").
+
+In run 17 the strip holds no logic cell at all, only taps, decaps and fillers.
+The easternmost logic cell is at x = 241.11, so no cell lies east of the shrunk
+edge and the east pins' nets only get shorter when the pins move.
 
 Pins
 ~~~~
@@ -601,12 +653,15 @@ Pins
 ================================================  ====  ====  ===============================================
 Ports                                             Pins  Edge  Position
 ================================================  ====  ====  ===============================================
-``disp_valid``, ``disp_uop``, ``disp_ready``      424   N     lane i over column i
-``flush_valid``, ``flush_thread``, ``flush_rob``  10    N     a 4 um slot between the ALU1 and load lanes
-``iss_valid``, ``iss_uop``, ``iss_replay``        376   S     port i under column i
-``chk_*``                                         10    E     30% to 36% of the core height
-``ldwb_valid``, ``ldwb_tag``                      18    E     56% to 66%
-``clk``                                           1     W     middle of the edge, the clock root
+``disp_valid``, ``disp_uop``, ``disp_ready``      424   N     lane i over column i, x = 3.16 + 56.12i to
+                                                              57.28 + 56.12i
+``flush_valid``, ``flush_thread``, ``flush_rob``  10    N     a 4 um slot between the ALU1 and load lanes,
+                                                              x = 112.4 to 116.4
+``iss_valid``, ``iss_uop``, ``iss_replay``        376   S     port i under column i, x as the lanes
+``chk_*``                                         10    E     30% to 36% of the core height, y = 54.86 to
+                                                              65.40
+``ldwb_valid``, ``ldwb_tag``                      18    E     56% to 66%, y = 100.54 to 118.11
+``clk``                                           1     W     middle of the edge (y = 90.0), the clock root
 ``rst_n``, ``scan_en``                            2     W     48% and 53%
 ``reg_*``, ``reg_clk``, ``reg_rst_n``             77    W     18% to 40%
 ``fill_valid``, ``fill_tag``                      6     W     43% to 46%
@@ -614,10 +669,13 @@ Ports                                             Pins  Edge  Position
 ================================================  ====  ====  ===============================================
 
 That is 932 pins. North and south pins are on M5, east and west pins on M4.
-Lane i's 106 pins share its 56.12 um column, about ten M5 tracks a pin. The
-easternmost north and south pins are at x = 225.64, 7.7 um inside the shrunk
-edge at 44%, so they keep their coordinates. East pins keep their order and
-their y and move west with the edge.
+Lane 1 ends 2.5 um short of its column and lane 2 starts 2.5 um into its own,
+to leave the slot for the flush pins. Lane i's 106 pins share its 56.12 um
+column, about ten M5 tracks a pin. In run 17's DEF the east pins span y = 54.83
+to 118.00, and the easternmost north and south pins (``disp_ready[3]``,
+``iss_replay[3]``) are at x = 225.66. They lie 19.7 um inside the shrunk core
+edge, so they keep their coordinates. East pins keep their order and their y
+and move west with the edge.
 
 Signal routing uses M2 to M7, with M1 only inside the cells' pins, and the
 clock nets M4 to M7. The macros block M1 to M4, so the issue outputs cross the
@@ -635,37 +693,45 @@ M5            vertical     0.12        2.16                    also straps the m
 M6            horizontal   0.288       4.32
 M7            vertical     0.544       10.8                    joins M6 to M8
 M8            horizontal   1.6         10.8
-M9            vertical     1.6         10.8                    block supply pins, 23 a net
+M9            vertical     1.6         10.8                    block supply pins, 24 of
+                                                               VDD and 25 of VSS
 ============  ===========  ==========  ======================  ===========================
 
-VDD and VSS straps alternate, half a pitch apart. The via arrays from M6 to M7
-and from M7 to M8 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um,
-because the default arrays break the DRC deck's via spacing. The grid of run 10
-was sparser (M5 and M6 at 5.4 um, no M7, M8 and M9 at 20 um). It joined M5 to
-M8 by via stacks, whose M6 pads broke the deck's maximum M6 width (93 markers)
-and cut the M6 tracks under every M8 strap (``runs/06_first_signoff.rst``).
-The grid above is the one that run 11 takes, and it has not yet been through
-the drop or DRC checks.
+VDD and VSS straps alternate, half a pitch apart. The M9 straps are centred at
+x = 6.16 + 10.8k for VSS and 11.56 + 10.8k for VDD, which fits 25 VSS and 24
+VDD straps into the core (``flow/pdn.tcl``, and the PINS section of run 17's
+DEF). The via arrays from M6 to M7 and from M7 to M8 use a cut pitch of
+0.078 um and those from M8 to M9 0.114 um, because the default arrays break the
+DRC deck's via spacing. An earlier grid without M7 joined M5 to M8 by via
+stacks, whose M6 pads broke the deck's maximum M6 width (Runs, "First whole
+sign-off"). The present grid has been in the flow since run 11, and run 17's
+sign-off passed its ``drc`` and ``ir`` checks on it.
 
 Feed
 ~~~~
 
 The block has no bumps of its own. We assume that the core's horizontal straps on
 the Pad layer cross each M9 pin at a pitch of 21.6 um or less, with a via array
-at each crossing. Sign-off takes these crossings as the power sources, eight rows
-20.84 um apart on each of the 23 M9 pins of a net, 184 points a net. Point feeds
-at the bump pitch alone are not enough. The sign-off notes for this kit report
-2.7% of drop at 1.6 W/mm2 with one feed point a bump at a 50 um pitch, which
-would be about 8% at the density measured in run 10.
+at each crossing. Sign-off takes these crossings as the power sources: nine rows
+19.52 um apart (y = 11.92 to 168.08) on every M9 pin, 216 points on VDD and 225
+on VSS. ``scripts/power_sources.py`` generates the two lists in
+``signoff/rosebud.toml`` from ``CORE_AREA`` and the M9 stripe of
+``flow/pdn.tcl``. It takes the fewest rows that keep them under 21.6 um apart
+(175.68 / 21.6 rounds up to 9) and puts one in the middle of each ninth of the
+core's height, so it must run again after a change to either input.
+
+Point feeds at the bump pitch alone are not enough. The sign-off notes for this
+kit report 2.7% of drop at 1.6 W/mm2 with one feed point a bump at a 50 um
+pitch, which would be about 7% at the density of run 17 (4.31 W/mm2).
 
 Power
 ~~~~~
 
 The macros count 16 x 1.8 + 8 x 1.2 = 28.8 + 9.6 = 38.4 mW. The plan estimated
-the cells at about 39 mW, for 77 mW in all. The first whole sign-off (run 10)
-measured 196 mW at the typical corner, which is an estimate because the SRAMs
-have only a typical model. That is 280 mA a rail at 0.7 V, 4.66 W/mm2 over the
-first core and 5.09 W/mm2 over the shrunk one. The macros are denser than the
+the cells at about 39 mW, for 77 mW in all. Run 17's sign-off gave about 201 mW
+at the typical corner, which is an estimate because the SRAMs have only a
+typical model. That is 287 mA a rail at 0.7 V, 4.31 W/mm2 over the core and
+4.71 W/mm2 over the shrunk core of 243.15 um. The macros are denser than the
 average, at about 7.7 W/mm2 in the replay-queue row and 11.7 W/mm2 over a
 payload pair.
 
@@ -677,40 +743,23 @@ the levels because their drops add. The block takes 1.5% (10.5 mV at 0.7 V)
 from the feed points to the cell pins, and the core's grid and bumps take the
 other 1.5%.
 
-Run 10 missed it by far. Sign-off reported 21.0% on VDD and 22.5% on VSS, both
-at the payload macro of port 0, and 6.3% (44 mV) on average. Two causes add.
-The power was 2.5 times the plan's, and the grid was sparser than the plan's.
-A payload macro drawing 1.7 mA hung on one 0.12 um M5 strap a net, which reached
-the mesh only every 20 um, and that alone accounts for most of the 147 mV.
+==================================  ================  ================
+Static drop, run 17                 VDD               VSS
+==================================  ================  ================
+Worst, feed point to cell pin       16.4 mV (2.34%)   15.5 mV (2.21%)
+Block's share                       10.5 mV (1.5%)    10.5 mV (1.5%)
+Left for the core's grid and bumps  0.66%             0.79%
+==================================  ================  ================
 
-Each level of the new grid is estimated below as a uniformly loaded strap fed at
-both ends, with drop J s R L^2 / 8 for current density J, served width s (the
-strap's pitch), resistance R a um and span L (the pitch of the layer that feeds
-it, or the feed pitch of 20.84 um for M9). We take 0.4 ohm a square for M8 and
-M9. The payload pair column applies the macros' density to the whole span,
-which makes it an upper bound, and it is the same in both revisions.
-
-==================  ======  ===========  ======  =============
-Level               Span    First (mV)   Shrink  Payload pair
-                    (um)                 (mV)    (mV)
-==================  ======  ===========  ======  =============
-M1 and M2 rails     2.16    0.06         0.06    0.15
-M5                  4.32    0.13         0.14    0.33
-M6                  10.8    0.55         0.60    1.39
-M7                  10.8    0.77         0.84    1.94
-M8                  10.8    0.26         0.28    0.66
-M9                  20.84   0.97         1.06    2.46
-Vias                        0.55         0.60    1.2
-Total                       3.3 (0.47%)  3.6     8.1 (1.2%)
-Budget                      10.5 (1.5%)  10.5    10.5
-==================  ======  ===========  ======  =============
-
-The estimate must be read with care. The same method applied to the grid of
-run 10 gives about 11 mV (1.6%) on average, against the 44 mV that sign-off
-measured, so it is about four times optimistic. Scaled by that factor the new
-grid's average would still be about 13 mV, above the block's share. The drop
-check of run 11 decides, and the drop map must be read over the payload pairs
-first.
+Both figures rest on the macros' typical-only models and are estimates. They
+pass sign-off's limit of 3%, but the block takes more than its share on both
+rails, so the core's grid and bumps must stay within the last row. Run 17's
+record does not give where the worst drop lies or how the drop spreads over the
+cell pins. In run 11, with the same grid on the earlier core, the worst drop
+was at the payload macros and 99% of the cell pins stayed within 10.1 mV (Runs,
+"Specification's grid"). A hand estimate of each level as a uniformly loaded
+strap came out about four times optimistic against the drop that sign-off
+measured in run 10, so the grid is judged by the drop check alone.
 
 Timing budgets
 --------------
