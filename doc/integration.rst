@@ -74,9 +74,10 @@ east. The pin table with counts and positions is in the specification, section
 =======================  ================  ==========================================
 Figure                   First revision    Second revision
 =======================  ================  ==========================================
-Die (um)                 256.5 x 171.0     east edge 14 to 21 um further west
-Core (um)                252.18 x 166.68   about 231 to 238 x 166.68
-Utilization              45.3% (run 10)    48%
+Die (um)                 270.0 x 180.0     east edge about 22 um further west (22.1
+                                           to 22.5 um)
+Core (um)                265.68 x 175.68   about 243.2 to 243.5 x 175.68
+Utilization              43.93% (run 17)   48%
 North, south, west pins  as placed         same coordinates
 East pins                as placed         moved with the edge, same order and y
 Macros and keep-out      as placed         same coordinates
@@ -104,17 +105,18 @@ Power
 -----
 
 The block's supplies are VDD and VSS on M9 straps, 1.6 um wide, one of each net
-every 10.8 um (23 pins a net), running north to south across the whole core. The block has no
-bumps of its own. The core's grid must cross each M9 strap with a horizontal
-strap on the Pad layer at a pitch of 21.6 um or less, with a via array at each
-crossing. The block's drop analysis feeds at those crossings, eight rows
-20.84 um apart on each pin (184 points a net). With point feeds at the bump
-pitch alone the drop would reach about 8% at the measured power.
+every 10.8 um (24 VDD and 25 VSS pins), running north to south across the whole
+core. The block has no bumps of its own. The core's grid must cross each M9
+strap with a horizontal strap on the Pad layer at a pitch of 21.6 um or less,
+with a via array at each crossing. The block's drop analysis feeds at those
+crossings, nine rows 19.52 um apart on each pin (216 points on VDD and 225 on
+VSS). With point feeds at the bump pitch alone the drop would reach about 7% at
+the measured power.
 
-The first whole sign-off (run 10 of the project's run table) measured 196 mW at
-the typical corner, or 280 mA a rail at 0.7 V, against the 77 mW that was
-planned. It is an estimate, because the SRAMs have only a typical model. The 24
-SRAMs account for 38.4 mW of it, concentrated in the south of the block.
+The sign-off of layout run 17 gave about 201 mW at the typical corner, or
+287 mA a rail at 0.7 V, against the 77 mW that was planned. It is an estimate,
+because the SRAMs have only a typical model. The 24 SRAMs account for 38.4 mW
+of it, concentrated in the south of the block.
 
 The static drop limit is 3% a rail from the bump to the cell. The drops of the
 levels add, so the limit is shared.
@@ -126,11 +128,11 @@ Block, from the crossings to the cell pins      1.5%      10.5 mV
 Core grid and bumps, down to the crossings      1.5%      10.5 mV
 ==============================================  ========  =======
 
-The block does not meet its part yet. Run 10 measured 21.0% on VDD and 22.5%
-on VSS at a payload SRAM, with a grid sparser than the one now in the flow. The
-specification estimates the new grid at about 0.5% on average and at most 1.2%
-over the payload SRAMs, but the same estimate was about four times optimistic
-for the old grid. The drop of the new grid has not been measured yet.
+The block takes more than its part. Run 17's sign-off measured a worst static
+drop of 16.4 mV (2.34%) on VDD and 15.5 mV (2.21%) on VSS from the crossings to
+the cell pins, also estimates on the SRAMs' typical models. The whole path then
+stays within 3% only if the core's grid and bumps drop no more than 0.66% on VDD
+and 0.79% on VSS down to the crossings.
 
 What the block expects of rename
 --------------------------------
@@ -177,7 +179,7 @@ View            Notes
 ==============  ===========================================================
 GDS             the SRAMs are empty cells, because the kit has no layout
                 for them
-LEF abstract    signal pins on M4 and M5, supply pins on M9 (23 a net)
+LEF abstract    signal pins on M4 and M5, supply pins on M9 (24 VDD, 25 VSS)
 Liberty         SS and FF, each written in its own session from an SDC
                 without driving cells
 Netlist         Verilog after scan stitching and routing
