@@ -113,10 +113,13 @@ crossings, nine rows 19.52 um apart on each pin (216 points on VDD and 225 on
 VSS). With point feeds at the bump pitch alone the drop would reach about 7% at
 the measured power.
 
-The sign-off of layout run 17 gave about 201 mW at the typical corner, or
-287 mA a rail at 0.7 V, against the 77 mW that was planned. It is an estimate,
-because the SRAMs have only a typical model. The 24 SRAMs account for 38.4 mW
-of it, concentrated in the south of the block.
+The sign-off of layout run 17 gave 201.3 mW at the typical corner, or 287 mA a
+rail at 0.7 V. That figure adds two estimates of the 24 SRAMs: their models' own
+Liberty power (124.4 mW) and the 38.4 mW that the specification gives them.
+With the SRAMs at 38.4 mW alone the block draws 76.9 mW, close to the 77 mW
+that was planned, and the SRAM part is concentrated in the south of the block.
+Both figures are estimates, because the SRAMs have only a typical model, and
+the drop below was computed with the larger one.
 
 The static drop limit is 3% a rail from the bump to the cell. The drops of the
 levels add, so the limit is shared.

@@ -728,10 +728,27 @@ Power
 ~~~~~
 
 The macros count 16 x 1.8 + 8 x 1.2 = 28.8 + 9.6 = 38.4 mW. The plan estimated
-the cells at about 39 mW, for 77 mW in all. Run 17's sign-off gave about 201 mW
-at the typical corner, which is an estimate because the SRAMs have only a
-typical model. That is 287 mA a rail at 0.7 V, 4.31 W/mm2 over the core and
-4.71 W/mm2 over the shrunk core of 243.15 um. The macros are denser than the
+the cells at about 39 mW, for 77 mW in all.
+
+Run 17's sign-off reported 201.3 mW at the typical corner in the workload run.
+The sign-off command adds each macro's count to the power that the register-file
+models' own Liberty gives, and those models put 124.4 mW on the 24 macros. The
+split from its report is:
+
+=======================================  ==========
+Part, run 17 at TT (estimate)            mW
+=======================================  ==========
+Standard cells                           38.5
+Macros, their models' Liberty power      124.4
+Macros, the specification's count        38.4
+Total as the sign-off command reports    201.3
+Total with the macros at their count     76.9
+=======================================  ==========
+
+The cells therefore match the plan. All these figures are estimates, because
+the SRAMs have only a typical model. The drop analysis draws the larger figure,
+287 mA a rail at 0.7 V, 4.31 W/mm2 over the core and 4.71 W/mm2 over the shrunk
+core of 243.15 um, so its drop is an upper bound. The macros are denser than the
 average, at about 7.7 W/mm2 in the replay-queue row and 11.7 W/mm2 over a
 payload pair.
 

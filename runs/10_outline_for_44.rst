@@ -51,33 +51,50 @@ Sign-off of run 17
 ------------------
 
 The whole sign-off (``signoff run signoff/rosebud.toml --record``) ran on run 17's layout
-with the bench of commit 3693b1e. It had not finished after two hours, when this record was
-written: clocks, sdc, constrained, exceptions, goals, faults, levels and record were still
-running, and every check that had finished passed or had nothing to judge:
+at commit 67dce96, in both modes at the SS, TT and FF corners, and gave SIGNOFF PASS in
+2 h 51 min. The timing audit of the ports (clocks, sdc, constrained and exceptions) took
+all but the first hour of it:
 
 .. code-block:: text
 
    PASS  bench        16 of 16 items passed, 167 s
-   PASS  coverage     3 of 3 items passed, 153 s
-   PASS  mutants      2 of 2 items passed, 993 s
-   PASS  gatesim      24 of 24 items passed, 1732 s
-   PASS  lvs          7 of 7 items passed, 1203 s
-   PASS  electrical   13 of 13 items passed, 2396 s
-   PASS  slack        36 of 36 items passed, 2418 s
-   PASS  drc          3 of 3 items passed, 2493 s
-   PASS  power        4 of 4 items passed, 2596 s
-   PASS  rtl          6 of 6 items passed, 2844 s
-   PASS  ir           2 of 2 items passed, 3022 s
-   PASS  routing      6 of 6 items passed, 3274 s
+   PASS  mutants      2 of 2 items passed, 1177 s
+   PASS  gatesim      24 of 24 items passed, 1533 s
+   PASS  lvs          7 of 7 items passed, 1546 s
+   PASS  drc          3 of 3 items passed, 2412 s
+   PASS  electrical   13 of 13 items passed, 2420 s
+   PASS  slack        36 of 36 items passed, 2438 s
+   PASS  ir           2 of 2 items passed, 2740 s
+   PASS  routing      6 of 6 items passed, 3287 s
+   PASS  exceptions   3 of 3 items passed, 10268 s
+   PASS  clocks       16 of 16 items passed, 10269 s
+   PASS  sdc          21 of 21 items passed, 10271 s
+   SIGNOFF PASS rosebud: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup slack was +46.4 ps (func, SS) and hold +7.8 ps (FF), with shift mode above +5.4 ns
-of setup at every corner.
+=====================================  ==========================
+Figure (``report.json``)               Run 17
+=====================================  ==========================
+Setup slack, func SS                   +46.4 ps
+Hold slack, worst (FF)                 +7.8 ps
+Setup slack, shift SS                  +5.43 ns
+Clock latency at SS, skew              309.5 ps, 30.1 ps
+Port-register skew, clock slew         12.4 ps, 32.7 ps
+Static drop                            2.34% VDD (16.4 mV), 2.21% VSS
+Power at TT (estimate)                 201.3 mW
+Mutants killed                         27 of 30, 17 of 20 in control logic
+=====================================  ==========================
 
 The drop was 16.4 mV on VDD (2.34%) and 15.5 mV on VSS (2.21%), with the 216 and 225 feed
-points of the new core, against 2.2% and 2.3% in run 11 on the smaller core. Power and
-drop rest on the macros' typical-only models and are estimates. ``runs/signoff.csv`` holds
-the run's figures.
+points of the new core, against 2.2% and 2.3% in run 11 on the smaller core.
 
-An earlier whole sign-off of the same layout, with the bench as it stood before the
-scoreboard knew the rules of DR-18 to DR-25, was stopped after 110 minutes in favour of
-this one. Every layout, timing and deck check that it had finished passed.
+Of the 201.3 mW, 162.8 mW is macro power, and that is the register-file models' own
+Liberty power (124.4 mW) plus the 38.4 mW that the specification counts for the 24 macros,
+which the sign-off command adds to each instance. The cells take the other 38.5 mW. Counted
+as the specification asks, with the macros at their 38.4 mW alone, the block draws 76.9 mW,
+against the plan's 77 mW. Power and drop rest on the macros' typical-only models and are
+estimates, and the drop was computed with the larger figure. ``runs/signoff.csv`` holds the
+run's figures.
+
+Two earlier whole runs of the same layout were stopped before their timing audit ended, the
+first after 110 minutes in favour of a newer bench and the second at the end of a working
+session. Every check that they had finished passed.
