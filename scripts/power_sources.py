@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the drop check's feed points into signoff/rosebud.toml from the core and the M9 mesh."""
+"""Writes the drop check's feed points into a sign-off configuration from the core and the M9 mesh."""
 
 import argparse
 import math
@@ -66,12 +66,15 @@ def block(nets):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--core", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="core area in um, in place of the CORE_AREA of --config")
     parser.add_argument("--pdn", default="flow/pdn.tcl")
     parser.add_argument("--toml", default="signoff/rosebud.toml")
     parser.add_argument("--write", action="store_true", help="replace the block in the TOML file")
     args = parser.parse_args()
 
-    nets, rows = points(core_area(args.config), top_straps(args.pdn))
+    core = args.core if args.core else core_area(args.config)
+    nets, rows = points(core, top_straps(args.pdn))
     text = block(nets)
     if not args.write:
         sys.stdout.write(text)
