@@ -360,7 +360,8 @@ report_worst_slack -min
 
 # Timing repair, only where the moved wires broke setup or hold. The clock network is kept as
 # it stands, and repair rebuilds no logic, so that the netlist differs from the first
-# revision's by sizes and buffers alone.
+# revision's by sizes and buffers alone. The margins lie just under zero so that ends which
+# meet get no padding, and SHRINK_REPAIR_ARGS keeps the router's repair to failing paths.
 proc connections {} {
     set result {}
     foreach net [[ord::get_db_block] getNets] {
@@ -387,7 +388,11 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
     }
     set before [connections]
     global_route -start_incremental
-    repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -skip_pin_swap -skip_last_gasp
+    set repair_args {}
+    if {[env_var_exists_and_non_empty SHRINK_REPAIR_ARGS]} {
+        set repair_args $::env(SHRINK_REPAIR_ARGS)
+    }
+    repair_timing -setup -hold -setup_margin -0.1 -hold_margin -0.1 -skip_pin_swap -skip_last_gasp {*}$repair_args
     set movable {}
     foreach inst [$block getInsts] {
         if {![physical_only $inst] && ![dict exists $start [$inst getName]]} {

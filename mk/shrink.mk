@@ -16,14 +16,15 @@ SHRINK_GDS = $(SHRINK_FINAL)/rosebud.gds
 SHRINK_START = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc
 SHRINK_GATE = $(SHRINK_REPORTS)/6_0_shrink.txt
 
-ORFS_SHRINK = $(ORFS) FLOW_VARIANT=shrink SHRINK_DIE_AREA="$(SHRINK_DIE_AREA)" SHRINK_CORE_AREA="$(SHRINK_CORE_AREA)"
+ORFS_SHRINK = $(ORFS) FLOW_VARIANT=shrink SHRINK_DIE_AREA="$(SHRINK_DIE_AREA)" SHRINK_CORE_AREA="$(SHRINK_CORE_AREA)" \
+	SHRINK_REPAIR_ARGS="$(SHRINK_REPAIR_ARGS)"
 
 .PHONY: shrink shrink-grt shrink-route check-shrink check-targets-shrink-bad
 
 # stage keys
 $(FLOW_DIR)/keys/shrink_grt: FORCE
 	@for file in $(SHRINK_START); do test -s $$file || { echo "shrink: $$file is missing; the first revision's layout (make final) comes first"; exit 1; }; done
-	@python3 flow/stage_key.py $@ --text "$(SHRINK_DIE_AREA) $(SHRINK_CORE_AREA)" $(SHRINK_START) \
+	@python3 flow/stage_key.py $@ --text "$(SHRINK_DIE_AREA) $(SHRINK_CORE_AREA) $(SHRINK_REPAIR_ARGS)" $(SHRINK_START) \
 	    eco/shrink.tcl flow/rc.tcl flow/pre_global_route.tcl
 
 $(FLOW_DIR)/keys/shrink_route: $(FLOW_DIR)/keys/shrink_grt FORCE
