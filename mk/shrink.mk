@@ -19,7 +19,7 @@ SHRINK_GATE = $(SHRINK_REPORTS)/6_0_shrink.txt
 ORFS_SHRINK = $(ORFS) FLOW_VARIANT=shrink SHRINK_DIE_AREA="$(SHRINK_DIE_AREA)" SHRINK_CORE_AREA="$(SHRINK_CORE_AREA)" \
 	SHRINK_REPAIR_ARGS="$(SHRINK_REPAIR_ARGS)"
 
-.PHONY: shrink shrink-grt shrink-route check-shrink check-targets-shrink-bad
+.PHONY: shrink shrink-grt shrink-route check-shrink check-shrink-grid check-targets-shrink-bad
 
 # stage keys
 $(FLOW_DIR)/keys/shrink_grt: FORCE
@@ -76,9 +76,10 @@ $(SHRINK_DEF) $(SHRINK_GDS) &: $(FLOW_DIR)/keys/shrink_final $(SHRINK_RESULTS)/6
 	cp $(SHRINK_RESULTS)/6_final.v $(SHRINK_FINAL)/rosebud.v
 	cp $(SHRINK_RESULTS)/6_final.gds $(SHRINK_GDS)
 
-# The project's own checks on the shrunk layout: pins against the first revision's, and
-# utilization against its own target, after a placement at 44% has failed that target.
-check-shrink: check-targets-shrink-bad
+# The project's own checks on the shrunk layout: pins against the first revision's, the grid
+# against flow/pdn.tcl's, and utilization against its own target, after a placement at 44%
+# has failed that target.
+check-shrink: check-targets-shrink-bad check-shrink-grid
 	$(MAKE) --no-print-directory pins PINS_DEF=$(SHRINK_DEF) PINS_REFERENCE=$(FINAL_DEF) CHECK_DIR=$(CHECK_DIR)/shrink
 	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(SHRINK_DEF) TARGET_UTILIZATION=$(SHRINK_UTILIZATION) \
 	    CHECK_DIR=$(CHECK_DIR)/shrink
@@ -94,3 +95,23 @@ check-targets-shrink-bad:
 	if [ $$? -eq 1 ] && grep -q '^FAIL utilization' $$log && grep -q '^PASS slvt' $$log; then \
 	    echo "check-targets-shrink-bad: tests/cases/targets_44.def misses the shrink's target as it should"; \
 	else echo "check-targets-shrink-bad: tests/cases/targets_44.def was not rejected on utilization alone, see $$log"; exit 1; fi
+
+# The grid that the shrink leaves must equal the one that flow/pdn.tcl builds on the shrunk
+# outline from the first revision's tap-cell database, and the first revision's own grid
+# must differ from it.
+GRID_CHECK_DIR = $(CHECK_DIR)/shrink/grid
+grid_shapes = $(ORFS_SHRINK) run RUN_SCRIPT=eco/grid_shapes.tcl RUN_LOG_NAME_STEM=7_grid_$(1) \
+	GRID_ODB=$(abspath $(2)) GRID_SHAPES=$(abspath $(GRID_CHECK_DIR))/$(1).txt $(3) > $(GRID_CHECK_DIR)/$(1).log 2>&1
+
+check-shrink-grid: $(SHRINK_DEF)
+	$(call need,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_RESULTS)/6_final.odb)
+	@mkdir -p $(GRID_CHECK_DIR)
+	$(call grid_shapes,rebuilt,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb,GRID_REBUILD=1)
+	$(call grid_shapes,shrunk,$(SHRINK_RESULTS)/6_final.odb)
+	$(call grid_shapes,first,$(FLOW_RESULTS)/6_final.odb)
+	@cmp -s $(GRID_CHECK_DIR)/first.txt $(GRID_CHECK_DIR)/rebuilt.txt && \
+	    { echo "check-shrink-grid: the first revision's grid passes as the shrunk one"; exit 1; } || true
+	@cmp -s $(GRID_CHECK_DIR)/shrunk.txt $(GRID_CHECK_DIR)/rebuilt.txt || \
+	    { echo "check-shrink-grid: the shrunk grid differs from pdn.tcl's on the shrunk outline:"; \
+	      diff $(GRID_CHECK_DIR)/shrunk.txt $(GRID_CHECK_DIR)/rebuilt.txt | head -10; exit 1; }
+	@echo "check-shrink-grid: $$(wc -l < $(GRID_CHECK_DIR)/shrunk.txt) supply shapes equal to pdn.tcl's on the shrunk outline, and the first revision's grid differs"
