@@ -169,7 +169,9 @@ by" column passes.
      - ``scripts/check_floorplan.py`` on pin sides and the 90% rule, the
        shrink's comparison of north, south and west pin coordinates with the
        first revision
-     - floorplan check passes; the shrink not built yet
+     - floorplan check passes; in the shrink of run 18 every north, south and
+       west pin keeps its place and the east pins their order (``make
+       check-shrink``, run record "Shrink ECO")
 
 Findings of the reference model
 -------------------------------
