@@ -106,8 +106,6 @@ Sign-off of LVS (``--only lvs``):
 
    PASS  lvs          7 of 7 items passed, 461 s
 
-DRC_LINES
-
 Before and after
 ----------------
 
@@ -150,9 +148,14 @@ trials: the forced repairs above, and one in which a cell put beyond the edge on
 legalized inside it with every other cell locked and its two nets were routed again with the
 28.
 
-The rest of the sign-off has not run on the shrunk revision: lock, design, bench, coverage,
-mutants, gatesim, size, equiv, rtl, structure, crossings, macros, antenna, power, corners,
-parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults and record.
+DRC has no verdict on the shrunk revision. A run of ``--only drc`` on two cores was stopped
+after 19 of its 90 windows, to start again on eight, and that one was stopped after 8 windows,
+when a whole sign-off of the same configuration started in the same build folder
+(``build/signoff/shrink-final``), because two runs of the DRC deck at once could exhaust the
+machine's memory. The rest of the sign-off has not run on the shrunk
+revision either: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, macros, antenna, power, corners, parasitics, clocks, sdc, constrained,
+exceptions, rebuilt, levels, goals, faults and record.
 RTL, bench and constraints are those of run 17, and the frozen check shows the netlist
 unchanged, but none of these has been run with ``signoff/rosebud_shrink.toml``, and the shrunk
 revision is not signed off. Its hand-off views (``make views``) are not built.
