@@ -144,8 +144,8 @@ by" column passes.
        revisions (``runs/06_first_signoff.rst``)
      - passes in run 11 with the specification's grid: 2.2% on VDD and 2.3% on
        VSS (``runs/07_specification_grid.rst``), above the block's 1.5% share
-       at the payload macros; 21.0% and 22.5% in run 10 with the old grid; the
-       shrink not run
+       at the payload macros; 21.0% and 22.5% in run 10 with the old grid;
+       2.34% and 2.21% on the shrunk revision (run 18)
    * - DR-11
      - Sixteen macros 8.36 um wide in the west 90% of a 200 um die leave eight
        channels of 5.5 to 5.8 um, with rows of 1.5 um after halos, for about 320
