@@ -12,7 +12,7 @@ include $(wildcard tools/*.mk)
 
 .PHONY: all ci model-test signoff-early signoff-bench clean
 
-all: views
+all: views views-shrink
 
 # checks run on every landing
 ci: check-cases model-test signoff-bench ci-flow check-floorplan scan-sim xcheck signoff-early

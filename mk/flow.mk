@@ -35,7 +35,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 export FLOW_HOME
 
-.PHONY: synth floorplan place cts grt route final views signoff ci-flow check-floorplan check-floorplan-bad flow-clean-keys FORCE
+.PHONY: synth floorplan place cts grt route final views check-views check-views-bad signoff ci-flow check-floorplan check-floorplan-bad flow-clean-keys FORCE
 
 # stage keys: content of each stage's inputs, chained to the stage before
 $(FLOW_DIR)/keys/synth: FORCE
@@ -167,23 +167,51 @@ $(VIEWS_DIR)/rosebud_%.lib: $(FINAL_DEF) flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* CORNERS=$* VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
-# Sign-off from a clean checkout: the layout to GDS, the whole sign-off run and the project's own
-# checks. Each step runs even when one before it failed, and the verdicts close the output.
+# The views against the final DEF. An abstract without one pin and a model with one pin's
+# direction turned must both fail.
+VIEWS_BAD_DIR = $(BUILD)/dft/views_bad
+check-views: views check-views-bad
+	python3 scripts/check_views.py --def $(FINAL_DEF) --lef $(VIEWS_DIR)/rosebud.lef \
+	    --lib $(VIEWS_DIR)/rosebud_slow.lib $(VIEWS_DIR)/rosebud_fast.lib
+
+check-views-bad: views
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@sed -e '/^  PIN iss_valid\[0\]$$/,/^  END iss_valid\[0\]$$/d' $(VIEWS_DIR)/rosebud.lef > $(VIEWS_BAD_DIR)/rosebud.lef
+	@sed -e '/pin("flush_valid")/,/direction/ s/direction : input;/direction : output;/' \
+	    $(VIEWS_DIR)/rosebud_fast.lib > $(VIEWS_BAD_DIR)/rosebud_fast.lib
+	@log=$(VIEWS_BAD_DIR)/check.log; \
+	python3 scripts/check_views.py --def $(FINAL_DEF) --lef $(VIEWS_BAD_DIR)/rosebud.lef \
+	    --lib $(VIEWS_DIR)/rosebud_slow.lib $(VIEWS_BAD_DIR)/rosebud_fast.lib > $$log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q '^FAIL lef has no pin iss_valid\[0\]$$' $$log \
+	    && grep -q '^FAIL rosebud_fast.lib pin flush_valid is output' $$log; then \
+	    echo "check-views-bad: the altered abstract and model are rejected as they should"; \
+	else echo "check-views-bad: the altered views were not rejected on both faults, see $$log"; exit 1; fi
+
+# Sign-off from a clean checkout: both revisions to GDS, a whole sign-off run of each and the
+# project's own checks. The two runs go side by side, since most of each is a single-threaded
+# timing audit. Each step runs even when one before it failed, and the verdicts close the output.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
-SIGNOFF_CHECKS = scan-sim xcheck check-targets pins check-cases
+SIGNOFF_CONFIGS = rosebud rosebud_shrink
+SIGNOFF_CHECKS = scan-sim xcheck check-targets pins check-cases check-views check-shrink check-views-shrink
 VERDICTS = $(FLOW_DIR)/verdicts.txt
 
-signoff: final
+signoff: final shrink
 	@rm -f $(VERDICTS)
-	@signoff run signoff/rosebud.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW_DIR)/signoff.log; \
-	verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(FLOW_DIR)/signoff.log | tail -1); \
-	echo "signoff run: $${verdict:-no verdict}" >> $(VERDICTS)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(FLOW_DIR)/signoff_$$config.log 2>&1 & \
+	done; wait
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    tail -3 $(FLOW_DIR)/signoff_$$config.log; \
+	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(FLOW_DIR)/signoff_$$config.log | tail -1); \
+	    echo "signoff run $$config: $${verdict:-no verdict}" >> $(VERDICTS); \
+	done
 	@for check in $(SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then echo "$$check: passed" >> $(VERDICTS); \
 	    else echo "$$check: FAILED" >> $(VERDICTS); fi; \
 	done
 	@echo "Verdicts"; cat $(VERDICTS)
-	@! grep -q -e FAILED -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' -e 'no verdict' $(VERDICTS)
+	@! grep -q -e FAILED -e 'no verdict' $(VERDICTS)
+	@! grep '^signoff run' $(VERDICTS) | grep -v -q 'SIGNOFF PASS$$'
 
 # CI: the flow through global placement and the equivalence of its netlist with the RTL
 ci-flow: $(PLACED_DEF) $(FLOW_DIR)/equiv/passed

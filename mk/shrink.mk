@@ -19,7 +19,7 @@ SHRINK_GATE = $(SHRINK_REPORTS)/6_0_shrink.txt
 ORFS_SHRINK = $(ORFS) FLOW_VARIANT=shrink SHRINK_DIE_AREA="$(SHRINK_DIE_AREA)" SHRINK_CORE_AREA="$(SHRINK_CORE_AREA)" \
 	SHRINK_REPAIR_ARGS="$(SHRINK_REPAIR_ARGS)"
 
-.PHONY: shrink shrink-grt shrink-route check-shrink check-shrink-grid check-targets-shrink-bad
+.PHONY: shrink shrink-grt shrink-route check-shrink check-shrink-grid check-targets-shrink-bad views-shrink check-views-shrink
 
 # stage keys
 $(FLOW_DIR)/keys/shrink_grt: FORCE
@@ -115,3 +115,16 @@ check-shrink-grid: $(SHRINK_DEF)
 	    { echo "check-shrink-grid: the shrunk grid differs from pdn.tcl's on the shrunk outline:"; \
 	      diff $(GRID_CHECK_DIR)/shrunk.txt $(GRID_CHECK_DIR)/rebuilt.txt | head -10; exit 1; }
 	@echo "check-shrink-grid: $$(wc -l < $(GRID_CHECK_DIR)/shrunk.txt) supply shapes equal to pdn.tcl's on the shrunk outline, and the first revision's grid differs"
+
+# hand-off views of the shrunk revision, one corner a session as for the first
+SHRINK_VIEWS_DIR = $(SHRINK_DIR)/views
+views-shrink: $(SHRINK_VIEWS_DIR)/rosebud_slow.lib $(SHRINK_VIEWS_DIR)/rosebud_fast.lib
+
+$(SHRINK_VIEWS_DIR)/rosebud_%.lib: $(SHRINK_DEF) flow/views.tcl
+	mkdir -p $(SHRINK_VIEWS_DIR)
+	$(ORFS_SHRINK) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* CORNERS=$* \
+	    VIEWS_DIR=$(abspath $(SHRINK_VIEWS_DIR))
+
+check-views-shrink: views-shrink
+	python3 scripts/check_views.py --def $(SHRINK_DEF) --lef $(SHRINK_VIEWS_DIR)/rosebud.lef \
+	    --lib $(SHRINK_VIEWS_DIR)/rosebud_slow.lib $(SHRINK_VIEWS_DIR)/rosebud_fast.lib
