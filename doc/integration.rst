@@ -175,20 +175,37 @@ What the block expects of the load-store unit
 Hand-off views
 --------------
 
-The Makefile builds the views of both revisions from a clean checkout.
+``make views views-shrink`` writes the views of both revisions from their final
+databases, into ``build/flow/views`` and ``build/flow/shrink/views``. The GDS,
+DEF and netlist stand beside them in each revision's ``final`` folder.
+``make check-views`` and ``make check-views-shrink`` compare the abstract and
+both timing models with the DEF: every signal pin with its direction, the
+abstract's size and each pin's layer and place, and the clock pins.
 
 ==============  ===========================================================
 View            Notes
 ==============  ===========================================================
 GDS             the SRAMs are empty cells, because the kit has no layout
                 for them
-LEF abstract    signal pins on M4 and M5, supply pins on M9 (24 VDD, 25 VSS)
-Liberty         SS and FF, each written in its own session from an SDC
+LEF abstract    ``rosebud.lef``, signal pins on M4 and M5, supply pins on
+                M9 (24 VDD, 25 VSS)
+Liberty         ``rosebud_slow.lib`` (SS) and ``rosebud_fast.lib`` (FF),
+                each written in its own session from the functional SDC
                 without driving cells
-Netlist         Verilog after scan stitching and routing
-SPEF            extracted at the slow and fast corners
-SDC             functional and scan-shift modes
+Netlist         ``rosebud.v``, Verilog after scan stitching and routing
+SPEF            ``rosebud.spef``, the flow's extraction, whose one set of
+                RC rules serves both corners in this kit
+SDC             ``rosebud.sdc``, the functional mode as the timer wrote
+                it; the shift mode is ``constraints/rosebud_shift.sdc``
 ==============  ===========================================================
+
+The timing models leave out exceptions that are given with ``-to`` or
+``-through``, so they can be tighter than the block. In this block those are
+the hold false paths and maximum delays of the register port's crossings and
+of the two reset inputs, which the top must constrain as the block's SDC does.
+In run 17's views 891 of the 932 signal pins have timing arcs. The other 41 are
+the 40 inputs that the block never reads and ``scan_en``, which the functional
+SDC holds at 0.
 
 Timing through the SRAMs rests on the kit's typical-only model with a 10%
 derate, so the figures that involve them are estimates. The register port's
