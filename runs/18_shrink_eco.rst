@@ -163,3 +163,16 @@ revision is not signed off. Its hand-off views (``make views``) are not built.
 The requirement asks for a move of about 7% of the width and for 48%. The move of 21.6 um is
 8.0% of the die's width. The 48% alone would need 22.5 um, and the strap period put the edge
 at 21.6 um and 47.80% (Layout flow, section "Shrunk revision").
+
+Rebuild and views
+-----------------
+
+``make shrink views-shrink check-views-shrink``, run at commit da5508e into a separate build
+folder that held a copy of run 17's results, rebuilt the shrunk revision from run 17's
+database and gave the same DEF (apart from its date line) and the same netlist as run 18.
+The views of the shrunk revision then passed their check:
+
+.. code-block:: text
+
+   FIGURE view_pins 932
+   PASS views: 932 signal and 2 supply pins, size and places of the abstract and the pins of 2 timing models agree with .../shrink/final/rosebud.def
