@@ -521,34 +521,35 @@ placement blockage on the row grid (see Keep-out).
 
 The shrink keeps the height, the cells and the macros, and moves only the east
 edge. From run 17's measured utilization, 48% needs a core width of 265.68 x
-43.93 / 48 = 243.15 um, so the east edge moves west by 22.53 um (8.5% of the
-width), to x = 245.31. From the 44% target the width is 265.68 x 44 / 48 =
-243.54 um, a move of 22.14 um (8.3%), to x = 245.70. Both moves are smaller
-than the east strip (10% of the width, 26.57 um), so the new edge falls inside
-the strip, and everything that must keep its coordinates stays west of it:
+43.93 / 48 = 243.15 um, a move of 22.53 um (8.5% of the width), and from the 44%
+target 265.68 x 44 / 48 = 243.54 um, a move of 22.14 um (8.3%). The ECO (run 18)
+moves the edge by 21.6 um, to x = 246.24, because that is two pitches of the M7
+to M9 straps, so every upright strap lies wholly on one side of the new edge and
+the grid that is left is the one that ``flow/pdn.tcl`` builds on the new core.
+It gives 47.80% (Layout flow notes, section "Shrunk revision"). The move is
+smaller than the east strip (10% of the width, 26.57 um), so the new edge falls
+inside the strip, and everything that must keep its coordinates stays west of
+it:
 
 ====================================  ============  ===============================
-Feature                               East x        West of the edge at 245.31
+Feature                               East x        West of the edge at 246.24
 ====================================  ============  ===============================
-Macros (east end of the replay row)   226.64        18.67 um
-Keep-out, and its low-density ring    176.88        68.43 um
-                                      (179.88)      (65.43 um)
+Macros (east end of the replay row)   226.64        19.60 um
+Keep-out, and its low-density ring    176.88        69.36 um
+                                      (179.88)      (66.36 um)
 Clock root (``clk``, y = 90.0)        0             on the west edge
-Easternmost north and south pins      225.64        19.67 um
-                                      (225.66 in    (19.65 um)
+Easternmost north and south pins      225.64        20.60 um
+                                      (225.66 in    (20.58 um)
                                       run 17)
 ====================================  ============  ===============================
 
-With the width from the 44% target every margin grows by 0.39 um.
-
 =========================  ================  ==================================
-Figure                     Run 17            Shrink at 48%
+Figure                     Run 17            Shrunk revision, run 18
 =========================  ================  ==================================
-Core (um)                  265.68 x 175.68   243.15 x 175.68 (243.54 from the
-                                             target)
-Core area (um2)            46,675            42,717 (42,785)
-Die (um), same margin      270.0 x 180.0     247.47 x 180.0 (247.86)
-Utilization                43.93%            48%
+Core (um)                  265.68 x 175.68   244.08 x 175.68
+Area of the rows (um2)     46,627            42,836
+Die (um), same margin      270.0 x 180.0     248.4 x 180.0
+Utilization                43.93%            47.80%
 =========================  ================  ==================================
 
 Columns and bands
@@ -747,8 +748,8 @@ Total with the macros at their count     76.9
 
 The cells therefore match the plan. All these figures are estimates, because
 the SRAMs have only a typical model. The drop analysis draws the larger figure,
-287 mA a rail at 0.7 V, 4.31 W/mm2 over the core and 4.71 W/mm2 over the shrunk
-core of 243.15 um, so its drop is an upper bound. The macros are denser than the
+287 mA a rail at 0.7 V, 4.31 W/mm2 over the core and 4.70 W/mm2 over the shrunk
+core of run 18, so its drop is an upper bound. The macros are denser than the
 average, at about 7.7 W/mm2 in the replay-queue row and 11.7 W/mm2 over a
 payload pair.
 
