@@ -74,18 +74,18 @@ east. The pin table with counts and positions is in the specification, section
 =======================  ================  ==========================================
 Figure                   First revision    Second revision
 =======================  ================  ==========================================
-Die (um)                 270.0 x 180.0     east edge about 22 um further west (22.1
-                                           to 22.5 um)
-Core (um)                265.68 x 175.68   about 243.2 to 243.5 x 175.68
-Utilization              43.93% (run 17)   48%
+Die (um)                 270.0 x 180.0     248.4 x 180.0, the east edge 21.6 um
+                                           further west
+Core (um)                265.68 x 175.68   244.08 x 175.68
+Utilization              43.93% (run 17)   47.80% (run 18)
 North, south, west pins  as placed         same coordinates
 East pins                as placed         moved with the edge, same order and y
 Macros and keep-out      as placed         same coordinates
 Clock root               as placed         same coordinates
 =======================  ================  ==========================================
 
-The exact move of the east edge is set when the second revision is built. The
-derivation is in the specification, section "Outline".
+The move is derived in the specification, section "Outline". The second
+revision is not yet signed off.
 
 The second revision is an ECO on the signed-off database of the first. Rename,
 register read and the fill and register connections therefore keep their routes,
