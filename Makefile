@@ -10,7 +10,7 @@ export THREADS
 include $(wildcard mk/*.mk)
 include $(wildcard tools/*.mk)
 
-.PHONY: all ci model-test signoff-early signoff-bench clean
+.PHONY: all ci model-test signoff-early signoff-bench clean picture picture-shrink
 
 all: views views-shrink
 
@@ -35,3 +35,10 @@ picture: $(BUILD)/flow/final/rosebud.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/picture/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
 	convert $(BUILD)/picture/layout.png -resize 640x -colors 128 doc/images/layout.png
+
+# the shrunk revision's picture for its run record, at the same scale as the first's
+picture-shrink: $(BUILD)/flow/shrink/final/rosebud.def
+	mkdir -p $(BUILD)/picture
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/picture/layout_shrink.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture_shrink.log 2>&1
+	convert $(BUILD)/picture/layout_shrink.png -resize 589x -colors 128 doc/images/layout_shrink.png

@@ -33,6 +33,12 @@ The repair that ``eco/shrink.tcl`` runs when an end fails therefore has margins 
 it to failing paths from ``tools/tools.mk``. Forced in the same way, it resized 16 cells and
 added none. This branch did not run in run 18, where nothing failed.
 
+.. image:: ../doc/images/layout_shrink.png
+   :width: 442
+
+The picture (``make picture-shrink``) shows run 18 at the scale of run 17's in the README:
+the same macro row and logic, with the east strip cut to 4.6 um beside the easternmost cells.
+
 Reports
 -------
 
