@@ -37,7 +37,7 @@ added none. This branch did not run in run 18, where nothing failed.
    :width: 442
 
 The picture (``make picture-shrink``) shows run 18 at the scale of run 17's in the README:
-the same macro row and logic, with the east strip cut to 4.6 um beside the easternmost cells.
+the same macro row and logic, with the east strip cut to 5.0 um beside the easternmost cells.
 
 Reports
 -------
