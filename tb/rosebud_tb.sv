@@ -1192,13 +1192,43 @@ module rosebud_tb;
     load = bench.make(0, PORT_LOAD, null, null, 1, 0, start);
     bench.plan(load, 1, VERDICT_L2MISS, 19);
     user = bench.make(0, PORT_ALU0, load, null, 1, 0, start);
+    bench.schedule_fill(start + 100, 19);
+
+    // Each filler is renamed after the previous flush, which would remove it too.
     for (int k = 0; k < 6; k++) begin
-      tb_uop filler = bench.make(0, PORT_ALU1, null, null, 1, 0, start + 20 + 6 * k);
+      tb_uop filler;
+      wait_cycles(start + 18 + 6 * k - bench.cycle);
+      filler = bench.make(0, PORT_ALU1, null, null, 1, 0, start + 20 + 6 * k);
       bench.plan_flush(start + 22 + 6 * k, 0, filler.seq - 1);
     end
-    bench.schedule_fill(start + 100, 19);
-    wait_cycles(110);
+    wait_cycles(start + 110 - bench.cycle);
     wait_idle();
+
+    // A head written back at the tail counts as a park for the next flush. Two flushes
+    // take the epoch to 2, the fill releases the loads, and the user, which reads the
+    // slow load, is written back behind it. A last flush with no dispatch before it then
+    // comes before or after that write-back, and the slow load, still at epoch 0, holds
+    // dispatch only after an advance.
+    for (int distance = 0; distance <= 6; distance++) begin
+      tb_uop slow;
+      start = bench.cycle + 3;
+      load = bench.make(0, PORT_LOAD, null, null, 1, 0, start);
+      bench.plan(load, 1, VERDICT_L2MISS, 19);
+      slow = bench.make(0, PORT_LOAD, null, null, 1, 0, start + 4);
+      bench.plan(slow, 1, VERDICT_LATE);
+      user = bench.make(0, PORT_LOAD, slow, null, 1, 0, start + 8);
+      bench.plan(user, 1, VERDICT_EARLY);
+      bench.schedule_fill(start + 30, 19);
+      bench.plan_flush(start + 33 + distance, 0, user.seq);
+      for (int k = 0; k < 2; k++) begin
+        tb_uop filler;
+        wait_cycles(start + 18 + 4 * k - bench.cycle);
+        filler = bench.make(0, PORT_ALU1, null, null, 1, 0, start + 20 + 4 * k);
+        bench.plan_flush(start + 22 + 4 * k, 0, filler.seq - 1);
+      end
+      wait_cycles(40);
+      wait_idle();
+    end
 
     // Random traffic with many flushes
     bench.defaults();
@@ -1819,6 +1849,8 @@ module rosebud_tb;
 
     if (!bench.finished) begin
       $display("bench: %0d cycles, %0d uops moved, %0d passes issued", bench.cycle, bench.moved_total, bench.issued_total);
+      $display("bench: epoch worlds in %0d checked cycles, %0d cut, %0d write-backs inferred", bench.world_checks,
+               bench.world_prunes, bench.sure_write_backs);
       $display("FIGURE cycles %0d", bench.cycle);
       bench.finished = 1;
       $display("BENCH PASS");

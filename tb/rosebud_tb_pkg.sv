@@ -20,6 +20,16 @@ package rosebud_tb_pkg;
   localparam int SLOT_REST = 2;
   localparam int TAG_REUSE_GAP = 12;
   localparam int RELEASE_PATIENCE = 150;
+  localparam int HEAD_PACE = 4;
+  localparam int PARK_TO_HEAD = 5;
+
+  // Flushes whose epoch advance the bench cannot tell
+  localparam int MAYBE_FLUSHES = 6;
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+  localparam int FLUSH_ADVANCE = 0;
+  localparam int FLUSH_MAYBE = 1;
+  localparam int FLUSH_JOIN = 2;
+  localparam int FLUSH_UNKNOWN = 3;
 
   // Sizes
   localparam int QUEUE_ENTRIES = 12;
@@ -260,7 +270,6 @@ package rosebud_tb_pkg;
     bit l2_park;
     bit kept_park;
     bit deferred_late;
-    int epoch_stamp;
 
     function new(tb_uop u, int n, int k, longint at);
       owner = u;
@@ -301,7 +310,6 @@ package rosebud_tb_pkg;
       l2_park = 0;
       kept_park = 0;
       deferred_late = 0;
-      epoch_stamp = 0;
     endfunction
 
     function longint select_cycle();
@@ -589,6 +597,22 @@ package rosebud_tb_pkg;
     longint thread_flush_at [2];
     longint epoch_changes [2][$];
     longint epoch_unsure_until;
+
+    // A flush that may follow an unseen head write-back advances the epoch or not. Each
+    // world is one choice for every such flush, and disp_ready or a head seen to have
+    // been written back rules worlds out.
+    longint maybe_flush [2][$];
+    int unsigned epoch_worlds [2][$];
+    longint flush_times [2][$];
+    int flush_kind [2][$];
+    longint flush_release_times [2][$];
+    longint head_leave_select [2][4][$];
+    longint head_leave_park_lo [2][4][$];
+    longint head_leave_park_hi [2][4][$];
+    longint write_back_until [2];
+    longint world_checks;
+    longint world_prunes;
+    longint sure_write_backs;
     longint room_unsure_until;
 
     // Samples of the design outputs
@@ -684,18 +708,236 @@ package rosebud_tb_pkg;
       end
     endfunction
 
+    // Advances before cycle at; the list is in cycle order.
     function int epoch_count(int thread, longint at);
-      int value = 0;
-      foreach (epoch_changes[thread][k]) begin
-        if (epoch_changes[thread][k] < at) begin
+      int low = 0;
+      int high = epoch_changes[thread].size();
+      while (low < high) begin
+        int middle = (low + high) / 2;
+        if (epoch_changes[thread][middle] < at) begin
+          low = middle + 1;
+        end else begin
+          high = middle;
+        end
+      end
+      return low;
+    endfunction
+
+    function int world_count(int thread, longint at, int unsigned world);
+      int value = epoch_count(thread, at);
+      foreach (maybe_flush[thread][k]) begin
+        if (maybe_flush[thread][k] < at && world[k]) begin
           value += 1;
         end
       end
       return value;
     endfunction
 
-    function int epoch_at(int thread, longint at);
-      return epoch_count(thread, at) & 3;
+    // First select cycle in which the queue of a parked word may move its head
+    function longint release_floor(tb_pass p);
+      tb_uop u = p.owner;
+      longint floor = NEVER;
+      if (p.parked_in_release) begin
+        return p.park_lo + PARK_TO_HEAD;
+      end
+      foreach (release_events[u.thread][k]) begin
+        if (release_events[u.thread][k] >= p.park_lo && release_events[u.thread][k] + 1 < floor) begin
+          floor = release_events[u.thread][k] + 1;
+        end
+      end
+      foreach (flush_release_times[u.thread][k]) begin
+        if (flush_release_times[u.thread][k] >= p.park_lo && flush_release_times[u.thread][k] + 1 < floor) begin
+          floor = flush_release_times[u.thread][k] + 1;
+        end
+      end
+      foreach (wd_trip_times[k]) begin
+        if (wd_trip_times[k] >= p.park_lo && wd_trip_times[k] + 1 < floor) begin
+          floor = wd_trip_times[k] + 1;
+        end
+      end
+      foreach (wd_release_times[k]) begin
+        if (wd_release_times[k] > p.park_lo && wd_release_times[k] < floor) begin
+          floor = wd_release_times[k];
+        end
+      end
+      if (floor < p.park_lo + PARK_TO_HEAD) begin
+        floor = p.park_lo + PARK_TO_HEAD;
+      end
+      return floor;
+    endfunction
+
+    // A park writes its queue at a fixed distance from its decision, so words that parked
+    // in separate decision cycles and slots lie in the queue in that order.
+    function bit parked_ahead(longint low, longint high, tb_pass p);
+      return low < p.park_lo && high < p.park_hi;
+    endfunction
+
+    // First cycle in which a parked word may have been written back at the tail. Every
+    // word that parked ahead of it leaves the head once before it, one every four cycles
+    // from the release. A word that parked into a released queue may be behind a word
+    // already written back, so only its own park bounds it.
+    function longint write_back_floor(tb_pass p);
+      tb_uop u = p.owner;
+      longint floor = release_floor(p);
+      int ahead = 0;
+      if (floor == NEVER || p.parked_in_release) begin
+        return floor;
+      end
+      foreach (parked[u.thread][u.port][k]) begin
+        if (parked_ahead(parked[u.thread][u.port][k].park_lo, parked[u.thread][u.port][k].park_hi, p)) begin
+          ahead += 1;
+        end
+      end
+      foreach (head_leave_select[u.thread][u.port][k]) begin
+        if (parked_ahead(head_leave_park_lo[u.thread][u.port][k], head_leave_park_hi[u.thread][u.port][k], p)
+            && head_leave_select[u.thread][u.port][k] > p.park_hi
+            && head_leave_select[u.thread][u.port][k] >= floor) begin
+          ahead += 1;
+        end
+      end
+      return floor + HEAD_PACE * ahead;
+    endfunction
+
+    // Hold values that one world allows for the end of cycle c: bit 0 for no hold, bit 1
+    // for a hold. A word written back since it parked carries a later stamp, which may
+    // be any epoch from its first possible write-back on.
+    function int world_hold(int thread, longint c, int unsigned world);
+      int options = 0;
+      for (longint at = c; at <= c + 1; at++) begin
+        bit sure = 0;
+        bit maybe = 0;
+        int now = world_count(thread, at, world);
+        for (int port = 0; port < 4; port++) begin
+          foreach (parked[thread][port][k]) begin
+            tb_pass p = parked[thread][port][k];
+            int age;
+            longint floor;
+            if (p.park_lo > c) begin
+              continue;
+            end
+            age = now - world_count(thread, p.park_lo, world);
+            if (age < 3) begin
+              continue;
+            end
+            floor = write_back_floor(p);
+            if (floor <= c && now - world_count(thread, floor, world) >= 3) begin
+              maybe = 1;
+            end else if ((age & 3) == 3) begin
+              if (floor <= c) begin
+                maybe = 1;
+              end else begin
+                sure = 1;
+              end
+            end
+          end
+        end
+        options |= sure ? 2 : maybe ? 3 : 1;
+      end
+      return options;
+    endfunction
+
+    // Splits every world on a flush whose advance the bench cannot tell.
+    function void add_maybe_flush(int thread);
+      int bit_index = maybe_flush[thread].size();
+      int count = epoch_worlds[thread].size();
+      maybe_flush[thread].push_back(cycle);
+      for (int k = 0; k < count; k++) begin
+        epoch_worlds[thread].push_back(epoch_worlds[thread][k] | (1 << bit_index));
+      end
+    endfunction
+
+    // A flush before every word of the thread no longer matters to the hold.
+    function void drop_old_maybe(int thread);
+      longint oldest = NEVER;
+      int unsigned kept [$];
+      for (int port = 0; port < 4; port++) begin
+        foreach (parked[thread][port][k]) begin
+          if (parked[thread][port][k].park_lo < oldest) begin
+            oldest = parked[thread][port][k].park_lo;
+          end
+        end
+      end
+      while (maybe_flush[thread].size() > 0 && maybe_flush[thread][0] + SELECT_TO_ISSUE < oldest) begin
+        void'(maybe_flush[thread].pop_front());
+        kept.delete();
+        foreach (epoch_worlds[thread][k]) begin
+          int unsigned shifted = epoch_worlds[thread][k] >> 1;
+          bit seen = 0;
+          foreach (kept[j]) begin
+            if (kept[j] == shifted) begin
+              seen = 1;
+            end
+          end
+          if (!seen) begin
+            kept.push_back(shifted);
+          end
+        end
+        epoch_worlds[thread] = kept;
+      end
+    endfunction
+
+    // A word that another overtook in its queue was written back at the tail between
+    // cycles low and high, so one of the thread's flushes from low up to the first one
+    // after high advanced the epoch.
+    function void sure_write_back(int thread, longint low, longint high, string what);
+      int unsigned need = 0;
+      bit after = 0;
+      bit any = 0;
+      int unsigned kept [$];
+      sure_write_backs += 1;
+      if (trace_on) begin
+        $display("trace %0d %s: written back between %0d and %0d", cycle, what, low, high);
+      end
+      if (flush_times[thread].size() == 64 && flush_times[thread][0] >= low) begin
+        return;
+      end
+      foreach (flush_times[thread][k]) begin
+        longint at = flush_times[thread][k];
+        if (at < low) begin
+          continue;
+        end
+        any = 1;
+        if (flush_kind[thread][k] == FLUSH_ADVANCE || flush_kind[thread][k] == FLUSH_UNKNOWN) begin
+          return;
+        end
+        if (flush_kind[thread][k] == FLUSH_MAYBE) begin
+          int index = -1;
+          foreach (maybe_flush[thread][j]) begin
+            if (maybe_flush[thread][j] == at) begin
+              index = j;
+            end
+          end
+          if (index < 0) begin
+            return;
+          end
+          need |= 1 << index;
+        end
+        if (at > high) begin
+          after = 1;
+          break;
+        end
+      end
+      if (!any) begin
+        dispatched_since_flush[thread] = 1;
+        return;
+      end
+      if (!after || need == 0) begin
+        return;
+      end
+      foreach (epoch_worlds[thread][k]) begin
+        if (epoch_worlds[thread][k] & need) begin
+          kept.push_back(epoch_worlds[thread][k]);
+        end
+      end
+      if (kept.size() < epoch_worlds[thread].size()) begin
+        world_prunes += 1;
+      end
+      if (kept.size() == 0) begin
+        fail($sformatf("%s, so a head of thread %0d was written back between %0d and %0d, but disp_ready fits no epoch advance at the flushes that followed it",
+                       what, thread, low, high));
+        return;
+      end
+      epoch_worlds[thread] = kept;
     endfunction
 
     // disp_ready of cycle c+1 follows from the state at the end of c, which is known
@@ -704,10 +946,15 @@ package rosebud_tb_pkg;
       longint c = cycle - SELECT_TO_ISSUE;
       longint target = c + 1;
       bit hold = 0;
-      bit hold_next = 0;
       bit expected;
       int d0;
       int ready_now;
+      int options [2];
+      int world_options [2][1 << MAYBE_FLUSHES];
+      bit room [4];
+      bit fits [2];
+      bit can_free;
+      bit can_hold;
       if (c < room_from) begin
         return;
       end
@@ -730,56 +977,78 @@ package rosebud_tb_pkg;
         return;
       end
 
-      // A released word may have been written back and stamped again; that matters
-      // once its thread's epoch has moved three times since it parked.
       for (int t = 0; t < 2; t++) begin
-        if (parked[t][0].size() + parked[t][1].size() + parked[t][2].size() + parked[t][3].size() == 0) begin
-          continue;
-        end
-        if (!epoch_known[t]) begin
+        if (parked[t][0].size() + parked[t][1].size() + parked[t][2].size() + parked[t][3].size() != 0 && !epoch_known[t]) begin
           return;
-        end
-        for (int port = 0; port < 4; port++) begin
-          foreach (parked[t][port][k]) begin
-            tb_pass p = parked[t][port][k];
-            if (release_seen(p, c + SELECT_TO_ISSUE) && epoch_count(t, c + 1) - epoch_count(t, p.park_lo) >= 3) begin
-              return;
-            end
-          end
         end
       end
 
-      // Whether the epoch of the edge ending c already counts is left open.
+      // Hold values that each thread's worlds allow, and those that disp_ready allows
       for (int t = 0; t < 2; t++) begin
-        for (int port = 0; port < 4; port++) begin
-          for (int k = 0; k < parked[t][port].size(); k++) begin
-            if (parked[t][port][k].park_lo > c) begin
-              continue;
-            end
-            if (parked[t][port][k].epoch_stamp == ((epoch_at(t, c) + 1) & 3)) begin
-              hold = 1;
-            end
-            if (parked[t][port][k].epoch_stamp == ((epoch_at(t, c + 1) + 1) & 3)) begin
-              hold_next = 1;
-            end
-          end
+        options[t] = 0;
+        foreach (epoch_worlds[t][k]) begin
+          world_options[t][k] = world_hold(t, c, epoch_worlds[t][k]);
+          options[t] |= world_options[t][k];
+        end
+        if (epoch_worlds[t].size() > 1) begin
+          world_checks += 1;
         end
       end
-      if (hold != hold_next) begin
-        return;
-      end
+      fits[0] = 1;
+      fits[1] = 1;
       for (int port = 0; port < 4; port++) begin
         d0 = moved_ring[port][(c - 1) & 63] == c - 1;
         ready_now = ready_ring[c & 63][port];
-        expected = entries_held[port] + d0 + ready_now < QUEUE_ENTRIES
-                   && words_held[port] + d0 + ready_now < PAYLOAD_WORDS
-                   && !hold && release_write_ring[port][target & 63] != target;
-        if (ready_ring[target & 63][port] !== expected) begin
-          fail($sformatf("disp_ready[%0d] is %b in %0d, expected %b: %0d entries, %0d payload words, %0d in D0, ready %0d in %0d%s%s",
-                         port, ready_ring[target & 63][port], target, expected, entries_held[port], words_held[port], d0,
-                         ready_now, c, hold ? ", an epoch about to wrap" : "",
-                         release_write_ring[port][target & 63] == target ? ", a released uop writing its word" : ""));
+        room[port] = entries_held[port] + d0 + ready_now < QUEUE_ENTRIES
+                     && words_held[port] + d0 + ready_now < PAYLOAD_WORDS
+                     && release_write_ring[port][target & 63] != target;
+        if (ready_ring[target & 63][port] !== room[port]) begin
+          fits[0] = 0;
         end
+        if (ready_ring[target & 63][port] !== 1'b0) begin
+          fits[1] = 0;
+        end
+      end
+      can_free = options[0][0] && options[1][0];
+      can_hold = options[0][1] || options[1][1];
+      if (!(can_free && fits[0]) && !(can_hold && fits[1])) begin
+        hold = !can_free;
+        for (int port = 0; port < 4; port++) begin
+          d0 = moved_ring[port][(c - 1) & 63] == c - 1;
+          ready_now = ready_ring[c & 63][port];
+          expected = room[port] && !hold;
+          if (ready_ring[target & 63][port] !== expected) begin
+            fail($sformatf("disp_ready[%0d] is %b in %0d, expected %b: %0d entries, %0d payload words, %0d in D0, ready %0d in %0d%s%s",
+                           port, ready_ring[target & 63][port], target, expected, entries_held[port], words_held[port], d0,
+                           ready_now, c, hold ? ", an epoch about to wrap" : "",
+                           release_write_ring[port][target & 63] == target ? ", a released uop writing its word" : ""));
+            return;
+          end
+        end
+        return;
+      end
+
+      // Worlds that disp_ready rules out
+      for (int t = 0; t < 2; t++) begin
+        int unsigned kept [$];
+        if (epoch_worlds[t].size() < 2) begin
+          continue;
+        end
+        foreach (epoch_worlds[t][k]) begin
+          bit free_fits = world_options[t][k][0] && options[1 - t][0] && fits[0];
+          bit hold_fits = (world_options[t][k][1] || options[1 - t][1]) && fits[1];
+          if (free_fits || hold_fits) begin
+            kept.push_back(epoch_worlds[t][k]);
+          end
+        end
+        if (kept.size() < epoch_worlds[t].size()) begin
+          world_prunes += 1;
+          if (trace_on) begin
+            $display("trace %0d disp_ready in %0d leaves %0d of %0d epoch worlds of thread %0d", cycle, target, kept.size(),
+                     epoch_worlds[t].size(), t);
+          end
+        end
+        epoch_worlds[t] = kept;
       end
     endfunction
 
@@ -809,6 +1078,17 @@ package rosebud_tb_pkg;
         epoch_changes[t].delete();
         epoch_known[t] = 1;
         thread_flush_at[t] = -100;
+        maybe_flush[t].delete();
+        epoch_worlds[t] = {0};
+        flush_times[t].delete();
+        flush_kind[t].delete();
+        flush_release_times[t].delete();
+        write_back_until[t] = -100;
+        for (int port = 0; port < 4; port++) begin
+          head_leave_select[t][port].delete();
+          head_leave_park_lo[t][port].delete();
+          head_leave_park_hi[t][port].delete();
+        end
       end
       epoch_unsure_until = -1;
       room_unsure_until = -1;
@@ -1762,7 +2042,6 @@ package rosebud_tb_pkg;
       p.park_lo = low;
       p.park_hi = high;
       p.parked_in_release = release_active[u.thread][u.port] || (!thread_parking(u.thread, -1, low) && !wd_tripped);
-      p.epoch_stamp = epoch_at(u.thread, low);
       if (low > thread_flush_at[u.thread]) begin
         dispatched_since_flush[u.thread] = 1;
       end else if (cycle > thread_flush_at[u.thread]) begin
@@ -2221,6 +2500,7 @@ package rosebud_tb_pkg;
     function void check_release(tb_uop u, longint at);
       int index = -1;
       tb_pass p;
+      longint select;
       for (int k = 0; k < parked[u.thread][u.port].size(); k++) begin
         if (parked[u.thread][u.port][k].owner == u) begin
           index = k;
@@ -2251,8 +2531,37 @@ package rosebud_tb_pkg;
                          describe(u), u.thread, u.port, describe(earlier.owner)));
         end
       end
+
+      // A word that parked ahead of this one and is still queued was written back at the
+      // tail, at least four cycles before this one took its slot.
+      select = at - SELECT_TO_ISSUE;
+      for (int k = 0; k < index; k++) begin
+        tb_pass earlier = parked[u.thread][u.port][k];
+        longint floor;
+        if (!parked_ahead(earlier.park_lo, earlier.park_hi, p)) begin
+          continue;
+        end
+        floor = write_back_floor(earlier);
+        if (floor <= select - HEAD_PACE) begin
+          sure_write_back(u.thread, floor, select - HEAD_PACE,
+                          $sformatf("%s left replay queue (thread %0d port %0d) in %0d ahead of %s", describe(u), u.thread, u.port,
+                                    at, describe(earlier.owner)));
+        end
+      end
+      if (write_back_floor(p) <= select - HEAD_PACE && write_back_until[u.thread] < select - HEAD_PACE) begin
+        write_back_until[u.thread] = select - HEAD_PACE;
+      end
+      head_leave_select[u.thread][u.port].push_back(select);
+      head_leave_park_lo[u.thread][u.port].push_back(p.park_lo);
+      head_leave_park_hi[u.thread][u.port].push_back(p.park_hi);
+
       parked[u.thread][u.port].delete(index);
       u.parked = 0;
+      if (parked[u.thread][u.port].size() == 0) begin
+        head_leave_select[u.thread][u.port].delete();
+        head_leave_park_lo[u.thread][u.port].delete();
+        head_leave_park_hi[u.thread][u.port].delete();
+      end
 
       // The queue emptied when this head left it, three cycles ago.
       if (parked[u.thread][u.port].size() == 0 && cycle > drain_until[u.thread][u.port]) begin
@@ -2813,6 +3122,7 @@ package rosebud_tb_pkg;
         for (int p = 0; p < 4; p++) begin
           release_active[u.thread][p] = 1;
         end
+        flush_release_times[u.thread].push_back(at);
         park_fuzzy_until[u.thread] = at + 8;
       end
       if (u.port == PORT_LOAD) begin
@@ -2880,14 +3190,16 @@ package rosebud_tb_pkg;
     endfunction
 
     // A flush advances the thread's epoch after a dispatch or a park since the previous
-    // one. A head written back also counts, which the bench cannot see, and a park
-    // still open may or may not have happened, so then the epoch is no longer known.
-    // A released head can be written back from the cycle after the release, so a word
-    // counts here once it may have left its head by the flush, not once it may have issued.
+    // one. A park still open may or may not have happened, so then the epoch is no longer
+    // known. A head written back also counts, which the bench cannot see, so a flush that
+    // may follow one opens a world for each outcome.
     function void advance_epoch(int thread);
+      int kind = FLUSH_JOIN;
       if (dispatched_since_flush[thread]) begin
         epoch_changes[thread].push_back(cycle);
+        kind = FLUSH_ADVANCE;
       end else begin
+        bit written_back = write_back_until[thread] >= thread_flush_at[thread];
         foreach (inflight[k]) begin
           if (inflight[k].owner.thread == thread && inflight[k].state == STATE_PENDING && (inflight[k].allow & ALLOW_PARK)
               && inflight[k].claimed_at > thread_flush_at[thread]) begin
@@ -2896,11 +3208,28 @@ package rosebud_tb_pkg;
         end
         for (int port = 0; port < 4; port++) begin
           foreach (parked[thread][port][k]) begin
-            if (release_seen(parked[thread][port][k], cycle + SELECT_TO_ISSUE)) begin
-              epoch_known[thread] = 0;
+            if (write_back_floor(parked[thread][port][k]) <= cycle) begin
+              written_back = 1;
             end
           end
         end
+        if (written_back && epoch_known[thread]) begin
+          if (maybe_flush[thread].size() < MAYBE_FLUSHES) begin
+            add_maybe_flush(thread);
+            kind = FLUSH_MAYBE;
+          end else begin
+            epoch_known[thread] = 0;
+          end
+        end
+        if (!epoch_known[thread]) begin
+          kind = FLUSH_UNKNOWN;
+        end
+      end
+      flush_times[thread].push_back(cycle);
+      flush_kind[thread].push_back(kind);
+      if (flush_times[thread].size() > 64) begin
+        void'(flush_times[thread].pop_front());
+        void'(flush_kind[thread].pop_front());
       end
       dispatched_since_flush[thread] = 0;
       thread_flush_at[thread] = cycle;
@@ -3364,6 +3693,7 @@ package rosebud_tb_pkg;
             && cycle > drain_until[t][0] && cycle > drain_until[t][1] && cycle > drain_until[t][2] && cycle > drain_until[t][3]) begin
           epoch_known[t] = 1;
         end
+        drop_old_maybe(t);
       end
 
       // The parking period ends once the thread's queues are empty.

@@ -34,6 +34,7 @@ mutations=(
   "rename_out_of_order|+test=random||tb/rosebud_tb_pkg.sv:/if (u.offer_at > cycle .. used\[u.port\]) begin/{n;s/break;/continue;/}|ahead of the older"
   "rename_over_limit|+test=park||tb/rosebud_tb_pkg.sv:s/port_count\[thread\]\[port\] >= PORT_LIMIT/port_count[thread][port] >= PORT_LIMIT + 6/;;tb/rosebud_tb.sv:s/\[PORT_LOAD\] < PORT_LIMIT)/[PORT_LOAD] < PORT_LIMIT + 6)/|uops of its thread on port 2 in the block"
   "queue_over_limit|+test=park||tb/rosebud_tb_pkg.sv:s/port_count\[thread\]\[port\] >= PORT_LIMIT/port_count[thread][port] >= PORT_LIMIT + 6/;;tb/rosebud_tb_pkg.sv:s/if (held_in_block\[u.thread\]\[u.port\] > PORT_LIMIT)/if (0)/;;tb/rosebud_tb.sv:s/\[PORT_LOAD\] < PORT_LIMIT)/[PORT_LOAD] < PORT_LIMIT + 6)/|more than its 64 words"
+  "write_back_no_advance|+test=flush||rtl/rosebud.sv:s/ .. (.written_back\[PORTS\*t +: PORTS\]);/;/|fits no epoch advance"
 )
 
 names=("$@")
