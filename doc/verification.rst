@@ -28,7 +28,8 @@ Run                    Contents
                        passes that are marked afterwards
 ``+test=park``         parking, release, head write-back, kept L2 misses, 60 parked
                        loads of one thread on the load port
-``+test=flush``        flushes in every stage, epochs round the wrap
+``+test=flush``        flushes in every stage, epochs round the wrap, a flush before
+                       and after a head write-back
 ``+test=watchdog``     livelocks, the per-port starvation count, a limit of 16,385
 ``+test=resets``       each reset alone in mid-traffic, an access in the first cycle
                        after it
@@ -44,13 +45,69 @@ or is flushed. ``tests/tb/broken_design.sh`` plays each check against a copy of
 the RTL or the bench with one fault put in. On the bench of commit 67dce96 all
 twelve faults were caught, and the unbroken design passed the same four runs.
 
+Epoch-wrap hold
+---------------
+
+The scoreboard keeps each thread's flush epoch and the stamp of every parked
+word, and expects ``disp_ready`` low on every lane while a word carries the epoch
+after its thread's (Rosebud-RS interface, section "Cycle rules", Flush). A head
+written back at the tail counts as a park, but the bench cannot see the
+write-back itself. A flush that follows no dispatch and no park, when a released
+word may already have been written back, is therefore left open. The scoreboard
+carries both outcomes of up to six such flushes of a thread and drops every
+combination that ``disp_ready`` contradicts.
+
+The earliest write-back of a word follows from its release and the head's pace.
+Every word that parked ahead of it leaves the head first, one every four cycles.
+From that cycle on, the word may carry any later stamp.
+
+The bench also learns of write-backs from the issue order. When a released uop
+leaves its queue ahead of a uop that parked before it, the earlier uop was
+written back between its earliest write-back and four cycles before the later
+uop's select. One of the thread's flushes from the start of that window up to the
+first flush after its end must then have advanced the epoch, and the check fails
+when no combination left has such an advance. When no flush has come since the
+start of the window, the write-back counts toward the next flush as a dispatch
+does.
+
+``+test=flush`` plays the situation of the directed case
+``epoch_advance_write_back`` seven times, with the flush that follows no dispatch
+placed from two cycles before the write-back to four cycles after it. Its earlier
+sequence of flushes in a row, which is meant to take the epochs round the wrap,
+renamed all six filler uops at once, so the first flush removed the other five
+and the epoch advanced only once. Each filler is now renamed after the previous
+flush, and dispatch is held from the third advance until the fill has released
+the parked load and it has left its queue.
+
+The fault ``write_back_no_advance`` of ``tests/tb/broken_design.sh`` is a copy of
+the RTL in which a head written back does not count toward the epoch's advance.
+We played it with ``tests/tb/broken_design.sh write_back_no_advance`` (the flush
+run), and ran the cases run on the same copy by hand. The bench of commit cb0e7e8
+was built against the same copy for comparison.
+
+=======================  ==========================================  ==========================================
+Bench                    ``+test=flush``                             ``+test=cases``
+=======================  ==========================================  ==========================================
+commit cb0e7e8           passes                                      ``epoch_advance_write_back`` differs, and
+                                                                     the scoreboard does not object
+this bench               fails in cycle 5228: ``disp_ready`` fits    ``epoch_advance_write_back`` differs, and
+                         no epoch advance after a head written       the scoreboard objects at its cycle 42 in
+                         back                                        the same words
+=======================  ==========================================  ==========================================
+
+On the unbroken RTL, the twelve runs of ``make sim`` passed and took 25.1 s
+together, ``make check-cases`` matched all 52 cases and ``make model-test``
+passed its 22 tests.
+
 Coverage and mutants
 --------------------
 
 The figures come from the whole sign-off of run 17 (RTL of commit b6cefce, bench of
 commit 67dce96), and the last column from a run of the design, bench, coverage and
 mutants checks with the bench as it is now, with the directed cases
-``released_store_dst`` and ``released_store_flush`` added.
+``released_store_dst`` and ``released_store_flush`` added. The epoch-wrap hold
+check above came later, and the coverage and mutants checks have not been run
+with it.
 
 =============================  ==============  ==============  ==========
 Measure                        Run 17          Bench of now    Bar
@@ -147,9 +204,18 @@ Known weaknesses
   it accepts either a park or a replay for the uops in question.
 - When a failure's kind is learned late, marks that it already made on other
   uops are not redone in the scoreboard.
-- After a flush that follows a head write-back, the scoreboard stops checking
-  the epoch-wrap hold of that thread until its queues are empty. The directed
-  case ``epoch_advance_write_back`` covers that situation instead.
+- Once a released word may have been written back, its stamp may have changed,
+  so it can no longer force the epoch-wrap hold and only allows it. When more
+  than six flushes of a thread are left open while its queues hold words, the
+  scoreboard stops checking that thread's hold until the queues are empty, as it
+  did for every such flush before.
+- The random runs seldom leave a flush open. In the runs of ``make sim`` above,
+  only ``+test=cases`` (4 cycles) and ``+test=flush`` (41 cycles) checked
+  ``disp_ready`` against more than one outcome.
+- The order of the words in a replay queue is taken from the decision cycle and
+  the slot of each park. The interface fixes the head's timing from the decision
+  (a uop parked by a decision in S can be a head from S+5), but not the cycle of
+  the queue write itself.
 - A dump of a long random run cannot be replayed in the model as one case,
   because ROB ids wrap.
 - The Murphi models (``make model``) check the kept writeback tag and the kept
