@@ -200,6 +200,9 @@ between the two ids, which no run of the bench had produced.
 Known weaknesses
 ----------------
 
+- The interface does not say whether a park, or a head written back, in the
+  cycle of a flush counts toward that flush or the next. The RTL counts it
+  toward that flush, and the scoreboard accepts either.
 - Where the scoreboard cannot tell whether a thread's parking period has ended,
   it accepts either a park or a replay for the uops in question.
 - When a failure's kind is learned late, marks that it already made on other
