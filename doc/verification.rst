@@ -103,11 +103,10 @@ Coverage and mutants
 --------------------
 
 The figures come from the whole sign-off of run 17 (RTL of commit b6cefce, bench of
-commit 67dce96), and the last column from a run of the design, bench, coverage and
-mutants checks with the bench as it is now, with the directed cases
-``released_store_dst`` and ``released_store_flush`` added. The epoch-wrap hold
-check above came later, and the coverage and mutants checks have not been run
-with it.
+commit 67dce96), and the last column from a run of the lock, design, bench,
+coverage and mutants checks at commit 54ec38d, whose bench adds the directed
+cases ``released_store_dst`` and ``released_store_flush`` and the epoch-wrap
+hold check above.
 
 =============================  ==============  ==============  ==========
 Measure                        Run 17          Bench of now    Bar
