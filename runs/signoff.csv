@@ -15,3 +15,12 @@ rosebud,setup_slack_ns,0.046421
 rosebud,synth_cells,101042
 rosebud,timed_endpoints,58174
 rosebud,wire_length_um,1.1948e+06
+rosebud_shrink,cell_area_um2,15729.3
+rosebud_shrink,core_area_um2,42836
+rosebud_shrink,die_area_um2,44712
+rosebud_shrink,hold_slack_ns,0.007148
+rosebud_shrink,period_ns,1.067
+rosebud_shrink,power_mw,201.269
+rosebud_shrink,setup_slack_ns,0.046421
+rosebud_shrink,synth_cells,101042
+rosebud_shrink,wire_length_um,1.19419e+06
