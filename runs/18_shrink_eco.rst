@@ -154,17 +154,35 @@ trials: the forced repairs above, and one in which a cell put beyond the edge on
 legalized inside it with every other cell locked and its two nets were routed again with the
 28.
 
-DRC has no verdict on the shrunk revision. A run of ``--only drc`` on two cores was stopped
-after 19 of its 90 windows, to start again on eight, and that one was stopped after 8 windows,
-when a whole sign-off of the same configuration started in the same build folder
-(``build/signoff/shrink-final``), because two runs of the DRC deck at once could exhaust the
-machine's memory. The rest of the sign-off has not run on the shrunk
-revision either: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, macros, antenna, power, corners, parasitics, clocks, sdc, constrained,
-exceptions, rebuilt, levels, goals, faults and record.
-RTL, bench and constraints are those of run 17, and the frozen check shows the netlist
-unchanged, but none of these has been run with ``signoff/rosebud_shrink.toml``, and the shrunk
-revision is not signed off. Its hand-off views (``make views``) are not built.
+Whole sign-off
+--------------
+
+The whole sign-off of the shrunk revision (``signoff run signoff/rosebud_shrink.toml
+--out build/signoff/shrink-final``) started at 16:28 on run 18's layout, from a working copy
+of the branch that built it. Every check but the timing audit of the ports had passed when
+this record was written, DRC among them:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 829 s
+   PASS  mutants      2 of 2 items passed, 1216 s
+   PASS  frozen       5 of 5 items passed, 1287 s
+   PASS  gatesim      24 of 24 items passed, 1347 s
+   PASS  lvs          7 of 7 items passed, 1755 s
+   PASS  electrical   13 of 13 items passed, 1810 s
+   PASS  slack        36 of 36 items passed, 1823 s
+   PASS  power        4 of 4 items passed, 2229 s
+   PASS  drc          3 of 3 items passed, 2434 s
+   PASS  ir           2 of 2 items passed, 2651 s
+   PASS  rtl          6 of 6 items passed, 2856 s
+   PASS  routing      6 of 6 items passed, 3206 s
+
+The timing audit (clocks, sdc, constrained and exceptions), which took 171 minutes on
+run 17, was still running, so the shrunk revision is not yet signed off.
+
+The lock check had nothing to compare in that working copy. Run from the repository's own
+checkout, it passed for this configuration. A later run of size, placement, routing, power
+and slack with ``--record`` wrote the shrunk revision's figures to ``runs/signoff.csv``.
 
 The requirement asks for a move of about 7% of the width and for 48%. The move of 21.6 um is
 8.0% of the die's width. The 48% alone would need 22.5 um, and the strap period put the edge
