@@ -159,8 +159,8 @@ Whole sign-off
 
 The whole sign-off of the shrunk revision (``signoff run signoff/rosebud_shrink.toml
 --out build/signoff/shrink-final``) started at 16:28 on run 18's layout, from a working copy
-of the branch that built it. Every check but the timing audit of the ports had passed when
-this record was written, DRC among them:
+of the branch that built it. Every check but the timing audit of the ports passed in the first
+hour, DRC among them:
 
 .. code-block:: text
 
@@ -177,8 +177,24 @@ this record was written, DRC among them:
    PASS  rtl          6 of 6 items passed, 2856 s
    PASS  routing      6 of 6 items passed, 3206 s
 
-The timing audit (clocks, sdc, constrained and exceptions), which took 171 minutes on
-run 17, was still running, so the shrunk revision is not yet signed off.
+The timing audit ended after 2 h 39 min with every item passed, and the run closed:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 9524 s
+   PASS  constrained  19 of 19 items passed, 9524 s
+   PASS  clocks       16 of 16 items passed, 9524 s
+   PASS  sdc          21 of 21 items passed, 9525 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rosebud_shrink: run once with --record, and commit it
+   SIGNOFF FAIL rosebud_shrink (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every check that judges the layout passed. The one failure is the record check, because the
+working copy had no recorded figures for this configuration. They were recorded afterwards
+by a run of size, placement, routing, power and slack with ``--record`` on the same layout
+rebuilt by ``make shrink``, and its figures equal this run's (setup +46.4 ps, hold +7.1 ps,
+201.27 mW, 42,836 um2 of core). The shrunk revision is not signed off until a whole run
+passes with them, and ``signoff/pending`` lists the miss.
 
 The lock check had nothing to compare in that working copy. Run from the repository's own
 checkout, it passed for this configuration. A later run of size, placement, routing, power

@@ -43,7 +43,7 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
 17    frozen RTL (b6cefce), 270 x 180     GDS, whole sign-off    +46.4     0         +7.8       0         0      20,504 (44%)        ``10_outline_for_44.rst``
       um outline
 18    run 17's layout, east edge 21.6     GDS, whole sign-off    +46.4     0         +7.1       0         0      20,476 (48%)        ``18_shrink_eco.rst``
-      um west by an ECO                   but the timing audit
+      um west by an ECO                   (all but record pass)
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
