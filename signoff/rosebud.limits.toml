@@ -97,3 +97,8 @@ min = 4.0
 [[goal]]
 figure = "bench_issued_per_cycle"
 min = 4.0
+
+# outline at RTL freeze: 270.0 x 180.0 um for 44% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 48600
