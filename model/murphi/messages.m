@@ -38,6 +38,8 @@ type
     doomed: boolean;
     kept: boolean;
     kept_tag: tag_t;
+    wd_held: boolean;
+    advances: epoch_t;
   end;
 
   queue_r: record
@@ -72,6 +74,9 @@ var
 -- it (pointer chase), so both sit in one replay queue. Uop 2 is a load of
 -- thread 1. Every uop is on the load port. The ghost fields pass_ok,
 -- read_latest and doomed follow which producer pass the dependent read.
+-- The ghost wd_held marks a word written into a released queue while the
+-- watchdog was tripped, and advances counts the epoch advances since a
+-- word's park was decided.
 
 const
   PRODUCER: 0;
@@ -188,6 +193,8 @@ begin
   uops[u].dead := false;
   uops[u].kept := false;
   undefine uops[u].kept_tag;
+  uops[u].wd_held := false;
+  undefine uops[u].advances;
   undefine uops[u].ready;
   undefine uops[u].spec;
   undefine uops[u].pass_spec;
@@ -334,6 +341,7 @@ begin
   uops[u].park := false;
   drop_kept(u);
   uops[u].epoch := epoch[thread_of(u)];
+  uops[u].advances := 0;
   undefine uops[u].pass_spec;
   undefine uops[u].read_latest;
   undefine uops[u].doomed;
@@ -402,6 +410,7 @@ var q: queue_r;
 begin
   q := rq[thread_of(u)];
   assert q.count < QWORDS "replay queue overflow";
+  assert !released | q.released = q.count "released word behind a held word";
   q.words[q.count] := u;
   q.count := q.count + 1;
   if released then q.released := q.released + 1; endif;
@@ -558,11 +567,16 @@ ruleset u: uop_t do
     settle();
   endrule;
 
+  -- While the watchdog is tripped, a park into a released queue stays
+  -- unreleased until the watchdog's next release.
   rule "park write"
     uops[u].place = PARKING
   ==>
+  var t: thread_t;
   begin
-    push_word(u, releasing[thread_of(u)]);
+    t := thread_of(u);
+    push_word(u, releasing[t] & watchdog = WD_IDLE);
+    uops[u].wd_held := releasing[t] & watchdog != WD_IDLE;
     settle();
   endrule;
 endruleset;
@@ -592,6 +606,7 @@ ruleset t: thread_t do
       assert !uops[u].dead "a flushed uop left its replay queue";
       uops[u].place := HEAD;
       undefine uops[u].epoch;
+      undefine uops[u].advances;
       if u = DEPENDENT then
         if uops[PRODUCER].place = RETIRED then
           uops[u].ready := true;
@@ -619,13 +634,15 @@ ruleset u: uop_t do
   endrule;
 
   -- A head uop that waits on its source goes back to the tail, so that a
-  -- producer parked behind it in the same queue can reach the head.
+  -- producer parked behind it in the same queue can reach the head. Only a
+  -- released word behind it allows this.
   rule "head rotate"
-    uops[u].place = HEAD & !source_ready(u) & rq[thread_of(u)].count > 0
+    uops[u].place = HEAD & !source_ready(u) & rq[thread_of(u)].released > 0
   ==>
   begin
     push_word(u, true);
     uops[u].epoch := epoch[thread_of(u)];
+    uops[u].advances := 0;
     dispatched_since[thread_of(u)] := true;
     undefine uops[u].ready;
     undefine uops[u].spec;
@@ -667,6 +684,9 @@ endruleset;
 
 -- Only thread 0 is flushed, to keep the run short. Thread 1 still sees the
 -- dispatch hold of thread 0's epochs.
+-- A park ordered before this rule was decided in the flush cycle and keeps
+-- the old epoch. One ordered after it was decided in the next cycle or later
+-- and takes the new epoch.
 ruleset t: thread_t; point: point_t do
   rule "flush"
     flushes_left > 0 & t = 0
@@ -694,6 +714,11 @@ ruleset t: thread_t; point: point_t do
                endexists) "flush epoch wrapped onto a parked uop";
       epoch[t] := e;
       flush_point[t][e] := point;
+      for u: uop_t do
+        if thread_of(u) = t & word_held(u) then
+          uops[u].advances := (uops[u].advances + 1) % 4;
+        endif;
+      endfor;
       dispatched_since[t] := false;
     elsif isundefined(flush_point[t][epoch[t]]) then
       flush_point[t][epoch[t]] := point;
@@ -726,6 +751,7 @@ rule "watchdog release"
 ==>
 begin
   for t: thread_t do release(t); endfor;
+  for u: uop_t do uops[u].wd_held := false; endfor;
   watchdog := WD_RELEASED;
   settle();
 endrule;
@@ -785,6 +811,20 @@ invariant "released words are the oldest words"
 
 invariant "a load slot is held exactly while its load is in flight"
   forall u: uop_t do (slots[u] != SLOT_FREE) = in_flight(u) endforall;
+
+-- Watchdog
+
+invariant "a park into a released queue waits for the watchdog's release"
+  forall t: thread_t do forall w: word_t do
+    w < rq[t].released -> !uops[rq[t].words[w]].wd_held
+  endforall endforall;
+
+-- Flush
+
+invariant "a parked word carries the epoch of its park decision"
+  forall u: uop_t do
+    word_held(u) -> (uops[u].epoch + uops[u].advances) % 4 = epoch[thread_of(u)]
+  endforall;
 
 -- Fills
 
