@@ -403,5 +403,5 @@ these fixes were tested.
      - A park decided in f+1 takes the epoch that the flush of f opened, as
        the reference model already did.
      - ``tests/cases/park_after_flush_epoch.case`` (fails on the RTL before
-       the fix)
+       the fix) and ``messages.m``
      - passes

@@ -220,7 +220,8 @@ Known weaknesses
   the queue write itself.
 - A dump of a long random run cannot be replayed in the model as one case,
   because ROB ids wrap.
-- The Murphi models (``make model``) check the kept writeback tag and the kept
-  L2 miss of the second review, but DR-18, DR-25 and the parking period's
-  compares across a ROB-id wrap lie outside both models (Murphi models of
-  the replay protocol, section "Rules of the second review").
+- The Murphi models (``make model``) check the kept writeback tag, the kept
+  L2 miss and the flush stamp (DR-25) of the second review, and the watchdog's
+  hold of a park into a released queue. DR-18 and the parking period's
+  compares across a ROB-id wrap lie outside both models (Murphi models of the
+  replay protocol, section "What the models leave out").
