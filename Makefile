@@ -10,18 +10,34 @@ export THREADS
 include $(wildcard mk/*.mk)
 include $(wildcard tools/*.mk)
 
-.PHONY: all ci model-test signoff-early signoff-bench clean picture picture-shrink
+.PHONY: all ci ci-bench ci-layout model-test signoff-early signoff-bench clean picture picture-shrink
 
 all: views views-shrink
 
-# checks run on every landing
-ci: check-cases model-test signoff-bench ci-flow check-floorplan scan-sim xcheck signoff-early
+# Checks run on every landing, in two groups side by side on cores of their own. The bench
+# group's output is printed when both have ended.
+CI_LAYOUT_CPUS ?= 0-7
+CI_BENCH_CPUS ?= 8-13
+CI_BENCH_JOBS ?= 6
+
+ci:
+	@mkdir -p $(BUILD)
+	@taskset -c $(CI_BENCH_CPUS) $(MAKE) --no-print-directory ci-bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
+	taskset -c $(CI_LAYOUT_CPUS) $(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$bench; bench_status=$$?; \
+	echo "== bench group ($(BUILD)/ci-bench.log)"; cat $(BUILD)/ci-bench.log; \
+	echo "ci: layout group exit $$layout, bench group exit $$bench_status"; \
+	test $$layout -eq 0 && test $$bench_status -eq 0
+
+ci-bench: check-cases model-test signoff-bench
+
+ci-layout: ci-flow check-floorplan scan-sim xcheck signoff-early
 
 model-test:
 	python3 tests/model/test_model.py
 
 signoff-bench:
-	signoff run signoff/rosebud.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
+	signoff run signoff/rosebud.toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out $(BUILD)/signoff/ci-bench
 
 signoff-early: ci-flow
 	signoff run signoff/rosebud.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
