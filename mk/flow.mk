@@ -161,11 +161,16 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_DIR)/keys/final $(FLOW_RESULTS)/5_route.odb
 # timing model at SS and FF. Each corner's model comes from a session with only that corner's
 # libraries loaded, because with several loaded the fast model takes the slow clock to output.
 VIEWS_DIR = $(FLOW_DIR)/views
-views: $(VIEWS_DIR)/rosebud_slow.lib $(VIEWS_DIR)/rosebud_fast.lib
+views: $(VIEWS_DIR)/rosebud_slow.lib $(VIEWS_DIR)/rosebud_fast.lib $(VIEWS_DIR)/rosebud_shift.sdc
 
 $(VIEWS_DIR)/rosebud_%.lib: $(FINAL_DEF) flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* CORNERS=$* VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+$(VIEWS_DIR)/rosebud_shift.sdc: $(FINAL_DEF) flow/views.tcl $(MODE_SDC)
+	mkdir -p $(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift CORNERS=slow VIEWS_MODE=shift \
+	    VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
 # The views against the final DEF. An abstract without one pin and a model with one pin's
 # direction turned must both fail.

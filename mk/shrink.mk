@@ -118,11 +118,17 @@ check-shrink-grid: $(SHRINK_DEF)
 
 # hand-off views of the shrunk revision, one corner a session as for the first
 SHRINK_VIEWS_DIR = $(SHRINK_DIR)/views
-views-shrink: $(SHRINK_VIEWS_DIR)/rosebud_slow.lib $(SHRINK_VIEWS_DIR)/rosebud_fast.lib
+views-shrink: $(SHRINK_VIEWS_DIR)/rosebud_slow.lib $(SHRINK_VIEWS_DIR)/rosebud_fast.lib \
+    $(SHRINK_VIEWS_DIR)/rosebud_shift.sdc
 
 $(SHRINK_VIEWS_DIR)/rosebud_%.lib: $(SHRINK_DEF) flow/views.tcl
 	mkdir -p $(SHRINK_VIEWS_DIR)
 	$(ORFS_SHRINK) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* CORNERS=$* \
+	    VIEWS_DIR=$(abspath $(SHRINK_VIEWS_DIR))
+
+$(SHRINK_VIEWS_DIR)/rosebud_shift.sdc: $(SHRINK_DEF) flow/views.tcl $(MODE_SDC)
+	mkdir -p $(SHRINK_VIEWS_DIR)
+	$(ORFS_SHRINK) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift CORNERS=slow VIEWS_MODE=shift \
 	    VIEWS_DIR=$(abspath $(SHRINK_VIEWS_DIR))
 
 check-views-shrink: views-shrink
