@@ -72,9 +72,11 @@ def microns(value, scale):
     return str(decimal.Decimal(value) / decimal.Decimal(scale))
 
 
-def dump(def_path, out_path):
+def dump(def_path, out_path, title=None):
     scale, die, pins, supply = read_def(def_path)
     with open(out_path, "w") as out:
+        if title:
+            out.write(f"# {title}\n")
         out.write("\t".join(HEADER) + "\n")
         for name in sorted(pins):
             pin = pins[name]
@@ -155,6 +157,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", help="write the pins of this DEF")
     parser.add_argument("--out", help="the pin list to write")
+    parser.add_argument("--title", help="a comment line to write above the header")
     parser.add_argument("--compare", nargs=2, metavar=("BEFORE", "AFTER"), help="pin lists or DEF files of the first revision and the shrunk one. North, south and west pins "
                         "must keep their places, and east pins their order from south to north")
     arguments = parser.parse_args()
@@ -164,7 +167,7 @@ def main():
             return compare(*arguments.compare)
         if not arguments.def_file or not arguments.out:
             parser.error("give --def and --out, or --compare")
-        dump(arguments.def_file, arguments.out)
+        dump(arguments.def_file, arguments.out, arguments.title)
         return 0
     except (InputError, OSError) as error:
         print(f"dump_pins: {error}", file=sys.stderr)
