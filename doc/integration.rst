@@ -42,8 +42,10 @@ Skew over all ``clk`` registers        30.1 ps           30.1 ps
 Port-register skew                     12.4 ps           12.4 ps
 =====================================  ================  ================
 
-The figures come from the whole sign-off runs of run 17 and run 18 and rest on
-the SRAMs' typical-only model, so they are estimates. The timing views carry the
+At TT and FF the mean arrival at the 900 port registers of ``clk`` is 224.0 and
+175.1 ps, and ``reg_clk`` reaches its 59 port registers at 77.4 ps at SS. The
+figures come from the whole sign-off runs of run 17 and run 18 and rest on the
+SRAMs' typical-only model, so they are estimates. The timing views carry the
 same delays in their arcs.
 
 Resets
