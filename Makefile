@@ -45,12 +45,16 @@ signoff-early: ci-flow
 clean:
 	rm -rf $(BUILD)/*
 
-# layout picture for the README, from the final DEF
-picture: $(BUILD)/flow/final/rosebud.def
+# Floorplan picture for the README, from the final DEF: routing left out, pins marked on the
+# edges from the pin table and the shrunk east edge dashed.
+picture: $(BUILD)/flow/final/rosebud.def $(PIN_TABLE)
 	mkdir -p $(BUILD)/picture
-	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/picture/layout.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/picture/layout.png PICTURE_FLOORPLAN=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
-	convert $(BUILD)/picture/layout.png -resize 640x -colors 128 doc/images/layout.png
+	python3 scripts/picture_marks.py --pins $(PIN_TABLE) --die 270 180 \
+	    --size $$(identify -format "%w %h" $(BUILD)/picture/layout.png) --edge 248.4 --out $(BUILD)/picture/marks.mvg
+	convert $(BUILD)/picture/layout.png -draw "$$(cat $(BUILD)/picture/marks.mvg)" -resize 640x -colors 128 \
+	    doc/images/layout.png
 
 # the shrunk revision's picture for its run record, at the same scale as the first's
 picture-shrink: $(BUILD)/flow/shrink/final/rosebud.def

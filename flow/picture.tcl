@@ -14,6 +14,12 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
+# floorplan view: no routing, so that the cells, the keep-out and the strip stand out
+if {[info exists ::env(PICTURE_FLOORPLAN)]} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Shape Types/Pin Names" visible false
+}
+
 # optional heat map, such as the placer's estimate of congestion (RUDY), also written as numbers
 if {[info exists ::env(PICTURE_HEATMAP)]} {
     gui::set_display_controls "Heat Maps/*" visible false
