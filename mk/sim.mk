@@ -6,17 +6,20 @@ SIM_PERIOD_NS ?= 1.067
 SIM_JSON = python3 -c 'import json, sys; d = json.load(open("design.json")); print(*eval(sys.argv[1]), sep="\n")'
 SIM_DESIGN_FILES = $(shell $(SIM_JSON) 'd["files"]')
 SIM_BENCH_FILES = $(shell $(SIM_JSON) 'd["bench"]["files"]')
+# Invariant checks bound into the RTL. They stay out of design.json, whose bench also runs
+# on netlists and may hold no bind.
+SIM_CHECK_FILES = tb/rosebud_invariants.sv
 SIM_VERILATOR = $(SIM_DIR)/verilator/Vrosebud_tb
 
 .PHONY: sim sim-build sim-run sim-broken
 
 sim-build: $(SIM_VERILATOR)
 
-$(SIM_VERILATOR): design.json $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES)
+$(SIM_VERILATOR): design.json $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES) $(SIM_CHECK_FILES)
 	mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -j $(SIM_THREADS) --top-module rosebud_tb -Mdir $(SIM_DIR)/verilator/obj \
-	  $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
+	  $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES) $(SIM_CHECK_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
 	  || { tail -20 $(SIM_DIR)/verilator/build.log; exit 1; }
 	cp $(SIM_DIR)/verilator/obj/Vrosebud_tb $@
 
