@@ -38,6 +38,13 @@ Run                    Contents
                        and 9
 =====================  ==============================================================
 
+``make sim`` also binds the invariant checks of ``tb/rosebud_invariants.sv``
+into the RTL, so that every run of it asserts the invariants that the equivalence
+of the surviving mutants rests on (see Coverage and mutants). They look at
+registers inside the design, so they are left out of ``design.json``. The
+sign-off command's bench must not reach inside the design and also runs on
+netlists, and its runs do not include these checks.
+
 Besides each run's own checks, the scoreboard checks in every run that rename
 moves uops in program order, holds at most 60 uops of a thread on one port,
 never fills a replay queue past 64 words, and that every uop that moved retires
@@ -121,20 +128,114 @@ The one branch not reached is the then-arm at ``rosebud_slot_claim.sv`` line 65.
 Run 17's sign-off left six survivors: 6, 12 and 24 in the whole draw and 90,
 102 and 108 in control logic. Mutant 6 is now killed by ``released_store_flush``
 (below). For the other five we argue that no legal input tells them from the
-RTL, and none of these arguments has been proved by a tool:
+RTL. We checked each argument against the RTL, and each rests on an invariant of
+the design that ``make sim`` now asserts in all twelve runs. An assertion that
+held shows that the invariant held in those runs. It is not a proof. No tool has
+proved any of the five equivalent, and no formal proof was tried.
 
-- 12 sets bit 13 of the freed-slot clear during reset only, when no mask holds
-  that slot.
-- 24 drops a kept L2 miss in slot 14. The lowest free slot is taken, and no more
-  than 14 slots are held or resting at once, so slots 14 and 15 are never used.
-- 90 raises the carried-park flag of the store-address port whenever a slot in
-  the mask is parking, but then the pass is park-marked and parks anyway, and
-  a released head ignores the flag.
-- 102 parks an L2 miss of a load marked in its own late decision cycle. A load
-  fails its slot at most 10 cycles after issue, and its fastest dependent load
-  decides late 13 cycles after that issue, so such a mark cannot come.
-- 108 lets one ready-table record of bus 3 survive a core reset. Its tag can
-  only be read after its producer's dispatch, whose claim voids the record.
+======  ==========================================  ===============================================
+Mutant  Change                                      Invariant asserted
+======  ==========================================  ===============================================
+12      bit 13 of the freed-slot clear is set in    a core-reset edge leaves no held, resting or
+        every cycle after a core-reset edge         failed load slot, no pass in R, M or the issue
+                                                    register, no shadow record, no ready-table
+                                                    record and no issue-queue entry
+24      a kept L2 miss in load slot 14 is dropped   load slots 14 and 15 are never taken
+90      the carried-park flag of port 3 is set      a pass in R whose mask holds a slot that parks
+        whenever a slot in the pass's mask parks    in that cycle is marked through a parked slot
+                                                    when it leaves the issue register
+102     an L2 miss of a load that is first marked   no record reaches its late decision unmarked
+        in its late decision cycle parks            with a failed slot in its mask
+108     one ready-table record of bus 3 is not      a core reset spans at least two clock edges,
+        cleared by the core reset                   and no ready-table record is valid after a
+                                                    core-reset edge
+======  ==========================================  ===============================================
+
+Mutant 12 differs from the RTL only in the cycles that follow a core-reset edge,
+that is, in a reset after its first cycle and in the first cycle after it. The
+block then holds nothing valid, so the masks that the clear acts on belong to
+registers that are written again before they are read. The assertion covers the
+valid bits named in the table. The dispatch stages and the heads of the replay
+queues were only read in the RTL.
+
+Mutant 24 needs the lowest free slot never to be 14. A slot is held from the
+select of a load's pass to its late decision 12 cycles later, or one cycle
+longer when a mark sends the load to park, and it rests for one cycle after it is
+freed. The load port starts at most one pass a cycle, and a park leaves its
+late-replay slot empty, so at most 14 slots are held, resting or being taken at
+once. The bound is reached: in ten of the twelve runs the most slots held,
+resting or taken in one cycle was exactly 14.
+
+Mutant 90 sets the flag for a pass on port 3 whose mask holds a slot that parks
+while the pass is in R. That slot fails in the same cycle when its load parks on
+its own failure, or one cycle later, while the parked slot is kept, when a mark
+sends the load to park. Either way the pass is marked through a parked slot in
+M or in the issue register. Such a pass parks at its next decision instead of
+replaying, and the flag is read only by a replay claim, so it is never read. This
+holds for a released head's pass as well. The runs gave the check 65 such
+passes on port 3 (13 in ``+test=park``, 4 in ``+test=flush``, 2 in
+``+test=watchdog``, and 11, 17 and 18 in the random runs) and 361 on the other
+ports.
+
+Mutant 102 parks a load whose L2 miss comes with a first mark in the same
+cycle. A load slot fails at most 10 cycles after its load's pass issued (own late
+check in I+9, or a mark that sends it in I+10). Another pass can hold the slot's
+bit only after the load's pass drove bus 2 in I+1, so it issues in I+4 at the
+earliest and decides late in I+13 or later. A failure of the slot before then
+marks that pass on the way. The check is made for every record on every port. On the load port it saw
+978 unmarked records with an L2 miss at their late decision.
+
+Mutant 108 leaves one record of bus 3 valid through the first edge of a core
+reset. The next edge loads that record from the record before it, which the
+first edge cleared, or, for the newest record, from bus 3, which is low because
+the first edge also cleared port 3's R register. A core reset therefore clears
+it, because ``rst_n`` is held low for at least four cycles (Rosebud-RS interface,
+section "Resets") and the core reset spans at least two edges. The earlier
+argument, that the record's tag is read only after its producer's dispatch, is
+not needed.
+
+The counts above come from the twelve runs of ``make sim`` repeated with
+``+invariant_counts``, which prints them at the end of a run. Each assertion
+was also seen to fire. ``make sim-invariant-faults`` runs
+``tests/tb/invariant_faults.sh``, which builds the bench with the checks against
+a copy of the RTL with one planted fault and expects the named check to stop the
+run. The RTL itself is never edited.
+
+==========================  ======  ====================================================  ===================  ============================================
+Fault                       Mutant  Edit of the copy                                      Run                  Check that fired
+==========================  ======  ====================================================  ===================  ============================================
+``held_not_reset``          12      the core reset keeps the held slots                   ``+test=resets``     load slot state left after a core-reset
+                                                                                                               edge
+``highest_slot_first``      24      the free-slot search takes the highest free slot      ``+test=workload``   load slot 14 or 15 taken
+``park_mark_dropped``       90      M and the issue register take park marks only from    ``+test=park``       a pass of port 0 with a parking slot in its
+                                    the stage before                                                           mask leaves the issue register unmarked
+``late_failure_delayed``    102     a load's own late failure reaches the slot state      ``+test=replay``     a record of port 1 first marked in its late
+                                    four cycles late                                                           decision cycle
+``bus3_records_not_reset``  12,     the core reset keeps every record of bus 3            ``+test=resets``     ready-table record left after a core-reset
+                            108                                                                                edge
+``single_edge_reset``       108     the core reset lasts one edge                         ``+test=resets``     core reset held for a single clock edge
+==========================  ======  ====================================================  ===================  ============================================
+
+A copy with only the record of age 5 of bus 3 left out of the reset, which is
+mutant 108 for one age, passed ``+test=resets``. No record of bus 3 of age 4 can
+have been valid at a reset edge in that run, or the check would have fired, so
+the bench with these checks does not kill that mutant either. Four other faults
+aimed at the late-decision check did not fire it in ``+test=replay``:
+
+- Shadow stages 5 to 8 set no late replay on a hit, or see no failed slot. The
+  scoreboard stopped both in cycle 120, because uop 20 (thread 0, ROB id 0a,
+  port 1) did not replay 12 cycles after its pass.
+- The shadow sees failed slots at stage 9 alone, and a failed slot stays failed
+  until it is freed. The scoreboard stopped it in cycle 50, because uop 2 replayed
+  7 cycles after its pass.
+- A load sent by a mark fails its slot three cycles late. The run passed, and
+  neither the scoreboard nor the check objected.
+
+With the checks of commit c7b1f00 on the RTL as committed, the twelve runs of
+``make sim`` passed and took 26.9 s together, and ``tests/tb/invariant_faults.sh``
+saw all six checks fire. ``make check-cases`` matched all 52 cases,
+``make model-test`` passed its 22 tests, and ``tests/tb/broken_design.sh``
+caught all 13 of its faults while the unbroken design passed its four runs.
 
 The check reports mutant 6 as bit 30 of ``head_info[head_thread]`` inverted at
 ``rosebud_slot_claim.sv`` line 110, in the store-address port's claim. The bit
@@ -198,6 +299,10 @@ between the two ids, which no run of the bench had produced.
 
 Known weaknesses
 ----------------
+
+- A copy of the RTL in which a load sent by a mark fails its slot three cycles
+  late passed ``+test=replay`` (see Coverage and mutants). The other runs were
+  not tried on it.
 
 - The interface does not say whether a park, or a head written back, in the
   cycle of a flush counts toward that flush or the next. The RTL counts it

@@ -11,7 +11,7 @@ SIM_BENCH_FILES = $(shell $(SIM_JSON) 'd["bench"]["files"]')
 SIM_CHECK_FILES = tb/rosebud_invariants.sv
 SIM_VERILATOR = $(SIM_DIR)/verilator/Vrosebud_tb
 
-.PHONY: sim sim-build sim-run sim-broken
+.PHONY: sim sim-build sim-run sim-broken sim-invariant-faults
 
 sim-build: $(SIM_VERILATOR)
 
@@ -52,3 +52,7 @@ sim-run: $(SIM_VERILATOR)
 # The bench on broken copies of the design, which it must all catch
 sim-broken:
 	tests/tb/broken_design.sh
+
+# The invariant checks on copies of the design with one planted fault each, which must all fire
+sim-invariant-faults:
+	tests/tb/invariant_faults.sh
