@@ -343,7 +343,7 @@ freed, and their verdicts are ignored.
 Parked uops are removed when they reach the head of their queue. For that each
 thread keeps a flush epoch of 2 bits, which advances on a flush that follows a
 dispatch or a park of that thread (a head written back at the tail counts as a
-park). A flush with neither since the previous one joins the previous epoch,
+park, also in the flush's own cycle). A flush with neither since the previous one joins the previous epoch,
 which then keeps the older of the two ROB ids. A parked uop is dropped at the head
 when a flush of a later epoch than its own named a ROB id older than the uop. When the next epoch of a thread still holds parked
 uops, dispatch is held on every lane until they have left, so an epoch never wraps
@@ -498,7 +498,10 @@ Parking period
   load parks on the load port on an L2 miss reported for its pass or kept from
   an earlier pass, at its early or its late decision, and it counts also when
   it parks into a released queue. A load that parks only because of the
-  parking period, the watchdog or a mark does not count. From S+1 the
+  parking period, the watchdog or a mark does not count. A load that parks in
+  the cycle f of a flush that removes it counts too, because the removal comes
+  in f+1. The younger uops that park with it in f are removed by the same flush,
+  and the period lasts until their words have been dropped at the heads. From S+1 the
   reference is the older of the period's reference and that load, or that load
   when the period starts in S. For example, with load 02 as the reference,
   store 93 replays in a cycle without such a park, but it parks when its replay
@@ -544,8 +547,13 @@ Flush
   from S+4), whether or not its queue is released. A dispatch in the cycle of a flush counts toward the next flush. A
   park decided in f is stamped with the epoch before the flush of f, and one
   decided in f+1 with the epoch after it. A head written back at the tail counts
-  as a park in the cycle S in which it leaves the head, both for the advance of
-  the next flush and for its new stamp.
+  as a park in the cycle S in which it leaves the head, both for the epoch's
+  advance and for its new stamp.
+  A park decided in f, and a head written back at the tail in f, count toward
+  the flush of f, so that flush advances the epoch even when no dispatch came
+  since the previous one. A word that the flush covers is then dropped at its
+  head, so the ROB never sees the uop issue again and the load-store unit gets
+  no later pass of a load that parks in f.
   ``disp_ready`` is low on every lane in c+1 when, at the end of c, a word of
   either thread in its replay queues carries that thread's epoch plus 1 (mod 4).
   Flushed words count until they leave.
