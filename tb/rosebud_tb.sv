@@ -1851,6 +1851,7 @@ module rosebud_tb;
       $display("bench: %0d cycles, %0d uops moved, %0d passes issued", bench.cycle, bench.moved_total, bench.issued_total);
       $display("bench: epoch worlds in %0d checked cycles, %0d cut, %0d write-backs inferred", bench.world_checks,
                bench.world_prunes, bench.sure_write_backs);
+      $display("bench: %0d replay decisions allowed to park or replay", bench.open_park_decisions);
       $display("FIGURE cycles %0d", bench.cycle);
       bench.finished = 1;
       $display("BENCH PASS");

@@ -613,6 +613,7 @@ package rosebud_tb_pkg;
     longint world_checks;
     longint world_prunes;
     longint sure_write_backs;
+    longint open_park_decisions;
     longint room_unsure_until;
 
     // Samples of the design outputs
@@ -878,7 +879,7 @@ package rosebud_tb_pkg;
 
     // A word that another overtook in its queue was written back at the tail between
     // cycles low and high, so one of the thread's flushes from low up to the first one
-    // after high advanced the epoch.
+    // in or after high advanced the epoch.
     function void sure_write_back(int thread, longint low, longint high, string what);
       int unsigned need = 0;
       bit after = 0;
@@ -912,7 +913,7 @@ package rosebud_tb_pkg;
           end
           need |= 1 << index;
         end
-        if (at > high) begin
+        if (at >= high) begin
           after = 1;
           break;
         end
@@ -2148,6 +2149,9 @@ package rosebud_tb_pkg;
       end
       if (status == 2 && u.port == PORT_LOAD) begin
         u.park_unsure_from = now;
+      end
+      if (status == 2) begin
+        open_park_decisions += 1;
       end
       if (p.allow == ALLOW_PARK) begin
         park_pass(p, now, outcome == ALLOW_EARLY ? p.early_slot : p.late_slot);

@@ -35,6 +35,9 @@ mutations=(
   "rename_over_limit|+test=park||tb/rosebud_tb_pkg.sv:s/port_count\[thread\]\[port\] >= PORT_LIMIT/port_count[thread][port] >= PORT_LIMIT + 6/;;tb/rosebud_tb.sv:s/\[PORT_LOAD\] < PORT_LIMIT)/[PORT_LOAD] < PORT_LIMIT + 6)/|uops of its thread on port 2 in the block"
   "queue_over_limit|+test=park||tb/rosebud_tb_pkg.sv:s/port_count\[thread\]\[port\] >= PORT_LIMIT/port_count[thread][port] >= PORT_LIMIT + 6/;;tb/rosebud_tb_pkg.sv:s/if (held_in_block\[u.thread\]\[u.port\] > PORT_LIMIT)/if (0)/;;tb/rosebud_tb.sv:s/\[PORT_LOAD\] < PORT_LIMIT)/[PORT_LOAD] < PORT_LIMIT + 6)/|more than its 64 words"
   "write_back_no_advance|+test=flush||rtl/rosebud.sv:s/ .. (.written_back\[PORTS\*t +: PORTS\]);/;/|fits no epoch advance"
+  "park_next_flush|+test=cases||rtl/rosebud.sv:s#^  // Replay queues\$#  logic [QUEUES-1:0] park_decide_late; always_ff @(posedge clk) park_decide_late <= park_decide;#;;rtl/rosebud.sv:s/(.park_decide\[PORTS\*t +: PORTS\])/(park_decide_late[PORTS*t +: PORTS] != '0)/|flush_cycle_park_hold"
+  "write_back_next_flush|+test=flush||rtl/rosebud.sv:s#^  // Replay queues\$#  logic [QUEUES-1:0] written_back_late; always_ff @(posedge clk) written_back_late <= written_back;#;;rtl/rosebud.sv:s/(.written_back\[PORTS\*t +: PORTS\])/(written_back_late[PORTS*t +: PORTS] != '0)/|fits no epoch advance"
+  "same_cycle_skips_flushed|+test=cases||rtl/rosebud.sv:s/parked_now\[t\] = load_parking\[LOAD_PORT\] \&\& load_parked_thread\[LOAD_PORT\] == 1'(t);/parked_now[t] = load_parking[LOAD_PORT] \&\& load_parked_thread[LOAD_PORT] == 1'(t) \&\& !(flush_valid \&\& flush_thread == 1'(t) \&\& younger(load_parked_rob[LOAD_PORT], flush_rob));/|flush_cycle_same_cycle_park"
 )
 
 names=("$@")
