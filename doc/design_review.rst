@@ -258,7 +258,8 @@ without them.
      - breaks function
      - The epoch also advances on a flush that follows a park, and a joined
        epoch keeps the older of the two ROB ids.
-     - ``tests/cases/murphi_epoch_join.case``, ``messages.m``, ``+test=flush``
+     - ``tests/cases/murphi_epoch_join.case``, ``flush_cycle_park_drop.case``,
+       ``flush_cycle_write_back_drop.case``, ``messages.m``, ``+test=flush``
      - passes
    * - DR-17
      - Load 03 fails late and marks load 05 and 05's consumer 06. 05 parks

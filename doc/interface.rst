@@ -343,8 +343,9 @@ freed, and their verdicts are ignored.
 Parked uops are removed when they reach the head of their queue. For that each
 thread keeps a flush epoch of 2 bits, which advances on a flush that follows a
 dispatch or a park of that thread (a head written back at the tail counts as a
-park, also in the flush's own cycle). A flush with neither since the previous one joins the previous epoch,
-which then keeps the older of the two ROB ids. A parked uop is dropped at the head
+park). A park in the cycle of the flush counts toward that flush. A flush with
+neither since the previous one joins the previous epoch, which then keeps the
+older of the two ROB ids. A parked uop is dropped at the head
 when a flush of a later epoch than its own named a ROB id older than the uop. When the next epoch of a thread still holds parked
 uops, dispatch is held on every lane until they have left, so an epoch never wraps
 onto a parked uop.
@@ -498,15 +499,17 @@ Parking period
   load parks on the load port on an L2 miss reported for its pass or kept from
   an earlier pass, at its early or its late decision, and it counts also when
   it parks into a released queue. A load that parks only because of the
-  parking period, the watchdog or a mark does not count. A load that parks in
-  the cycle f of a flush that removes it counts too, because the removal comes
-  in f+1. The younger uops that park with it in f are removed by the same flush,
-  and the period lasts until their words have been dropped at the heads. From S+1 the
+  parking period, the watchdog or a mark does not count. From S+1 the
   reference is the older of the period's reference and that load, or that load
   when the period starts in S. For example, with load 02 as the reference,
   store 93 replays in a cycle without such a park, but it parks when its replay
   is decided in the cycle in which load 30 parks on an L2 miss, because 93 is
   younger than 30.
+
+  A load that parks in the cycle f of a flush that removes it counts as well,
+  because the removal comes in f+1. The younger uops that park with it in f are
+  removed by the same flush, and the period lasts until their words have been
+  dropped at the heads.
 
 Release
   A fill in cycle f that matches the oldest parked load's fill tag releases the

@@ -99,6 +99,70 @@ On the unbroken RTL, the twelve runs of ``make sim`` passed and took 25.1 s
 together, ``make check-cases`` matched all 52 cases and ``make model-test``
 passed its 22 tests.
 
+Flush-cycle rules
+-----------------
+
+A park decided in the cycle f of a flush, and a head written back at the tail
+in f, count toward the flush of f (Rosebud-RS interface, section "Cycle rules",
+Flush). The scoreboard already counted a park known at its decision that way.
+When it learns of a write-back from the issue order, the window of the write-back
+now ends at the first flush in or after its last possible cycle, where it used to
+end at the first flush after it, so a flush in that very cycle must have advanced
+the epoch. Five directed cases cover the rules:
+
+==================================  ===========================================================
+Case                                What shows the outcome
+==================================  ===========================================================
+``flush_cycle_park_hold``           a load parks in the cycle of a flush that follows no
+                                    dispatch, and two later flushes wrap the epoch onto it,
+                                    so dispatch is held until it leaves
+``flush_cycle_park_drop``           the flush of the park's cycle covers the load, whose word
+                                    is dropped at its head after the release
+``flush_cycle_write_back_hold``     as ``epoch_advance_write_back``, with the flush in the
+                                    cycle of the write-back
+``flush_cycle_write_back_drop``     the flush of the write-back's cycle covers the word, which
+                                    is dropped when it reaches the head again
+``flush_cycle_same_cycle_park``     store 03 decides its replay in the cycle in which load 02
+                                    parks on an L2 miss and a flush removes both. The store
+                                    parks, and its word keeps the parking period open long
+                                    enough that load 04, renamed after the flush, parks too
+==================================  ===========================================================
+
+Three faults in ``tests/tb/broken_design.sh`` keep these checked. Each is a copy
+of the RTL: ``park_next_flush`` delays the park's count toward the epoch by one
+cycle, ``write_back_next_flush`` does the same for a head written back, and
+``same_cycle_skips_flushed`` leaves a load that the flush of the same cycle
+covers out of the same-cycle compare. We played each on ``+test=cases`` with
+``tests/tb/broken_design.sh park_next_flush write_back_next_flush
+same_cycle_skips_flushed``, and ran ``+test=flush``, ``+test=park`` and the three
+random runs on the same copies by hand. The script now plays
+``write_back_next_flush`` on ``+test=flush``, so that it checks the scoreboard
+rather than the traces. For that fault we also built the bench of commit a1ab1d7
+against the same copy.
+
+============================  ==================================================  ==========================================
+Fault                         ``+test=cases``                                     ``+test=flush``
+============================  ==================================================  ==========================================
+``park_next_flush``           ``flush_cycle_park_hold`` and                       passes
+                              ``flush_cycle_park_drop`` differ, and the
+                              scoreboard objects in both
+``write_back_next_flush``     ``flush_cycle_write_back_hold`` and                 fails in cycle 5163: a head written back
+                              ``flush_cycle_write_back_drop`` differ, and         in 5156, but ``disp_ready`` fits no epoch
+                              the scoreboard objects in both                      advance
+``write_back_next_flush``,    the same two cases differ, and the scoreboard       passes
+bench of a1ab1d7              objects only in ``flush_cycle_write_back_drop``
+``same_cycle_skips_flushed``  ``flush_cycle_same_cycle_park`` differs (load       passes
+                              04 replays in 42), and the scoreboard does not
+                              object
+============================  ==================================================  ==========================================
+
+``+test=park`` and the three random runs passed with each of the three faults,
+so only the directed cases catch the park fault and the same-cycle fault.
+
+On the RTL as committed, the twelve runs of ``make sim`` passed and took 20.9 s
+together, ``make check-cases`` matched all 57 cases and ``make model-test`` passed
+its 22 tests.
+
 Coverage and mutants
 --------------------
 
@@ -199,11 +263,41 @@ between the two ids, which no run of the bench had produced.
 Known weaknesses
 ----------------
 
-- The interface does not say whether a park, or a head written back, in the
-  cycle of a flush counts toward that flush or the next. The RTL counts it
-  toward that flush, and the scoreboard accepts either.
+- A park whose outcome the scoreboard learns only after the flush of its
+  decision cycle (a watchdog trip found three cycles late, an early replay found
+  to be deferred) still leaves the thread's epoch open instead of counting toward
+  that flush, and so does a write-back that may have come in the cycle of the
+  previous flush. The epoch-wrap hold of that thread then goes unchecked until
+  its queues are empty.
 - Where the scoreboard cannot tell whether a thread's parking period has ended,
-  it accepts either a park or a replay for the uops in question.
+  it accepts either a park or a replay for the uops in question. The reference
+  model decides exactly, but it cannot run beside the bench, which may use
+  neither DPI nor files, and its rule needs the cycle in which each flushed word
+  is dropped and each head is written back, which no port shows. The decision
+  stays open from the first cycle in which every parked word of the thread has
+  been released and may have left its head until its queues are seen empty, and
+  for four cycles per flushed word while flushed words drain. The directed cases
+  are compared exactly against the model. In the runs of ``make sim`` above the
+  bench printed these counts of replay decisions left open:
+
+  ==============================  =====
+  Run                             Open
+  ==============================  =====
+  ``+test=cases``                 3
+  ``+test=flush``                 11
+  ``+test=park``                  43
+  ``+test=resets``                13
+  ``+test=watchdog``              130
+  ``+test=random +seed=1``        242
+  ``+test=random +seed=2``        279
+  ``+test=random +seed=9``        154
+  other runs                      0
+  ==============================  =====
+- The RTL's same-cycle compare of the parking period also takes a load that is
+  removed in its own decision cycle, by the flush of the cycle before. Every uop
+  that the compare could make park in that cycle is younger than the load and was
+  renamed before that flush, so the flush removes it in the same cycle and
+  nothing can be seen at the ports. No case or check covers it.
 - When a failure's kind is learned late, marks that it already made on other
   uops are not redone in the scoreboard.
 - Once a released word may have been written back, its stamp may have changed,
