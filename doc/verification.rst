@@ -159,6 +159,9 @@ bench of a1ab1d7              objects only in ``flush_cycle_write_back_drop``
 ``+test=park`` and the three random runs passed with each of the three faults,
 so only the directed cases catch the park fault and the same-cycle fault.
 
+The whole of ``tests/tb/broken_design.sh``, run on the bench of commit 58584f2,
+caught all 16 faults, and the unbroken design passed its four runs.
+
 On the RTL as committed, the twelve runs of ``make sim`` passed and took 20.9 s
 together, ``make check-cases`` matched all 57 cases and ``make model-test`` passed
 its 22 tests.
