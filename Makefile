@@ -15,7 +15,8 @@ include $(wildcard tools/*.mk)
 all: views views-shrink
 
 # Checks run on every landing, in two groups side by side on cores of their own. The bench
-# group's output is printed when both have ended.
+# group's output is printed when both have ended. make sim adds the invariant checks of
+# tb/rosebud_invariants.sv, which the sign-off's bench leaves out.
 CI_LAYOUT_CPUS ?= 0-7
 CI_BENCH_CPUS ?= 8-13
 CI_BENCH_JOBS ?= 6
@@ -31,7 +32,7 @@ ci:
 
 ci-bench: check-cases model-test signoff-bench
 
-ci-layout: ci-flow check-floorplan scan-sim xcheck signoff-early
+ci-layout: ci-flow check-floorplan scan-sim xcheck signoff-early sim
 
 model-test:
 	python3 tests/model/test_model.py
