@@ -9,12 +9,13 @@ review, and its findings are added here.
 
 Cases named ``tests/cases/*.case`` are played by the testbench run
 ``+test=cases``, and their expected traces come from the reference model
-``model/rosebud.py``. All 48 cases of ``tests/cases/index.txt`` match the model,
-and the RTL gives the expected trace of each. The other testbench runs are those
-of ``design.json``. Of them, every run except ``+test=park`` passes on the RTL at
-commit 2d1bae2, and the rows that rest on ``+test=park`` stay open. Run numbers are those of ``runs/README.rst``, and run 10 is the
-first whole sign-off. A row passes only when every test or run in its "Covered
-by" column passes.
+``model/rosebud.py``. All 57 cases of ``tests/cases/index.txt`` match the model
+(``make check-cases``), and the frozen RTL gives the expected trace of each. The
+other testbench runs are those of ``design.json``, and all twelve pass on the
+frozen RTL (``make sim``, with the bench of the release). Run numbers are those
+of ``runs/README.rst``. Run 10 was the first whole sign-off, and run 17 is the
+signed-off layout of the frozen RTL. A row passes only when every test or run in
+its "Covered by" column passes.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +81,7 @@ by" column passes.
      - ``tests/cases/dr05_release_order.case``, ``+test=park``,
        ``+test=watchdog`` for a release after a trip,
        ``model/murphi/messages.m``
-     - case, ``+test=watchdog`` and model pass; ``+test=park`` fails on the RTL
-       (see ``signoff/pending``)
+     - passes
    * - DR-06
      - A flush in cycle f removed uops from the queues and shadow in f+1, but
        uops in D0, D1, S, R and M and a park in progress escaped and issued with
@@ -106,8 +106,7 @@ by" column passes.
      - ``tests/cases/dr07_fill_window.case``, ``dr07_fill_at_verdict.case`` and
        ``dr07_two_parked_loads.case``, ``+test=park`` with the fill from 18
        before to 4 after the verdict, deadlock freedom in ``messages.m``
-     - cases and model pass; ``+test=park`` fails on the RTL (see
-       ``signoff/pending``)
+     - passes
    * - DR-08
      - At N = 16 the plan gives 83 flip-flops an entry and about 5,000 hold
        buffers, so about 58,000 cells and 8,000 um2. In 200 x 134 um that is 47%
@@ -118,9 +117,10 @@ by" column passes.
        The specification now estimates 61,700 placed cells at N = 12.
      - ``runs/01_first_synthesis.rst`` (runs 1 and 2, cells by unit and by N),
        ``scripts/check_floorplan.py`` on utilization, sign-off ``size`` and
-       ``placement`` checks (run 10)
-     - passes at 45.3% (run 10); the synthesized block is 94,343 cells, not
-       50,000
+       ``placement`` checks (run 10, run 17), ``make check-targets``
+     - passes at 43.93% (run 17) and 47.80% after the shrink (run 18); the
+       frozen RTL synthesizes to 101,042 cells, and the specification's size
+       section corrects the planned count to that figure
    * - DR-09
      - Replay row, issue band and payload macros reach about 55 um, and the
        queue logic about 110 um, so a keep-out at 88 to 98 um lies inside the
@@ -131,7 +131,7 @@ by" column passes.
      - ``scripts/check_floorplan.py`` on the keep-out's position and blocked
        layers, placed and routed timing in ``runs/03_first_placement.rst`` and
        ``runs/06_first_signoff.rst``
-     - passes (run 10 sign-off timing passes)
+     - passes (sign-off timing of run 10 and run 17)
    * - DR-10
      - About 77 mW in 26,800 um2 is 2.9 W/mm2. The 2.7% of drop reported for
        this kit at 1.6 W/mm2, with one feed point a bump at a 50 um pitch,
@@ -142,10 +142,11 @@ by" column passes.
        the block).
      - sign-off ``ir`` check with the crossings as power sources, on both
        revisions (``runs/06_first_signoff.rst``)
-     - passes in run 11 with the specification's grid: 2.2% on VDD and 2.3% on
-       VSS (``runs/07_specification_grid.rst``), above the block's 1.5% share
-       at the payload macros; 21.0% and 22.5% in run 10 with the old grid;
-       2.34% and 2.21% on the shrunk revision (run 18)
+     - passes with the specification's grid: 2.34% on VDD and 2.21% on VSS in
+       run 17 and in the shrunk revision (run 18), above the block's 1.5% share
+       at the payload macros; 2.2% and 2.3% in run 11
+       (``runs/07_specification_grid.rst``), 21.0% and 22.5% in run 10 with the
+       old grid
    * - DR-11
      - Sixteen macros 8.36 um wide in the west 90% of a 200 um die leave eight
        channels of 5.5 to 5.8 um, with rows of 1.5 um after halos, for about 320
@@ -370,8 +371,7 @@ these fixes were tested.
        ``l2miss_kept_fill_first.case``, pass counts of four loads in
        ``+test=park``, kept L2 misses in ``+test=random``, ``pipeline.m`` and
        ``messages.m``
-     - cases and ``+test=random`` pass; ``+test=park`` fails on the
-       RTL (see ``signoff/pending``)
+     - passes
    * - DR-23
      - Thread 0's looping loads and their dependents take every ALU0 slot, so
        the store-data uop that the loads wait for never issues, while thread 1
@@ -394,7 +394,7 @@ these fixes were tested.
      - 60 parked loads of one thread on the load port in ``+test=park``, with
        the bench's checks of the 60-uop limit, of at most 64 words a queue and
        that every uop retires or is flushed
-     - ``+test=park`` fails on the RTL (see ``signoff/pending``)
+     - passes
    * - DR-25
      - A load's L2-miss park is decided in the cycle after a flush of its
        thread. The RTL stamped the word with the epoch before the flush, so
