@@ -212,7 +212,8 @@ check-views-bad: views
 # project's own checks. The two runs go side by side on cores of their own, since most of each
 # is a single-threaded timing audit, and the own checks run beside them on the last cores. Each
 # step runs even when one before it failed, and the verdicts close the output. A release run
-# gives SIGNOFF_FLAGS="--record --release". The own checks call make by name, not through
+# gives SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv and may not
+# write them. The own checks call make by name, not through
 # $(MAKE), because make -n runs every line that names $(MAKE) and would start both runs.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_CONFIGS = rosebud rosebud_shrink
