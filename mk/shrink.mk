@@ -131,8 +131,6 @@ $(SHRINK_VIEWS_DIR)/rosebud_shift.sdc: $(SHRINK_DEF) flow/views.tcl $(MODE_SDC)
 	$(ORFS_SHRINK) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift CORNERS=slow VIEWS_MODE=shift \
 	    VIEWS_DIR=$(abspath $(SHRINK_VIEWS_DIR))
 
-SHRINK_PIN_TABLE = $(SHRINK_VIEWS_DIR)/rosebud_pins.tsv
-
 $(SHRINK_PIN_TABLE): $(SHRINK_DEF) scripts/dump_pins.py
 	mkdir -p $(SHRINK_VIEWS_DIR)
 	python3 scripts/dump_pins.py --def $(SHRINK_DEF) --out $@ \
