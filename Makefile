@@ -23,16 +23,17 @@ CI_BENCH_JOBS ?= 6
 
 ci:
 	@mkdir -p $(BUILD)
-	@taskset -c $(CI_BENCH_CPUS) $(MAKE) --no-print-directory ci-bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
+	@taskset -c $(CI_BENCH_CPUS) $(MAKE) --no-print-directory SIM_THREADS=$(CI_BENCH_JOBS) ci-bench \
+	    > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
 	taskset -c $(CI_LAYOUT_CPUS) $(MAKE) --no-print-directory ci-layout; layout=$$?; \
 	wait $$bench; bench_status=$$?; \
 	echo "== bench group ($(BUILD)/ci-bench.log)"; cat $(BUILD)/ci-bench.log; \
 	echo "ci: layout group exit $$layout, bench group exit $$bench_status"; \
 	test $$layout -eq 0 && test $$bench_status -eq 0
 
-ci-bench: check-cases model-test signoff-bench
+ci-bench: check-cases model-test signoff-bench sim
 
-ci-layout: ci-flow check-floorplan scan-sim xcheck signoff-early sim
+ci-layout: ci-flow check-floorplan scan-sim xcheck signoff-early
 
 model-test:
 	python3 tests/model/test_model.py
