@@ -212,27 +212,27 @@ check-views-bad: views
 	else echo "check-views-bad: the altered views were not rejected on both faults, see $$log"; exit 1; fi
 
 # Sign-off from a clean checkout: both revisions to GDS, a whole sign-off run of each and the
-# project's own checks. The two runs go side by side on cores of their own, since most of each
-# is a single-threaded timing audit, and the own checks run beside them on the last cores. Each
-# step runs even when one before it failed, and the verdicts close the output. A release run
-# gives SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv and may not
-# write them. The own checks call make by name, not through
-# $(MAKE), because make -n runs every line that names $(MAKE) and would start both runs.
+# project's own checks. The two runs go one after the other, because two side by side at this
+# size ran the machine's 47 GB out of memory, and the own checks run beside the first on the
+# last cores. Each step runs even when one before it failed, and the verdicts close the output.
+# A release run gives SIGNOFF_FLAGS=--release, which compares the figures with
+# runs/signoff.csv and may not write them. The own checks call make by name, not through
+# $(MAKE), because make -n runs every line that names $(MAKE) and would start the runs.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
-SIGNOFF_CONFIGS = rosebud rosebud_shrink
+SIGNOFF_CONFIGS ?= rosebud rosebud_shrink
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_JOBS ?= 6
-SIGNOFF_CPUS_rosebud ?= 0-5
-SIGNOFF_CPUS_rosebud_shrink ?= 6-11
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CPUS ?= 0-11
 SIGNOFF_CHECK_CPUS ?= 12-14
 SIGNOFF_CHECKS = scan-sim xcheck check-targets pins check-cases check-views check-shrink check-views-shrink
 VERDICTS = $(FLOW_DIR)/verdicts.txt
 
 signoff: final shrink $(PIN_TABLE) $(SHRINK_PIN_TABLE)
 	@rm -f $(VERDICTS) $(VERDICTS).checks
-	@$(foreach config,$(SIGNOFF_CONFIGS),taskset -c $(SIGNOFF_CPUS_$(config)) \
-	    signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(config) \
-	    > $(FLOW_DIR)/signoff_$(config).log 2>&1 &) \
+	@(for config in $(SIGNOFF_CONFIGS); do \
+	    taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	        --out $(SIGNOFF_OUT)/$$config > $(FLOW_DIR)/signoff_$$config.log 2>&1; \
+	done) & \
 	for check in $(SIGNOFF_CHECKS); do \
 	    if make --no-print-directory BUILD=$(BUILD) CHECK_CPUS=$(SIGNOFF_CHECK_CPUS) THREADS=3 $$check; \
 	    then echo "$$check: passed" >> $(VERDICTS).checks; \
