@@ -15,6 +15,9 @@ rosebud,setup_slack_ns,0.046421
 rosebud,synth_cells,101042
 rosebud,timed_endpoints,58174
 rosebud,wire_length_um,1.1948e+06
+rosebud_shrink,bench_cycles,4761
+rosebud_shrink,bench_dispatched_per_cycle,4
+rosebud_shrink,bench_issued_per_cycle,4
 rosebud_shrink,cell_area_um2,15729.3
 rosebud_shrink,core_area_um2,42836
 rosebud_shrink,die_area_um2,44712
