@@ -177,13 +177,13 @@ Coverage and mutants
 --------------------
 
 The figures come from the whole sign-off of run 17 (RTL of commit b6cefce, bench of
-commit 67dce96), and the last column from a run of the lock, design, bench,
-coverage and mutants checks at commit 54ec38d, whose bench adds the directed
-cases ``released_store_dst`` and ``released_store_flush`` and the epoch-wrap
+commit 67dce96), and the last column from the whole sign-off of the release run,
+run 19, at commit 41732ee, whose bench adds the directed cases of the flush-cycle
+rules, ``released_store_dst`` and ``released_store_flush``, and the epoch-wrap
 hold check above.
 
 =============================  ==============  ==============  ==========
-Measure                        Run 17          Bench of now    Bar
+Measure                        Run 17          Run 19          Bar
 =============================  ==============  ==============  ==========
 Lines                          100%            100%            90%
 Branches                       99.65%          99.65%          90%
