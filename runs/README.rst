@@ -44,9 +44,9 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
       um outline
 18    run 17's layout, east edge 21.6     GDS, whole sign-off    +46.4     0         +7.1       0         0      20,476 (48%)        ``18_shrink_eco.rst``
       um west by an ECO                   (all but record pass)
-19    release run: both revisions from   GDS, whole sign-off    +46.4     0         +7.8       0         0      20,504 (44%)        ``19_release_run.rst``
+19    release run: both revisions from    GDS, whole sign-off    +46.4     0         +7.8       0         0      20,504 (44%)        ``19_release_run.rst``
       a fresh clone, equal to runs 17     of the first under
-      and 18                              --release (rtl failed)
+      and 18                              --release, rtl failed
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
