@@ -79,3 +79,44 @@ signoff/rosebud.toml --only rtl``, 22:52 to 23:17), it passed:
 We take the failure to come from the exhausted machine rather than the design, but the
 release run's verdict stands as it is, and ``signoff/pending`` lists the check until a
 release run alone passes it.
+
+Verdict and figures
+-------------------
+
+The first revision's run ended at 00:27 after 3 hours 19 minutes, of which the timing
+audit took 199 minutes. Its last lines:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL rosebud (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+
+Every figure that run 17 recorded came out within the record's 2%, the die-area goal of
+the 270 x 180 um outline held, and the new rebuilt check found the committed pin table
+equal to the one built from the DEF.
+
+=============================  ==================  ==================
+Figure                         Run 17              Run 19
+=============================  ==================  ==================
+Setup slack, func at SS        +46.4 ps            +46.4 ps
+Hold slack, worst (FF)         +7.8 ps             +7.8 ps
+Setup slack, shift at SS       +5.43 ns            +5.43 ns
+Port-register skew at SS       12.4 ps             12.4 ps
+Static drop, VDD and VSS       2.34%, 2.21%        2.34%, 2.21%
+Power at TT (estimate)         201.3 mW            201.3 mW
+Mutants, all and control       27/30, 17/20        28/30, 17/20
+Lines and branches             100%, 99.65%        100%, 99.65%
+Timing audit                   171 min             199 min
+Whole run                      173 min             199 min
+Verdict                        SIGNOFF PASS        SIGNOFF FAIL (rtl)
+=============================  ==================  ==================
+
+The make call of 21:08 did not print its verdicts. Stopping the shrunk revision's run at
+21:13 also stopped the shell of the recipe, whose command line held that run's, so make
+ended with status 2 and the first revision's run went on alone. Its log and
+``report.json`` are the record above, and the own checks had all passed by then.
+
+Not checked in this run: the shrunk revision under any sign-off, and the release bars on
+either revision with a passing rtl check.
