@@ -167,7 +167,13 @@ bench of a1ab1d7              objects only in ``flush_cycle_write_back_drop``
 so only the directed cases catch the park fault and the same-cycle fault.
 
 The whole of ``tests/tb/broken_design.sh``, run on the bench of commit 58584f2,
-caught all 16 faults, and the unbroken design passed its four runs.
+caught all 16 faults, and the unbroken design passed its four runs. A seventeenth
+fault, ``marks_three_late``, was added later: a load sent by a mark takes its
+failed, landing and late-kind masks three cycles late. Run alone
+(``tests/tb/broken_design.sh marks_three_late``) on the bench of the release, it
+was caught by ``+test=replay`` in cycle 962, where uop 279 issued again after a
+pass that had passed every check. The script has not been run whole with all
+seventeen faults.
 
 On the RTL as committed, the twelve runs of ``make sim`` passed and took 20.9 s
 together, ``make check-cases`` matched all 57 cases and ``make model-test`` passed
@@ -295,8 +301,9 @@ aimed at the late-decision check did not fire it in ``+test=replay``:
 - The shadow sees failed slots at stage 9 alone, and a failed slot stays failed
   until it is freed. The scoreboard stopped it in cycle 50, because uop 2 replayed
   7 cycles after its pass.
-- A load sent by a mark fails its slot three cycles late. The run passed, and
-  neither the scoreboard nor the check objected.
+- A load sent by a mark fails its slot three cycles late (the failed mask alone
+  takes the mark late). The run passed, and neither the scoreboard nor the check
+  objected.
 
 With the checks of commit c7b1f00 on the RTL as committed, the twelve runs of
 ``make sim`` passed and took 26.9 s together, and ``tests/tb/invariant_faults.sh``
@@ -368,8 +375,15 @@ Known weaknesses
 ----------------
 
 - A copy of the RTL in which a load sent by a mark fails its slot three cycles
-  late passed ``+test=replay`` (see Coverage and mutants). The other runs were
-  not tried on it.
+  late passes every run. In ``rosebud_load_slots.sv`` the copy delays
+  ``early_marked`` and ``late_marked`` by three registers in the assignment of
+  ``failed`` alone, while the landing and late-kind masks take the mark in its
+  own cycle. All twelve runs of ``make sim``, with the invariant checks, passed
+  on it. No directed case covers it, and whether the ports can show it has not
+  been decided. The copy in which all three masks take the mark three cycles
+  late fails ``+test=replay`` (cycle 962) and the random runs with seeds 2
+  (cycle 6308) and 9 (cycle 4522); ``tests/tb/broken_design.sh`` keeps it as
+  ``marks_three_late``.
 
 - A park whose outcome the scoreboard learns only after the flush of its
   decision cycle (a watchdog trip found three cycles late, an early replay found

@@ -38,6 +38,7 @@ mutations=(
   "park_next_flush|+test=cases||rtl/rosebud.sv:s#^  // Replay queues\$#  logic [QUEUES-1:0] park_decide_late; always_ff @(posedge clk) park_decide_late <= park_decide;#;;rtl/rosebud.sv:s/(.park_decide\[PORTS\*t +: PORTS\])/(park_decide_late[PORTS*t +: PORTS] != '0)/|flush_cycle_park_hold"
   "write_back_next_flush|+test=flush||rtl/rosebud.sv:s#^  // Replay queues\$#  logic [QUEUES-1:0] written_back_late; always_ff @(posedge clk) written_back_late <= written_back;#;;rtl/rosebud.sv:s/(.written_back\[PORTS\*t +: PORTS\])/(written_back_late[PORTS*t +: PORTS] != '0)/|fits no epoch advance"
   "same_cycle_skips_flushed|+test=cases||rtl/rosebud.sv:s/parked_now\[t\] = load_parking\[LOAD_PORT\] \&\& load_parked_thread\[LOAD_PORT\] == 1'(t);/parked_now[t] = load_parking[LOAD_PORT] \&\& load_parked_thread[LOAD_PORT] == 1'(t) \&\& !(flush_valid \&\& flush_thread == 1'(t) \&\& younger(load_parked_rob[LOAD_PORT], flush_rob));/|flush_cycle_same_cycle_park"
+  "marks_three_late|+test=replay||rtl/rosebud_load_slots.sv:/<=/s/\<early_marked\>/early_marked_3/g;/<=/s/\<late_marked\>/late_marked_3/g;s/^  mask_t marked_landing;/  mask_t marked_landing;\n  mask_t early_marked_1, early_marked_2, early_marked_3, late_marked_1, late_marked_2, late_marked_3;\n  always_ff @(posedge clk) begin early_marked_1 <= early_marked; early_marked_2 <= early_marked_1; early_marked_3 <= early_marked_2; late_marked_1 <= late_marked; late_marked_2 <= late_marked_1; late_marked_3 <= late_marked_2; end/|issued again"
 )
 
 names=("$@")
