@@ -14,7 +14,8 @@ Cases named ``tests/cases/*.case`` are played by the testbench run
 other testbench runs are those of ``design.json``, and all twelve pass on the
 frozen RTL (``make sim``, with the bench of the release). Run numbers are those
 of ``runs/README.rst``. Run 10 was the first whole sign-off, and run 17 is the
-signed-off layout of the frozen RTL. A row passes only when every test or run in
+signed-off layout of the frozen RTL, which run 20 rebuilt and signed off again
+under the release bars. A row passes only when every test or run in
 its "Covered by" column passes.
 
 .. list-table::

@@ -183,13 +183,14 @@ Coverage and mutants
 --------------------
 
 The figures come from the whole sign-off of run 17 (RTL of commit b6cefce, bench of
-commit 67dce96), and the last column from the whole sign-off of the release run,
-run 19, at commit 41732ee, whose bench adds the directed cases of the flush-cycle
-rules, ``released_store_dst`` and ``released_store_flush``, and the epoch-wrap
-hold check above.
+commit 67dce96), and the last column from the whole sign-offs of the release runs,
+run 19 at commit 41732ee and run 20 at commit 7b69bc4, which gave the same figures.
+Their bench adds the directed cases of the flush-cycle rules,
+``released_store_dst`` and ``released_store_flush``, and the epoch-wrap hold check
+above.
 
 =============================  ==============  ==============  ==========
-Measure                        Run 17          Run 19          Bar
+Measure                        Run 17          Runs 19, 20     Bar
 =============================  ==============  ==============  ==========
 Lines                          100%            100%            90%
 Branches                       99.65%          99.65%          90%

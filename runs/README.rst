@@ -47,6 +47,9 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
 19    release run: both revisions from    GDS, whole sign-off    +46.4     0         +7.8       0         0      20,504 (44%)        ``19_release_run.rst``
       a fresh clone, equal to runs 17     of the first under
       and 18                              --release, rtl failed
+20    release run of the first            GDS, whole sign-off    +46.4     0         +7.8       0         0      20,504 (44%)        ``20_release_first_revision.rst``
+      revision from a fresh clone,        of the first under
+      equal to run 19                     --release, passed
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
