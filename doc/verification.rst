@@ -172,8 +172,9 @@ fault, ``marks_three_late``, was added later: a load sent by a mark takes its
 failed, landing and late-kind masks three cycles late. Run alone
 (``tests/tb/broken_design.sh marks_three_late``) on the bench of the release, it
 was caught by ``+test=replay`` in cycle 962, where uop 279 issued again after a
-pass that had passed every check. The script has not been run whole with all
-seventeen faults.
+pass that had passed every check. The whole script at commit f663e30 then caught
+all seventeen faults, and the unbroken design passed its four runs (60 minutes on
+two cores).
 
 On the RTL as committed, the twelve runs of ``make sim`` passed and took 20.9 s
 together, ``make check-cases`` matched all 57 cases and ``make model-test`` passed
