@@ -106,7 +106,8 @@ Clock root               as placed         same coordinates
 =======================  ================  ==========================================
 
 The move is derived in the specification, section "Outline". The second
-revision is not yet signed off.
+revision is not yet signed off: its whole run 21 passed every check but record,
+which failed on a stale row of the pending list, and its figures equal run 18's.
 
 Monitor keep-out
 ----------------

@@ -21,9 +21,13 @@ rosebud_shrink,bench_issued_per_cycle,4
 rosebud_shrink,cell_area_um2,15729.3
 rosebud_shrink,core_area_um2,42836
 rosebud_shrink,die_area_um2,44712
+rosebud_shrink,excepted_endpoints,2520
+rosebud_shrink,exceptions,18
 rosebud_shrink,hold_slack_ns,0.007148
+rosebud_shrink,max_delays_ns,15.067
 rosebud_shrink,period_ns,1.067
 rosebud_shrink,power_mw,201.269
 rosebud_shrink,setup_slack_ns,0.046421
 rosebud_shrink,synth_cells,101042
+rosebud_shrink,timed_endpoints,58174
 rosebud_shrink,wire_length_um,1.19419e+06
