@@ -15,7 +15,8 @@ other testbench runs are those of ``design.json``, and all twelve pass on the
 frozen RTL (``make sim``, with the bench of the release). Run numbers are those
 of ``runs/README.rst``. Run 10 was the first whole sign-off, and run 17 is the
 signed-off layout of the frozen RTL, which run 20 rebuilt and signed off again
-under the release bars. A row passes only when every test or run in
+under the release bars; run 22 signed off the shrunk revision of the same RTL
+under them. A row passes only when every test or run in
 its "Covered by" column passes.
 
 .. list-table::

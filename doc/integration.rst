@@ -44,8 +44,9 @@ Port-register skew                     12.4 ps           12.4 ps
 
 At TT and FF the mean arrival at the 900 port registers of ``clk`` is 224.0 and
 175.1 ps, and ``reg_clk`` reaches its 59 port registers at 77.4 ps at SS. The
-figures come from the whole sign-off runs of run 17 and run 18 and rest on the
-SRAMs' typical-only model, so they are estimates. The timing views carry the
+figures come from the whole sign-off runs of run 17 and run 18, which the release
+runs 20 and 22 measured again with the same values, and rest on the SRAMs'
+typical-only model, so they are estimates. The timing views carry the
 same delays in their arcs.
 
 Resets
@@ -106,8 +107,9 @@ Clock root               as placed         same coordinates
 =======================  ================  ==========================================
 
 The move is derived in the specification, section "Outline". The second
-revision is not yet signed off: its whole run 21 passed every check but record,
-which failed on a stale row of the pending list, and its figures equal run 18's.
+revision is signed off by run 22, its release run under ``--release`` from a
+fresh clone of commit 979ffbf (``SIGNOFF PASS``, 31 checks passed), and its
+figures equal run 18's.
 
 Monitor keep-out
 ----------------

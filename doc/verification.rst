@@ -185,7 +185,8 @@ Coverage and mutants
 
 The figures come from the whole sign-off of run 17 (RTL of commit b6cefce, bench of
 commit 67dce96), and the last column from the whole sign-offs of the release runs,
-run 19 at commit 41732ee and run 20 at commit 7b69bc4, which gave the same figures.
+run 19 at commit 41732ee, run 20 at commit 7b69bc4 and run 22 (the shrunk revision) at
+commit 979ffbf, which gave the same figures.
 Their bench adds the directed cases of the flush-cycle rules,
 ``released_store_dst`` and ``released_store_flush``, and the epoch-wrap hold check
 above.

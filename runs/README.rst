@@ -50,8 +50,11 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
 20    release run of the first            GDS, whole sign-off    +46.4     0         +7.8       0         0      20,504 (44%)        ``20_release_first_revision.rst``
       revision from a fresh clone,        of the first under
       equal to run 19                     --release, passed
-21    shrunk revision, run 20's          GDS, whole sign-off    +46.4     0         +7.1       0         0      20,476 (48%)        ``21_shrink_whole_run.rst``
+21    shrunk revision, run 20's           GDS, whole sign-off    +46.4     0         +7.1       0         0      20,476 (48%)        ``21_shrink_whole_run.rst``
       rebuild, with --record              (all but record pass)
+22    release run of the shrunk           GDS, whole sign-off    +46.4     0         +7.1       0         0      20,476 (48%)        ``22_release_shrunk_revision.rst``
+      revision from a fresh clone,        of the shrunk under
+      equal to runs 19 to 21              --release, passed
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
