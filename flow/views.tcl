@@ -17,7 +17,11 @@ if {[info exists ::env(VIEWS_MODE)]} {
 # which the timing model would otherwise count into every arc from the clock port.
 set ::clock_tree_built 1
 set ::rosebud_timing_model 1
-source constraints/rosebud_$mode.sdc
+set constraints constraints
+if {[info exists ::env(VIEWS_CONSTRAINTS)]} {
+    set constraints $::env(VIEWS_CONSTRAINTS)
+}
+source $constraints/rosebud_$mode.sdc
 source $::env(LAYER_PARASITICS_FILE)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]

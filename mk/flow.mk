@@ -15,6 +15,11 @@ PLACED_DEF = $(FLOW_DIR)/place/rosebud_gp.def
 PLACED_NETLIST = $(FLOW_DIR)/place/rosebud_gp.v
 FLOW_SDC = constraints/rosebud_flow.sdc
 MODE_SDC = constraints/rosebud_func.sdc constraints/rosebud_shift.sdc
+# The 1,000 MHz grade (mk/rosebud_1000.mk) runs these rules in a folder of its own with its own
+# settings, constraints and floorplan scripts; the defaults here are the 937.5 MHz grade's.
+FUNC_SDC ?= constraints/rosebud_func.sdc
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG_FILES ?= flow/config.mk
 FINAL_DIR = $(FLOW_DIR)/final
 FINAL_DEF = $(FINAL_DIR)/rosebud.def
 FINAL_GDS = $(FINAL_DIR)/rosebud.gds
@@ -41,10 +46,10 @@ export FLOW_HOME
 $(FLOW_DIR)/keys/synth: FORCE
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json missing?)"; exit 1; }
 	@python3 flow/stage_key.py $@ --text "$(ROSEBUD_PARAMETERS) $(SYNTH_DONT_USE)" \
-	    $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) constraints/rosebud_func.sdc
+	    $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(FUNC_SDC)
 
 $(FLOW_DIR)/keys/floorplan: $(FLOW_DIR)/keys/synth FORCE
-	@python3 flow/stage_key.py $@ $< flow/config.mk flow/rc.tcl flow/geometry.tcl flow/post_floorplan.tcl \
+	@python3 flow/stage_key.py $@ $< $(FLOW_CONFIG_FILES) flow/rc.tcl flow/geometry.tcl flow/post_floorplan.tcl \
 	    flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/blockages.tcl flow/taps.tcl flow/pdn.tcl
 
 $(FLOW_DIR)/keys/global_place: $(FLOW_DIR)/keys/floorplan FORCE
@@ -79,7 +84,7 @@ $(SYNTH_NETLIST): $(FLOW_DIR)/keys/synth
 	python3 flow/cell_report.py --verilog $@ --out $(SYNTH_DIR)/reports/units.txt
 
 # ORFS stages, each started afresh by its do- target; the stage keys decide what reruns
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) ROSEBUD_NETLIST=$(SYNTH_NETLIST) \
 	PLACED_DEF=$(abspath $(PLACED_DEF)) PLACED_NETLIST=$(abspath $(PLACED_NETLIST))
 
@@ -161,16 +166,18 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_DIR)/keys/final $(FLOW_RESULTS)/5_route.odb
 # timing model at SS and FF. Each corner's model comes from a session with only that corner's
 # libraries loaded, because with several loaded the fast model takes the slow clock to output.
 VIEWS_DIR = $(FLOW_DIR)/views
+VIEWS_CONSTRAINTS ?= constraints
 views: $(VIEWS_DIR)/rosebud_slow.lib $(VIEWS_DIR)/rosebud_fast.lib $(VIEWS_DIR)/rosebud_shift.sdc
 
 $(VIEWS_DIR)/rosebud_%.lib: $(FINAL_DEF) flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* CORNERS=$* VIEWS_DIR=$(abspath $(VIEWS_DIR))
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$* CORNERS=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	    VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS)
 
 $(VIEWS_DIR)/rosebud_shift.sdc: $(FINAL_DEF) flow/views.tcl $(MODE_SDC)
 	mkdir -p $(VIEWS_DIR)
 	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift CORNERS=slow VIEWS_MODE=shift \
-	    VIEWS_DIR=$(abspath $(VIEWS_DIR))
+	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS)
 
 # Pin tables for chip integration. make pin-tables copies the built ones into doc/pins, and the
 # sign-off's rebuilt check holds the committed copies to the layouts.
