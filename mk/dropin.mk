@@ -1,0 +1,41 @@
+# Drop-in checks of the 1,000 MHz grade against the shrunk revision
+
+DROPIN_LAYOUT ?= $(BUILD)/flow/rosebud_1000/final/rosebud.def
+DROPIN_REFERENCE ?= $(SHRINK_DEF)
+DROPIN_DIR = $(BUILD)/dropin
+DROPIN_BAD_PIN = flush_valid
+DROPIN_BAD_SUPPLY = VDD
+# one placement row north (um)
+DROPIN_KEEPOUT_MOVE = 0 0.27
+
+.PHONY: check-dropin check-dropin-bad
+
+# die, rows, pins, supply pins, keep-out and clock entries equal to the reference's
+check-dropin: check-dropin-bad
+	$(call need,$(DROPIN_LAYOUT) $(DROPIN_REFERENCE))
+	python3 scripts/check_dropin.py --reference $(DROPIN_REFERENCE) --layout $(DROPIN_LAYOUT)
+
+# $(call dropin_bad,NAME,EDIT,FAIL_LINES,PATTERNS): the reference with one edit must fail on
+# exactly FAIL_LINES groups, each of PATTERNS among them. The copy is removed once it has failed
+# as it should, because each is as large as the reference.
+dropin_bad = @copy=$(DROPIN_DIR)/bad_$(1).def; log=$(DROPIN_DIR)/bad_$(1).log; \
+	python3 tests/dropin/move_shapes.py --def $(DROPIN_REFERENCE) --out $$copy $(2) > $$log 2>&1 || \
+	    { echo "check-dropin-bad: the $(1) edit found nothing to move, see $$log"; exit 1; }; \
+	! cmp -s $(DROPIN_REFERENCE) $$copy || { echo "check-dropin-bad: the $(1) edit left the DEF as it was"; exit 1; }; \
+	python3 scripts/check_dropin.py --reference $(DROPIN_REFERENCE) --layout $$copy >> $$log 2>&1; status=$$?; \
+	matched=1; for pattern in $(4); do grep -q "^FAIL $$pattern" $$log || matched=0; done; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$log) -eq $(3) ] && [ $$matched -eq 1 ]; then \
+	    echo "check-dropin-bad: $$(head -1 $$log | sed 's/^move_shapes: //; s/, written to .*//') is rejected as it should"; \
+	    grep '^FAIL' $$log | cut -c 1-160; rm -f $$copy; \
+	else echo "check-dropin-bad: the $(1) edit was not rejected on $(4) alone, see $$log"; exit 1; fi
+
+check-dropin-bad:
+	$(call need,$(DROPIN_REFERENCE))
+	@mkdir -p $(DROPIN_DIR)
+	@python3 scripts/check_dropin.py --reference $(DROPIN_REFERENCE) --layout $(DROPIN_REFERENCE) \
+	    > $(DROPIN_DIR)/reference.log 2>&1 || \
+	    { echo "check-dropin-bad: the reference fails against itself, see $(DROPIN_DIR)/reference.log"; exit 1; }
+	@echo "check-dropin-bad: the reference passes against itself ($$(grep -c '^PASS' $(DROPIN_DIR)/reference.log) groups)"
+	$(call dropin_bad,pin,--pin $(DROPIN_BAD_PIN),1,"signal pins: 1 of .* $(DROPIN_BAD_PIN) point")
+	$(call dropin_bad,supply,--supply $(DROPIN_BAD_SUPPLY) --layer M9,1,"supply pins: .*$(DROPIN_BAD_SUPPLY) M9")
+	$(call dropin_bad,keepout,--keepout $(DROPIN_KEEPOUT_MOVE),2,"placement blockages" "obstructions")
