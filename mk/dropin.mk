@@ -1,4 +1,4 @@
-# Drop-in checks of the 1,000 MHz grade against the shrunk revision
+# Drop-in checks of the 1,000 MHz grade against the shrunk revision, and the grade's floorplan check
 
 DROPIN_LAYOUT ?= $(BUILD)/flow/rosebud_1000/final/rosebud.def
 DROPIN_REFERENCE ?= $(SHRINK_DEF)
@@ -8,7 +8,14 @@ DROPIN_BAD_SUPPLY = VDD
 # one placement row north (um)
 DROPIN_KEEPOUT_MOVE = 0 0.27
 
-.PHONY: check-dropin check-dropin-bad
+GRADE_PLACED_DEF ?= $(BUILD)/flow/rosebud_1000/place/rosebud_gp.def
+# The grade's outline is the shrunk revision's, 248.4 x 180 um.
+GRADE_FLOORPLAN = --config flow/rosebud_1000/config.mk --geometry flow/rosebud_1000/geometry.tcl --keepout box \
+	--aspect 1.38
+# further than the check's tolerance of 1% of the core width (um)
+GRADE_KEEPOUT_MOVE = 10 0
+
+.PHONY: check-dropin check-dropin-bad grade-check-floorplan grade-check-floorplan-bad
 
 # die, rows, pins, supply pins, keep-out and clock entries equal to the reference's
 check-dropin: check-dropin-bad
@@ -39,3 +46,21 @@ check-dropin-bad:
 	$(call dropin_bad,pin,--pin $(DROPIN_BAD_PIN),1,"signal pins: 1 of .* $(DROPIN_BAD_PIN) point")
 	$(call dropin_bad,supply,--supply $(DROPIN_BAD_SUPPLY) --layer M9,1,"supply pins: .*$(DROPIN_BAD_SUPPLY) M9")
 	$(call dropin_bad,keepout,--keepout $(DROPIN_KEEPOUT_MOVE),2,"placement blockages" "obstructions")
+
+# The grade's placed DEF against its own settings. Its keep-out is at an absolute box and it
+# has no east strip; the flow's results come from make grade-ci-flow.
+grade-check-floorplan: grade-check-floorplan-bad
+	$(call need,$(GRADE_PLACED_DEF))
+	python3 scripts/check_floorplan.py --def $(GRADE_PLACED_DEF) $(GRADE_FLOORPLAN)
+
+grade-check-floorplan-bad:
+	$(call need,$(GRADE_PLACED_DEF))
+	@mkdir -p $(DROPIN_DIR)
+	@copy=$(DROPIN_DIR)/grade_keepout_moved.def; log=$(DROPIN_DIR)/grade_keepout_moved.log; \
+	python3 tests/dropin/move_shapes.py --def $(GRADE_PLACED_DEF) --out $$copy --keepout $(GRADE_KEEPOUT_MOVE) > $$log 2>&1 || \
+	    { echo "grade-check-floorplan-bad: the keep-out edit found nothing to move, see $$log"; exit 1; }; \
+	python3 scripts/check_floorplan.py --def $$copy $(GRADE_FLOORPLAN) >> $$log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  monitor keep-out blocked for placement' $$log \
+	    && grep -q '^FAIL  monitor keep-out blocked for routing on M1' $$log && grep -q '^NOTE  no east strip' $$log; then \
+	    echo "grade-check-floorplan-bad: the keep-out moved by $(GRADE_KEEPOUT_MOVE) um is rejected as it should"; rm -f $$copy; \
+	else echo "grade-check-floorplan-bad: the moved keep-out was not rejected, see $$log"; exit 1; fi

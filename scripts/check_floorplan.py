@@ -26,16 +26,63 @@ class Report:
             self.failures += 1
 
 
-def read_settings(config, geometry):
-    settings = {}
-    for line in open(config):
+def read_config(path, settings, depth=0):
+    """Make variables of a settings file, with the files it includes read where the include stands."""
+    if depth > 8:
+        raise SystemExit(f"check_floorplan: {path}: includes nest too deep")
+    for line in open(path):
+        included = re.match(r"\s*(-|s)?include\s+(\S+)\s*$", line)
+        if included:
+            if included.group(1) and not os.path.exists(included.group(2)):
+                continue
+            read_config(included.group(2), settings, depth + 1)
+            continue
         match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
-    for line in open(geometry):
+
+
+def tcl_expression(text, settings, where):
+    """The value of an expr over numbers and variables set before it."""
+    def value(match):
+        if match.group(1) not in settings:
+            raise SystemExit(f"check_floorplan: {where}: ${match.group(1)} is not set before it is used")
+        return f"({settings[match.group(1)]})"
+    arithmetic = re.sub(r"\$(\w+)", value, text)
+    if not re.fullmatch(r"[\d.\s()+\-*/]+", arithmetic):
+        raise SystemExit(f"check_floorplan: {where}: cannot read the expression {text}")
+    return repr(eval(arithmetic, {"__builtins__": {}}))
+
+
+def read_geometry(path, settings, depth=0):
+    """Tcl variables of a geometry file and the files it sources: words, braced lists and exprs."""
+    if depth > 8:
+        raise SystemExit(f"check_floorplan: {path}: sources nest too deep")
+    for number, line in enumerate(open(path), 1):
+        sourced = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if sourced:
+            read_geometry(sourced.group(1), settings, depth + 1)
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+            continue
+        match = re.match(r"\s*set\s+(\w+)\s+\{([^{}]*)\}\s*$", line)
+        if match:
+            settings[match.group(1)] = " ".join(match.group(2).split())
+            continue
+        match = re.match(r"\s*set\s+(\w+)\s+\[expr\s+\{([^{}]*)\}\]\s*$", line)
+        if match:
+            settings[match.group(1)] = tcl_expression(match.group(2), settings, f"{path}:{number}")
+            continue
+        if re.match(r"\s*set\s", line):
+            raise SystemExit(f"check_floorplan: {path}:{number}: cannot read '{line.strip()}'")
+
+
+def read_settings(config, geometry):
+    settings = {}
+    read_config(config, settings)
+    read_geometry(geometry, settings)
     return settings
 
 
@@ -131,10 +178,10 @@ def close(a, b, tolerance):
     return abs(a - b) <= tolerance
 
 
-def check_outline(report, design, core):
+def check_outline(report, design, core, aspect=1.5):
     left, bottom, right, top = design["die"]
     width, height = right - left, top - bottom
-    report.check(close(width / height, 1.5, 0.015), f"die {width:.2f} x {height:.2f} um, ratio {width / height:.3f} (1.5)")
+    report.check(close(width / height, aspect, 0.015), f"die {width:.2f} x {height:.2f} um, ratio {width / height:.3f} ({aspect:g})")
     report.check(core[0] >= left and core[1] >= bottom and core[2] <= right and core[3] <= top, "core inside the die")
 
 
@@ -154,11 +201,18 @@ def check_utilization(report, design, core, masters, settings):
                  f"utilization {utilization:.1f}% of the core (cells, taps and macros) against {target:.0f}% at the end")
 
 
-def check_keepout(report, design, core, settings):
+def check_keepout(report, design, core, settings, keepout="shares"):
     core_width, core_height = core[2] - core[0], core[3] - core[1]
-    size = float(settings["monitor_size"])
-    x = core[0] + float(settings["monitor_x"]) * core_width
-    y = core[1] + float(settings["monitor_y"]) * core_height
+    if keepout == "box":
+        box = [float(value) for value in settings["monitor_box"].split()]
+        if len(box) != 4 or not close(box[2] - box[0], box[3] - box[1], 1e-3):
+            report.check(False, f"monitor_box {settings['monitor_box']} is a square given by two corners")
+            return
+        x, y, size = box[0], box[1], box[2] - box[0]
+    else:
+        size = float(settings["monitor_size"])
+        x = core[0] + float(settings["monitor_x"]) * core_width
+        y = core[1] + float(settings["monitor_y"]) * core_height
     wanted = (x, y, x + size, y + size)
 
     def same(rect):
@@ -197,7 +251,7 @@ def side_of(pin, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(report, design, core):
+def check_pins(report, design, core, east_strip=True):
     die = design["die"]
     width = die[2] - die[0]
     signal = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -208,8 +262,11 @@ def check_pins(report, design, core):
             wrong.append(f"{name} on the {side_of(pin, die)} edge")
     report.check(signal and not wrong, f"{len(signal)} signal pins on their edges" + (f": {wrong[:4]}" if wrong else ""))
 
-    far = [name for name, pin in signal.items() if side_of(pin, die) in ("north", "south") and pin["x"] > die[0] + 0.9 * width]
-    report.check(not far, "north and south pins in the west 90% of the width" + (f": {far[:4]}" if far else ""))
+    # The 90% rule keeps north and south pins out of the east strip, so that they hold their
+    # coordinates in the shrink. Without a strip there is nothing for it to protect.
+    if east_strip:
+        far = [name for name, pin in signal.items() if side_of(pin, die) in ("north", "south") and pin["x"] > die[0] + 0.9 * width]
+        report.check(not far, "north and south pins in the west 90% of the width" + (f": {far[:4]}" if far else ""))
 
     clock = signal.get("clk")
     middle = (die[1] + die[3]) / 2
@@ -337,6 +394,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--geometry", required=True, help="flow/geometry.tcl")
+    parser.add_argument("--keepout", choices=["shares", "box"], default="shares",
+                        help="monitor keep-out as shares of the core (monitor_x, monitor_y, monitor_size) "
+                        "or at the absolute corners of monitor_box")
+    parser.add_argument("--aspect", type=float, default=1.5, help="width of the die over its height, to 1%%")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config, arguments.geometry)
@@ -352,11 +413,15 @@ def main():
         return 1
     core = tuple(float(value) for value in settings["CORE_AREA"].split())
 
-    check_outline(report, design, core)
+    check_outline(report, design, core, arguments.aspect)
     check_utilization(report, design, core, masters, settings)
-    check_keepout(report, design, core, settings)
-    check_east_strip(report, design, core, masters, settings)
-    check_pins(report, design, core)
+    check_keepout(report, design, core, settings, arguments.keepout)
+    east_strip = float(settings["east_strip"]) != 0
+    if east_strip:
+        check_east_strip(report, design, core, masters, settings)
+    else:
+        print(f"NOTE  no east strip in {arguments.geometry} (east_strip 0), so its density, macro and 90% pin checks are skipped")
+    check_pins(report, design, core, east_strip)
     check_macros(report, design, core, masters, settings)
     check_scan(report, design, masters)
     check_layers(report, settings)
