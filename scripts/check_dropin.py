@@ -354,7 +354,13 @@ def pin_differences(reference, layout):
 class Report:
     def __init__(self):
         self.failed = []
+        self.unchecked = []
         self.groups = 0
+
+    def missing(self, group, text):
+        print(f"FAIL {group}: {text}")
+        self.groups += 1
+        self.unchecked.append(group)
 
     def line(self, group, passed, text, items=()):
         items = list(items)
@@ -429,34 +435,60 @@ def check_supply_pins(report, reference, layout):
                 + ("equal" if not items else f"differ in {len(items)} places"), items)
 
 
+def hard_blockages(design):
+    return [blockage["shape"] for blockage in design["blockages"]
+            if blockage["kind"] == "PLACEMENT" and blockage["density"] is None and not blockage["soft"]]
+
+
+def obstructions(design):
+    return [(blockage["layer"], blockage["shape"]) for blockage in design["blockages"]
+            if blockage["kind"] == "LAYER" and blockage["layer"] in KEEPOUT_LAYERS]
+
+
+def show_blockage(shape):
+    return show_rect(shape[1]) if shape[0] == "RECT" else "polygon " + " ".join(show_point(p) for p in shape[1])
+
+
 def check_blockages(report, reference, layout):
     # Partial-density and soft placement blockages only steer global placement, so a grade may
     # draw them differently. Only hard ones and the obstructions on M1 to M4 are compared.
-    def hard(design):
-        return [blockage["shape"] for blockage in design["blockages"]
-                if blockage["kind"] == "PLACEMENT" and blockage["density"] is None and not blockage["soft"]]
-
-    def obstructions(design):
-        return [(blockage["layer"], blockage["shape"]) for blockage in design["blockages"]
-                if blockage["kind"] == "LAYER" and blockage["layer"] in KEEPOUT_LAYERS]
-
-    def show(shape):
-        return show_rect(shape[1]) if shape[0] == "RECT" else "polygon " + " ".join(show_point(p) for p in shape[1])
-
-    ignored = len(layout["blockages"]) - len(hard(layout)) - len(obstructions(layout))
-    before, after = hard(reference), hard(layout)
+    ignored = len(layout["blockages"]) - len(hard_blockages(layout)) - len(obstructions(layout))
+    before, after = hard_blockages(reference), hard_blockages(layout)
     only_before, only_after = compare_sets(before, after)
-    items = [f"{show(shape)} only in the reference" for shape in only_before]
-    items += [f"{show(shape)} only in the layout" for shape in only_after]
+    items = [f"{show_blockage(shape)} only in the reference" for shape in only_before]
+    items += [f"{show_blockage(shape)} only in the layout" for shape in only_after]
     report.line("placement blockages", not items, f"{len(after)} hard in the layout, {len(before)} in the reference"
-                + (f", {show(after[0])}" if len(after) == 1 and not items else "")
+                + (f", {show_blockage(after[0])}" if len(after) == 1 and not items else "")
                 + f" ({ignored} other blockages of the layout not compared)", items)
 
+
+def obstruction_source(design, path):
+    """
+    The DEF that shows a layout's obstructions on M1 to M4. ORFS's final report deletes them
+    before it writes the final DEF, so a placed DEF of the same layout can stand in, if its hard
+    placement blockages are the final DEF's.
+    """
+    if obstructions(design) or path is None:
+        return design
+    stand_in = load(path)
+    if compare_sets(hard_blockages(design), hard_blockages(stand_in)) != ([], []):
+        raise InputError(f"{stand_in['path']} cannot stand in for {design['path']}: their hard placement blockages differ")
+    return stand_in
+
+
+def check_obstructions(report, reference, layout):
+    """Obstructions of the two layouts, each read from its own DEF or the placed DEF standing in."""
     before, after = obstructions(reference), obstructions(layout)
+    empty = [design["path"] for design, found in ((reference, before), (layout, after)) if not found]
+    if empty:
+        report.missing("obstructions", f"{' and '.join(empty)} list none on M1 to M4 (a final DEF has them deleted), "
+                       "so the keep-out's routing layers are not compared; give a placed DEF of the same layout to stand in")
+        return
     only_before, only_after = compare_sets(before, after)
-    items = [f"{layer} {show(shape)} only in the {side}" for layer, shape, side in
+    items = [f"{layer} {show_blockage(shape)} only in the {side}" for layer, shape, side in
              sorted([entry + ("reference",) for entry in only_before] + [entry + ("layout",) for entry in only_after])]
-    report.line("obstructions", not items, f"{len(after)} on M1 to M4 in the layout, {len(before)} in the reference", items)
+    sources = f" (read from {reference['path']} and {layout['path']})"
+    report.line("obstructions", not items, f"{len(after)} on M1 to M4 in the layout, {len(before)} in the reference{sources}", items)
 
 
 def check_clocks(report, reference, layout, clocks):
@@ -498,6 +530,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="DEF of the layout to be replaced")
     parser.add_argument("--layout", required=True, help="DEF of the layout that must drop in for it")
+    parser.add_argument("--reference-obstructions", help="placed DEF of the reference, for obstructions that its DEF lacks")
+    parser.add_argument("--layout-obstructions", help="placed DEF of the layout, for obstructions that its DEF lacks")
     parser.add_argument("--clocks", nargs="+", default=["clk", "reg_clk"], help="clock ports compared on a line of their own")
     arguments = parser.parse_args()
 
@@ -513,6 +547,8 @@ def main():
         check_signal_pins(report, reference, layout)
         check_supply_pins(report, reference, layout)
         check_blockages(report, reference, layout)
+        check_obstructions(report, obstruction_source(reference, arguments.reference_obstructions),
+                           obstruction_source(layout, arguments.layout_obstructions))
         check_clocks(report, reference, layout, arguments.clocks)
     except (InputError, OSError, UnicodeError) as error:
         print(f"check_dropin: {error}", file=sys.stderr)
@@ -522,6 +558,9 @@ def main():
         print(f"check_dropin: {arguments.layout} differs from {arguments.reference} in {len(report.failed)} of {report.groups} groups "
               f"({', '.join(report.failed)})")
         return 1
+    if report.unchecked:
+        print(f"check_dropin: {', '.join(report.unchecked)} not compared, so no verdict")
+        return 2
     print(f"check_dropin: {arguments.layout} drops in for {arguments.reference}")
     return 0
 

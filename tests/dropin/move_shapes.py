@@ -94,7 +94,7 @@ def move_keepout(lines, dx, dy, report):
                if re.match(rf"\s*- LAYER ({'|'.join(KEEPOUT_LAYERS)}) RECT ", lines[k]) and tuple(NUMBER.findall(lines[k])[1:]) in rects]
     for k in hard + layered:
         lines[k] = shift(lines[k], dx, dy)
-    report.append(f"{len(hard)} hard placement blockages and {len(layered)} obstructions moved by {dx} {dy} units")
+    report.append(f"keep-out moved by {dx} {dy} units ({len(hard)} hard placement blockage, {len(layered)} obstructions)")
     return bool(hard)
 
 
