@@ -111,7 +111,7 @@ def read_pin(text, where, scale):
             pin["direction"] = statement.take()
         elif key == "USE":
             pin["use"] = statement.take()
-        elif key in ("SPECIAL",):
+        elif key == "SPECIAL":
             pass
         elif key in ("SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "NETEXPR") or key.startswith("ANTENNA"):
             statement.skip_to_option()
@@ -304,8 +304,6 @@ def absolute_shapes(pin):
     """The layer and die coordinates of every shape of every port of a pin."""
     shapes = []
     for port in pin["ports"]:
-        if port["place"] is None:
-            raise InputError(f"pin {pin['name']} has a port that is not placed")
         (origin_x, origin_y), orientation = port["place"]
         turn = ORIENTATIONS.get(orientation)
         if turn is None:
