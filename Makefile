@@ -12,7 +12,7 @@ include $(wildcard tools/*.mk)
 
 .PHONY: all ci ci-bench ci-layout model-test signoff-early signoff-bench clean picture picture-shrink
 
-all: views views-shrink
+all: views views-shrink grade-views
 
 # Checks run on every landing, in two groups side by side on cores of their own. The bench
 # group's output is printed when both have ended. make sim adds the invariant checks of

@@ -219,7 +219,7 @@ check-views-bad: views
 	else echo "check-views-bad: the altered views were not rejected on both faults, see $$log"; exit 1; fi
 
 # Sign-off from a clean checkout: both revisions to GDS, a whole sign-off run of each and the
-# project's own checks. The two runs go one after the other, because two side by side at this
+# project's own checks. SIGNOFF_CONFIGS=rosebud_1000 does the same for the 1,000 MHz grade. The two runs go one after the other, because two side by side at this
 # size ran the machine's 47 GB out of memory, and the own checks run beside the first on the
 # last cores. Each step runs even when one before it failed, and the verdicts close the output.
 # A release run gives SIGNOFF_FLAGS=--release, which compares the figures with
@@ -231,10 +231,20 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CPUS ?= 0-11
 SIGNOFF_CHECK_CPUS ?= 12-14
-SIGNOFF_CHECKS = scan-sim xcheck check-targets pins check-cases check-views check-shrink check-views-shrink
+# the layouts and own checks of each configuration, in order, each named once
+SIGNOFF_BUILD_rosebud = final $(PIN_TABLE)
+SIGNOFF_BUILD_rosebud_shrink = shrink $(SHRINK_PIN_TABLE)
+SIGNOFF_CHECKS_rosebud = scan-sim xcheck check-targets pins check-cases check-views
+SIGNOFF_CHECKS_rosebud_shrink = check-shrink check-views-shrink
+# The 1,000 MHz grade's run (mk/rosebud_1000.mk) rebuilds both 1.0 revisions beside the grade.
+SIGNOFF_BUILD_rosebud_1000 = final shrink grade-final grade-views
+SIGNOFF_CHECKS_rosebud_1000 = check-frozen-1.0 check-rebuilt-1.0 check-cases grade-scan-sim grade-xcheck \
+	grade-check-targets check-dropin check-insertion grade-check-views
+once = $(if $(1),$(firstword $(1)) $(call once,$(filter-out $(firstword $(1)),$(1))))
+SIGNOFF_CHECKS = $(call once,$(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_CHECKS_$(config))))
 VERDICTS = $(FLOW_DIR)/verdicts.txt
 
-signoff: final shrink $(PIN_TABLE) $(SHRINK_PIN_TABLE)
+signoff: $(call once,$(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_BUILD_$(config))))
 	@rm -f $(VERDICTS) $(VERDICTS).checks
 	@(for config in $(SIGNOFF_CONFIGS); do \
 	    taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
