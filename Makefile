@@ -10,7 +10,7 @@ export THREADS
 include $(wildcard mk/*.mk)
 include $(wildcard tools/*.mk)
 
-.PHONY: all ci ci-bench ci-layout model-test signoff-early signoff-bench clean picture picture-shrink
+.PHONY: all ci ci-bench ci-layout ci-grade model-test signoff-early grade-signoff-early signoff-bench clean picture picture-shrink
 
 all: views views-shrink grade-views
 
@@ -33,7 +33,10 @@ ci:
 
 ci-bench: check-cases model-test signoff-bench sim
 
-ci-layout: ci-flow check-floorplan scan-sim xcheck signoff-early
+ci-layout: ci-flow check-floorplan scan-sim xcheck signoff-early ci-grade
+
+# the 1,000 MHz grade through global placement, and 1.0's function and constraints as released
+ci-grade: grade-ci-flow grade-check-floorplan grade-signoff-early check-frozen-1.0
 
 model-test:
 	python3 tests/model/test_model.py
@@ -43,6 +46,9 @@ signoff-bench:
 
 signoff-early: ci-flow
 	signoff run signoff/rosebud.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
+
+grade-signoff-early: grade-ci-flow
+	signoff run signoff/rosebud_1000.toml --early $(GRADE_FLOW_DIR)/place/rosebud_gp.def --out $(BUILD)/signoff/ci-early-1000
 
 clean:
 	rm -rf $(BUILD)/*

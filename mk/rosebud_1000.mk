@@ -8,7 +8,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_CONFIG
 	FLOW_CONFIG_FILES="$(GRADE_FILES)" FLOW_SDC=constraints_1000/rosebud_flow.sdc \
 	FUNC_SDC=constraints_1000/rosebud_func.sdc \
 	MODE_SDC="constraints_1000/rosebud_func.sdc constraints_1000/rosebud_shift.sdc" VIEWS_CONSTRAINTS=constraints_1000 \
-	CHECK_DIR=$(BUILD)/dft/rosebud_1000 TARGET_UTILIZATION=48
+	CHECK_DIR=$(BUILD)/dft/rosebud_1000 TARGET_UTILIZATION=48 ROUTE_KEY_FILES=eco/hold.tcl
 
 GRADE_STEPS = synth floorplan place cts grt route final views ci-flow scan-sim xcheck check-targets check-views
 .PHONY: $(addprefix grade-,$(GRADE_STEPS))
@@ -74,3 +74,11 @@ run-path-classes: $(FINAL_DEF)
 	$(ORFS) run RUN_SCRIPT=flow/path_classes.tcl RUN_LOG_NAME_STEM=8_classes CORNERS=slow \
 	    CLASSES_SDC=$(FUNC_SDC) CLASSES_OUT=$(CLASSES_OUT)
 
+
+# the grade's placement for its run record, at the shrunk revision's scale, routing left out
+.PHONY: picture-1000
+picture-1000: grade-final
+	mkdir -p $(BUILD)/picture
+	PICTURE_DEF=$(GRADE_FLOW_DIR)/final/rosebud.def PICTURE_FLOORPLAN=1 PICTURE_PNG=$(BUILD)/picture/layout_1000.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture_1000.log 2>&1
+	convert $(BUILD)/picture/layout_1000.png -resize 589x -colors 128 doc/images/layout_1000.png
