@@ -4,7 +4,9 @@ Rosebud-RS integration notes
 Rosebud-RS is the uop scheduler that sits between rename, the load-store unit and
 register read in each core, one instance a core. It is delivered as a hardened
 flat block with top module ``rosebud`` in two revisions. The second revision is
-narrower, to make room for the larger store buffer of the next stepping. Its port
+narrower, to make room for the larger store buffer of the next stepping, and it
+also comes in a 1,000 MHz grade with the same outline, pins and grid (section
+"1,000 MHz grade"). Its port
 behaviour is specified in ``doc/interface.rst`` and its structure, floorplan and
 timing budgets in ``doc/specification.rst``. These notes cover what the core
 around it must provide.
@@ -115,7 +117,8 @@ Monitor keep-out
 ----------------
 
 The process and thermal monitor's site is a 10 x 10 um keep-out from (166.88,
-142.70) to (176.88, 152.70) um in both revisions. The block places no cell there
+142.56) to (176.88, 152.56) um in both revisions and in the 1,000 MHz grade, as
+the routed layouts hold it. The block places no cell there
 and routes no wire on M1 to M4 over it, while its own wires on M5 to M7 pass
 above. Note that the abstract LEF covers the whole block on every layer, the
 keep-out included. A top that places the monitor there must open that window in
@@ -208,6 +211,58 @@ What the block expects of the load-store unit
 - A store whose data is not ready is reported as an early failure of the load
   that depends on it. The watchdog resolves a store-forwarding deadlock, at the
   cost of a trip in ``WD_STATUS``.
+
+1,000 MHz grade
+---------------
+
+The 1,000 MHz grade replaces the shrunk revision at the core's top level without
+a change there. Its ``clk`` is a quarter of the 4,000 MHz DRAM clock of DDR5-8000,
+ratio-locked as before, and ``reg_clk`` and the scan shift clocks are unchanged.
+The grade is laid out afresh from the same RTL, so its cells, tree and routes
+differ from the shrunk revision's, while the following are exactly the shrunk
+revision's: the die and core (248.4 x 180.0 um), every signal pin's edge, layer,
+rectangle and centre (``doc/pins/rosebud_shrink_pins.tsv``), the 22 VDD and 23
+VSS pins on M9, the monitor keep-out and the clock pins. ``make check-dropin``
+compares the built layout with the shrunk revision's on all of these.
+
+The port budgets keep their share of the period of the clock that each refers
+to, so the core's units must meet them at 1,000 MHz too:
+
+==========================================  ====================  ==============
+Ports                                       Budget                At 1,000 MHz
+==========================================  ====================  ==============
+``disp_*`` in and ``disp_ready`` out        40% of ``clk``        400 ps
+``flush_*`` in                              45% of ``clk``        450 ps
+``chk_*`` in                                55% of ``clk``        550 ps
+``ldwb_*`` and ``fill_*`` in                50% of ``clk``        500 ps
+``iss_*`` out                               40% of ``clk``        400 ps
+``scan_en``, chains 0 to 2 in and out       40% of ``clk``        400 ps
+``scan_in[3]``, ``scan_out[3]``             40% of ``reg_clk``    1,600 ps
+``reg_*`` in and out                        1.6 ns of ``reg_clk``  1,600 ps
+==========================================  ====================  ==============
+
+The crossing from ``reg_clk`` to ``clk`` and the ``rst_n`` input are bounded
+at 1,000 ps, one period of the grade's ``clk``, and the crossing into
+``reg_clk`` and ``reg_rst_n`` at 4,000 ps as before. The grade's constraints
+are in ``constraints_1000/``.
+
+The mean insertion delay of ``clk`` at the 896 port registers that
+``flow/clock_insertion.tcl`` counts, measured on the flow's extraction a corner
+a session, is within 8 ps of the shrunk revision's, so a core tree balanced for
+the shrunk revision serves the grade too:
+
+=========  ==================  ==================  ===============================
+Corner     Shrunk revision     1,000 MHz grade     Grade's farthest port register
+=========  ==================  ==================  ===============================
+SS         309.96 ps           303.67 ps           8.29 ps from the mean
+TT         225.20 ps           217.83 ps           5.62 ps from the mean
+FF         176.79 ps           169.09 ps           7.55 ps from the mean
+=========  ==================  ==================  ===============================
+
+``make grade-views`` writes the grade's views into
+``build/flow/rosebud_1000/views`` and its GDS, DEF and netlist stand in
+``build/flow/rosebud_1000/final``, with the same kinds of view as the revisions
+below. The timing models carry the grade's arcs and the SDC its 1,000 ps clock.
 
 Hand-off views
 --------------
