@@ -408,3 +408,82 @@ these fixes were tested.
      - ``tests/cases/park_after_flush_epoch.case`` (fails on the RTL before
        the fix) and ``messages.m``
      - passes
+
+Review of the 1,000 MHz grade's plan
+------------------------------------
+
+The plan for the 1,000 MHz grade, a drop-in for the shrunk revision, was read
+against the released files before the grade was laid out, and five faults were
+found. None touches the RTL. Each is fixed in the grade's own files, and the
+937.5 MHz files stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 25 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - GR-01
+     - The released blockage script places the monitor keep-out at 62% and
+       80% of the core. On the shrunk core it lands 13.4 um west of the
+       shrunk revision's keep-out, so the core's monitor would sit on cells.
+       The script's east-strip rule also stops a fresh floorplan at this
+       width.
+     - breaks integration
+     - The grade's blockage script places the keep-out at the shrunk
+       revision's absolute coordinates (166.882, 142.56 to 176.882, 152.56 um),
+       with no east strip.
+     - ``make check-dropin`` (blockage and M1 to M4 obstructions equal) with
+       ``check-dropin-bad`` (keep-out moved one row fails), and
+       ``make grade-check-floorplan`` with its bad case
+     - passes
+   * - GR-02
+     - A drop-in comparison of signal pins alone passes a grade whose M9
+       supply pins moved, though the core's straps and via arrays land on
+       them.
+     - breaks integration
+     - The comparison also holds every VDD and VSS pin rectangle and layer,
+       and the die and core, to the shrunk revision's.
+     - ``make check-dropin`` (supply pins) with ``check-dropin-bad`` (one M9
+       pin moved by one track fails)
+     - passes
+   * - GR-03
+     - The released constraints bound the crossing from ``reg_clk`` to ``clk``
+       and the ``rst_n`` synchronizer at 1.067 ns. Taken over, they would
+       allow 67 ps too much at 1,000 MHz. Editing them in place would change
+       the signed-off 937.5 MHz revisions.
+     - breaks timing
+     - The grade has its own constraint files (``constraints_1000/``) with
+       both bounds at 1,000 ps. The shared flow rules take the grade's files
+       as parameters whose defaults are the released ones.
+     - ``make check-frozen-1.0`` (released function and constraint files
+       equal to release 1.0's, with a bad case), ``make check-rebuilt-1.0``
+       (netlist and both DEFs byte for byte), sign-off's ``sdc`` and
+       ``constrained`` checks on the grade (run 27)
+     - passes
+   * - GR-04
+     - The integration notes tell the core to balance its tree against the
+       block's insertion delay, and the port budgets count from it. A fresh
+       tree on a new floorplan can come out tens of picoseconds away.
+     - breaks integration
+     - The grade's mean ``clk`` insertion delay at the port registers must
+       stay within 30 ps of the shrunk revision's at SS, TT and FF.
+     - ``make check-insertion`` (both layouts measured by one script, a
+       corner a session) with ``check-insertion-bad``, and sign-off's clocks
+       check (run 27: 303.2, 216.9 and 167.7 ps against 309.5, 224.0 and
+       175.1 ps)
+     - passes
+   * - GR-05
+     - Scan chain 3 runs on ``reg_clk``, but a budget of 40% of the ``clk``
+       period on ``scan_in[3]`` and ``scan_out[3]`` gives it 400 ps in place
+       of 1,600.
+     - over-constrains
+     - The grade's functional constraints give chain 3's ports 40% of the
+       ``reg_clk`` period (1,600 ps).
+     - ``constraints_1000/rosebud_func.sdc`` and sign-off's ``sdc`` check of
+       every port budget against the grade's limits (run 27)
+     - passes

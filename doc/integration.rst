@@ -228,18 +228,18 @@ compares the built layout with the shrunk revision's on all of these.
 The port budgets keep their share of the period of the clock that each refers
 to, so the core's units must meet them at 1,000 MHz too:
 
-==========================================  ====================  ==============
-Ports                                       Budget                At 1,000 MHz
-==========================================  ====================  ==============
-``disp_*`` in and ``disp_ready`` out        40% of ``clk``        400 ps
-``flush_*`` in                              45% of ``clk``        450 ps
-``chk_*`` in                                55% of ``clk``        550 ps
-``ldwb_*`` and ``fill_*`` in                50% of ``clk``        500 ps
-``iss_*`` out                               40% of ``clk``        400 ps
-``scan_en``, chains 0 to 2 in and out       40% of ``clk``        400 ps
-``scan_in[3]``, ``scan_out[3]``             40% of ``reg_clk``    1,600 ps
-``reg_*`` in and out                        1.6 ns of ``reg_clk``  1,600 ps
-==========================================  ====================  ==============
+==========================================  ======================  ==============
+Ports                                       Budget                  At 1,000 MHz
+==========================================  ======================  ==============
+``disp_*`` in and ``disp_ready`` out        40% of ``clk``          400 ps
+``flush_*`` in                              45% of ``clk``          450 ps
+``chk_*`` in                                55% of ``clk``          550 ps
+``ldwb_*`` and ``fill_*`` in                50% of ``clk``          500 ps
+``iss_*`` out                               40% of ``clk``          400 ps
+``scan_en``, chains 0 to 2 in and out       40% of ``clk``          400 ps
+``scan_in[3]``, ``scan_out[3]``             40% of ``reg_clk``      1,600 ps
+``reg_*`` in and out                        1.6 ns of ``reg_clk``   1,600 ps
+==========================================  ======================  ==============
 
 The crossing from ``reg_clk`` to ``clk`` and the ``rst_n`` input are bounded
 at 1,000 ps, one period of the grade's ``clk``, and the crossing into

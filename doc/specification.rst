@@ -344,7 +344,12 @@ Clock          Port           Functional  Scan shift  Notes
 =============  =============  ==========  ==========  ===================================
 
 ``clk`` is a quarter of the 3,750 MHz DRAM clock of DDR5-7500, so core and memory
-controller run ratio-locked. There are two modes. In ``func``, ``scan_en`` is 0.
+controller run ratio-locked. The 1,000 MHz grade of the shrunk revision runs
+``clk`` at 1.000 ns, a quarter of the 4,000 MHz DRAM clock of DDR5-8000, with the
+same RTL, modes and ``reg_clk``. Its port budgets keep their share of the period
+of the clock that each refers to, and the bounds that follow the ``clk`` period
+(the crossing into ``clk`` and the ``rst_n`` synchronizer) take 1.000 ns
+(``constraints_1000/``). There are two modes. In ``func``, ``scan_en`` is 0.
 In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz.
 
 Each clock domain has its own reset (``rst_n`` for ``clk``, ``reg_rst_n`` for
@@ -582,6 +587,13 @@ Area of the rows (um2)     46,627            42,836
 Die (um), same margin      270.0 x 180.0     248.4 x 180.0
 Utilization                43.93%            47.80%
 =========================  ================  ==================================
+
+The 1,000 MHz grade is laid out afresh on the shrunk outline, with the shrunk
+revision's pins, M9 supply pins and keep-out. Its columns stand where they stand
+below, under their pins, and the 19.6 um east of the last column holds logic at
+the full density, since no further shrink needs it empty. Its payload pairs
+leave a 9.72 um channel between their halves in place of 7.02 um. Layout flow
+notes, section "1,000 MHz grade", give the rest.
 
 Columns and bands
 ~~~~~~~~~~~~~~~~~

@@ -191,14 +191,18 @@ Their bench adds the directed cases of the flush-cycle rules,
 ``released_store_dst`` and ``released_store_flush``, and the epoch-wrap hold check
 above.
 
-=============================  ==============  ==============  ==========
-Measure                        Run 17          Runs 19, 20     Bar
-=============================  ==============  ==============  ==========
-Lines                          100%            100%            90%
-Branches                       99.65%          99.65%          90%
-Mutants killed, whole draw     27 of 30        28 of 30        26
-Mutants killed, control logic  17 of 20        17 of 20        14
-=============================  ==============  ==============  ==========
+=============================  ==============  ==============  ==============  ==========
+Measure                        Run 17          Runs 19, 20     Run 27, grade   Bar
+=============================  ==============  ==============  ==============  ==========
+Lines                          100%            100%            100%            90%
+Branches                       99.65%          99.65%          99.65%          90%
+Mutants killed, whole draw     27 of 30        28 of 30        28 of 30        26
+Mutants killed, control logic  17 of 20        17 of 20        16 of 20        14
+=============================  ==============  ==============  ==============  ==========
+
+The 1,000 MHz grade's whole sign-off (run 27) runs the same bench with the
+grade's period of 1.000 ns. It kills the same mutants but 95, which survives
+there (section "Known weaknesses").
 
 The one branch not reached is the then-arm at ``rosebud_slot_claim.sv`` line 65.
 Run 17's sign-off left six survivors: 6, 12 and 24 in the whole draw and 90,
@@ -439,6 +443,17 @@ Known weaknesses
   the queue write itself.
 - A dump of a long random run cannot be replayed in the model as one case,
   because ROB ids wrap.
+- The bench runs ``reg_clk`` at 4.0 ns from a fixed start. At the 1,000 MHz
+  grade's period of 1.000 ns its edges therefore keep one phase against ``clk``
+  in every run, where at 1.067 ns they drift, so the grade's runs see the
+  register port's crossing at one phase only and draw other random streams.
+  In the grade's whole sign-off (run 27) mutant 95, ``carry_now[0]`` of port
+  3's shadow stuck at 0 in the late carry (``rosebud_shadow.sv`` line 249),
+  survived all twelve runs. The same bench with ``+period_ns=1.067`` kills it
+  in ``+test=replay``, ``+test=flush`` and the random runs with seeds 2 and 9.
+  The bench is as released in 1.0 and stays unchanged for the grade, so this
+  is a listed miss. A run that starts ``reg_clk`` at other phases, or random
+  runs aimed at the store-address port's late carry, would close it.
 - The Murphi models (``make model``) check the kept writeback tag, the kept
   L2 miss and the flush stamp (DR-25) of the second review, and the watchdog's
   hold of a park into a released queue. DR-18 and the parking period's

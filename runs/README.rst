@@ -55,6 +55,16 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
 22    release run of the shrunk           GDS, whole sign-off    +46.4     0         +7.1       0         0      20,476 (48%)        ``22_release_shrunk_revision.rst``
       revision from a fresh clone,        of the shrunk under
       equal to runs 19 to 21              --release, passed
+23    run 22's shrunk layout against      slack sign-off at      -20.6     -0.05     +7.1       0         0      20,476 (48%)        ``23_gap_at_1000.rst``
+      the 1,000 MHz grade's limits        1,000 MHz
+24    1,000 MHz grade, frozen RTL         global route (stopped  +19.5     0         +10.0      1         \-     20,576 (48%)        ``24_grade_layout.rst``
+      resynthesized, shrunk outline       on overflow)
+25    grade with 9.72 um payload          GDS, slack and         +35.1     0         -1.6       0         0      20,511 (48%)        ``24_grade_layout.rst``
+      channels                            electrical sign-off
+26    as run 25, hold ECO after the       GDS, slack and         +35.1     0         +4.8       0         0      20,511 (48%)        ``24_grade_layout.rst``
+      fill cells                          electrical sign-off
+27    run 26's layout, commit c5a7bba,    GDS, whole sign-off    +35.1     0         +4.8       0         0      20,511 (48%)        ``27_grade_whole_run.rst``
+      with --record                       of the grade, passed
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;

@@ -15,6 +15,22 @@ rosebud,setup_slack_ns,0.046421
 rosebud,synth_cells,101042
 rosebud,timed_endpoints,58174
 rosebud,wire_length_um,1.1948e+06
+rosebud_1000,bench_cycles,4844
+rosebud_1000,bench_dispatched_per_cycle,4
+rosebud_1000,bench_issued_per_cycle,4
+rosebud_1000,cell_area_um2,15764.8
+rosebud_1000,core_area_um2,42836
+rosebud_1000,die_area_um2,44712
+rosebud_1000,excepted_endpoints,2520
+rosebud_1000,exceptions,18
+rosebud_1000,hold_slack_ns,0.004775
+rosebud_1000,max_delays_ns,15
+rosebud_1000,period_ns,1
+rosebud_1000,power_mw,211.867
+rosebud_1000,setup_slack_ns,0.035126
+rosebud_1000,synth_cells,100108
+rosebud_1000,timed_endpoints,58174
+rosebud_1000,wire_length_um,1.13037e+06
 rosebud_shrink,bench_cycles,4761
 rosebud_shrink,bench_dispatched_per_cycle,4
 rosebud_shrink,bench_issued_per_cycle,4
