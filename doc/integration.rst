@@ -223,7 +223,11 @@ differ from the shrunk revision's, while the following are exactly the shrunk
 revision's: the die and core (248.4 x 180.0 um), every signal pin's edge, layer,
 rectangle and centre (``doc/pins/rosebud_shrink_pins.tsv``), the 22 VDD and 23
 VSS pins on M9, the monitor keep-out and the clock pins. ``make check-dropin``
-compares the built layout with the shrunk revision's on all of these.
+compares the built layout with the shrunk revision's on all of these. The grade
+is signed off by run 28, its release run under ``--release`` from a fresh clone
+of commit 75c48ad (``SIGNOFF PASS``, 29 checks passed), with the figures of
+run 27: setup +35.1 ps at SS, hold +4.8 ps at FF and a port-register skew of
+6.9 ps.
 
 The port budgets keep their share of the period of the clock that each refers
 to, so the core's units must meet them at 1,000 MHz too:
@@ -248,8 +252,11 @@ are in ``constraints_1000/``.
 
 The mean insertion delay of ``clk`` at the 896 port registers that
 ``flow/clock_insertion.tcl`` counts, measured on the flow's extraction a corner
-a session, is within 8 ps of the shrunk revision's, so a core tree balanced for
-the shrunk revision serves the grade too:
+a session (``make check-insertion`` in runs 27 and 28), is within 8 ps of the
+shrunk revision's, so a core tree balanced for the shrunk revision serves the
+grade too. The sign-off's clocks check, over its 900 port registers, gives
+303.2, 216.9 and 167.7 ps at SS, TT and FF for the grade. These figures rest on
+the SRAMs' typical-only model and are estimates.
 
 =========  ==================  ==================  ===============================
 Corner     Shrunk revision     1,000 MHz grade     Grade's farthest port register

@@ -192,7 +192,7 @@ Their bench adds the directed cases of the flush-cycle rules,
 above.
 
 =============================  ==============  ==============  ==============  ==========
-Measure                        Run 17          Runs 19, 20     Run 27, grade   Bar
+Measure                        Run 17          Runs 19, 20     Runs 27, 28     Bar
 =============================  ==============  ==============  ==============  ==========
 Lines                          100%            100%            100%            90%
 Branches                       99.65%          99.65%          99.65%          90%
@@ -200,9 +200,9 @@ Mutants killed, whole draw     27 of 30        28 of 30        28 of 30        2
 Mutants killed, control logic  17 of 20        17 of 20        16 of 20        14
 =============================  ==============  ==============  ==============  ==========
 
-The 1,000 MHz grade's whole sign-off (run 27) runs the same bench with the
-grade's period of 1.000 ns. It kills the same mutants but 95, which survives
-there (section "Known weaknesses").
+The 1,000 MHz grade's whole sign-offs (run 27, and run 28 under ``--release``)
+run the same bench with the grade's period of 1.000 ns. They kill the same
+mutants but 95, which survives there (section "Known weaknesses").
 
 The one branch not reached is the then-arm at ``rosebud_slot_claim.sv`` line 65.
 Run 17's sign-off left six survivors: 6, 12 and 24 in the whole draw and 90,

@@ -65,6 +65,9 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
       fill cells                          electrical sign-off
 27    run 26's layout, commit c5a7bba,    GDS, whole sign-off    +35.1     0         +4.8       0         0      20,511 (48%)        ``27_grade_whole_run.rst``
       with --record                       of the grade, passed
+28    release run of the grade from a     GDS, whole sign-off    +35.1     0         +4.8       0         0      20,511 (48%)        ``28_release_grade.rst``
+      fresh clone of 75c48ad, equal to    of the grade under
+      runs 26 and 27                      --release, passed
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
