@@ -100,7 +100,7 @@ Tag reuse
 ~~~~~~~~~
 
 Rename names a tag as a destination again only after the uop that last wrote it
-has passed its late check and retired, or has been flushed. Verification must keep at least 12
+has passed its late check and retired, or has been flushed. Rename keeps at least 12
 cycles between that uop's last issue and the dispatch that reuses its tag.
 
 Dispatch
@@ -389,7 +389,10 @@ Marks
   A slot that fails in decision cycle m counts as failed in m itself. The select
   in m takes no entry with its bit, a bus in m with its bit wakes nothing, and
   uops in R, M, the issue register and the shadow are marked in m. A mark counts
-  as early when m is at most I+3. A mark that reaches a pass already set to
+  as early when m is at most I+3. A mark in the early-decision cycle I+4 leaves
+  that decision as it is: a pass sent to replay in I+4 carries the mark to its
+  next pass (a mark through a load that parks still turns it into a park, see
+  Load failures), and any other marked pass replays late. A mark that reaches a pass already set to
   replay marks its next pass too, which then replays through the late loop
   whatever its own verdicts say. A pass counts as set to replay once it is
   marked or its replay is decided. A carried mark ends when the uop parks,
@@ -398,7 +401,8 @@ Marks
 Passes started on a failed slot
   A pass that takes a slot (through a replay loop or a replay-queue head) while a
   slot in its masks is failed is marked as if that slot failed in that cycle.
-  A marked pass's broadcast wakes nothing.
+  A marked pass's broadcast wakes nothing. Whether such a mark of a pass that
+  already carries a mark also marks its next pass is free.
 
 Sources of a replay loop pass
   A pass that takes its slot through the early or late loop does not wait for
@@ -429,11 +433,13 @@ Load failures
   a load that parked, so they park too, and a holder whose replay is already
   decided parks instead of replaying. A mark that reaches a load in its late decision
   cycle still sends that load to replay. The failure is early when the load
-  replays early, and late otherwise.
+  replays early, and late otherwise. A load whose early replay loses its slot
+  counts as replaying early here. When such a load later parks, its slot's
+  failure keeps its kind, and its holders are marked through a load that parked.
 
 Deferral
-  "Through slot k" means every slot that marked the uop early, and the uop's own
-  slot if it is a load. The late-only flag is set in the cycle of the loss and
+  "Through slot k" means every slot that marked the uop early. At a loss the
+  late-only flag is also set on the uop's own slot if it is a load. The late-only flag is set in the cycle of the loss and
   applies to early decisions from the next cycle on, also for uops marked before
   the loss. A uop marked through a slot whose load failed late replays late even
   when its own early verdict failed. The verdicts of a pass that replayed at its
@@ -515,15 +521,25 @@ Release
   A fill in cycle f that matches the oldest parked load's fill tag releases the
   thread's four queues in f+1, and a head that is already loaded can take a slot
   in f+1. A flush that removes the oldest parked load releases them in f+1 too.
-  A released queue stays released until it is empty. A uop parked by a decision
+  A released queue stays released until it is empty. A queue that holds a word
+  at the start of the cycle of its release is released, also when that word
+  leaves in that cycle, so a uop that parks into it in that cycle is released in
+  turn. A uop parked by a decision
   in S can be a head and take a slot from S+5 on. A head that leaves in S (slot
   taken, written back at the tail, or dropped as flushed) is followed by the next
-  word from S+4, so each queue issues at most one uop every four cycles. On each
+  word from S+4, so each queue issues at most one uop every four cycles. A
+  released head that is not ready is written back in the first cycle in which it
+  could take its slot while another released word is in its queue (a park counts
+  from the cycle after its decision) and no uop of its thread and port is decided
+  to park. It is written at the tail two cycles later, behind the parks decided
+  before it. A word written back behind a word that is not released is not
+  released either. On each
   port, when both threads' heads are ready, the thread that did not take that
   port's last head slot goes first, and thread 0 goes first after reset. While
   the watchdog is open, a uop that parks while its thread has no oldest parked
   load (a uop marked through a load that parked and was released since) is
-  released at once. While the watchdog is tripped, a park into a released queue
+  released at once, and so is its queue, which stays released until it is empty.
+  While the watchdog is tripped, a park into a released queue
   waits for the watchdog's next release.
 
 Watchdog
@@ -540,8 +556,9 @@ Watchdog
   parked at its early decision has left and is not in flight. The condition
   is seen at the end of cycle c and the release acts from c+1. While the
   watchdog stays tripped, a uop that parks again after that release is released
-  the next time the condition holds. Dispatch opens in the cycle after all eight
-  replay queues are empty.
+  the next time the condition holds. Dispatch opens in the cycle after the first
+  cycle, from the release on, at the end of which all eight replay queues are
+  empty, so two cycles after the release condition at the earliest.
 
 Flush
   Every removal happens in f+1. A removed uop drives no bus in f+1 or later, so a
@@ -610,9 +627,15 @@ Index   Name              Acc   Reset       Fields
 0x33    ``SLOTS``         RO    0x0         bits 15:0 slots held, bits 31:16 slots failed
 ======  ================  ====  ==========  ==============================================
 
+Other bits read 0, and writes to them are ignored. ``QUEUE_OCC``, ``RQ_OCC_T0``,
+``RQ_OCC_T1`` and ``SLOTS`` may show a change up to two cycles before or after the
+cycle that the cycle rules give for it, and which free slot a load takes is free.
+
 The counters lie at index ``0x10 + 8*kind + 2*port + thread``, where kind 0 counts
-early replays, 1 late replays, 2 parked uops and 3 released uops. A write sets the
-counter. Reads of other indices return 0, and writes to them and to RO registers
+early replays, 1 late replays, 2 parked uops and 3 released uops. Kinds 0, 1 and
+3 count a pass in the cycle it is on ``iss_*``, so a replay that a flush removes
+before it issues is not counted. Kind 2 counts a park when its word is written,
+two cycles after the decision. A write sets the counter. Reads of other indices return 0, and writes to them and to RO registers
 are ignored.
 
 Scan

@@ -165,9 +165,7 @@ cleared because the load passed, or the record is dead because the slot failed.
 An old record therefore has an empty mask or is dead, and one table bit keeps its
 outcome. The tag-reuse rule of ``doc/interface.rst`` (at least 12 cycles between
 the last issue of a tag's writer and the dispatch that reuses the tag) keeps a
-reused tag from meeting its previous writer's records. The rule is stated for a
-writer that retires. A writer that is flushed needs the same gap, which
-``doc/interface.rst`` does not state yet.
+reused tag from meeting its previous writer's records.
 
 Load slots
 ----------
