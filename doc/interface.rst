@@ -54,8 +54,13 @@ Ports 0 and 1 are the ALU ports, port 2 the load port and port 3 the
 store-address port. Lane i of the dispatch link feeds port i only.
 
 Every input is sampled by a flip-flop at the block's edge, and every output
-except ``iss_valid`` comes straight from a flip-flop. ``iss_valid`` is the
-issue register's valid bit gated by the registered flush (see Flush).
+except ``iss_valid``, ``disp_ready`` and ``reg_ack`` comes straight from a
+flip-flop. ``iss_valid`` is the issue register's valid bit gated by the
+registered flush (see Flush) and by the core reset. ``disp_ready`` is a
+flip-flop gated by the core reset and by the epoch check of the registered flush
+(see Flush), and ``reg_ack`` a flip-flop gated by the register port reset. The
+gates come from flip-flops too, so none of the three depends on an input in the
+same cycle.
 
 Uop format
 ----------
@@ -111,8 +116,8 @@ are both high in c. It is registered at the north edge (D0 = c+1), written into
 queue i and its payload word (D1 = c+2), and can be selected in c+3. So the
 earliest issue of a dispatched uop is in cycle c+6.
 
-``disp_ready[i]`` is a registered output. It does not depend on
-``disp_valid`` or ``disp_uop`` in the same cycle. It is high when queue i has a
+``disp_ready[i]`` does not depend on ``disp_valid`` or ``disp_uop`` in the
+same cycle. It is high when queue i has a
 free entry and port i a free payload word for the uop that could come in this
 cycle, after the uops already in D0 and D1 are counted. With no replays, no flush
 and every port issuing every cycle, every ``disp_ready`` stays high, so four uops
@@ -192,8 +197,8 @@ For a load with ``wb_wake`` set, the load-store unit drives the load's
 cycle from I+4 to I+8 of that pass, and never for a pass that it failed early.
 It cannot know whether the block has marked the pass, so the block keeps the tag
 with the pass rather than broadcast it. A tag on ``ldwb_*`` in cycle c is kept
-by the pass on the load port that issued in c-8 to c-4 with ``wb_wake`` set and
-the same ``dst``. When that pass passes its late decision in I+9, the tag is
+by the pass on the load port that issued in c-8 to c-4 with ``wb_wake`` and
+``dst_valid`` set and the same ``dst``. When that pass passes its late decision in I+9, the tag is
 driven on bus 4+j in I+10 with an empty mask. When the pass replays, parks or is
 flushed instead, the tag is dropped, and the load-store unit sends it again for
 a later pass. A tag that no pass keeps is ignored.
@@ -347,8 +352,9 @@ park). A park in the cycle of the flush counts toward that flush. A flush with
 neither since the previous one joins the previous epoch, which then keeps the
 older of the two ROB ids. A parked uop is dropped at the head
 when a flush of a later epoch than its own named a ROB id older than the uop. When the next epoch of a thread still holds parked
-uops, dispatch is held on every lane until they have left, so an epoch never wraps
-onto a parked uop.
+uops, dispatch is held on every lane until they have left. A flush that would
+advance the epoch in that time removes the same uops, but the epoch advances only
+once those words have left, so an epoch never wraps onto a parked uop.
 
 Cycle rules
 -----------
@@ -549,7 +555,9 @@ Watchdog
   replay-queue head takes the slot, and any other select cycle sets it to 0. On
   the load port an entry counts only while a load slot is free. A replay claim
   that parks takes the slot as well, although the slot stays empty. The counts run only while
-  the watchdog is open and enabled, and all restart at 0 when it trips. The
+  the watchdog is open and enabled, and all restart at 0 when it trips. Clearing
+  the enable stops the counts and so any new trip, but a trip that has begun runs
+  to its end. The
   watchdog trips in the cycle any count reaches ``WD_LIMIT`` (a limit of
   0 acts as 1), and ``disp_ready`` falls in the next cycle. "No replay in flight"
   means that no uop is between its select and its late decision. A pass that
@@ -558,7 +566,9 @@ Watchdog
   watchdog stays tripped, a uop that parks again after that release is released
   the next time the condition holds. Dispatch opens in the cycle after the first
   cycle, from the release on, at the end of which all eight replay queues are
-  empty, so two cycles after the release condition at the earliest.
+  empty, so two cycles after the release condition at the earliest. Bit 16 of
+  ``WD_STATUS`` clears and the trip count counts one at the edge that starts
+  that cycle.
 
 Flush
   Every removal happens in f+1. A removed uop drives no bus in f+1 or later, so a
@@ -577,6 +587,18 @@ Flush
   ``disp_ready`` is low on every lane in c+1 when, at the end of c, a word of
   either thread in its replay queues carries that thread's epoch plus 1 (mod 4).
   Flushed words count until they leave.
+  A flush that would advance the epoch waits when, at the end of f, a word of
+  its thread carries the epoch plus 1. It removes its uops in f+1 as any flush
+  does, and from f+1 every parked word of the thread younger than its ROB id is
+  dropped at the head, whatever the word's epoch. Later flushes of the thread
+  join the waiting one, which then keeps the oldest of their ROB ids. The epoch
+  advances, keeping that ROB id, in the first cycle c such that at the end of
+  c-1 no word of the thread carries the epoch plus 1, and a flush that acts in c
+  joins that advance.
+  ``disp_ready`` is also low on every lane in a cycle c in which a thread's
+  epoch advances (in f+1 for the flush of f) when, at the end of c-1, a word of
+  that thread carries the epoch plus 2, because the flush of c could then wait,
+  and a waiting flush must not cover a uop that moved in its own cycle.
 
 Resets
 ------
@@ -586,12 +608,14 @@ the block with two flip-flops, so a reset takes effect at the second rising edge
 of its clock after the input falls and ends at the second rising edge after it
 rises. Hold each reset low for at least four cycles of its clock.
 
-- While the core reset is active, ``disp_ready`` and ``iss_valid`` are low,
+- While the core reset is active, from the cycle that starts at that second
+  edge, ``disp_ready`` and ``iss_valid`` are low,
   every uop, load slot, replay queue and register is cleared, and the register
   port serves no access. An access that was served before the core reset is
   still acknowledged. A register request that is pending when the core reset
   ends is then served.
-- While the register port reset is active, ``reg_ack`` is low and requests are
+- While the register port reset is active, from the ``reg_clk`` cycle that starts
+  at that second edge, ``reg_ack`` is low and requests are
   ignored. The core runs on. An access that was in progress is abandoned, and a
   write of it may or may not take effect.
 
