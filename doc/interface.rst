@@ -57,10 +57,9 @@ Every input is sampled by a flip-flop at the block's edge, and every output
 except ``iss_valid``, ``disp_ready`` and ``reg_ack`` comes straight from a
 flip-flop. ``iss_valid`` is the issue register's valid bit gated by the
 registered flush (see Flush) and by the core reset. ``disp_ready`` is a
-flip-flop gated by the core reset and by the epoch check of the registered flush
-(see Flush), and ``reg_ack`` a flip-flop gated by the register port reset. The
-gates come from flip-flops too, so none of the three depends on an input in the
-same cycle.
+flip-flop gated by the core reset, and ``reg_ack`` a flip-flop gated by the
+register port reset. The gates come from flip-flops too, so none of the three
+depends on an input in the same cycle.
 
 Uop format
 ----------
@@ -595,10 +594,12 @@ Flush
   advances, keeping that ROB id, in the first cycle c such that at the end of
   c-1 no word of the thread carries the epoch plus 1, and a flush that acts in c
   joins that advance.
-  ``disp_ready`` is also low on every lane in a cycle c in which a thread's
-  epoch advances (in f+1 for the flush of f) when, at the end of c-1, a word of
-  that thread carries the epoch plus 2, because the flush of c could then wait,
-  and a waiting flush must not cover a uop that moved in its own cycle.
+  When a thread's epoch advances in a cycle c (in f+1 for the flush of f)
+  while, at the end of c-1, a word of the thread carries the epoch plus 2, the
+  parks and head write-backs of the thread in c take the epoch before the
+  advance, and a flush of the thread that acts in c+1 joins the new epoch. A uop
+  can move in c, and the flush of c does not remove it, so that flush must not
+  wait, because a waiting flush covers every parked word.
 
 Resets
 ------
