@@ -1,7 +1,8 @@
 // A uop is registered in D0 at the north edge, where its sources read the ready table and
 // compare the buses, and it takes a payload word. In D1 it compares the buses once more and
 // is written into its queue and payload word at the end of the cycle. disp_ready is
-// registered, so we count a possible transfer in the current cycle as taken.
+// registered and gated only by the reset, so we count a possible transfer in the current
+// cycle as taken.
 
 module rosebud_dispatch
   import rosebud_pkg::*;
@@ -261,6 +262,7 @@ module rosebud_dispatch
 
   // Flow control
   logic [PORTS-1:0] ready_next;
+  logic [PORTS-1:0] ready_registered;
 
   // Entries held at the end of the cycle, plus D0, plus a uop that may move now, must stay
   // under N. We do not count payload words, because at most N + 14 of the 32 can be held.
@@ -274,10 +276,14 @@ module rosebud_dispatch
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      disp_ready <= '0;
+      ready_registered <= '0;
     end else begin
-      disp_ready <= ready_next;
+      ready_registered <= ready_next;
     end
   end
+
+  // The register clears one edge after the reset takes effect, so the reset also gates the
+  // output, to accept nothing in that cycle
+  assign disp_ready = ready_registered & {PORTS{!core_reset}};
 
 endmodule

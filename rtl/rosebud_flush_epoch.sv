@@ -2,7 +2,9 @@
 // and the new epoch keeps that flush's ROB id. A flush with neither since the last one joins
 // the current epoch, which keeps the older ROB id. A parked word carries the epoch of its
 // park, and it is dropped at the head when a later epoch kept a ROB id older than its own.
-// Dispatch is held while a word carries the epoch after the current one.
+// Dispatch is held while a word carries the epoch after the current one. A flush that would
+// advance onto such a word waits instead, covering every parked word of its thread, and the
+// epoch advances once the word has left.
 
 module rosebud_flush_epoch
   import rosebud_pkg::*;
@@ -58,15 +60,58 @@ module rosebud_flush_epoch
   logic [THREADS-1:0] advance;
   logic [THREADS-1:0] joined;
   logic [THREADS-1:0] parked_before;
+  logic [THREADS-1:0] flushed;
+  logic [THREADS-1:0] wanted;
+  logic [THREADS-1:0] blocked;
+  logic [THREADS-1:0] waiting;
+  logic [THREADS-1:0] waiting_next;
+  rob_t               waiting_rob [THREADS];
+  rob_t               merged_rob [THREADS];
+  logic               parked_empty [THREADS][4];
+  logic [THREADS-1:0] restamp;
+  logic [THREADS-1:0] restamped;
 
+  // A waiting flush and any flush that joins it keep the oldest ROB id
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      logic flushed;
-      flushed = flush.valid && flush.thread == 1'(t);
-      advance[t] = flushed && (active_since[t] || parked_before[t]);
-      joined[t] = flushed && !advance[t];
+      flushed[t] = flush.valid && flush.thread == 1'(t);
+      wanted[t] = flushed[t] && (active_since[t] || parked_before[t]) && !restamped[t];
+      blocked[t] = !parked_empty[t][epoch[t] + EPOCH_BITS'(1)];
+      advance[t] = !blocked[t] && (wanted[t] || waiting[t]);
+      waiting_next[t] = blocked[t] && (wanted[t] || waiting[t]);
+      joined[t] = flushed[t] && !wanted[t] && !waiting[t];
+      merged_rob[t] = waiting[t] && !(flushed[t] && younger(waiting_rob[t], flush.rob)) ? waiting_rob[t] : flush.rob;
       epoch_next[t] = epoch[t] + EPOCH_BITS'(advance[t]);
-      thread_epoch[t] = epoch_next[t];
+      restamp[t] = advance[t] && !parked_empty[t][epoch[t] + EPOCH_BITS'(2)];
+      thread_epoch[t] = restamp[t] ? epoch[t] : epoch_next[t];
+    end
+  end
+
+  // A uop can move in a cycle in which the epoch advances, and a flush in that cycle must not
+  // wait, because a waiting flush covers every parked word. When the epoch after the new one
+  // still holds words, the parks of that cycle take the old epoch instead, so that the flush
+  // can join the new one.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      restamped <= '0;
+    end else begin
+      restamped <= restamp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      waiting <= '0;
+    end else begin
+      waiting <= waiting_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < THREADS; t++) begin
+      if (waiting_next[t]) begin
+        waiting_rob[t] <= merged_rob[t];
+      end
     end
   end
 
@@ -100,7 +145,7 @@ module rosebud_flush_epoch
   always_ff @(posedge clk) begin
     for (int t = 0; t < THREADS; t++) begin
       if (advance[t]) begin
-        kept_rob[t][epoch_next[t]] <= flush.rob;
+        kept_rob[t][epoch_next[t]] <= merged_rob[t];
       end else if (joined[t] && (!kept[t][epoch[t]] || younger(kept_rob[t][epoch[t]], flush.rob))) begin
         kept_rob[t][epoch[t]] <= flush.rob;
       end
@@ -121,6 +166,9 @@ module rosebud_flush_epoch
         if (EPOCH_BITS'(step) <= later && kept[t][e] && younger(check_rob[p], kept_rob[t][e])) begin
           check_covered[p] = 1'b1;
         end
+      end
+      if (waiting[t] && younger(check_rob[p], waiting_rob[t])) begin
+        check_covered[p] = 1'b1;
       end
     end
   end
@@ -166,11 +214,13 @@ module rosebud_flush_epoch
         for (int e = 0; e < 4; e++) begin
           parked[t][e] <= '0;
           left[t][e] <= '0;
+          parked_empty[t][e] <= 1'b1;
         end
       end
     end else begin
       parked <= parked_next;
       left <= left_next;
+      parked_empty <= parked_empty_next;
     end
   end
 

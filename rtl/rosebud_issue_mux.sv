@@ -287,7 +287,9 @@ module rosebud_issue_mux
 
   assign i_killed = flush_kills(issue_flush, i_info.thread, i_info.rob);
 
-  assign iss_valid = i_valid && !i_killed;
+  // Gated by the reset too, because the issue register clears one edge after the reset
+  // takes effect
+  assign iss_valid = i_valid && !i_killed && !core_reset;
   assign iss_uop = i_payload;
   assign iss_replay = i_replay;
   assign issue_thread = i_info.thread;

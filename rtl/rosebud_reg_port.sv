@@ -104,16 +104,21 @@ module rosebud_reg_port (
     .q  (done_synced)
   );
 
+  logic ack;
+
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
-      reg_ack <= 1'b0;
+      ack <= 1'b0;
     end else begin
-      reg_ack <= done_synced;
+      ack <= done_synced;
     end
   end
 
+  // The flop clears one edge after the reset takes effect, so the reset gates the output
+  assign reg_ack = ack && !reg_reset;
+
   always_ff @(posedge reg_clk) begin
-    if (done_synced && !reg_ack) begin
+    if (done_synced && !ack) begin
       reg_rdata <= read_hold;
     end
   end

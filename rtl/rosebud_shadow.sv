@@ -609,8 +609,8 @@ module rosebud_shadow
         logic lane;
         kept = wb_kept[k];
         lane = wb_lane[k];
-        hit0 = ldwb_q_valid[0] && stage_info[k].wb_wake && stage_info[k].dst == ldwb_q_tag[7:0];
-        hit1 = ldwb_q_valid[1] && stage_info[k].wb_wake && stage_info[k].dst == ldwb_q_tag[15:8];
+        hit0 = ldwb_q_valid[0] && stage_info[k].wb_wake && stage_info[k].dst_valid && stage_info[k].dst == ldwb_q_tag[7:0];
+        hit1 = ldwb_q_valid[1] && stage_info[k].wb_wake && stage_info[k].dst_valid && stage_info[k].dst == ldwb_q_tag[15:8];
         wb_now[k] = stage_valid[k] && (kept || hit0 || hit1);
         wb_now_lane[k] = hit1 || (!hit0 && kept && lane);
       end

@@ -3,7 +3,8 @@
 // count reaches the limit it closes dispatch and makes every replay park. Whenever no queue has a
 // candidate and no pass is in flight, it releases every replay queue in the next cycle,
 // first once, and again while words that parked since are not released. When the queues are
-// empty it opens dispatch again and counts one trip.
+// empty it opens dispatch again and counts one trip. The enable gates only the counts, and so
+// a new trip, because a trip that stopped halfway would leave dispatch closed for good.
 
 module rosebud_watchdog
   import rosebud_pkg::*;
@@ -59,20 +60,21 @@ module rosebud_watchdog
 
   // The condition is seen at the end of a cycle, and the release acts in the next one
   assign quiet = !candidates && !in_flight;
-  assign release_now = enable && state != COUNTING && quiet && (state == PARKING || unreleased);
+  assign release_now = state != COUNTING && quiet && (state == PARKING || unreleased);
 
   assign active = state != COUNTING;
   assign closed = (active && !trip) || reached;
-  assign trip = enable && state == DRAINING && !release_now && replay_empty;
+  assign trip = state == DRAINING && !release_now && replay_empty;
 
-  // The trip count is read through the register port, so it can count one cycle late
+  // Counted at the edge that ends the trip, so that WD_STATUS never shows the trip ended and
+  // not yet counted
+  assign trip_counted = trip;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       release_all <= 1'b0;
-      trip_counted <= 1'b0;
     end else begin
       release_all <= release_now;
-      trip_counted <= trip;
     end
   end
 
@@ -80,15 +82,13 @@ module rosebud_watchdog
     if (core_reset) begin
       state <= COUNTING;
       count <= '0;
-    end else if (!enable) begin
-      count <= '0;
     end else begin
       case (state)
         COUNTING: begin
           if (reached) begin
             state <= PARKING;
             count <= '0;
-          end else if (replay_cycle) begin
+          end else if (enable && replay_cycle) begin
             count <= count_next;
           end else begin
             count <= '0;
