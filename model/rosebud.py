@@ -201,6 +201,7 @@ class Rosebud:
 
         self.epoch = [0] * THREADS
         self.epoch_rob = [[None] * EPOCHS for _ in range(THREADS)]
+        self.waiting_rob = [None] * THREADS
         self.last_flush = [None] * THREADS
         self.dispatch_cycles = [[] for _ in range(THREADS)]
         self.park_cycles = [[] for _ in range(THREADS)]
@@ -689,14 +690,25 @@ class Rosebud:
         if oldest is not None and oldest.uop.flushed:
             self.release_thread(thread)
 
-        # Epoch advance or join
+        # Epoch advance, wait or join
         since = self.last_flush[thread]
         dispatched = any((since is None or since <= c) and c < f for c in self.dispatch_cycles[thread])
         parked = any((since is None or since < c) and c <= f for c in self.park_cycles[thread])
         records = self.epoch_rob[thread]
-        if dispatched or parked:
-            self.epoch[thread] = (self.epoch[thread] + 1) % EPOCHS
-            records[self.epoch[thread]] = rob
+        waiting = self.waiting_rob[thread]
+        if waiting is not None:
+            if younger(waiting, rob):
+                self.waiting_rob[thread] = rob
+            self.log(f"flush of thread {thread} joins the waiting flush")
+        elif dispatched or parked:
+            # Words of the next epoch would read as current and never be
+            # dropped, so we hold the advance until they have left and
+            # drop by ROB id meanwhile.
+            if self.carries(thread, (self.epoch[thread] + 1) % EPOCHS):
+                self.waiting_rob[thread] = rob
+                self.log(f"flush of thread {thread} waits for epoch {(self.epoch[thread] + 1) % EPOCHS} to empty")
+            else:
+                self.advance_epoch(thread, rob)
         else:
             joined = records[self.epoch[thread]]
             if joined is None or younger(joined, rob):
@@ -705,9 +717,41 @@ class Rosebud:
         self.dispatch_cycles[thread] = [c for c in self.dispatch_cycles[thread] if c >= f]
         self.park_cycles[thread] = [c for c in self.park_cycles[thread] if c > f]
 
+    def advance_epoch(self, thread, rob):
+        """Open the thread's next epoch with the flush's ROB id.
+
+        Run before any word of this cycle moves, so the queues hold what
+        they held at the end of the last cycle. A word two epochs ahead
+        could make a flush of this cycle wait, and that flush must not
+        cover a uop that moves now, so every lane is closed in this cycle.
+        """
+        if self.carries(thread, (self.epoch[thread] + 2) % EPOCHS):
+            self.disp_ready = [False] * PORTS
+        self.epoch[thread] = (self.epoch[thread] + 1) % EPOCHS
+        self.epoch_rob[thread][self.epoch[thread]] = rob
+        self.log(f"epoch of thread {thread} advances to {self.epoch[thread]}")
+
+    def advance_waiting_epochs(self):
+        for thread in range(THREADS):
+            rob = self.waiting_rob[thread]
+            if rob is None or self.carries(thread, (self.epoch[thread] + 1) % EPOCHS):
+                continue
+            self.waiting_rob[thread] = None
+            self.advance_epoch(thread, rob)
+
+    def carries(self, thread, stamp):
+        return any(entry.stamp == stamp for queue in self.replay_queues[thread] for entry in queue)
+
     def dropped_by_epoch(self, entry):
-        """A parked word that a flush of a later epoch than its own covers."""
+        """A parked word that a flush of a later epoch than its own covers.
+
+        While a flush of the thread waits, every word younger than its ROB
+        id goes, whatever its stamp.
+        """
         thread = entry.uop.thread
+        waiting = self.waiting_rob[thread]
+        if waiting is not None and younger(entry.uop.rob, waiting):
+            return True
         later = (self.epoch[thread] - entry.stamp) % EPOCHS
         for step in range(1, later + 1):
             rob = self.epoch_rob[thread][(entry.stamp + step) % EPOCHS]
@@ -730,13 +774,7 @@ class Rosebud:
         return entries < QUEUE_ENTRIES and words < PAYLOAD_WORDS
 
     def epoch_hold(self):
-        for thread in range(THREADS):
-            following = (self.epoch[thread] + 1) % EPOCHS
-            for port in range(PORTS):
-                for entry in self.replay_queues[thread][port]:
-                    if entry.stamp == following:
-                        return True
-        return False
+        return any(self.carries(thread, (self.epoch[thread] + 1) % EPOCHS) for thread in range(THREADS))
 
     # One clock cycle
 
@@ -748,6 +786,7 @@ class Rosebud:
 
         if held.flush_valid:
             self.flush(held.flush_thread, held.flush_rob, t - 1, t)
+        self.advance_waiting_epochs()
         outputs = self.issue_outputs(t)
 
         self.take_fills(held, t)

@@ -142,6 +142,19 @@ def test_watchdog_disabled():
     assert [cycle for cycle, port, thread, rob, replay in issues if rob == 0x10] == [31]
 
 
+class Recorded(rosebud.Rosebud):
+    """The model with dispatch open on some lane and the watchdog state, cycle by cycle."""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.seen = []
+
+    def step(self, inputs):
+        outputs = super().step(inputs)
+        self.seen.append((any(outputs.disp_ready), self.wd_state, self.wd_trips))
+        return outputs
+
+
 # Load writeback and kept L2 misses
 
 def test_writeback_after_late_decision_is_ignored():
@@ -255,6 +268,78 @@ def test_wrong_epoch_record_is_caught():
         assert "epochs disagree" in str(error)
         return
     raise AssertionError("a flushed word left its queue unnoticed")
+
+
+def test_waiting_flush_drops_flushed_load():
+    trace = []
+    model = rosebud.Rosebud(trace=trace)
+    case = rosebud.parse_case((CASES / "flush_epoch_wait.case").read_text())
+    issues = rosebud.run_case(case, trace=trace, model=model)
+    assert "  75 flush of thread 0 waits for epoch 0 to empty" in trace, trace
+    assert "  92 drop flushed t0:02 port 2" in trace, trace
+    assert "  93 epoch of thread 0 advances to 0" in trace, trace
+    loads = [(cycle, rob) for cycle, port, thread, rob, replay in issues if port == rosebud.LOAD_PORT]
+    assert [cycle for cycle, rob in loads if rob == 0x02] == [8, 15]
+    assert loads[-2:] == [(91, 0x01), (99, 0x00)], loads
+
+
+# Load 01 parks with epoch 0, and three flushes after dispatches take the
+# epoch to 3. The last advance comes in 22 while epoch 0 is still held, so
+# every lane is closed in 22 and uop 10 offered then moves after the hold.
+def test_advancing_flush_closes_dispatch():
+    lines = [
+        "disp 0 2 0 01 20 00 00 10",
+        "verdict 0 01 1 l2miss 03",
+        "disp 16 0 0 10 30 00 00 10",
+        "flush 17 0 0f",
+        "disp 18 0 0 10 31 00 00 10",
+        "flush 19 0 0f",
+        "disp 20 0 0 10 32 00 00 10",
+        "flush 21 0 0f",
+        "disp 22 0 0 10 33 00 00 10",
+        "fill 30 03",
+        "end 40",
+    ]
+    model = Recorded()
+    issues = rosebud.run_case(rosebud.parse_case("\n".join(lines)), model=model)
+    closed = [cycle for cycle, (ready, *_rest) in enumerate(model.seen) if not ready]
+    assert closed == list(range(22, 32)), closed
+    assert [cycle for cycle, port, thread, rob, replay in issues if rob == 0x10][-1] == 38
+
+
+def random_flushes(seed):
+    """Loads and stores of both threads under many flushes and L2 misses."""
+    rng = random.Random(seed)
+    lines, rob, cycle = [], [1, 1], 0
+    for _ in range(rng.randint(10, 50)):
+        thread, port = rng.randint(0, 1), rng.choice([0, 2, 2, 3])
+        cycle += rng.choice([0, 1, 2, 3])
+        flags, dst = ("10", 0x10 + rng.randint(0, 0x60)) if port != 3 else ("00", 0)
+        lines.append(f"disp {cycle} {port} {thread} {rob[thread]:02x} {dst:02x} 00 00 {flags}")
+        if port == rosebud.LOAD_PORT and rng.random() < 0.5:
+            lines.append(f"verdict {thread} {rob[thread]:02x} 1 l2miss {rng.randint(1, 3):02x}")
+        elif port != 0 and rng.random() < 0.4:
+            lines.append(f"verdict {thread} {rob[thread]:02x} 1 {rng.choice(['early', 'late'])}")
+        rob[thread] += 1
+    for flush in sorted(set(rng.randint(5, cycle + 120) for _ in range(rng.randint(15, 40)))):
+        thread = rng.randint(0, 1)
+        lines.append(f"flush {flush} {thread} {rng.randint(0, rob[thread]):02x}")
+    lines += [f"fill {fill} {rng.randint(1, 3):02x}" for fill in range(40, 400, 37)]
+    lines.append("end 500")
+    return "\n".join(lines)
+
+
+# Every head checks its epoch verdict against the flushes that covered it,
+# so a wrap onto a parked word raises a ModelError.
+def test_flush_epochs_agree_with_flushes(seeds=range(300)):
+    for seed in seeds:
+        case = rosebud.parse_case(random_flushes(seed))
+        try:
+            rosebud.run_case(case)
+        except rosebud.CaseError:
+            continue
+        except rosebud.ModelError as error:
+            raise AssertionError(f"seed {seed}: {error}") from None
 
 
 # Replay order
