@@ -1004,14 +1004,18 @@ class Rosebud:
         return taken
 
     def keep_writebacks(self, held, t):
-        """Keep each ldwb tag with the load pass that issued 4 to 8 cycles before it."""
+        """Keep each ldwb tag with the load pass that issued 4 to 8 cycles before it.
+
+        A load without dst_valid has no destination, so its dst field never
+        matches a tag, not even one sent for another load.
+        """
         seen = t - 1
         for lane in range(2):
             if not held.ldwb_valid[lane]:
                 continue
             for trip in self.passes:
                 uop = trip.uop
-                if trip.port != LOAD_PORT or not uop.wb_wake or uop.dst != held.ldwb_tag[lane]:
+                if trip.port != LOAD_PORT or not (uop.wb_wake and uop.dst_valid) or uop.dst != held.ldwb_tag[lane]:
                     continue
                 if seen - 8 <= trip.issue <= seen - 4:
                     trip.writeback = lane

@@ -166,6 +166,16 @@ def test_writeback_after_late_decision_is_ignored():
     assert (19, 0, 0, 0x02, 0) in issues
 
 
+def test_writeback_tag_needs_destination():
+    trace = []
+    case = rosebud.parse_case((CASES / "ldwb_no_destination.case").read_text())
+    issues = rosebud.run_case(case, trace=trace)
+    kept = [line for line in trace if "ldwb f5 kept" in line]
+    assert kept == ["  14 ldwb f5 kept by t0:02"], kept
+    assert [line for line in trace if "on bus 5" in line] == ["  19 writeback f5 on bus 5"]
+    assert [cycle for cycle, port, thread, rob, replay in issues if rob == 0x03] == [22]
+
+
 def test_mark_drops_kept_l2miss():
     lines = [
         "disp 0 2 0 01 20 00 00 10",
