@@ -1124,7 +1124,9 @@ class Rosebud:
         return any(verdict - FILL_WINDOW < c <= verdict and fill == tag for c, fill in self.fills)
 
     def watchdog(self, outputs, any_candidate, t):
-        if not self.wd_enable:
+        # The enable gates the counts and so a new trip. A trip that has
+        # begun drains and reopens dispatch whatever the enable does.
+        if self.wd_state == "open" and not self.wd_enable:
             self.wd_count = 0
             self.wd_port_count = [0] * PORTS
             return

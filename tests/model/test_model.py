@@ -155,6 +155,30 @@ class Recorded(rosebud.Rosebud):
         return outputs
 
 
+def test_trip_runs_on_with_enable_cleared():
+    class Cleared(Recorded):
+        def step(self, inputs):
+            if self.wd_state != "open":
+                self.wd_enable = False
+            return super().step(inputs)
+
+    model = Cleared(wd_limit=8)
+    issues = rosebud.run_case(watchdog_case(), model=model)
+    assert model.wd_trips == 1 and model.wd_state == "open", (model.wd_trips, model.wd_state)
+    assert [cycle for cycle, port, thread, rob, replay in issues if rob == 0x10] == [80]
+    assert model.wd_count == 0 and not any(model.wd_port_count)
+
+
+def test_trip_counts_as_dispatch_opens():
+    model = Recorded(wd_limit=8)
+    rosebud.run_case(watchdog_case(), model=model)
+    counted = [c for c in range(1, len(model.seen)) if model.seen[c][2] != model.seen[c - 1][2]]
+    assert len(counted) == 1, counted
+    opened = counted[0] + 1
+    assert model.seen[counted[0]][1] == "open" and model.seen[counted[0] - 1][1] != "open"
+    assert model.seen[opened][0] and not model.seen[opened - 1][0], model.seen[opened - 2 : opened + 1]
+
+
 # Load writeback and kept L2 misses
 
 def test_writeback_after_late_decision_is_ignored():
