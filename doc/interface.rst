@@ -566,8 +566,8 @@ Watchdog
   the next time the condition holds. Dispatch opens in the cycle after the first
   cycle, from the release on, at the end of which all eight replay queues are
   empty, so two cycles after the release condition at the earliest. Bit 16 of
-  ``WD_STATUS`` clears and the trip count counts one at the edge that starts
-  that cycle.
+  ``WD_STATUS`` clears and the trip count counts one together, at the edge that
+  ends that cycle.
 
 Flush
   Every removal happens in f+1. A removed uop drives no bus in f+1 or later, so a

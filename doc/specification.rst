@@ -308,7 +308,21 @@ written back at the tail counts as a park). A flush with neither joins the
 current epoch, which keeps the older ROB id. A word that a later epoch covers
 is dropped at the head, at the head's pace, whether or not its queue is
 released. When a thread's next epoch still holds parked words, dispatch is held
-on all lanes, so the epoch cannot wrap onto a parked word.
+on all lanes. Parks and head write-backs go on during that hold, so a flush that
+follows one would still advance the epoch onto the old words. Such a flush waits
+instead. Until the next epoch is empty, every parked word of the thread younger
+than the oldest waiting ROB id is dropped at the head, and then the epoch
+advances with that ROB id. The epoch therefore never wraps onto a parked word.
+
+A waiting flush covers every parked word of its thread, so it must not cover a
+uop that moved in its own cycle and that it does not remove. Dispatch is held
+whenever a flush can wait, except in the cycle in which the epoch advances onto
+a full next-but-one epoch. In that cycle the parks take the old epoch, and a
+flush in the next cycle joins the new epoch rather than wait. For example, with
+load 01 parked in epoch 0, three flushes take the epoch to 3 in cycle 22, and
+load 10 moves in 22. A flush in 22 that followed a dispatch joins epoch 3, so
+load 10 can park and issue again after the fill (directed case
+``flush_after_advance``).
 
 Watchdog
 --------
@@ -329,6 +343,13 @@ uops on other ports, because each of them sets the count to 0. Each port
 therefore has a count of its own, of consecutive select cycles in which its queue
 has an entry to take but a replay claim takes the slot. Any count reaching the
 limit trips the watchdog.
+
+The enable in ``CONTROL`` gates only the counts, and so a new trip. A trip that
+has begun runs to its end whatever the enable, because a trip stopped halfway
+would leave dispatch closed. The trip count in ``WD_STATUS`` counts one cycle
+after the state returns to counting, and bit 16 stays set until it has, so bit 16
+and the count change at the same edge.
+
 Clocks, resets and modes
 ------------------------
 
@@ -355,7 +376,10 @@ Each clock domain has its own reset (``rst_n`` for ``clk``, ``reg_rst_n`` for
 flip-flops. All flip-flops use a synchronous reset, because no ASAP7 scan
 flip-flop has an asynchronous one. Only control state is reset (valid bits,
 pointers, counters, free lists and state machines), and datapath flip-flops carry
-no reset gate. What each reset does alone is specified in ``doc/interface.rst``,
+no reset gate. A synchronous reset clears a flip-flop one edge after the reset
+takes effect, so the synchronized reset also gates ``disp_ready``, ``iss_valid``
+and ``reg_ack``, which are therefore low from the cycle in which the reset takes
+effect. What each reset does alone is specified in ``doc/interface.rst``,
 section "Resets".
 
 The only crossings are the register port and the two reset synchronizers. The

@@ -202,6 +202,8 @@ class Rosebud:
         self.epoch = [0] * THREADS
         self.epoch_rob = [[None] * EPOCHS for _ in range(THREADS)]
         self.waiting_rob = [None] * THREADS
+        self.restamp = [False] * THREADS
+        self.restamped = [False] * THREADS
         self.last_flush = [None] * THREADS
         self.dispatch_cycles = [[] for _ in range(THREADS)]
         self.park_cycles = [[] for _ in range(THREADS)]
@@ -487,7 +489,7 @@ class Rosebud:
         if fill is not None:
             self.l2_parks_now[thread] = uop
 
-        entry = Parked(uop, self.epoch[thread], t + PARK_TO_HEAD, fill)
+        entry = Parked(uop, self.park_stamp(thread), t + PARK_TO_HEAD, fill)
         if self.parks_released(uop, port, fill):
             entry.released = True
             self.queue_released[thread][port] = True
@@ -540,7 +542,7 @@ class Rosebud:
         if not any(entry.released for entry in queue[1:]) or (thread, port) in self.parks_now:
             return
         head = self.pop_head(thread, port, t)
-        head.stamp = self.epoch[thread]
+        head.stamp = self.park_stamp(thread)
         queue.append(head)
         self.queue_released[thread][port] = True
         self.park_cycles[thread].append(t)
@@ -700,7 +702,7 @@ class Rosebud:
             if younger(waiting, rob):
                 self.waiting_rob[thread] = rob
             self.log(f"flush of thread {thread} joins the waiting flush")
-        elif dispatched or parked:
+        elif (dispatched or parked) and not self.restamped[thread]:
             # Words of the next epoch would read as current and never be
             # dropped, so we hold the advance until they have left and
             # drop by ROB id meanwhile.
@@ -721,12 +723,13 @@ class Rosebud:
         """Open the thread's next epoch with the flush's ROB id.
 
         Run before any word of this cycle moves, so the queues hold what
-        they held at the end of the last cycle. A word two epochs ahead
-        could make a flush of this cycle wait, and that flush must not
-        cover a uop that moves now, so every lane is closed in this cycle.
+        they held at the end of the last cycle. A uop can move now, and a
+        flush of this cycle must not wait and cover it, so with a word two
+        epochs ahead the parks of this cycle keep the old epoch and that
+        flush joins the new one.
         """
         if self.carries(thread, (self.epoch[thread] + 2) % EPOCHS):
-            self.disp_ready = [False] * PORTS
+            self.restamp[thread] = True
         self.epoch[thread] = (self.epoch[thread] + 1) % EPOCHS
         self.epoch_rob[thread][self.epoch[thread]] = rob
         self.log(f"epoch of thread {thread} advances to {self.epoch[thread]}")
@@ -738,6 +741,9 @@ class Rosebud:
                 continue
             self.waiting_rob[thread] = None
             self.advance_epoch(thread, rob)
+
+    def park_stamp(self, thread):
+        return (self.epoch[thread] - self.restamp[thread]) % EPOCHS
 
     def carries(self, thread, stamp):
         return any(entry.stamp == stamp for queue in self.replay_queues[thread] for entry in queue)
@@ -784,6 +790,8 @@ class Rosebud:
         held = self.registered
         self.parks_now = set()
 
+        self.restamped = self.restamp
+        self.restamp = [False] * THREADS
         if held.flush_valid:
             self.flush(held.flush_thread, held.flush_rob, t - 1, t)
         self.advance_waiting_epochs()

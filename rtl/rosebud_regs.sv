@@ -150,7 +150,7 @@ module rosebud_regs (
       ADDR_ID: access_rdata = ID_VALUE;
       ADDR_CONTROL: access_rdata = {31'b0, watchdog_enable};
       ADDR_WD_LIMIT: access_rdata = {16'b0, watchdog_limit};
-      ADDR_WD_STATUS: access_rdata = {15'b0, watchdog_active, trip_count};
+      ADDR_WD_STATUS: access_rdata = {15'b0, watchdog_active || watchdog_trip, trip_count};
       [ADDR_COUNT:ADDR_COUNT_LAST]: access_rdata = {16'b0, counter_values[counter_index]};
       ADDR_QUEUE_OCC: access_rdata = queue_occupancy_word;
       ADDR_RQ_OCC_T0: access_rdata = replay_occupancy_thread0;

@@ -66,15 +66,15 @@ module rosebud_watchdog
   assign closed = (active && !trip) || reached;
   assign trip = state == DRAINING && !release_now && replay_empty;
 
-  // Counted at the edge that ends the trip, so that WD_STATUS never shows the trip ended and
-  // not yet counted
-  assign trip_counted = trip;
-
+  // The trip count is read through the register port, so it counts one cycle late, and
+  // WD_STATUS shows the watchdog tripped until it has
   always_ff @(posedge clk) begin
     if (core_reset) begin
       release_all <= 1'b0;
+      trip_counted <= 1'b0;
     end else begin
       release_all <= release_now;
+      trip_counted <= trip;
     end
   end
 

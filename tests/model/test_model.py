@@ -320,8 +320,14 @@ def test_waiting_flush_drops_flushed_load():
 # Load 01 parks with epoch 0, and three flushes after dispatches take the
 # epoch to 3. The last advance comes in 22 while epoch 0 is still held, so
 # every lane is closed in 22 and uop 10 offered then moves after the hold.
-def test_advancing_flush_closes_dispatch():
-    lines = [
+def advance_cycle_lines():
+    """Load 01 parks with epoch 0, and three flushes advance thread 0 to epoch 3 in 22.
+
+    Uop 11 moves in 21, so the flush of 22 would advance. Load 10 moves in 22,
+    the cycle of that flush, which does not remove it, and parks on its own L2
+    miss while load 01 still waits for its fill.
+    """
+    return [
         "disp 0 2 0 01 20 00 00 10",
         "verdict 0 01 1 l2miss 03",
         "disp 16 0 0 10 30 00 00 10",
@@ -330,15 +336,19 @@ def test_advancing_flush_closes_dispatch():
         "flush 19 0 0f",
         "disp 20 0 0 10 32 00 00 10",
         "flush 21 0 0f",
-        "disp 22 0 0 10 33 00 00 10",
-        "fill 30 03",
-        "end 40",
+        "disp 21 1 0 11 34 00 00 10",
+        "disp 22 2 0 10 33 00 00 10",
+        "verdict 0 10 1 l2miss 05",
+        "flush 22 0 0f",
+        "fill 80 03",
+        "end 120",
     ]
-    model = Recorded()
-    issues = rosebud.run_case(rosebud.parse_case("\n".join(lines)), model=model)
-    closed = [cycle for cycle, (ready, *_rest) in enumerate(model.seen) if not ready]
-    assert closed == list(range(22, 32)), closed
-    assert [cycle for cycle, port, thread, rob, replay in issues if rob == 0x10][-1] == 38
+
+
+def test_flush_after_advance_joins(model_class=rosebud.Rosebud):
+    issues = rosebud.run_case(rosebud.parse_case("\n".join(advance_cycle_lines())), model=model_class())
+    passes = [cycle for cycle, port, thread, rob, replay in issues if rob == 0x10]
+    assert len(passes) == 2 and passes[0] == 28, passes
 
 
 def random_flushes(seed):
