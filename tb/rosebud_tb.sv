@@ -149,7 +149,29 @@ module rosebud_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Edge counts. clk_edges - 1 is the cycle that the latest rising edge of clk started,
+  // and clk_edges_at_reg_edge holds clk_edges at the latest rising edge of reg_clk.
+
+  longint clk_edges = 0;
+  longint reg_edges = 0;
+  longint clk_edges_at_reg_edge = 0;
+
+  always @(posedge clk) begin
+    clk_edges = clk_edges + 1;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edges = reg_edges + 1;
+    clk_edges_at_reg_edge = clk_edges;
+  end
+
+  // ---------------------------------------------------------------------------
   // Register port
+
+  // Cycle of the latest request, and the clk edges between its rise and its reg_ack
+  longint access_req_cycle;
+  longint access_first_edge;
+  longint access_last_edge;
 
   task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
                             output bit [31:0] result, input int timeout = 400, input bit wait_edge = 1);
@@ -162,6 +184,8 @@ module rosebud_tb;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1;
+    access_req_cycle = bench.cycle;
+    access_first_edge = clk_edges;
     while (reg_ack !== 1'b1) begin
       @(negedge reg_clk);
       waited += 1;
@@ -171,6 +195,7 @@ module rosebud_tb;
       end
     end
     result = reg_rdata;
+    access_last_edge = clk_edges_at_reg_edge - 1;
     @(negedge reg_clk);
     reg_req = 0;
     waited = 0;
@@ -190,9 +215,14 @@ module rosebud_tb;
 
   task automatic reg_write(input bit [7:0] address, input bit [31:0] data);
     bit [31:0] ignored;
+    if (address == REG_CONTROL) begin
+      bench.wd_enable_writing = 1;
+      bench.wd_enable_unsure = 1;
+    end
     reg_access(1, address, data, ignored);
     if (address == REG_CONTROL) begin
       bench.wd_enable = data[0];
+      bench.wd_enable_writing = 0;
     end
     if (address == REG_WD_LIMIT) begin
       bench.wd_limit = data[15:0];
@@ -345,6 +375,22 @@ module rosebud_tb;
     while (bench.cycle < bench.core_rise_at + 2) begin
       @(posedge clk);
     end
+  endtask
+
+  // Core reset that falls phase_ps after the rising edge that starts the next cycle
+  task automatic pulse_core_reset_at(int hold, int phase_ps);
+    @(posedge clk);
+    bench.core_fall_at = bench.cycle + 1;
+    bench.core_rise_at = bench.cycle + 1 + hold;
+    bench.core_fall_timed = 1;
+    bench.core_fall_phase_ps = phase_ps;
+    #(phase_ps / 1000.0);
+    rst_n = 0;
+    bench.rst_n = 0;
+    while (bench.cycle < bench.core_rise_at + 2) begin
+      @(posedge clk);
+    end
+    bench.core_fall_timed = 0;
   endtask
 
   task automatic wait_ready(int timeout = 100);
@@ -1360,6 +1406,133 @@ module rosebud_tb;
     wait_idle();
   endtask
 
+  // Four loads of both threads fail their early check 30 times each and trip the watchdog
+  // (limit 1) again and again, and CONTROL is written 0 from a distance after the first
+  // trip. Every trip must run to its end: the parked loads go round and dispatch opens.
+  // Then, with the enable clear, a load that replays must not trip the watchdog.
+  task automatic disable_during_trip(int distance, inout int closed_requests);
+    tb_uop load [4];
+    tb_uop probe;
+    bit [31:0] data;
+    longint start = bench.cycle + 3;
+    longint trip_at;
+    longint last_issue;
+    longint closed_from;
+    longint write_at = -1;
+    longint written_at = -1;
+    longint earlier_request;
+    bit request_closed = 0;
+    string when;
+    int trips = bench.wd_trips;
+    int waited = 0;
+    bit stuck = 0;
+
+    // A pass is in flight up to its late decision, the release comes in the next cycle,
+    // and a loaded head selected then issues three cycles later. With every queue empty,
+    // dispatch opens one cycle after the release instead.
+    int gap_bound = LATE_DECISION + 1 + SELECT_TO_ISSUE;
+    int trip_bound = 1500;
+    reg_write(REG_WD_LIMIT, 1);
+    for (int k = 0; k < 4; k++) begin
+      load[k] = bench.make(k % 2, PORT_LOAD, null, null, 1, 0, start);
+      for (int pass = 1; pass <= 30; pass++) begin
+        bench.plan(load[k], pass, VERDICT_EARLY);
+      end
+    end
+    while (bench.wd_trips == trips) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > 100) begin
+        bench.fail("four loads that fail their early check did not trip the watchdog with a limit of 1");
+        return;
+      end
+    end
+    trip_at = bench.wd_trip_at;
+    last_issue = trip_at;
+    closed_from = trip_at + 1;
+    earlier_request = access_req_cycle;
+    fork
+      begin
+        wait_cycles(trip_at + distance - bench.cycle);
+        reg_write(REG_CONTROL, 0);
+        written_at = bench.cycle;
+      end
+
+      // Until the write is done and dispatch is open, every closed stretch must see an
+      // issue at least every gap_bound cycles and end within trip_bound cycles.
+      while (written_at < 0 || bench.seen_ready == 4'b0000) begin
+        @(posedge clk);
+        if (write_at < 0 && access_req_cycle != earlier_request) begin
+          write_at = access_req_cycle;
+          request_closed = bench.seen_ready == 4'b0000;
+        end
+        if (bench.seen_valid != 0) begin
+          last_issue = bench.cycle;
+        end
+        if (bench.seen_ready != 4'b0000) begin
+          closed_from = -1;
+          continue;
+        end
+        if (closed_from < 0) begin
+          closed_from = bench.cycle;
+        end
+        if (bench.cycle - last_issue > gap_bound || bench.cycle - closed_from >= trip_bound) begin
+          bench.fail($sformatf("no uop issued from %0d to %0d and disp_ready is %b since %0d, while the watchdog (limit 1) was tripped; its first trip was in %0d, and the write of 0 to CONTROL %s",
+                               last_issue + 1, bench.cycle, bench.seen_ready, closed_from, trip_at,
+                               write_at < 0 ? $sformatf("was due from %0d", trip_at + distance)
+                                            : $sformatf("started in %0d%s", write_at, written_at < 0 ? "" : $sformatf(" and was done in %0d", written_at))));
+          stuck = 1;
+          break;
+        end
+      end
+    join
+    if (stuck) begin
+      return;
+    end
+    if (request_closed) begin
+      closed_requests += 1;
+    end
+    when = request_closed ? string'("during a trip") : string'("while dispatch was open");
+    $display("bench: CONTROL written 0 from %0d to %0d, %0d cycles after the first trip in %0d, the request %s",
+             write_at, written_at, write_at - trip_at, trip_at, when);
+    for (int k = 0; k < 4; k++) begin
+      wait_done(load[k]);
+    end
+    wait_idle();
+    reg_read(REG_WD_STATUS, data);
+    if (data != bench.wd_trips) begin
+      bench.fail($sformatf("WD_STATUS reads %08h after the trip that CONTROL was cleared in, where %0d trips were seen and none is in progress",
+                           data, bench.wd_trips));
+    end
+
+    // Enable clear: the same replay alone no longer trips the watchdog.
+    probe = bench.make(0, PORT_LOAD, null, null, 1, 0, bench.cycle + 3);
+    bench.plan(probe, 1, VERDICT_EARLY);
+    bench.plan(probe, 2, VERDICT_EARLY);
+    waited = 0;
+    while (waited < 20) begin
+      @(posedge clk);
+      if (probe.retired) begin
+        waited += 1;
+      end
+      if (bench.cycle > probe.offer_at + 200) begin
+        bench.fail($sformatf("%s did not complete within 200 cycles with CONTROL 0", bench.describe(probe)));
+        return;
+      end
+      if (bench.seen_ready == 4'b0000) begin
+        bench.fail($sformatf("disp_ready is 0000 in %0d while CONTROL is 0, after %s replayed with a limit of 1",
+                             bench.cycle, bench.describe(probe)));
+        return;
+      end
+    end
+    reg_read(REG_WD_STATUS, data);
+    if (data != bench.wd_trips) begin
+      bench.fail($sformatf("WD_STATUS reads %08h after a replay with CONTROL 0, where %0d trips were seen", data, bench.wd_trips));
+    end
+    reg_write(REG_CONTROL, 1);
+    wait_idle();
+  endtask
+
   task automatic test_watchdog();
     bit [31:0] data;
     tb_uop waiting_user;
@@ -1422,6 +1595,17 @@ module rosebud_tb;
     // One port starved by the other thread's replays while every cycle issues a new uop
     port_starvation(20);
 
+    // CONTROL cleared 0 to 36 cycles after a trip
+    begin
+      int closed_requests = 0;
+      for (int distance = 0; distance <= 36; distance += 3) begin
+        disable_during_trip(distance, closed_requests);
+      end
+      if (closed_requests == 0) begin
+        bench.fail("no write of 0 to CONTROL started while the watchdog was tripped");
+      end
+    end
+
     // Random traffic with livelocks mixed in and a low limit
     bench.defaults();
     reg_write(REG_WD_LIMIT, 24);
@@ -1442,6 +1626,78 @@ module rosebud_tb;
 
   // ---------------------------------------------------------------------------
   // Resets
+
+  // The register port reset falls after_ps after a falling edge of reg_clk, either with
+  // reg_ack high for a read whose request has fallen, or with a read's request raised at
+  // that edge, so that reg_ack may be about to rise. From the reg_clk cycle that starts
+  // at the second rising edge after the fall, reg_ack must be low. The request raised in
+  // the first cycle after the reset ends is served.
+  task automatic reg_reset_trial(bit request_high, int after_ps, inout int ack_at_fall, inout int ack_rose_at_first_edge);
+    bit [31:0] data;
+    bit high_at_fall;
+    string setting;
+    longint fall_reg_cycle;
+    int waited = 0;
+    reg_monitor_on = 0;
+    @(negedge reg_clk);
+    reg_we = 0;
+    reg_addr = REG_WD_LIMIT;
+    reg_req = 1;
+    if (!request_high) begin
+      while (reg_ack !== 1'b1) begin
+        @(negedge reg_clk);
+        waited += 1;
+        if (waited > 400) begin
+          bench.fail("no reg_ack for a read of WD_LIMIT before a register port reset");
+          return;
+        end
+      end
+      @(negedge reg_clk);
+      reg_req = 0;
+    end
+    setting = request_high ? string'("the read's request rose") : string'("the read's request fell with reg_ack high");
+    #(after_ps / 1000.0);
+    high_at_fall = reg_ack === 1'b1;
+    if (high_at_fall) begin
+      ack_at_fall += 1;
+    end
+    reg_rst_n = 0;
+    fall_reg_cycle = reg_edges - 1;
+    @(posedge reg_clk);
+    @(negedge reg_clk);
+    if (!high_at_fall && reg_ack === 1'b1) begin
+      ack_rose_at_first_edge += 1;
+    end
+    @(posedge reg_clk);
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b0) begin
+      bench.fail($sformatf("reg_ack is %b in reg_clk cycle %0d, which starts at the second rising edge after reg_rst_n fell in reg_clk cycle %0d, %0d ps after the falling edge at which %s",
+                           reg_ack, reg_edges - 1, fall_reg_cycle, after_ps, setting));
+      return;
+    end
+    reg_req = 0;
+    for (int k = 0; k < 4; k++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) begin
+        bench.fail($sformatf("reg_ack is %b in reg_clk cycle %0d while the register port reset is active", reg_ack, reg_edges - 1));
+        return;
+      end
+    end
+    reg_rst_n = 1;
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b0) begin
+      bench.fail($sformatf("reg_ack is %b in reg_clk cycle %0d, the last cycle of the register port reset", reg_ack, reg_edges - 1));
+      return;
+    end
+    @(negedge reg_clk);
+    previous_ack = 0;
+    reg_monitor_on = 1;
+    reg_access(0, REG_ID, 0, data, 400, 0);
+    if (data != ID_VALUE) begin
+      bench.fail($sformatf("ID reads %08h in the first access after a register port reset that fell %0d ps after %s",
+                           data, after_ps, setting));
+    end
+  endtask
 
   task automatic test_resets();
     bit [31:0] data;
@@ -1521,6 +1777,57 @@ module rosebud_tb;
     bench.wd_limit = data[15:0];
     wait_cycles(300);
 
+    // Register reset while reg_ack is high for a read whose request has fallen, and while a
+    // read's reg_ack is about to rise, the fall stepped over the phases of reg_clk
+    begin
+      int ack_at_fall = 0;
+      int ack_rose = 0;
+      int trials = 0;
+      for (int after_ps = 100; after_ps < 6000; after_ps += 250) begin
+        reg_reset_trial(0, after_ps, ack_at_fall, ack_rose);
+        trials += 1;
+      end
+      $display("bench: register reset after a finished read, %0d trials, reg_ack high at the fall in %0d", trials, ack_at_fall);
+      if (ack_at_fall == 0) begin
+        bench.fail("reg_ack was low at every fall of the register port reset that was meant to find it high");
+      end
+      ack_at_fall = 0;
+      ack_rose = 0;
+      trials = 0;
+      for (int after_ps = 100; after_ps < 28000; after_ps += 500) begin
+        reg_reset_trial(1, after_ps, ack_at_fall, ack_rose);
+        trials += 1;
+      end
+      $display("bench: register reset during a read, %0d trials, reg_ack high at the fall in %0d, rising at the first edge after it in %0d",
+               trials, ack_at_fall, ack_rose);
+      if (ack_rose == 0) begin
+        bench.fail($sformatf("reg_ack rose at the first edge after the fall in none of %0d register resets during a read, so no fall met the rise of reg_ack",
+                             trials));
+      end
+    end
+    wait_cycles(100);
+
+    // Core reset at phases of the clk cycle, with four uops offered in every cycle from
+    // the fall to the end of the reset
+    bench.workload_mode = 1;
+    bench.fail_on = 0;
+    bench.flush_on = 0;
+    bench.quiet_verdicts = 1;
+    bench.stall_offer_rate = 0;
+    bench.reset_offers = 1;
+    for (int k = 0; k < 6; k++) begin
+      int sixteenths [6] = '{1, 3, 6, 10, 13, 15};
+      wait_cycles(120);
+      pulse_core_reset_at(5, (clk_high_ps + clk_low_ps) * sixteenths[k] / 16);
+      wait_ready();
+    end
+    bench.reset_offers = 0;
+    bench.workload_mode = 0;
+    bench.defaults();
+    bench.fail_on = 1;
+    bench.flush_on = 1;
+    wait_cycles(200);
+
     // Both resets together
     fork
       pulse_core_reset(10);
@@ -1593,6 +1900,115 @@ module rosebud_tb;
     wait_idle();
   endtask
 
+  // WD_STATUS as held in some cycle from low to high: the trip count counts one in the
+  // cycle in which dispatch opens again, and bit 16 clears in the same cycle. Bit 16 may
+  // show a trip from the cycle in which the count reached the limit or from the next one.
+  function automatic bit status_held(bit [31:0] value, longint low, longint high);
+    for (longint c = low; c <= high; c++) begin
+      int reopened = 0;
+      int tripped_sure = 0;
+      int tripped_maybe = 0;
+      foreach (bench.wd_reopen_times[k]) begin
+        if (bench.wd_reopen_times[k] <= c) begin
+          reopened += 1;
+        end
+      end
+      foreach (bench.wd_trip_times[k]) begin
+        if (bench.wd_trip_times[k] <= c - 2) begin
+          tripped_sure += 1;
+        end
+        if (bench.wd_trip_times[k] <= c) begin
+          tripped_maybe += 1;
+        end
+      end
+      if (value[31:17] == 0 && value[15:0] == reopened[15:0]
+          && (value[16] ? tripped_maybe > reopened : tripped_sure <= reopened)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Four loads of both threads miss the L1 on their first passes and trip the watchdog.
+  task automatic miss_episode(int failures);
+    tb_uop load [4];
+    longint start = bench.cycle + 3;
+    for (int k = 0; k < 4; k++) begin
+      load[k] = bench.make(k % 2, PORT_LOAD, null, null, 1, 0, start);
+      for (int pass = 1; pass <= failures; pass++) begin
+        bench.plan(load[k], pass, VERDICT_EARLY);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_done(load[k]);
+    end
+    wait_idle();
+  endtask
+
+  // WD_STATUS read back to back while the watchdog trips and reopens with limits of 1 to 4.
+  // Each read must give a value that the register held at a clk edge during the access,
+  // and a later read never an earlier value.
+  task automatic status_across_reopenings();
+    bit [31:0] data;
+    bit [31:0] previous;
+    int first_trips = bench.wd_trips;
+    int reads = 0;
+    int spanning = 0;
+    bit done;
+    reg_read(REG_WD_STATUS, previous);
+    for (int limit = 1; limit <= 4; limit++) begin
+      reg_write(REG_WD_LIMIT, limit);
+      done = 0;
+      fork
+        begin
+          for (int episode = 0; episode < 3; episode++) begin
+            miss_episode(6 + 2 * episode);
+          end
+          done = 1;
+        end
+        while (!done && !bench.finished) begin
+          longint low;
+          longint high;
+          reg_read(REG_WD_STATUS, data);
+          low = access_first_edge - 1;
+          high = access_last_edge + 1;
+          reads += 1;
+          foreach (bench.wd_reopen_times[k]) begin
+            if (bench.wd_reopen_times[k] > low && bench.wd_reopen_times[k] <= high) begin
+              spanning += 1;
+            end
+          end
+          if ({data[15:0], data[16]} < {previous[15:0], previous[16]}) begin
+            bench.fail($sformatf("WD_STATUS reads %08h in the access of cycles %0d to %0d, after %08h in the access before it",
+                                 data, low + 1, high - 1, previous));
+          end else if (!status_held(data, low, high)) begin
+            bench.fail($sformatf("WD_STATUS reads %08h in the access of cycles %0d to %0d, a value it held at no clk edge of the access (trips in %s, dispatch opened in %s, the read before gave %08h)",
+                                 data, low + 1, high - 1, recent_times(bench.wd_trip_times, low), recent_times(bench.wd_reopen_times, low),
+                                 previous));
+          end
+          previous = data;
+        end
+      join
+    end
+    $display("bench: WD_STATUS read %0d times over %0d watchdog trips, %0d reads spanning the cycle in which dispatch opened",
+             reads, bench.wd_trips - first_trips, spanning);
+    if (spanning == 0) begin
+      bench.fail("no read of WD_STATUS spanned a cycle in which dispatch opened after a watchdog trip");
+    end
+    reg_write(REG_WD_LIMIT, WD_LIMIT_RESET);
+  endtask
+
+  // The last few times of a list from a cycle on, for messages
+  function automatic string recent_times(longint times [$], longint from);
+    string line = "";
+    foreach (times[k]) begin
+      if (times[k] >= from - 100 && times[k] <= from + 100) begin
+        line = {line, line == "" ? "" : " ", $sformatf("%0d", times[k])};
+      end
+    end
+    return line == "" ? "none nearby" : line;
+  endfunction
+
   task automatic test_regs();
     bit [31:0] limit_patterns [4] = '{32'h0000_a5a5, 32'h0000_5a5a, 32'hffff_0001, 32'h0000_0400};
     bit [7:0] read_only [10] = '{8'h00, 8'h03, 8'h30, 8'h31, 8'h32, 8'h33, 8'h04, 8'h0f, 8'h34, 8'hff};
@@ -1662,6 +2078,9 @@ module rosebud_tb;
     reg_expect(REG_RQ_OCC_T0, 32'hffff_ffff, 0);
     bench.schedule_fill(bench.cycle + 2, 9);
     wait_idle();
+
+    // WD_STATUS read across the reopenings of about 30 watchdog trips
+    status_across_reopenings();
 
     // Slots held by three loads that keep failing, with the watchdog off
     reg_write(REG_CONTROL, 0);
@@ -1762,6 +2181,8 @@ module rosebud_tb;
     bench.core_fall_at = 0;
     bench.core_rise_at = 8;
     bench.core_held = 1;
+    bench.core_fall_timed = 0;
+    bench.reset_offers = 0;
     bench.model_on = 0;
     bench.dispatch_on = 1;
     bench.traffic_on = 0;

@@ -452,10 +452,14 @@ package rosebud_tb_pkg;
     int spurious_fill_rate;
     bit [1:0] traffic_threads;
 
-    // Core reset
+    // Core reset. A timed fall is driven by the scenario at a phase of its cycle, and
+    // reset_offers keeps a uop on every lane from the fall to the last cycle of the reset.
     longint core_fall_at;
     longint core_rise_at;
     bit core_held;
+    bit core_fall_timed;
+    int core_fall_phase_ps;
+    bit reset_offers;
 
     // Rename
     int next_serial;
@@ -510,7 +514,11 @@ package rosebud_tb_pkg;
     tb_pass early_claims [4];
     longint queue_release_issue [2][4];
 
-    // Watchdog
+    // Watchdog. A write of CONTROL takes effect at an edge during its access, so from
+    // its request until the count is next 0 the bench learns trips from disp_ready.
+    bit wd_enable_writing;
+    bit wd_enable_unsure;
+    longint wd_maybe_trip_at;
     bit wd_enable;
     int wd_limit;
     int wd_count;
@@ -522,6 +530,7 @@ package rosebud_tb_pkg;
     bit wd_release_sure [$];
     int wd_trips;
     longint wd_trip_times [$];
+    longint wd_reopen_times [$];
 
     // Load-store unit
     longint last_fill [32];
@@ -801,7 +810,8 @@ package rosebud_tb_pkg;
 
     // Hold values that one world allows for the end of cycle c: bit 0 for no hold, bit 1
     // for a hold. A word written back since it parked carries a later stamp, which may
-    // be any epoch from its first possible write-back on.
+    // be any epoch from its first possible write-back on. In a cycle in which the epoch
+    // advances, a hold for either epoch is accepted.
     function int world_hold(int thread, longint c, int unsigned world);
       int options = 0;
       for (longint at = c; at <= c + 1; at++) begin
@@ -941,6 +951,18 @@ package rosebud_tb_pkg;
       epoch_worlds[thread] = kept;
     endfunction
 
+    // A trip closes dispatch from the cycle after it up to the cycle in which dispatch
+    // opens again, and a new trip can come in that very cycle.
+    function bit watchdog_closed(longint target);
+      for (int k = wd_trip_times.size() - 1; k >= 0 && k >= wd_trip_times.size() - 2; k--) begin
+        bit open_after = k < wd_reopen_times.size();
+        if (target > wd_trip_times[k] && (!open_after || target <= wd_reopen_times[k])) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // disp_ready of cycle c+1 follows from the state at the end of c, which is known
     // once the selects of c have reached the issue ports in c+3.
     function void check_dispatch_room();
@@ -970,8 +992,7 @@ package rosebud_tb_pkg;
       if (ready_ring_at[c & 63] != c || ready_ring_at[target & 63] != target) begin
         return;
       end
-      if (wd_trip_times.size() != 0 && target > wd_trip_times[wd_trip_times.size() - 1]
-          && (wd_tripped || target <= wd_reopen_at)) begin
+      if (watchdog_closed(target)) begin
         return;
       end
       if (c <= epoch_unsure_until || (c >= room_unsure_until - 2 && c <= room_unsure_until)) begin
@@ -1160,6 +1181,8 @@ package rosebud_tb_pkg;
       retired_total = 0;
       flushed_total = 0;
       wd_enable = 1;
+      wd_enable_unsure = wd_enable_writing;
+      wd_maybe_trip_at = -1;
       wd_limit = WD_LIMIT_RESET;
       wd_count = 0;
       wd_tripped = 0;
@@ -1168,6 +1191,7 @@ package rosebud_tb_pkg;
       wd_empty_check_at = -1;
       wd_trips = 0;
       wd_trip_times.delete();
+      wd_reopen_times.delete();
       wd_release_times.delete();
       wd_release_sure.delete();
       clear_starve_counts();
@@ -3196,9 +3220,18 @@ package rosebud_tb_pkg;
     // A flush advances the thread's epoch after a dispatch or a park since the previous
     // one. A park still open may or may not have happened, so then the epoch is no longer
     // known. A head written back also counts, which the bench cannot see, so a flush that
-    // may follow one opens a world for each outcome.
+    // may follow one opens a world for each outcome. A flush that would advance waits
+    // while a word of the thread carries the epoch plus 1, until that word has left its
+    // head, which the bench does not see either. So when a word may carry it at the end
+    // of the flush's cycle, the epoch is no longer known.
     function void advance_epoch(int thread);
       int kind = FLUSH_JOIN;
+      bit may_wait = 0;
+      foreach (epoch_worlds[thread][k]) begin
+        if (world_hold(thread, cycle, epoch_worlds[thread][k]) & 2) begin
+          may_wait = 1;
+        end
+      end
       if (dispatched_since_flush[thread]) begin
         epoch_changes[thread].push_back(cycle);
         kind = FLUSH_ADVANCE;
@@ -3228,6 +3261,10 @@ package rosebud_tb_pkg;
         if (!epoch_known[thread]) begin
           kind = FLUSH_UNKNOWN;
         end
+      end
+      if (may_wait && kind != FLUSH_JOIN) begin
+        epoch_known[thread] = 0;
+        kind = FLUSH_UNKNOWN;
       end
       flush_times[thread].push_back(cycle);
       flush_kind[thread].push_back(kind);
@@ -3317,6 +3354,13 @@ package rosebud_tb_pkg;
         disp_uop[104 * lane + 32 +: 32] = rand32();
         disp_uop[104 * lane + 64 +: 32] = rand32();
         disp_uop[104 * lane + 96 +: 8] = rand32();
+      end
+      if (core_held && reset_offers && cycle <= core_rise_at + 1) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          disp_uop[104 * lane + 92 +: 12] = 0;
+        end
+        disp_valid = 4'b1111;
+        return;
       end
       if (!model_on || !dispatch_on || core_held) begin
         return;
@@ -3409,33 +3453,58 @@ package rosebud_tb_pkg;
     // ---------------------------------------------------------------------------
     // Watchdog model
 
-    // The count follows the issue ports; dispatch closes in the cycle after the trip and
-    // opens in the cycle after every replay queue has emptied.
-    function void watchdog_step();
-      bit any = seen_valid != 0;
-      bit all_replay = (seen_valid & ~seen_replay) == 0;
-      if (!wd_tripped) begin
-        if (any && all_replay) begin
-          wd_count += 1;
-        end else begin
-          wd_count = 0;
-        end
-        if (wd_enable && wd_count >= (wd_limit == 0 ? 1 : wd_limit)) begin
-          wd_tripped = 1;
-          wd_trip_at = cycle;
-          wd_trips += 1;
-          wd_trip_times.push_back(cycle);
-          clear_starve_counts();
-          $display("bench: watchdog limit %0d reached in %0d", wd_limit, cycle);
-        end
-        return;
-      end
-      if (cycle > wd_trip_at && seen_ready != 0) begin
+    // Dispatch closes in the cycle after the trip and opens in the cycle after every
+    // replay queue has emptied, whatever the enable. The trip ends at the edge that
+    // starts the cycle in which dispatch opens, so that cycle's decisions and issues
+    // already see the watchdog open. This step runs before the decisions of the cycle.
+    function void watchdog_reopen_step();
+      if (wd_tripped && cycle > wd_trip_at + 1 && seen_ready != 0) begin
         wd_tripped = 0;
         wd_reopen_at = cycle;
+        wd_reopen_times.push_back(cycle);
         wd_count = 0;
         wd_empty_check_at = cycle + SELECT_TO_ISSUE;
         $display("bench: dispatch reopened in %0d", cycle);
+      end
+      if (!wd_tripped && wd_maybe_trip_at == cycle - 1 && seen_ready === 4'b0000) begin
+        wd_tripped = 1;
+        wd_trip_at = cycle - 1;
+        wd_trips += 1;
+        wd_trip_times.push_back(cycle - 1);
+        wd_count = 0;
+        clear_starve_counts();
+        $display("bench: watchdog limit %0d reached in %0d while CONTROL was written", wd_limit, cycle - 1);
+      end
+      wd_maybe_trip_at = -1;
+    endfunction
+
+    // The count follows the issue ports and stays at 0 while the enable is clear.
+    function void watchdog_step();
+      bit any = seen_valid != 0;
+      bit all_replay = (seen_valid & ~seen_replay) == 0;
+      if (wd_tripped) begin
+        return;
+      end
+      if ((wd_enable || wd_enable_unsure) && any && all_replay) begin
+        wd_count += 1;
+      end else begin
+        wd_count = 0;
+      end
+      if (wd_enable_unsure && !wd_enable_writing && (wd_count == 0 || !wd_enable)) begin
+        wd_enable_unsure = 0;
+        wd_count = 0;
+      end
+      if (wd_enable_unsure) begin
+        if (wd_count >= (wd_limit == 0 ? 1 : wd_limit)) begin
+          wd_maybe_trip_at = cycle;
+        end
+      end else if (wd_enable && wd_count >= (wd_limit == 0 ? 1 : wd_limit)) begin
+        wd_tripped = 1;
+        wd_trip_at = cycle;
+        wd_trips += 1;
+        wd_trip_times.push_back(cycle);
+        clear_starve_counts();
+        $display("bench: watchdog limit %0d reached in %0d", wd_limit, cycle);
       end
     endfunction
 
@@ -3461,7 +3530,8 @@ package rosebud_tb_pkg;
       int possible = -1;
       bit room_short = 1;
       bit closed;
-      if (!wd_enable || (wd_tripped && wd_trip_at < select) || select < room_from) begin
+      if (!wd_enable || wd_enable_unsure || (wd_trip_times.size() != 0 && wd_trip_at < select && (wd_tripped || select < wd_reopen_at))
+          || select < room_from) begin
         clear_starve_counts();
         return;
       end
@@ -3577,11 +3647,15 @@ package rosebud_tb_pkg;
       if (wd_tripped && cycle == wd_trip_at + 1 && seen_ready != 0) begin
         fail($sformatf("disp_ready is %b in the cycle after the watchdog reached its limit in %0d", seen_ready, wd_trip_at));
       end
+      // A trip in the cycle of the reopening parks the replays decided after it.
       if (wd_empty_check_at == cycle) begin
         for (int t = 0; t < 2; t++) begin
           for (int p = 0; p < 4; p++) begin
-            if (parked[t][p].size() != 0) begin
-              fail($sformatf("dispatch reopened in %0d with %s still parked", wd_reopen_at, describe(parked[t][p][0].owner)));
+            foreach (parked[t][p][k]) begin
+              if (parked[t][p][k].park_lo < wd_reopen_at) begin
+                fail($sformatf("dispatch reopened in %0d with %s still parked", wd_reopen_at, describe(parked[t][p][k].owner)));
+                break;
+              end
             end
           end
         end
@@ -3594,6 +3668,8 @@ package rosebud_tb_pkg;
     function void model_step();
       tb_pass p;
       tb_pass keep [$];
+
+      watchdog_reopen_step();
 
       // Issue
       for (int port = 0; port < 4; port++) begin
@@ -3732,21 +3808,25 @@ package rosebud_tb_pkg;
       end
     endfunction
 
+    // The reset takes effect at the second rising edge after rst_n falls, so it is
+    // active from cycle core_fall_at + 2 to core_rise_at + 1.
     function void core_reset_step();
       if (cycle == core_fall_at) begin
-        rst_n = 0;
+        if (!core_fall_timed) begin
+          rst_n = 0;
+        end
         core_held = 1;
       end
       if (cycle == core_rise_at) begin
         rst_n = 1;
       end
-      if (cycle >= core_fall_at + 3 && cycle <= core_rise_at + 1) begin
-        if (seen_ready !== 4'b0000) begin
-          fail($sformatf("disp_ready is %b while the core reset is active", seen_ready));
-        end
-        if (seen_valid !== 4'b0000) begin
-          fail($sformatf("iss_valid is %b while the core reset is active", seen_valid));
-        end
+      if (cycle >= core_fall_at + 2 && cycle <= core_rise_at + 1
+          && (seen_ready !== 4'b0000 || seen_valid !== 4'b0000)) begin
+        fail($sformatf("disp_ready is %b and iss_valid is %b in %0d, cycle %0d of the core reset (rst_n fell in %0d%s), so %s",
+                       seen_ready, seen_valid, cycle, cycle - core_fall_at - 1, core_fall_at,
+                       core_fall_timed ? $sformatf(", %0d ps after its rising edge", core_fall_phase_ps) : "",
+                       seen_ready === 4'b0000 ? "a port issued" :
+                       reset_offers ? $sformatf("the uops offered on lanes %b moved", seen_ready) : "a lane was ready"));
       end
       if (cycle == core_fall_at + 2) begin
         model_on = 0;
