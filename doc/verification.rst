@@ -30,10 +30,14 @@ Run                    Contents
                        loads of one thread on the load port
 ``+test=flush``        flushes in every stage, epochs round the wrap, a flush before
                        and after a head write-back
-``+test=watchdog``     livelocks, the per-port starvation count, a limit of 16,385
+``+test=watchdog``     livelocks, the per-port starvation count, a limit of 16,385,
+                       ``CONTROL`` cleared 0 to 36 cycles after a trip
 ``+test=resets``       each reset alone in mid-traffic, an access in the first cycle
-                       after it
-``+test=regs``         the register map through the four-phase port
+                       after it, the register reset stepped over the phases of
+                       ``reg_clk`` around ``reg_ack``, the core reset at six phases
+                       of ``clk`` with a uop offered on every lane
+``+test=regs``         the register map through the four-phase port, ``WD_STATUS``
+                       read back to back across about 45 reopenings
 ``+test=random``       random mixes with every event on both threads, seeds 1, 2
                        and 9
 =====================  ==============================================================
@@ -179,6 +183,87 @@ two cores).
 On the RTL as committed, the twelve runs of ``make sim`` passed and took 20.9 s
 together, ``make check-cases`` matched all 57 cases and ``make model-test`` passed
 its 22 tests.
+
+Reset entry, watchdog enable and WD_STATUS
+------------------------------------------
+
+A reset takes effect at the second rising edge of its clock after the input
+falls (Rosebud-RS interface, section "Resets"). The scoreboard now expects
+``disp_ready`` and ``iss_valid`` low from the cycle that starts at that edge,
+where it used to start one cycle later, and this holds for every core reset in
+every run. ``+test=resets`` lets ``rst_n`` fall at six phases of the ``clk``
+cycle (1, 3, 6, 10, 13 and 15 sixteenths after the rising edge) in replay-free
+traffic of four uops a cycle, and offers a uop on every lane from the fall to the
+last cycle of the reset, so that a lane that is ready in the first reset cycle
+moves a uop. The register reset is played 80 times in the same run. In 24 trials
+it falls 0.1 to 5.85 ns after the falling edge of ``reg_clk`` at which a read's
+request fell with ``reg_ack`` high. In 56 trials it falls 0.1 to 27.6 ns after
+the read's request rose, which covers the whole access. ``reg_ack`` must be low
+in the ``reg_clk`` cycle that starts at the second rising edge after the fall and
+until the reset ends, and a read of ``ID`` raised in the first cycle after the
+reset must return ``ID``. The run fails when no trial found ``reg_ack`` high at
+the fall, or when in no trial ``reg_ack`` rose at the first edge after the fall.
+
+Clearing ``CONTROL`` stops the counts but not a trip that has begun (section
+"Cycle rules", Watchdog). In ``+test=watchdog`` four loads of both threads fail
+their early check 30 times each with a limit of 1, so the watchdog trips again
+and again, and ``CONTROL`` is written 0 from 0 to 36 cycles after the first trip,
+in steps of 3. While ``disp_ready`` is low on every lane, a uop must issue at
+least every 13 cycles. A pass is in flight up to its late decision in I+9, the
+release follows in I+10, and a loaded head selected then issues in I+13, while
+with every queue empty dispatch opens in I+11 instead. Once the write is done,
+``WD_STATUS`` must read the trips seen with bit 16 clear, and a load that
+replays alone must not close dispatch.
+
+``WD_STATUS`` counts a trip at the edge at which its bit 16 clears (section
+"Cycle rules", Watchdog). ``+test=regs`` reads it back to back while loads that
+fail their early check 6 to 10 times trip the watchdog with limits of 1 to 4. A
+read must return a value that the register held in a cycle from the one before
+the first ``clk`` edge of the access to the one after its last, with bit 16
+free in the cycle of a trip and the next, and no read may return an earlier
+value than the read before it. The run fails when no read spans a reopening.
+
+The scoreboard was brought in line with the amended interface in these points:
+
+- The watchdog count stays at 0 while the enable is clear. A write of
+  ``CONTROL`` takes effect at some edge of its access, so from its request until
+  the count is next 0 the scoreboard takes trips from ``disp_ready`` instead of
+  predicting them.
+- The watchdog is open in the cycle in which dispatch opens, so a replay decided
+  in that cycle replays, and a replay that issues in it counts toward a new
+  trip, which can then come in that very cycle.
+- A flush that would advance the epoch waits while a word carries the epoch
+  plus 1, and the scoreboard cannot see when that word leaves its head. A flush
+  that may find such a word therefore leaves the thread's epoch unknown, which
+  stops the epoch-wrap hold check until the thread's queues are empty.
+- The write-back tag was already kept only by a pass with ``wb_wake`` and
+  ``dst_valid`` set, and the bench's load-store unit sends tags only for such
+  loads, so this rule needed no change.
+
+Each new check was seen to fail on the RTL as committed. Because the reset check
+fires at the first core reset, the register trials and the six phases were
+played on copies of the bench in which the earlier checks only printed.
+
+==========================  ===========================================================
+Check                       First failure on the RTL as committed
+==========================  ===========================================================
+core reset, every run       ``+test=resets`` cycle 502: ``disp_ready`` is 1100 in the
+                            first cycle of the reset (``+test=cases`` in cycle 27)
+core reset at six phases    all six phases: ``disp_ready`` and ``iss_valid`` are 1111
+                            in the first cycle of the reset, and the four uops move
+register reset, ack high    all 24 trials: ``reg_ack`` is 1 in the cycle that starts
+                            at the second edge
+register reset, read        43 of 56 trials, from 6.1 ns after the request rose
+``CONTROL`` cleared         ``+test=watchdog`` cycle 18082: no uop issued from 18069,
+                            with the write started in the trip cycle 18065
+``WD_STATUS`` reads         ``+test=regs`` cycle 16510: 00000001 read in cycles 16477
+                            to 16490, across the reopening of 16481, and 00000020
+                            after 0001001f later in the run
+==========================  ===========================================================
+
+On a copy of the RTL mended for these rules, all twelve runs of ``make sim``
+passed in 11.6 s together, and again with a 1.000 ns clock. ``+test=resets``
+took 1.0 s, ``+test=watchdog`` 2.5 s and ``+test=regs`` 0.6 s.
 
 Coverage and mutants
 --------------------
@@ -454,6 +539,19 @@ Known weaknesses
   The bench is as released in 1.0 and stays unchanged for the grade, so this
   is a listed miss. A run that starts ``reg_clk`` at other phases, or random
   runs aimed at the store-address port's late carry, would close it.
+- The scoreboard accepts ``disp_ready`` low or high in the cycle in which a
+  thread's epoch advances while a word carries the epoch plus 2 (Rosebud-RS
+  interface, section "Cycle rules", Flush, the last paragraph), so the hold in
+  that cycle is allowed but not required. Requiring it made ``+test=flush`` fail
+  in cycle 5158 on the RTL as committed and on the mended copy as well.
+- The register reset trials step the fall over the access but cannot see the
+  edge at which ``reg_ack`` would have risen without the reset. That case is
+  covered only where a trial's second edge meets it, which the trials in which
+  ``reg_ack`` rose at the first edge after the fall place nearby.
+- A read of ``WD_STATUS`` is placed in time only by its handshake, so the check
+  allows one cycle on each side of the access. A read whose access also spans
+  the trip before a reopening can return bit 16 clear with the old count and
+  pass. Trips in ``+test=regs`` last about 15 cycles and an access about 14.
 - The Murphi models (``make model``) check the kept writeback tag, the kept
   L2 miss and the flush stamp (DR-25) of the second review, and the watchdog's
   hold of a park into a released queue. DR-18 and the parking period's
