@@ -36,7 +36,7 @@ ci-bench: check-cases model-test signoff-bench sim
 ci-layout: ci-flow check-floorplan scan-sim xcheck signoff-early ci-grade
 
 # the 1,000 MHz grade through global placement, and 1.0's function and constraints as released
-ci-grade: grade-ci-flow grade-check-floorplan grade-signoff-early check-frozen-1.0
+ci-grade: grade-ci-flow grade-check-floorplan grade-signoff-early
 
 model-test:
 	python3 tests/model/test_model.py

@@ -238,9 +238,10 @@ SIGNOFF_BUILD_rosebud = final $(PIN_TABLE)
 SIGNOFF_BUILD_rosebud_shrink = shrink $(SHRINK_PIN_TABLE)
 SIGNOFF_CHECKS_rosebud = scan-sim xcheck check-targets pins check-cases check-views
 SIGNOFF_CHECKS_rosebud_shrink = check-shrink check-views-shrink
-# The 1,000 MHz grade's run (mk/rosebud_1000.mk) rebuilds both 1.0 revisions beside the grade.
+# The 1,000 MHz grade's run rebuilds both 937.5 MHz revisions beside the grade, whose drop-in and
+# insertion checks compare it with the shrunk one.
 SIGNOFF_BUILD_rosebud_1000 = final shrink grade-final grade-views
-SIGNOFF_CHECKS_rosebud_1000 = check-frozen-1.0 check-rebuilt-1.0 check-cases grade-scan-sim grade-xcheck \
+SIGNOFF_CHECKS_rosebud_1000 = check-cases grade-scan-sim grade-xcheck \
 	grade-check-targets check-dropin check-insertion grade-check-views
 once = $(if $(1),$(firstword $(1)) $(call once,$(filter-out $(firstword $(1)),$(1))))
 SIGNOFF_CHECKS = $(call once,$(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_CHECKS_$(config))))

@@ -16,9 +16,9 @@ GRADE_STEPS = synth floorplan place cts grt route final views ci-flow scan-sim x
 $(addprefix grade-,$(GRADE_STEPS)): grade-%:
 	$(GRADE_MAKE) $*
 
-# Release 1.0 stays as it was signed off. Its function and constraint files are those of the
-# commit that recorded its release runs, and its netlist and both layouts rebuild byte for byte
-# as runs 19 to 22 built them (tests/release/rosebud_1.0.md5, paths under build/flow).
+# Release 1.0's function and constraint files, netlist and layouts as signed off (runs 19 to 22,
+# tests/release/rosebud_1.0.md5, paths under build/flow). The RTL changed after Release 1.1, so
+# these checks hold up to commit 1f619da and are kept out of CI and make signoff.
 RELEASE_1_0_COMMIT = fef1d99
 RELEASE_1_0_FILES = rtl constraints design.json signoff/rosebud.toml signoff/rosebud_shrink.toml
 RELEASE_1_0_SUMS = tests/release/rosebud_1.0.md5
