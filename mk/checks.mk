@@ -85,7 +85,7 @@ endif
 # an RTL copy whose disp_ready register has lost its reset must fail
 xcheck-bad:
 	@mkdir -p $(CHECK_DIR)/xcheck_bad
-	sed -e "s/disp_ready <= '0;/disp_ready <= disp_ready;/" rtl/rosebud_dispatch.sv \
+	sed -e "s/ready_registered <= '0;/ready_registered <= ready_registered;/" rtl/rosebud_dispatch.sv \
 	    > $(CHECK_DIR)/xcheck_bad/rosebud_dispatch.sv
 	@! cmp -s rtl/rosebud_dispatch.sv $(CHECK_DIR)/xcheck_bad/rosebud_dispatch.sv || \
 	    { echo "xcheck-bad: the reset of disp_ready is no longer where the edit expects it"; exit 1; }
