@@ -9,10 +9,10 @@ review, and its findings are added here.
 
 Cases named ``tests/cases/*.case`` are played by the testbench run
 ``+test=cases``, and their expected traces come from the reference model
-``model/rosebud.py``. All 57 cases of ``tests/cases/index.txt`` match the model
-(``make check-cases``), and the frozen RTL gives the expected trace of each. The
+``model/rosebud.py``. All 60 cases of ``tests/cases/index.txt`` match the model
+(``make check-cases``), and the RTL gives the expected trace of each. The
 other testbench runs are those of ``design.json``, and all twelve pass on the
-frozen RTL (``make sim``, with the bench of the release). Run numbers are those
+RTL (``make sim`` at 1.067 and 1.000 ns). Run numbers are those
 of ``runs/README.rst``. Run 10 was the first whole sign-off, and run 17 is the
 signed-off layout of the frozen RTL, which run 20 rebuilt and signed off again
 under the release bars; run 22 signed off the shrunk revision of the same RTL
@@ -461,9 +461,9 @@ found. None touches the RTL. Each is fixed in the grade's own files, and the
        both bounds at 1,000 ps. The shared flow rules take the grade's files
        as parameters whose defaults are the released ones.
      - ``make check-frozen-1.0`` (released function and constraint files
-       equal to release 1.0's, with a bad case), ``make check-rebuilt-1.0``
-       (netlist and both DEFs byte for byte), sign-off's ``sdc`` and
-       ``constrained`` checks on the grade (run 27)
+       equal to release 1.0's, with a bad case) and ``make check-rebuilt-1.0``
+       (netlist and both DEFs byte for byte) up to commit 1f619da, and
+       sign-off's ``sdc`` and ``constrained`` checks on the grade (run 27)
      - passes
    * - GR-04
      - The integration notes tell the core to balance its tree against the
@@ -486,4 +486,78 @@ found. None touches the RTL. Each is fixed in the grade's own files, and the
        ``reg_clk`` period (1,600 ps).
      - ``constraints_1000/rosebud_func.sdc`` and sign-off's ``sdc`` check of
        every port budget against the grade's limits (run 27)
+     - passes
+
+Faults found at the ports of the laid-out RTL
+---------------------------------------------
+
+Five faults were found in the RTL of Release 1.1 by driving its ports with legal
+input, after all three layouts had been signed off. Each breaks a rule of the
+interface or the requirements. All five are mended in one change of the RTL,
+which is laid out again for both revisions and the grade (runs 29 to 31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 25 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - PF-01
+     - ``rst_n`` falls in mid-traffic. In the cycle that starts at the second
+       edge, where the reset takes effect, ``disp_ready`` is still 0xf and
+       ``iss_valid`` high, so a uop moves into logic that is in reset. The
+       same holds for ``reg_ack`` at the register port reset.
+     - breaks the interface
+     - The output flops clear from the synchronized reset one edge late, so
+       that reset also gates ``disp_ready``, ``iss_valid`` and ``reg_ack``.
+     - ``+test=resets``: ``disp_ready``, ``iss_valid`` and uop moves checked from
+       the cycle in which the core reset takes effect, with ``rst_n`` falling at
+       six ``clk`` phases in mid-traffic, and ``reg_ack`` from the ``reg_clk``
+       cycle of the register port reset, stepped over the read's handshake
+     - passes
+   * - PF-02
+     - During the dispatch hold of thread 0, a park followed by a flush
+       advances the epoch onto the words parked three epochs earlier. Load
+       02, flushed in cycle 26, reaches the head in that epoch and issues.
+     - serious: a flushed uop executes
+     - A flush that would advance onto a full next epoch waits and covers
+       every parked word of its thread younger than its ROB id, and the
+       epoch advances once the next epoch is empty. In the cycle in which the
+       epoch advances onto a full next-but-one epoch, parks keep the old epoch
+       and the next flush joins, so a waiting flush never covers a uop that
+       moved in its own cycle.
+     - cases ``flush_epoch_wait`` and ``flush_after_advance``, the model's
+       ``test_flush_epochs_agree_with_flushes`` (300 random flush sequences
+       against the model's own record of what each flush covers)
+     - passes
+   * - PF-03
+     - A ``wb_wake`` load without a destination keeps the tag of another
+       load's write-back and drives it on bus 5, so a consumer issues three
+       cycles before its producer's data is final.
+     - serious: wrong data
+     - Write-back tags are matched only by a pass with ``dst_valid`` set.
+     - case ``ldwb_no_destination``
+     - passes
+   * - PF-04
+     - ``CONTROL`` written 0 while the watchdog is tripped freezes it with
+       dispatch closed, and the core hangs.
+     - serious: hang
+     - The enable gates only the counts and so a new trip. A trip that has
+       begun runs to its end.
+     - ``+test=watchdog``: ``CONTROL`` written 0 at 0 to 36 cycles after a trip
+       with limit 1, a uop must issue at least every 13 cycles while dispatch is
+       closed, no new trip while the enable is 0
+     - passes
+   * - PF-05
+     - A read of ``WD_STATUS`` at a reopening can show bit 16 clear with the
+       old trip count, so software that polls bit 16 misses that trip.
+     - breaks the interface
+     - Bit 16 stays set until the trip count has counted, so both change at
+       the same edge.
+     - ``+test=regs``: ``WD_STATUS`` read back to back across about 45
+       reopenings, each read a value that the register held during its access
      - passes

@@ -261,9 +261,34 @@ register reset, read        43 of 56 trials, from 6.1 ns after the request rose
                             after 0001001f later in the run
 ==========================  ===========================================================
 
-On a copy of the RTL mended for these rules, all twelve runs of ``make sim``
-passed in 11.6 s together, and again with a 1.000 ns clock. ``+test=resets``
-took 1.0 s, ``+test=watchdog`` 2.5 s and ``+test=regs`` 0.6 s.
+On the RTL as mended for these rules (commit 1125c02), all twelve runs of
+``make sim`` passed in 11.5 s together, and again with a 1.000 ns clock.
+``+test=resets`` took 1.0 s, ``+test=watchdog`` 2.4 s and ``+test=regs`` 0.7 s.
+
+Flush epochs and write-back tags
+--------------------------------
+
+Three directed cases cover the flush that waits and the write-back tag of a load
+without a destination. Each was played by ``+test=cases`` on the RTL of commit
+1f619da (with that commit's bench) and on a copy of the mended RTL without the
+rule that lets a flush join after an advance.
+
+=========================  ============================================================
+Case                       Result without the rule
+=========================  ============================================================
+``flush_epoch_wait``       1f619da: load 02, flushed in cycle 26, issues in 95 after
+                           the epoch wrapped onto its word
+``ldwb_no_destination``    1f619da: ALU uop 03 issues in 19, three cycles before the
+                           write-back of load 02, whose tag load 01 kept
+``flush_after_advance``    no join after an advance: load 10 is dropped at its head
+                           and never issues again (passes on 1f619da, which never
+                           waits)
+=========================  ============================================================
+
+The model's own tests add 300 random flush sequences, in which the model checks
+every drop at a head against its own record of which flushes covered the word
+(``test_flush_epochs_agree_with_flushes``). The model without the wait failed on
+seed 18, and the model without the join on ``flush_after_advance``.
 
 Coverage and mutants
 --------------------
@@ -539,11 +564,10 @@ Known weaknesses
   The bench is as released in 1.0 and stays unchanged for the grade, so this
   is a listed miss. A run that starts ``reg_clk`` at other phases, or random
   runs aimed at the store-address port's late carry, would close it.
-- The scoreboard accepts ``disp_ready`` low or high in the cycle in which a
-  thread's epoch advances while a word carries the epoch plus 2 (Rosebud-RS
-  interface, section "Cycle rules", Flush, the last paragraph), so the hold in
-  that cycle is allowed but not required. Requiring it made ``+test=flush`` fail
-  in cycle 5158 on the RTL as committed and on the mended copy as well.
+- After a flush that may wait, the scoreboard leaves its thread's epoch unknown
+  until the thread's queues are empty, so the epoch-wrap hold is not checked in
+  that time. Which flushes wait and join is checked only through the directed
+  cases above and the model's random flush sequences, not in the random runs.
 - The register reset trials step the fall over the access but cannot see the
   edge at which ``reg_ack`` would have risen without the reset. That case is
   covered only where a trial's second edge meets it, which the trials in which
