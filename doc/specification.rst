@@ -70,7 +70,9 @@ The RTL is frozen at commit b6cefce, the RTL of layout run 17. Every testbench r
 passes on it, every directed case gives its expected trace, and the bench covers
 100% of its lines and 99.7% of its branches. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, which its commit message names,
-and the review table gets a row for it.
+and the review table gets a row for it. The RTL changed once since, for the five
+faults found at the ports (PF-01 to PF-05 in ``doc/design_review.rst``), and the
+RTL of commit 1125c02 is the one laid out in runs 29 to 31.
 
 Pipeline
 --------
@@ -478,7 +480,8 @@ Retiming the flush and replay-queue paths for the clock (see Timing) added
 cells, and so did the fixes of DR-18 to DR-25. The frozen RTL synthesizes to
 101,042 cells (13,423 flip-flops, 118 clock gates, 24 macros) in run 17. The
 flip-flop count is 7% above the plan's 12,541, so most of the excess is logic.
-It splits as follows.
+It splits as follows. The mends of PF-01 to PF-05 add 28 flip-flops, and their
+RTL synthesizes to 100,754 cells (13,451 flip-flops) in run 29.
 
 =======================================  ======
 Unit                                     Cells

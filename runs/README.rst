@@ -68,6 +68,12 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
 28    release run of the grade from a     GDS, whole sign-off    +35.1     0         +4.8       0         0      20,511 (48%)        ``28_release_grade.rst``
       fresh clone of 75c48ad, equal to    of the grade under
       runs 26 and 27                      --release, passed
+29    RTL of PF-01 to PF-05 mended        GDS, whole sign-off    +45.1     0         +7.2       0         0      20,758 (45%)        ``29_mended_rtl.rst``
+      (1125c02), first revision           of the first, passed
+30    run 29's layout, east edge 21.6     GDS, whole sign-off    +45.1     0         +7.2       0         0      20,748 (48%)        ``29_mended_rtl.rst``
+      um west by the ECO                  of the shrunk, passed
+31    1,000 MHz grade of the same RTL,    GDS, whole sign-off    +30.8     0         +7.2       0         0      20,891 (49%)        ``29_mended_rtl.rst``
+      with its hold ECO                   of the grade, passed
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
