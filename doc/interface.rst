@@ -397,7 +397,9 @@ Marks
   as early when m is at most I+3. A mark in the early-decision cycle I+4 leaves
   that decision as it is: a pass sent to replay in I+4 carries the mark to its
   next pass (a mark through a load that parks still turns it into a park, see
-  Load failures), and any other marked pass replays late. A mark that reaches a pass already set to
+  Load failures), and any other marked pass replays late. When a late replay
+  takes the early slot of such a park, the uop parks at its late claim instead.
+  A mark that reaches a pass already set to
   replay marks its next pass too, which then replays through the late loop
   whatever its own verdicts say. A pass counts as set to replay once it is
   marked or its replay is decided. A carried mark ends when the uop parks,

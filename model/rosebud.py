@@ -321,8 +321,12 @@ class Rosebud:
             self.log(f"mark {trip.uop.name()} port {trip.port} carried to its next pass (slot {bits(bit)[0]})")
 
             # Every holder of a parked load's bit parks, even a pass whose
-            # replay is already decided.
-            if trip.loop is not None and load is not None and load.slot_kept:
+            # replay is already decided. A pass whose replay was decided at
+            # its early decision in this cycle is held too, so that it parks
+            # when the load parks, at its early claim or, if a late replay
+            # takes that slot, at its late claim.
+            early_decision = t == trip.issue + EARLY_DECISION
+            if trip.loop is not None and load is not None and (load.slot_kept or early_decision):
                 trip.markers.setdefault(load, marked)
             if trip.loop is not None:
                 return

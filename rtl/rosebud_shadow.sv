@@ -135,26 +135,25 @@ module rosebud_shadow
   end
 
   // Marked through the slot of a load that parks in this cycle. A record keeps the slots
-  // that marked it before its decision, and while it is undecided a failure in this cycle
-  // marks it now. A parked load that kept its slot for its failure marks every holder, also
-  // one whose replay is already decided.
-  logic early_park_hit;
+  // that marked it, and a failure in this cycle marks it now up to and including its early
+  // decision, also when that decision sends it to replay, so that it parks at the early
+  // claim or, when a late replay takes that slot, at its late claim. After the early
+  // decision only a record that is not replaying early is marked now. A parked load that
+  // kept its slot for its failure marks every holder, also one whose replay is decided.
   logic stage_open [1:LATE_STAGE];
   logic early_kept;
   logic late_kept;
 
   always_comb begin
-    for (int k = 1; k < EARLY_STAGE; k++) begin
+    for (int k = 1; k <= EARLY_STAGE; k++) begin
       stage_open[k] = 1'b1;
     end
-    stage_open[EARLY_STAGE] = !early_wants;
     for (int k = EARLY_STAGE + 1; k <= LATE_STAGE; k++) begin
       stage_open[k] = !stage_sent_early[k];
     end
     for (int k = 1; k <= LATE_STAGE; k++) begin
       stage_parked_hit[k] = stage_park_marked[k] || (|(stage_info[k].mask & kept_slots)) || (|(stage_info[k].mask & parked_slots & (stage_marked_by[k] | (stage_open[k] ? failed_slots : '0))));
     end
-    early_park_hit = stage_park_marked[EARLY_STAGE] || (|(stage_info[EARLY_STAGE].mask & kept_slots)) || (|(stage_info[EARLY_STAGE].mask & parked_slots & stage_marked_by[EARLY_STAGE]));
   end
 
   // Uops younger than their thread's oldest parked load park, and every uop while the
@@ -189,7 +188,7 @@ module rosebud_shadow
   assign early_marked_late = stage_marked_late[EARLY_STAGE] || (|(early_marked_by & late_only_state));
   assign early_wants = early_alive && (early_verdict || stage_marked[EARLY_STAGE]);
   assign early_claim = early_wants && !early_marked_late;
-  assign early_park = park_early_uop || early_park_hit || early_kept;
+  assign early_park = park_early_uop || stage_parked_hit[EARLY_STAGE] || early_kept;
   assign early_info = stage_info[EARLY_STAGE];
   assign early_sources = stage_sources[EARLY_STAGE];
   assign early_taken = early_claim && !late_claim;

@@ -279,6 +279,19 @@ def test_mark_park_keeps_slot_for_failure():
     assert last[0x06] >= last[0x05] + 4, last
 
 
+
+def test_early_decision_mark_parks():
+    # The load's slot marks 8a at its early decision, and 8a parks at that
+    # decision or, when a late replay takes its early slot, at its late claim.
+    for name, port, park in (("early_decision_park_mark", 3, 120), ("early_decision_park_mark_lost", 2, 125)):
+        trace = []
+        case = rosebud.parse_case((CASES / f"{name}.case").read_text())
+        issues = rosebud.run_case(case, trace=trace)
+        assert f"{park:>4} park t0:8a port {port}" in trace, name
+        passes = [cycle for cycle, issue_port, thread, rob, replay in issues if rob == 0x8a]
+        assert passes == [116], (name, passes)
+
+
 # Flush epochs
 
 def test_park_advances_epoch():
