@@ -494,7 +494,9 @@ Faults found at the ports of the laid-out RTL
 Five faults were found in the RTL of Release 1.1 by driving its ports with legal
 input, after all three layouts had been signed off. Each breaks a rule of the
 interface or the requirements. All five are mended in one change of the RTL,
-which is laid out again for both revisions and the grade (runs 29 to 31).
+which is laid out again for both revisions and the grade (runs 29 to 31). A
+sixth, PF-06, was found in the same way in Release 1.2 and is mended in a change
+of its own, laid out again in runs 32 to 34.
 
 .. list-table::
    :header-rows: 1
@@ -560,4 +562,19 @@ which is laid out again for both revisions and the grade (runs 29 to 31).
        the same edge.
      - ``+test=regs``: ``WD_STATUS`` read back to back across about 45
        reopenings, each read a value that the register held during its access
+     - passes
+   * - PF-06
+     - A load parks in the early-decision cycle of a uop that it marks, and the
+       uop's replay is decided in that cycle. The uop replays once more, with
+       a stale address, and only its next pass parks. It shows when the uop
+       lies more than 127 ids past the parking period's reference, or when
+       the load parks for a reason other than an L2 miss.
+     - breaks the interface
+     - The early stage takes the failed slots of its cycle into its park marks
+       also when its replay is decided, so the uop parks at its early claim,
+       or at its late claim when a late replay takes the early slot.
+     - cases ``early_decision_park_mark_lost`` and
+       ``early_decision_park_mark``, the model's
+       ``test_early_decision_mark_parks``, and the scoreboard's park rule for
+       such a mark
      - passes

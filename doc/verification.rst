@@ -290,6 +290,31 @@ every drop at a head against its own record of which flushes covered the word
 (``test_flush_epochs_agree_with_flushes``). The model without the wait failed on
 seed 18, and the model without the join on ``flush_after_advance``.
 
+Marks at the early decision
+---------------------------
+
+Two directed cases cover a load that parks in the early-decision cycle of a uop that
+it marks, when that decision sends the uop to replay. In both, a parking period is kept
+open with load 0a as its reference while 0a has retired, and the marked uop 8a lies 128
+ids past 0a, so the period's compare does not park it. In
+``early_decision_park_mark_lost`` load 89 parks on an L2 miss and its park takes the
+load port's slot from 8a's early replay, so 8a parks at its late claim. In
+``early_decision_park_mark`` load 89 parks under the period after a late failure, and
+store 8a parks at its early claim. Both were played by ``+test=cases`` on the RTL of
+commit a3d8e0a.
+
+=================================  ======================================================
+Case                               Result on a3d8e0a
+=================================  ======================================================
+``early_decision_park_mark_lost``  load 8a issues again in 128 (``iss_replay`` 1), its
+                                   late replay, and parks only at that pass
+``early_decision_park_mark``       store 8a issues again in 123, its early replay
+=================================  ======================================================
+
+The scoreboard keeps such a load among the pass's marking loads, so that a random run
+also expects the park. The model's ``test_early_decision_mark_parks`` checks both parks
+and failed on the model of a3d8e0a.
+
 Coverage and mutants
 --------------------
 

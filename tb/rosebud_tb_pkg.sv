@@ -1705,8 +1705,10 @@ package rosebud_tb_pkg;
         if (trace_on) begin
           $display("trace %0d mark of %s pass %0d carried to its next pass", cycle, describe(u), p.number);
         end
+        // A pass whose loop was decided at its early decision in this cycle parks when
+        // the load parks, at its early claim or at its late claim if it loses that slot.
         if (p.loop != LOOP_NONE) begin
-          if (f.parking) begin
+          if (f.parking || at == p.issue + EARLY_DECISION) begin
             add_marker(p, f.load, f.marked);
           end
           return;
