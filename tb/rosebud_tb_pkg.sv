@@ -2212,6 +2212,11 @@ package rosebud_tb_pkg;
       if (!period_active[u.thread] || rob_younger(period_oldest[u.thread], u.seq)) begin
         period_oldest[u.thread] = u.seq;
       end
+      // In the world in which the period has not ended, the park also takes over the older
+      // reference when it is older by ROB id, as it does across a wrap of the ids.
+      if (period_loose[u.thread] && rob_younger(period_loose_oldest[u.thread], u.seq)) begin
+        period_loose_oldest[u.thread] = u.seq;
+      end
       period_active[u.thread] = 1;
       if (trace_on) begin
         $display("trace %0d %s parks on an L2 miss, period of thread %0d counts from rob %02h%s", cycle, describe(u),
