@@ -63,6 +63,14 @@ export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
 # The technology LEF has no antenna rules, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Extracted wires decide the last few picoseconds of hold on the register inputs from the
+# dispatch ports, after global routing has left margin on them. A scripted ECO after the fill
+# cells buffers each register input under the margin at any corner and routes the changed
+# nets again.
+export POST_FILLCELL_TCL = eco/hold.tcl
+export ECO_HOLD_MARGIN = 4
+export ECO_SETUP_RESERVE = 50
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # finishing
 # The SRAMs have no layout in the kit and stay black boxes in the GDS.

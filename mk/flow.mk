@@ -64,8 +64,8 @@ $(FLOW_DIR)/keys/cts: $(FLOW_DIR)/keys/place FORCE
 $(FLOW_DIR)/keys/grt: $(FLOW_DIR)/keys/cts FORCE
 	@python3 flow/stage_key.py $@ $< flow/pre_global_route.tcl flow/post_global_route.tcl
 
-# The 1,000 MHz grade's hold ECO runs inside the route stage, after the fill cells.
-ROUTE_KEY_FILES ?=
+# The hold ECO runs inside the route stage, after the fill cells.
+ROUTE_KEY_FILES ?= eco/hold.tcl
 $(FLOW_DIR)/keys/route: $(FLOW_DIR)/keys/grt FORCE
 	@python3 flow/stage_key.py $@ $< $(ROUTE_KEY_FILES)
 

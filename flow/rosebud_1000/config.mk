@@ -16,13 +16,3 @@ export POST_MACRO_PLACE_TCL = flow/rosebud_1000/blockages.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-
-# routing
-# The first routed layout missed hold at FF by 1.6 ps on one register input from a dispatch
-# port, after global routing had left 10 ps on it. Extracted wires decide the last few
-# picoseconds, so a scripted ECO after the fill cells buffers each register input under the
-# margin and routes the changed nets again.
-export POST_FILLCELL_TCL = eco/hold.tcl
-export ECO_HOLD_MARGIN = 4
-export ECO_SETUP_RESERVE = 50
-export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
