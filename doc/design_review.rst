@@ -496,7 +496,7 @@ input, after all three layouts had been signed off. Each breaks a rule of the
 interface or the requirements. All five are mended in one change of the RTL,
 which is laid out again for both revisions and the grade (runs 29 to 31). A
 sixth, PF-06, was found in the same way in Release 1.2 and is mended in a change
-of its own, laid out again in runs 32 to 34.
+of its own, laid out again in runs 33 to 35.
 
 .. list-table::
    :header-rows: 1

@@ -481,7 +481,8 @@ cells, and so did the fixes of DR-18 to DR-25. The frozen RTL synthesizes to
 101,042 cells (13,423 flip-flops, 118 clock gates, 24 macros) in run 17. The
 flip-flop count is 7% above the plan's 12,541, so most of the excess is logic.
 It splits as follows. The mends of PF-01 to PF-05 add 28 flip-flops, and their
-RTL synthesizes to 100,754 cells (13,451 flip-flops) in run 29.
+RTL synthesizes to 100,754 cells (13,451 flip-flops) in run 29. The mend of PF-06 adds no
+flip-flop, and its RTL synthesizes to 99,490 cells in run 33.
 
 =======================================  ======
 Unit                                     Cells

@@ -178,7 +178,10 @@ failed, landing and late-kind masks three cycles late. Run alone
 was caught by ``+test=replay`` in cycle 962, where uop 279 issued again after a
 pass that had passed every check. The whole script at commit f663e30 then caught
 all seventeen faults, and the unbroken design passed its four runs (60 minutes on
-two cores).
+two cores). An eighteenth, ``early_decision_mark_replays``, puts back the early stage's
+park marks as they were before PF-06 was mended. At commit bd9cd67 the whole script caught
+all eighteen, this one on both new directed cases, and the unbroken design passed its four
+runs (54 minutes on three cores beside a sign-off run).
 
 On the RTL as committed, the twelve runs of ``make sim`` passed and took 20.9 s
 together, ``make check-cases`` matched all 57 cases and ``make model-test`` passed
@@ -334,6 +337,11 @@ Branches                       99.65%          99.65%          99.65%          9
 Mutants killed, whole draw     27 of 30        28 of 30        28 of 30        26
 Mutants killed, control logic  17 of 20        17 of 20        16 of 20        14
 =============================  ==============  ==============  ==============  ==========
+
+The whole sign-offs of runs 33 and 35 (commit bd9cd67, with the mend of PF-06 and the bench
+that expects its park) gave the same figures as runs 27 and 28: 100% of lines, 99.66% of
+branches, 28 of 30 mutants, and 17 of 20 in control logic at 1.067 ns and 16 of 20 at
+1.000 ns, with the same survivors.
 
 The 1,000 MHz grade's whole sign-offs (run 27, and run 28 under ``--release``)
 run the same bench with the grade's period of 1.000 ns. They kill the same
@@ -564,6 +572,15 @@ Known weaknesses
   nothing can be seen at the ports. No case or check covers it.
 - When a failure's kind is learned late, marks that it already made on other
   uops are not redone in the scoreboard.
+- Random seeds other than the three of ``make sim`` are not run in CI. Of seeds
+  10 to 209 of ``+test=random`` on the RTL of commit 93d1748, four fail on the
+  scoreboard: 39, 137, 183 and 186. In 137, 183 and 186 the scoreboard requires
+  the park of a replay decided two or three cycles after the thread's parking
+  period ended, because it learns that a head left only when the head's pass
+  issues, three cycles after its select, and it does not undo that park. Seed
+  39 fails on a store that parked in 11859 and issued from its queue in 11883
+  without a release that the scoreboard saw, and has not been analysed. The RTL
+  of a3d8e0a fails the same four and 69 and 77, the two that PF-06 explains.
 - Once a released word may have been written back, its stamp may have changed,
   so it can no longer force the epoch-wrap hold and only allows it. When more
   than six flushes of a thread are left open while its queues hold words, the

@@ -74,6 +74,16 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
       um west by the ECO                  of the shrunk, passed
 31    1,000 MHz grade of the same RTL,    GDS, whole sign-off    +30.8     0         +7.2       0         0      20,891 (49%)        ``29_mended_rtl.rst``
       with its hold ECO                   of the grade, passed
+32    RTL of PF-06 mended (93d1748),      GDS, slack and         +49.2     0         -5.8       \-        \-     \-                  ``32_early_decision_park.rst``
+      first revision, no hold ECO         electrical, failed
+                                          hold
+33    the same with the hold ECO          GDS, whole sign-off    +49.2     0         +4.8       0         0      20,668 (44%)        ``32_early_decision_park.rst``
+      (bd9cd67)                           of the first, passed
+34    run 33's layout, east edge 21.6     GDS, whole sign-off    \-        \-        \-         0         0      20,659 (48%)        ``32_early_decision_park.rst``
+      um west by the ECO                  of the shrunk, no
+                                          verdict (stopped)
+35    1,000 MHz grade of the same RTL,    GDS, whole sign-off    +26.5     0         +7.5       0         0      20,866 (49%)        ``32_early_decision_park.rst``
+      with its hold ECO                   of the grade, passed
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
