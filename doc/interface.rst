@@ -508,7 +508,8 @@ Parking period
 
   In a cycle S in which a load of the thread parks on an L2 miss, a uop of
   the thread whose replay is decided in S also parks when it is younger than
-  that load, even when it is not younger than the period's reference. Such a
+  that load, even when it is not younger than the period's reference. When it
+  does not take its early slot, it parks at its late claim. Such a
   load parks on the load port on an L2 miss reported for its pass or kept from
   an earlier pass, at its early or its late decision, and it counts also when
   it parks into a released queue. A load that parks only because of the

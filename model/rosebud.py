@@ -140,6 +140,7 @@ class Pass:
         self.l2miss = False
         self.fill = 0
         self.kept_park = False
+        self.now_park = False
         self.writeback = None
 
     @property
@@ -435,7 +436,7 @@ class Rosebud:
                 self.log(f"parking period of thread {thread} ends")
 
     def must_park(self, trip):
-        if self.wd_state != "open" or self.marked_by_parked_load(trip):
+        if self.wd_state != "open" or self.marked_by_parked_load(trip) or trip.now_park:
             return True
         thread = trip.uop.thread
         loads = (self.parking_load(thread), self.l2_parks_now[thread])
@@ -1013,6 +1014,17 @@ class Rosebud:
             for k in bits(lost):
                 self.slot_deferred[k] = True
             self.log(f"early replay of {early.uop.name()} deferred, slots {bits(lost)}")
+
+        # A replay decided at its early decision in the cycle of an L2-miss
+        # park of its thread, and sent round the late loop, keeps the
+        # compare with that load and parks at its late claim.
+        for trip in self.passes:
+            if trip.issue + EARLY_DECISION != t or trip.loop != "late":
+                continue
+            load = self.l2_parks_now[trip.uop.thread]
+            if load is not None and younger(trip.uop.rob, load.rob):
+                trip.now_park = True
+                self.log(f"{trip.uop.name()} parks at its late claim (younger than {load.name()})")
         return taken
 
     def keep_writebacks(self, held, t):

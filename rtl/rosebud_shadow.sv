@@ -159,20 +159,26 @@ module rosebud_shadow
   // Uops younger than their thread's oldest parked load park, and every uop while the
   // watchdog is active. An L2-miss park in this cycle counts already, and we compare
   // against it apart from the kept oldest, so that both compares start from registers.
+  // A record whose replay is decided at its early decision, and that goes round the late
+  // loop, keeps the compare with this cycle's L2-miss park and parks at its late claim.
+  logic early_now_park;
   logic park_early_uop;
   logic park_late_uop;
+  logic stage_now_park [EARLY_STAGE+1:LATE_STAGE];
 
   always_comb begin
     logic early_thread;
     logic late_thread;
     early_thread = stage_info[EARLY_STAGE].thread;
     late_thread = stage_info[LATE_STAGE].thread;
+    early_now_park = parked_now[early_thread] && younger(stage_info[EARLY_STAGE].rob, parked_now_rob);
     park_early_uop = watchdog_active
                   || (park_held[early_thread] && younger(stage_info[EARLY_STAGE].rob, oldest_parked_rob[early_thread]))
-                  || (parked_now[early_thread] && younger(stage_info[EARLY_STAGE].rob, parked_now_rob));
+                  || early_now_park;
     park_late_uop = watchdog_active
                  || (park_held[late_thread] && younger(stage_info[LATE_STAGE].rob, oldest_parked_rob[late_thread]))
-                 || (parked_now[late_thread] && younger(stage_info[LATE_STAGE].rob, parked_now_rob));
+                 || (parked_now[late_thread] && younger(stage_info[LATE_STAGE].rob, parked_now_rob))
+                 || stage_now_park[LATE_STAGE];
   end
 
   // Early decision at stage 4. It sees the marks of stages 1 to 3 only, and a mark in this
@@ -377,15 +383,19 @@ module rosebud_shadow
       mask_t carried_by_q;
       logic  carried_park_q;
 
+      logic  now_park_q;
+
       if (k == EARLY_STAGE + 1) begin : g_early
         always_ff @(posedge stage_clk) begin
           replay_late_q <= early_wants || (|stage_hit[k-1]);
           sent_early_q <= early_wants;
+          now_park_q <= early_wants && early_now_park;
         end
       end else begin : g_shift
         always_ff @(posedge stage_clk) begin
           replay_late_q <= stage_replay_late[k-1] || (|stage_hit[k-1]);
           sent_early_q <= stage_sent_early[k-1];
+          now_park_q <= stage_now_park[k-1];
         end
       end
 
@@ -405,6 +415,7 @@ module rosebud_shadow
 
       assign stage_replay_late[k] = replay_late_q;
       assign stage_sent_early[k] = sent_early_q;
+      assign stage_now_park[k] = now_park_q;
       assign stage_carried[k] = carried_q;
       assign stage_carried_by[k] = carried_by_q;
       assign stage_carried_park[k] = carried_park_q;

@@ -292,6 +292,20 @@ def test_early_decision_mark_parks():
         assert passes == [116], (name, passes)
 
 
+def test_l2park_decided_replay_parks_late():
+    # A load parks on an L2 miss in the cycle in which the early replay of a
+    # younger uop is decided and sent round the late loop, by a lost early
+    # slot or by a late mark. The uop parks at its late claim.
+    for name, rob, park, passes_seen in (("l2park_early_slot_lost", 0x8a, 125, [116]),
+                                         ("l2park_late_mark", 0x8d, 128, [119])):
+        trace = []
+        case = rosebud.parse_case((CASES / f"{name}.case").read_text())
+        issues = rosebud.run_case(case, trace=trace)
+        assert f"{park:>4} park t0:{rob:02x} port 2" in trace, name
+        passes = [cycle for cycle, issue_port, thread, r, replay in issues if r == rob]
+        assert passes == passes_seen, (name, passes)
+
+
 # Flush epochs
 
 def test_park_advances_epoch():
