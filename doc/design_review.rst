@@ -496,7 +496,9 @@ input, after all three layouts had been signed off. Each breaks a rule of the
 interface or the requirements. All five are mended in one change of the RTL,
 which is laid out again for both revisions and the grade (runs 29 to 31). A
 sixth, PF-06, was found in the same way in Release 1.2 and is mended in a change
-of its own, laid out again in runs 33 to 35.
+of its own, laid out again in runs 33 to 35. A seventh, PF-07, was found in
+Release 1.3 and is mended in a change of its own, laid out again in runs 36 to
+38.
 
 .. list-table::
    :header-rows: 1
@@ -577,4 +579,19 @@ of its own, laid out again in runs 33 to 35.
        ``early_decision_park_mark``, the model's
        ``test_early_decision_mark_parks``, and the scoreboard's park rule for
        such a mark
+     - passes
+   * - PF-07
+     - A load parks on an L2 miss in the cycle in which the replay of a younger
+       uop of its thread is decided at the uop's early decision, and the uop
+       goes round the late loop, because a late replay takes its early slot or
+       a late mark sends it there. At its late claim the uop is compared only
+       with the parking period's reference, so when it lies more than 127 ids
+       past that reference it replays once more instead of parking.
+     - breaks the interface
+     - The record keeps the compare with the load that parks in the cycle of
+       its early decision and parks at its late claim, as for a reason of its
+       own.
+     - cases ``l2park_early_slot_lost`` and ``l2park_late_mark``, the model's
+       ``test_l2park_decided_replay_parks_late``, and the scoreboard's park
+       rule for such a replay
      - passes

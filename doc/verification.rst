@@ -318,6 +318,32 @@ The scoreboard keeps such a load among the pass's marking loads, so that a rando
 also expects the park. The model's ``test_early_decision_mark_parks`` checks both parks
 and failed on the model of a3d8e0a.
 
+Replays decided in the cycle of an L2-miss park
+-----------------------------------------------
+
+Two directed cases cover a uop whose replay is decided at its early decision in the
+cycle in which an older load of its thread parks on an L2 miss, when the uop goes round
+the late loop. Both keep the parking period of ``early_decision_park_mark_lost`` open
+with load 0a as its reference while 0a has retired, and the uop lies more than 127 ids
+past 0a, so the period's compare does not park it. In ``l2park_early_slot_lost`` load 89
+parks and its park takes the load port's slot from the early replay of load 8a, which
+has no sources. In ``l2park_late_mark`` load 8a fails late and marks load 8d, whose
+early replay is therefore decided through the late loop in the cycle in which load 87
+parks. In both the uop parks at its late claim. Both were played by ``+test=cases`` on
+the RTL of commit cfdbab3.
+
+==========================  ===================================================
+Case                        Result on cfdbab3
+==========================  ===================================================
+``l2park_early_slot_lost``  load 8a issues again in 128 (``iss_replay`` 1)
+``l2park_late_mark``        load 8d issues again in 131 (``iss_replay`` 1)
+==========================  ===================================================
+
+The scoreboard keeps, with such a pass, the compare with the load that parked in the
+cycle of its early decision, and requires the park at its late claim. The model's
+``test_l2park_decided_replay_parks_late`` checks both parks and failed on the model of
+cfdbab3.
+
 Coverage and mutants
 --------------------
 

@@ -270,6 +270,7 @@ package rosebud_tb_pkg;
     bit l2_park;
     bit kept_park;
     bit deferred_late;
+    bit now_park;
 
     function new(tb_uop u, int n, int k, longint at);
       owner = u;
@@ -310,6 +311,7 @@ package rosebud_tb_pkg;
       l2_park = 0;
       kept_park = 0;
       deferred_late = 0;
+      now_park = 0;
     endfunction
 
     function longint select_cycle();
@@ -495,6 +497,8 @@ package rosebud_tb_pkg;
     // Parks and releases
     tb_pass parked [2][4][$];
     tb_uop l2_parked [2][$];
+    // Loads that park on an L2 miss in this cycle
+    tb_uop l2_now [2][$];
     longint release_events [2][$];
     longint park_fuzzy_until [2];
     bit release_active [2][4];
@@ -2005,6 +2009,17 @@ package rosebud_tb_pkg;
         return 1;
       end
 
+      // Younger than a load of the thread that parks on an L2 miss in the cycle in which
+      // the replay was decided
+      if (p.now_park) begin
+        return 1;
+      end
+      foreach (l2_now[u.thread][k]) begin
+        if (l2_now[u.thread][k].parked_at == at && rob_younger(u.seq, l2_now[u.thread][k].seq)) begin
+          return 1;
+        end
+      end
+
       // Marked through the slot of a load that has parked since the mark
       foreach (p.marker_loads[k]) begin
         tb_uop load = p.marker_loads[k];
@@ -2199,6 +2214,7 @@ package rosebud_tb_pkg;
       u.kept_fill = -1;
       u.parked_at = cycle;
       p.l2_park = 1;
+      l2_now[u.thread].push_back(u);
       // A park into a released queue needs no fill, but it still starts the parking period.
       // Heads still in flight may have emptied the queues, so the period in progress
       // may have ended and this park may start a new one.
@@ -3704,6 +3720,8 @@ package rosebud_tb_pkg;
       end
 
       // Early decisions see the marks of earlier cycles only
+      l2_now[0].delete();
+      l2_now[1].delete();
       foreach (inflight[k]) begin
         p = inflight[k];
         if (p.state == STATE_PENDING && cycle == p.issue + EARLY_DECISION) begin
@@ -3744,6 +3762,24 @@ package rosebud_tb_pkg;
         end
       end
       resolve_claims();
+
+      // A replay decided at the early decision in the cycle of an L2-miss park of its
+      // thread, and sent round the late loop, parks at its late claim when it is younger
+      // than that load.
+      foreach (inflight[k]) begin
+        p = inflight[k];
+        if (p.state == STATE_PENDING && cycle == p.issue + EARLY_DECISION && p.loop == LOOP_LATE && p.claimed_at < 0) begin
+          foreach (l2_now[p.owner.thread][n]) begin
+            if (rob_younger(p.owner.seq, l2_now[p.owner.thread][n].seq)) begin
+              p.now_park = 1;
+              if (trace_on) begin
+                $display("trace %0d %s pass %0d parks at its late claim, younger than %s", cycle, describe(p.owner),
+                         p.number, describe(l2_now[p.owner.thread][n]));
+              end
+            end
+          end
+        end
+      end
       pending_failures = next_failures;
       next_failures.delete();
       foreach (inflight[k]) begin
