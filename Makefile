@@ -33,7 +33,7 @@ ci:
 
 ci-bench: check-cases model-test signoff-bench sim
 
-ci-layout: ci-flow check-floorplan scan-sim xcheck signoff-early ci-grade
+ci-layout: ci-flow check-floorplan check-grt-overflow scan-sim xcheck signoff-early ci-grade
 
 # the 1,000 MHz grade through global placement, and 1.0's function and constraints as released
 ci-grade: grade-ci-flow grade-check-floorplan grade-signoff-early

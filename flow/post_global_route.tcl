@@ -1,27 +1,9 @@
-# After global routing: overflow left by the last incremental route, and timing at each corner
+# After global routing: timing at each corner for the gate of make grt, which reads the overflow
+# that the last route left from the stage's log
 
 set reports $::env(REPORTS_DIR)
 
-# Each congested gcell edge in the report carries its excess tracks as "congestion:N". The
-# router writes the report only when edges are left over capacity, and make deletes the old
-# reports before the stage, so a missing report means no overflow.
-set overflow 0
-set edges 0
-set congestion $reports/congestion_post_recover_power.rpt
-if {[file exists $congestion]} {
-    set stream [open $congestion]
-    foreach line [split [read $stream] "\n"] {
-        if {[regexp {congestion:(\d+)} $line -> tracks]} {
-            incr overflow $tracks
-            incr edges
-        }
-    }
-    close $stream
-}
-
 set gate [open $reports/5_1_gate.txt w]
-puts $gate "overflow $overflow"
-puts $gate "overflow_edges $edges"
 puts $gate [format "setup %.1f" [sta::worst_slack -max]]
 puts $gate [format "hold %.1f" [sta::worst_slack -min]]
 puts $gate [format "setup_tns %.1f" [sta::total_negative_slack -max]]

@@ -125,7 +125,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIR)/keys/cts $(FLOW_RESULTS)/3_6_place_repair
 
 # Global routing with its repair. Detailed routing starts only from a route with no more than
 # ROUTE_OVERFLOW_LIMIT tracks of overflow and with timing within ROUTE_SETUP_FLOOR and
-# ROUTE_HOLD_FLOOR (ps) of closure; a route that misses is kept as 5_1_grt_rejected.odb.
+# ROUTE_HOLD_FLOOR (ps) of closure; a route that misses is kept as 5_1_grt_rejected.odb. The
+# overflow is that of the stage's last route as its log tells ($(GRT_OVERFLOW)), since a
+# congestion report can hold the markers of an earlier route; the timing comes from
+# flow/post_global_route.tcl.
 ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_SETUP_FLOOR ?= -60
 ROUTE_HOLD_FLOOR ?= -5
@@ -135,6 +138,9 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/keys/grt $(FLOW_RESULTS)/4_cts.odb
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(ROUTE_GATE) $(dir $(ROUTE_GATE))congestion*.rpt
 	$(ORFS) do-5_1_grt
+	@{ $(GRT_OVERFLOW) $(FLOW_LOGS)/5_1_grt.log && cat $(ROUTE_GATE); } > $(ROUTE_GATE).new \
+	    || { echo "grt: overflow not read from $(FLOW_LOGS)/5_1_grt.log"; mv $@ $(FLOW_RESULTS)/5_1_grt_rejected.odb; exit 1; }
+	@mv $(ROUTE_GATE).new $(ROUTE_GATE)
 	@cat $(ROUTE_GATE)
 	@awk -v overflow=$(ROUTE_OVERFLOW_LIMIT) -v setup=$(ROUTE_SETUP_FLOOR) -v hold=$(ROUTE_HOLD_FLOOR) \
 	    '$$1 == "overflow" && $$2 > overflow { print "grt: overflow of " $$2 " tracks"; bad = 1 } \
