@@ -475,7 +475,10 @@ found. None touches the RTL. Each is fixed in the grade's own files, and the
      - ``make check-insertion`` (both layouts measured by one script, a
        corner a session) with ``check-insertion-bad``, and sign-off's clocks
        check (run 27: 303.2, 216.9 and 167.7 ps against 309.5, 224.0 and
-       175.1 ps)
+       175.1 ps). Without a buffer ahead of the root, the grade's tree of
+       run 46 came out 31.3 ps early at SS; with the buffer of
+       ``flow/rosebud_1000/post_cts.tcl`` run 50 measured 296.4, 214.4 and
+       168.1 ps against the shrunk revision's 318.5, 228.6 and 177.5 ps
      - passes
    * - GR-05
      - Scan chain 3 runs on ``reg_clk``, but a budget of 40% of the ``clk``

@@ -13,6 +13,7 @@ export CORE_AREA = 2.160 2.160 246.240 177.840
 export POST_FLOORPLAN_TCL = flow/rosebud_1000/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/rosebud_1000/macros.tcl
 export POST_MACRO_PLACE_TCL = flow/rosebud_1000/blockages.tcl
+export POST_CTS_TCL = flow/rosebud_1000/post_cts.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
