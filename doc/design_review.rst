@@ -500,8 +500,8 @@ interface or the requirements. All five are mended in one change of the RTL,
 which is laid out again for both revisions and the grade (runs 29 to 31). A
 sixth, PF-06, was found in the same way in Release 1.2 and is mended in a change
 of its own, laid out again in runs 33 to 35. A seventh, PF-07, was found in
-Release 1.3 and is mended in a change of its own, laid out again in runs 36 to
-38.
+Release 1.3 and is mended in a change of its own, laid out again in runs 48 to
+50.
 
 .. list-table::
    :header-rows: 1

@@ -482,7 +482,9 @@ cells, and so did the fixes of DR-18 to DR-25. The frozen RTL synthesizes to
 flip-flop count is 7% above the plan's 12,541, so most of the excess is logic.
 It splits as follows. The mends of PF-01 to PF-05 add 28 flip-flops, and their
 RTL synthesizes to 100,754 cells (13,451 flip-flops) in run 29. The mend of PF-06 adds no
-flip-flop, and its RTL synthesizes to 99,490 cells in run 33.
+flip-flop, and its RTL synthesizes to 99,490 cells in run 33. The mend of PF-07 keeps one
+flag a shadow stage after the early decision on each port, and its RTL synthesizes to 101,608
+cells (13,477 flip-flops) in run 48.
 
 =======================================  ======
 Unit                                     Cells

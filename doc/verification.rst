@@ -181,7 +181,11 @@ all seventeen faults, and the unbroken design passed its four runs (60 minutes o
 two cores). An eighteenth, ``early_decision_mark_replays``, puts back the early stage's
 park marks as they were before PF-06 was mended. At commit bd9cd67 the whole script caught
 all eighteen, this one on both new directed cases, and the unbroken design passed its four
-runs (54 minutes on three cores beside a sign-off run).
+runs (54 minutes on three cores beside a sign-off run). A nineteenth,
+``l2park_decided_replays``, takes out the early stage's kept compare with a load that parks
+on an L2 miss, as before PF-07 was mended. At commit 4874578 the whole script caught all
+nineteen, this one on both new directed cases, and the unbroken design passed its four runs
+(26 minutes on three cores beside a sign-off run).
 
 On the RTL as committed, the twelve runs of ``make sim`` passed and took 20.9 s
 together, ``make check-cases`` matched all 57 cases and ``make model-test`` passed
@@ -625,9 +629,9 @@ Known weaknesses
   grade's period of 1.000 ns its edges therefore keep one phase against ``clk``
   in every run, where at 1.067 ns they drift, so the grade's runs see the
   register port's crossing at one phase only and draw other random streams.
-  In the grade's whole sign-off (run 27) mutant 95, ``carry_now[0]`` of port
-  3's shadow stuck at 0 in the late carry (``rosebud_shadow.sv`` line 249),
-  survived all twelve runs. The same bench with ``+period_ns=1.067`` kills it
+  In the grade's whole sign-offs (run 27, and run 50 of Release 1.4) mutant 95,
+  ``carry_now[0]`` of port 3's shadow stuck at 0 in the late carry
+  (``rosebud_shadow.sv`` line 254 in Release 1.4), survived all twelve runs. The same bench with ``+period_ns=1.067`` kills it
   in ``+test=replay``, ``+test=flush`` and the random runs with seeds 2 and 9.
   The bench is as released in 1.0 and stays unchanged for the grade, so this
   is a listed miss. A run that starts ``reg_clk`` at other phases, or random

@@ -84,6 +84,39 @@ Run   Design                              Stage reached          WNS (ps)  TNS (
                                           verdict (stopped)
 35    1,000 MHz grade of the same RTL,    GDS, whole sign-off    +26.5     0         +7.5       0         0      20,866 (49%)        ``32_early_decision_park.rst``
       with its hold ECO                   of the grade, passed
+36    RTL of PF-07 mended (16002a3),      GDS, whole sign-off    +38.8     0         +4.4       0         0      \-                  ``36_l2park_late_claim.rst``
+      first revision                      stopped by the
+                                          machine's shutdown
+37    run 36's layout, east edge 21.6 um  GDS, no sign-off       \-        \-        \-         \-        \-     \-                  ``36_l2park_late_claim.rst``
+      west by the ECO
+38    1,000 MHz grade of the same RTL,    global route,          \-        \-        \-         1         \-     \-                  ``36_l2park_late_claim.rst``
+      Release 1.3's settings              rejected by the
+                                          gate's stale marker
+39    grade, ring at 40% density          global route,          \-        \-        \-         2         \-     \-                  ``36_l2park_late_claim.rst``
+      (reverted)                          rejected
+40    grade, no reserve near the keep-    global route,          \-        \-        \-         26        \-     \-                  ``36_l2park_late_claim.rst``
+      out (reverted)                      rejected
+41    grade, no cells beside the keep-    global route,          \-        \-        \-         3         \-     \-                  ``36_l2park_late_claim.rst``
+      out (reverted)                      rejected
+42    grade, ring 6 um wide (reverted)    global route,          \-        \-        \-         2         \-     \-                  ``36_l2park_late_claim.rst``
+                                          rejected
+43    grade, run 42, less M4 held back    global route,          \-        \-        \-         1         \-     \-                  ``36_l2park_late_claim.rst``
+      (reverted)                          rejected
+44    grade, run 42, density 0.55         global route,          \-        \-        \-         1         \-     \-                  ``36_l2park_late_claim.rst``
+      (reverted)                          rejected
+45    grade, run 44, 100 rounds           global route,          \-        \-        \-         1         \-     \-                  ``36_l2park_late_claim.rst``
+      (reverted)                          rejected
+46    run 38 with the gate reading the    GDS and own checks,    \-        \-        \-         0         0      \-                  ``36_l2park_late_claim.rst``
+      stage's log                         insertion check
+                                          failed
+47    run 46 with a buffer ahead of the   stopped by the         \-        \-        \-         \-        \-     \-                  ``36_l2park_late_claim.rst``
+      tree's root                         machine's shutdown
+48    run 36 again from an empty build    GDS, whole sign-off    +55.7     0         +5.8       0         0      20,600 (44%)        ``36_l2park_late_claim.rst``
+      folder (4874578)                    of the first, passed
+49    run 48's layout, east edge 21.6 um  GDS, whole sign-off    +55.7     0         +5.8       0         0      20,591 (48%)        ``36_l2park_late_claim.rst``
+      west by the ECO                     of the shrunk, passed
+50    run 47 again from an empty build    GDS, whole sign-off    +23.0     0         +5.5       0         0      20,832 (49%)        ``36_l2park_late_claim.rst``
+      folder (4874578)                    of the grade, passed
 ====  ==================================  =====================  ========  ========  =========  ========  =====  ==================  ===================================
 
 Run 3 used a temporary netlist with the block's ports and macros before the RTL existed;
